@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Every finding below showed a failing case, and the plan was fixed.
+No requirement was eased. A second reading of the plan and the requirements
+added cases S1 to S4.
+
+The runs named in the last column are those of the top-level testbench
+(:doc:`verification`), the scheduler's cycle model, the floorplan script and
+the sign-off command. The status of each run is kept in the README's table.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Batch A ends with a triangle that uses its last new vertex, batch B
+       is one triangle, batch C refills A's slot. C's new vertex 0 is
+       written to the views' stores before A's last triangle reads it for
+       its result beats, so that triangle leaves with C's vertex while tags
+       and masks still agree.
+     - serious
+     - A slot is released only when all four views have written the last
+       result beat of the batch's last broadcast primitive. Views retire in
+       order.
+     - bench run ``slot_reuse``: that sequence with 4-vertex batches, with
+       ``out_ready`` high and held low for 200 cycles
+   * - R2
+     - The H-tree gate closes while beats, credits or results are in flight:
+       a commit at idle after reset loses its beats and COMMIT_PENDING stays
+       1, the third beat of a one-triangle batch is lost, or a FIFO writes
+       one beat many times.
+     - serious
+     - Registered enable held on in reset and 4 cycles after, while a batch
+       is open, a beat is held, a credit is out, a FIFO receives or a view
+       is busy. It closes after 4 idle cycles, and a beat is issued only
+       with the enable already on.
+     - bench runs ``commit`` (commit at idle after reset) and ``slot_reuse``
+       (one-triangle batch after 20 idle cycles, batches separated by idle)
+   * - R3
+     - A commit that changes CULL reaches a view while triangles of the
+       previous batch are still being culled, so a back-facing triangle of
+       that batch is emitted.
+     - serious
+     - A view applies a configuration beat only after every earlier
+       triangle has written its header.
+     - bench run ``commit``: CULL and GUARD flipped between two batches
+       whose boundary triangles are back-facing and outside the guard band
+   * - R4
+     - An AHB reset in the middle of a commit clears staging registers in
+       the ``hclk`` domain that the core reads unsynchronized, so the views
+       get torn or metastable matrices.
+     - serious
+     - Staging registers, CTRL and STATUS are in the ``clk`` domain. Every
+       AHB access crosses by a four-phase handshake with held address and
+       data, so a word lands whole or not at all.
+     - bench run ``ahb_reset``: reset in a staging write and in a commit's
+       beats, then the next batch checked
+   * - R5
+     - A batch whose last triangle is discarded never broadcasts
+       ``idx_last``, so its slot is never freed and a pending commit never
+       finds a batch boundary.
+     - serious
+     - The batch ends when ``idx_last`` is taken, whether its triangle is
+       broadcast or discarded. With no broadcast primitive the slot is
+       released at once.
+     - bench run ``errors``: batches ending in an incomplete triangle, in an
+       index out of range and with no valid triangle, then normal batches
+       and a commit
+   * - R6
+     - A triangle with a new vertex finishes after the next triangle of
+       reused vertices, so a view's FIFO receives headers out of order and
+       the merge emits them under the wrong ID.
+     - serious
+     - Each view retires in broadcast order through an in-order decision
+       table. The merge compares the echoed tags with its own counter.
+     - bench run ``order``, and the merge's tag assertion in every run
+   * - R7
+     - A 4,000-cell scheduler window holds about two triangles and gives
+       about 17 cycles per triangle. The rule "nearest 26,000 cells" could
+       pick one lane, which needs 17.
+     - serious
+     - ``LANES`` is 2 or 3. The scheduler holds about five determinants and
+       two transforms, re-estimated at 10,000 cells.
+     - the scheduler's cycle model, then ``FIGURE cycles_per_triangle`` of
+       the bench run ``workload`` against 9.0
+   * - R8
+     - An AHB write in the first cycle after ``hresetn`` rises is lost
+       behind a reset synchronizer while HREADYOUT is high.
+     - minor
+     - ``hresetn`` is a synchronous input.
+     - bench run ``ahb_reset``: write and read-back in the first cycle
+       after each reset
+   * - R9
+     - A staging write during a pending commit could hold the bus for a
+       whole batch, or for ever while ``out_ready`` is low.
+     - minor
+     - Such a write receives an ERROR response and changes nothing.
+     - bench run ``commit``: write during a pending commit with
+       ``out_ready`` low
+   * - R10
+     - Which batch first uses a commit depends on synchronizer timing.
+     - minor
+     - The interface states the rule: a commit applies at the first batch
+       boundary after it reaches the core. For an exact batch, software
+       commits while STATUS.BUSY is 0 or before the batch's first index.
+     - bench run ``commit``: commits at idle and in mid-traffic
+   * - R11
+     - A core reset in the middle of a four-beat group drops ``out_valid``
+       mid-group.
+     - minor
+     - The interface states that the first beat after a core reset is a
+       header.
+     - bench run ``core_reset``: reset in mid-group, then framing checked
+   * - R12
+     - 2 x 82 + 48 = 212 um and 2 x 122 + 12 = 256 um, and 82 and 48 are
+       not multiples of the 0.27 um row.
+     - minor
+     - Sizes are snapped to rows and tracks, and the die is computed from
+       them.
+     - the floorplan script's report (:doc:`floorplan`)
+   * - R13
+     - ``scan_en`` held by case analysis in both modes breaks the sign-off
+       rule for inserted enables and skips hold repair on shift paths.
+     - minor
+     - ``scan_en`` is 0 in ``func`` and free in ``shift``.
+     - ``signoff run --early`` at both levels, both modes
+   * - S1
+     - An AHB reset while the core is taking a held write clears the held
+       address and data, so the core writes zeros or mixed bits, possibly
+       to another register, and the old acknowledge then ends the first
+       transfer after the reset.
+     - serious
+     - The held address and data are not reset. After ``hresetn`` the slave
+       waits until the synchronized acknowledge of the old handshake is low
+       before it raises a new request.
+     - bench run ``ahb_reset``: reset at several phases of a write, then a
+       transfer in the first cycle after it
+   * - S2
+     - The top's IR analysis would cover only its own cells and SRAMs, not
+       the views' current, which its M8 and M9 straps carry.
+     - serious
+     - The top's drop analysis takes each view at its own full-load power
+       (cells and 8 mW of SRAM) at the view's M5 pins.
+     - the top's sign-off ``ir`` check, with the views' power listed in
+       its report
+   * - S3
+     - With a discarded triangle, primitive IDs could count every triangle
+       or only broadcast ones, and the assembler and the merge could
+       disagree.
+     - serious
+     - Discarded triangles take no ID. Both counters advance only for
+       broadcast triangles.
+     - bench run ``errors``: valid, invalid and valid triangles, IDs checked
+   * - S4
+     - ``rst_n`` falling just before a ``clk`` edge reaches the synchronous
+       resets of all registers untimed, so some clear a cycle late or go
+       metastable.
+     - serious
+     - Two plain flip-flops follow the asynchronously cleared stages, and
+       every core register is reset from their output.
+     - bench run ``core_reset`` (reset at several phases), and the timed
+       reset paths in the sign-off timing check

@@ -1,0 +1,303 @@
+Chiclayo-CCP specification
+==========================
+
+Chiclayo-CCP is the clip-and-cull pipe of one geometry front end of a
+headset GPU. It transforms every triangle for four views (left eye, right
+eye, left inset, right inset), computes outcodes against the six clip planes
+and a guard band, tests the facing by the sign of the (x, y, w) determinant,
+and sends the triangles that survive in at least one view to triangle setup,
+in primitive order. The GPU has two such pipes.
+
+The design is built in the ASAP7 kit and signed off at the SS corner
+(0.63 V, 100 C) at 900 MHz. It has two levels:
+
+==========  ========================================  =================
+level       contents                                  SRAMs
+==========  ========================================  =================
+ccp_top     shared logic, placed along a central      2 x 256x64,
+            spine, and four instances of the view     8 x 128x64 (1R1W)
+ccp_view    one view, hardened once and placed as     2 x 256x64
+            ``u_view0`` to ``u_view3``
+==========  ========================================  =================
+
+With the views' SRAMs, 18 SRAMs are placed. Ports, registers and beat
+formats are specified in :doc:`interface`, the arithmetic in
+:doc:`arithmetic`. The design review is kept in :doc:`design_review`.
+
+Data flow
+---------
+
+Positions arrive on the west edge over a 128-bit valid/ready link and fill
+one of two batch slots of 128 positions. Indices arrive over a 32-bit
+valid/ready link and are taken for the oldest closed batch. The assembler
+collects three indices into a triangle, discards a triangle with an index
+out of range, and broadcasts each valid triangle as three beats, one per
+index, to all four views in the same cycle. The first use of a local index
+in a batch carries the position, read from the batch buffer. Each view
+transforms new vertices with its own matrix, keeps them in its vertex store,
+computes the determinant and the outcodes of each triangle, and returns a
+header and, for a kept triangle, its three vertices to a result FIFO in the
+top. The merge reads the four FIFOs in step, builds the view mask, drops
+triangles that no view keeps and sends the rest out of the east edge, four
+beats per view.
+
+Clocks, resets and modes
+------------------------
+
+======  ===========  =========  ===========================================
+clock   port         period     domain
+======  ===========  =========  ===========================================
+clk     clk          1.111 ns   top core logic and the four views
+hclk    hclk         2.5 ns     AHB-Lite slave, asynchronous to ``clk``
+======  ===========  =========  ===========================================
+
+Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes.
+
+=======  =========  =========  ==============================================
+mode     test_mode  scan_en    clocks
+=======  =========  =========  ==============================================
+func     0          0          as above
+shift    1          free       both clock ports carry the 10 ns scan clock
+=======  =========  =========  ==============================================
+
+``scan_en`` is left free in mode ``shift`` so that shift and capture paths
+are both timed and repaired for hold.
+
+``rst_n`` resets the ``clk`` domain. Its two synchronizer stages are cleared
+asynchronously, and two plain flip-flops follow them. Every core register is
+reset from the last of these, so both the assertion and the release of the
+core reset reach the registers on a clock edge and are timed. A short pulse
+on ``rst_n`` is still caught by the first stages. With ``test_mode`` at 1
+the synchronizer is bypassed. ``hresetn`` is a synchronous input of the
+``hclk`` domain, because the AHB fabric releases it on an ``hclk`` edge.
+The kit's scan flip-flops have no reset pin, so every register other than
+the synchronizer's first stages has a synchronous reset.
+
+Crossings between the domains are limited to the AHB handshake (request,
+acknowledge, and the held address, data and response, which are qualified
+by them) and the core-reset status that the slave reads. Both requests are
+two-flop synchronizers.
+
+Top, ``ccp_top``
+----------------
+
+===============  ===================================================  ========
+unit             contents                                             estimate
+===============  ===================================================  ========
+ccp_ahb_slave    AHB-Lite slave in ``hclk``, four-phase handshake       600
+ccp_cfg_regs     staging registers of four views, CTRL, STATUS        4,400
+ccp_cfg_seq      commit into 18 configuration beats                   1,000
+ccp_batch_buf    skid registers, two 256x64 SRAMs, batch states       1,800
+ccp_assembler    triangle collector, sent-vertex bits, broadcast,     2,200
+                 credits, slot release
+ccp_merge        four result FIFOs (eight 128x64 macros), alignment,  3,000
+                 view mask, beat sequencer, output pipeline
+clock and reset  H-tree gate and its enable, reset synchronizer,        500
+                 handshake synchronizers
+===============  ===================================================  ========
+
+The estimates are cells after synthesis. Measured counts are given in the
+section "Size".
+
+Batch buffer
+~~~~~~~~~~~~
+
+``u_batch_xy`` holds x and y and ``u_batch_zw`` z and w of all 256
+positions, at address {slot, vertex}, so one access of both macros moves a
+whole position. A batch moves through the states free, filling, closed,
+open (indices being taken), and draining (indices ended, results still in
+the views). A slot is released for refilling only when all four views have
+written the last result beat of the batch's last broadcast primitive into
+their FIFOs, or at once if the batch broadcast none. Every view retires in
+order, so no triangle of the old batch can still read that slot of a view's
+vertex store.
+
+Assembler and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A triangle is broadcast only once all three indices are in and valid. The
+sent-vertex bits (one per local index) mark which vertices have already been
+sent in the batch. A shared position reaches the input register of every
+view within 4 cycles of its batch-buffer read: the SRAM access, the SRAM
+output register, a center register, and the view's input register. The
+center register has one copy per view, placed near that view's pin group,
+and a configuration beat places the view's own word in its copy.
+
+Flow control is by credits. The top holds 6 credits per view, one per entry
+of the view's input queue, and issues a beat only when all four views hold a
+credit, so the views stay in lockstep.
+
+Configuration
+~~~~~~~~~~~~~
+
+Every AHB transfer crosses into the ``clk`` domain by the handshake, so the
+staging registers, CTRL and STATUS are in the core domain and a commit reads
+no other clock domain. The sequencer turns a commit into 18 beats at the
+first batch boundary. A view holds a configuration beat until every earlier
+triangle has sent its header, and then applies it.
+
+Merge
+~~~~~
+
+The merge reads one header from each view's FIFO for every primitive, in
+order, checks that the four echoed tags equal the low bits of its own
+primitive counter, and builds the view mask. It chooses the next view and
+the FIFO read address one cycle ahead, so beats leave without a gap while
+``out_ready`` is high. Each FIFO raises ``res_stop`` toward its view when
+fewer than 8 entries are free, which covers the at most 4 beats that the
+view can still send.
+
+Partition, ``ccp_view``
+-----------------------
+
+===============  ===================================================  ========
+unit             contents                                             estimate
+===============  ===================================================  ========
+ccp_view_queue   input queue of 6 beats, credit return, framing       1,500
+ccp_view_cfg     active matrix, CULL and GUARD (18 words)             1,500
+ccp_fma          one FP32 FMA lane, ``LANES`` instances               6,500
+ccp_view_sched   task window, operand registers, scoreboard, issue   10,000
+ccp_view_store   two 256x64 SRAMs and their ports                     1,000
+ccp_view_cull    outcodes, trivial reject, guard band, facing         1,500
+ccp_view_result  in-order decision table, result beats, res_stop      1,500
+===============  ===================================================  ========
+
+Each lane is a fused multiply-add with 4 pipeline stages. A new vertex is a
+transform task of 16 operations in four dependent chains, and a triangle is
+a determinant task of 9 operations in five dependent steps. The micro-
+architecture of the scheduler is described in :doc:`view`.
+
+Rate
+~~~~
+
+With ``L`` lanes a new vertex takes ``16 / L`` issue cycles and a
+determinant ``9 / L``. At 0.5 new vertices per triangle, the lanes need
+``(8 + 9) / L`` cycles per triangle, which is 8.5 at two lanes and 5.7 at
+three, against the target of 9. One lane would need 17, so ``LANES`` is 2
+or 3. From a new vertex to its triangle's determinant sign takes about 42
+cycles (four dependent transform operations, the store write and reads, and
+five dependent determinant operations at 4 cycles each), so about five
+triangles must be in flight at 9 cycles each. The merge emits four beats
+per kept view, so a triangle kept by all four views takes 16 cycles at the
+output, and a triangle kept by two views 8.
+
+``LANES`` is set after the first synthesis of the whole design to 2 or 3,
+whichever gives a view nearest to 26,000 cells, and it is never overridden
+at the top.
+
+Floorplan
+---------
+
+The top is a rectangle. A horizontal spine across the die at mid-height
+holds all top logic and its SRAMs, and the four views sit above and below it
+in a 2x2 arrangement:
+
+=========  ===========  ===========
+instance   position     orientation
+=========  ===========  ===========
+u_view0    north-west   R0
+u_view1    north-east   MY
+u_view2    south-west   MX
+u_view3    south-east   R180
+=========  ===========  ===========
+
+A view has all its pins on its south edge, grouped toward its east end. In
+these orientations every pin edge faces the spine and every pin group sits
+toward the die's vertical center line. The channels between the views,
+north and south of the center, are plain channels of at most 12 um. The
+south channel carries the clock from the mid-south pin, the AHB bus and the
+scan ports to the spine.
+
+Data flows west to east along the spine: input skid registers at the west
+edge, the batch SRAMs and the assembler west of center with their pins
+facing east, the broadcast registers and the H-tree root at the center, the
+AHB slave at the mouth of the south channel with the staging registers
+beside it, and the result FIFOs, the merge and the output registers east of
+center. The SRAMs have their pins on the left edge on M4, so each macro is
+oriented with its pins toward the logic that drives it.
+
+The view's outline is 3:2 at 54% starting utilization (standard cells after
+scan insertion plus SRAMs, over the core area). The sizes, their snapping to
+the 0.27 um rows and the track grids, and the die arithmetic are derived in
+:doc:`floorplan`. All dimensions, the view's pin positions and the clock tap
+are defined once, in ``flow/dimensions.tcl``, which both levels' floorplan
+scripts read.
+
+=========  ===========  ==============
+level      signals      supply
+=========  ===========  ==============
+ccp_view   M1 to M5     pins on M5
+ccp_top    M1 to M7     straps M8, M9
+=========  ===========  ==============
+
+The top crosses the views on M6 and M7 only, and reaches the views' M5
+supply pins and the SRAMs' grids with via stacks.
+
+Clock tree
+----------
+
+``clk`` enters at mid-south and rises through the south channel to the
+center, where it splits before the H-tree gate, so the top's own registers
+keep a free-running root with their own clock gates. Behind the gate, an
+H-tree on M6 (horizontal bar) and M7 (four legs) reaches one tap per view,
+the view's ``clk`` pin. The H-tree buffers are placed by script at mirrored
+positions with equal loads, and only the nets below the taps are left to the
+tree builder.
+
+===================================  ==========
+quantity                             limit
+===================================  ==========
+tap arrivals at SS, spread           20 ps
+insertion delay, flat                600 ps
+core skew, flat over both levels     100 ps
+===================================  ==========
+
+The top's registers are balanced to the views' registers. The gate stops the
+H-tree's own power at idle. Its registered enable is held on during a core
+reset and for 4 cycles after it, while a batch is filling or open, while the
+sequencer or the broadcast pipeline holds a beat, while a credit counter is
+below full, while a FIFO receives, and while a view asserts ``busy``. It
+closes only after all of these have been false for 4 consecutive cycles, and
+the assembler issues a beat only when the registered enable is already on.
+
+Hold on every top-to-view path is set by 5% OCV on the branches below the
+point where the paths' clocks diverge, about 30 ps at FF on a 300 ps branch,
+which hold buffers repair within 10% of the cell area.
+
+Power
+-----
+
+Standard cells use RVT and LVT, and SLVT on at most 35% of the cells. The
+idle power (standard cells, no batch in flight, H-tree included) is at most
+15% of the full-load power. The static IR drop limit of 3% per rail is
+shared between the levels, whose drops add: 1% in a view and 2% in the top.
+Each 256x64 macro is taken at 4 mW and each 128x64 macro at 2.5 mW. The
+top's analysis includes the power of the four views, at their own full-load
+figure, so the top's straps carry all of the chip's current.
+
+Both SRAM models have only a typical view, so every timing figure that
+involves an SRAM is an estimate and carries a 10% derate.
+
+Sign-off
+--------
+
+Each level is signed off by the installed sign-off command with its own
+configuration, ``signoff/ccp_view.toml`` and ``signoff/ccp_top.toml``, which
+include the specification's limits for that level. The view is run first.
+The top then reads its abstract, Liberty views and GDS. Flat timing of both
+levels with extracted parasitics, tap arrivals, skew, insertion delay,
+hold-buffer area, SLVT share, idle power and the floorplan rules are measured
+by the project's own scripts in ``checks/``.
+
+The throughput target is one triangle per 9 cycles, printed by the workload
+run of the testbench as ``FIGURE cycles_per_triangle``. A second run, in
+which every triangle survives in all four views, prints
+``FIGURE all_views_cycles_per_triangle``, which must be 16.
+
+Size
+----
+
+The specification's estimates are about 14,000 cells for the top's own
+logic, about 26,000 for each view and about 118,000 in total. With the
+scheduler re-estimated at 10,000 cells, a view is about 30,000 cells at two
+lanes.
