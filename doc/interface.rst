@@ -31,8 +31,9 @@ Every link on the west and east edges is sampled on the rising edge of
 ready are 1. A valid signal, once asserted, stays asserted with its data
 unchanged until the transfer takes place.
 
-``rst_n`` is released through a synchronizer, so the core leaves reset two
-to four ``clk`` edges after ``rst_n`` rises. ``pos_ready``, ``idx_ready``
+``rst_n`` is released through a synchronizer and two further register
+stages, so the core leaves reset four to five ``clk`` edges after ``rst_n``
+rises. ``pos_ready``, ``idx_ready``
 and ``out_valid`` are 0 while the core is in reset and in the first cycle
 after it. ``hresetn`` is sampled by ``hclk`` like any other AHB input.
 

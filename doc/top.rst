@@ -1,0 +1,317 @@
+Top level
+=========
+
+``ccp_top`` holds the logic that the four views share: the AHB-Lite slave
+and the configuration registers, the batch buffer, the primitive assembler
+with the broadcast pipeline, the merge with the view FIFOs, and the clock
+and reset logic. Its ports and registers are specified in :doc:`interface`.
+All units but the AHB slave run on the free-running ``clk``. The four views
+run on the gated H-tree clock.
+
+=================  =================  ==============================================
+instance           module             function
+=================  =================  ==============================================
+``u_clock_reset``  ccp_clock_reset    reset synchronizer, H-tree gate and its enable
+``u_ahb_slave``    ccp_ahb_slave      AHB-Lite slave in ``hclk``, handshake
+``u_cfg_regs``     ccp_cfg_regs       core side of the handshake, staging
+                                      registers, CTRL, STATUS
+``u_cfg_seq``      ccp_cfg_seq        commit into configuration beats
+``u_batch_buf``    ccp_batch_buf      position skid, batch SRAMs, slot states
+``u_assembler``    ccp_assembler      index skid, triangles, broadcast, credits,
+                                      slot release
+``u_merge``        ccp_merge          view FIFOs, header cursors, view mask, beat
+                                      sequence, output register
+``u_view0`` to 3   ccp_view           the partition
+=================  =================  ==============================================
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+``ccp_sram_256x64`` (``u_batch_xy``, ``u_batch_zw``), ``ccp_rf_128x64``
+(``u_fifo<v>_lo`` for bits 63:0 and ``u_fifo<v>_hi`` for bits 127:64 of
+view ``v``), ``ccp_clock_gate`` and ``ccp_sync``.
+
+Clocks and resets
+-----------------
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the first two stages of ``ccp_reset_sync`` asynchronously.
+Two plain flip-flops follow them, and the core reset is taken from the last
+one, so the core reset is asserted two ``clk`` edges after ``rst_n`` falls
+and released four or five edges after it rises, both on a clock edge. Every
+register of the top, and the ``rst_n`` port of every view, takes this core
+reset as a synchronous reset. With ``test_mode`` at 1 the core reset is
+``rst_n`` itself.
+
+A register ``core_up`` follows the core reset by one cycle. ``pos_ready``
+and ``idx_ready`` are loaded only while it is 1, so both are 0 during the
+core reset and in the first cycle after it.
+
+H-tree gate
+~~~~~~~~~~~
+
+``u_clock_reset/u_htree_gate`` gates the clock of all four views. Its
+enable ``htree_on`` is a register that is set during the core reset and
+whenever one of these holds in the cycle before:
+
+* a batch slot is not free, or the position skid holds a position,
+* the assembler holds an index, a triangle or a beat, or a credit count is
+  below 6,
+* a commit is pending,
+* a view FIFO is receiving, or holds part of a primitive,
+* a view asserted ``busy`` (registered in the top).
+
+``htree_on`` falls after 4 consecutive cycles in which none holds, so it
+also stays on for 4 cycles after the core reset. The assembler issues a
+beat only in a cycle in which ``htree_on`` is already 1, and the beat keeps
+it on until the views have taken it. A view drives ``bc_credit`` and
+``res_valid`` only while ``busy`` is 1, so the gate never stops a view
+output in the middle of a pulse. The gate cell's test enable is
+``test_mode``, which opens it in scan mode.
+
+Configuration path
+------------------
+
+Handshake
+~~~~~~~~~
+
+Every NONSEQ or SEQ transfer that selects the slave crosses into the
+``clk`` domain by a four-phase handshake. The slave loads the held address,
+write flag and write data, raises ``request`` one ``hclk`` cycle later, and
+waits for the synchronized ``acknowledge``. The core side synchronizes
+``request``, copies the held registers into its command registers, performs
+the access, and raises ``acknowledge`` together with the response and the
+read data, which stay unchanged until the next access. Address bits 1:0
+are ignored.
+
+==================  =========  =================================================
+signal              domain     meaning
+==================  =========  =================================================
+``request``         hclk       an access is held, reset by ``hresetn``
+``hold_address``    hclk       word address (``haddr[11:2]``), never reset
+``hold_write``      hclk       write flag, never reset
+``hold_wdata``      hclk       write data, never reset
+``acknowledge``     clk        the access is done, follows ``request``
+``error``           clk        response of the last access
+``read_data``       clk        read data of the last access
+``reset_flag``      clk        a core reset that the slave has not yet seen
+``reset_seen``      hclk       the slave has seen ``reset_flag``
+==================  =========  =================================================
+
+The slave's states are:
+
+=============  ===============================================================
+state          action
+=============  ===============================================================
+READY          ``hreadyout`` is 1. An address phase with a word size moves to
+               DRAIN, any other size to ERROR_END.
+DRAIN          Waits until the drain count is 0 and the synchronized
+               ``acknowledge`` is 0, then loads the held registers.
+RAISE          Raises ``request``.
+WAIT_ACK       On the synchronized ``acknowledge``, lowers ``request`` and
+               ends the transfer, or moves to ERROR_END on an error.
+ERROR_END      Second cycle of an ERROR response.
+=============  ===============================================================
+
+The core refuses an access (ERROR response, no change) when it is a write
+to a staging register or CTRL while a commit is pending, or when it arrives
+while ``reset_flag`` is 1 and ``reset_seen`` has not yet reached the core.
+A request that the core sees during the core reset is answered with an
+error at once, because ``acknowledge`` keeps following ``request`` through
+the reset.
+
+AHB reset
+~~~~~~~~~
+
+``hresetn`` resets ``request`` and the slave's state but not the held
+registers, so a request that it cuts finds its address and data unchanged
+and lands whole or not at all. The drain count is set to 8 by ``hresetn``.
+The core sees the fall of ``request`` within three ``clk`` cycles, and an
+``acknowledge`` that it raised for the old request falls one cycle later,
+at most 4.5 ns after the reset. That fall reaches the slave within three
+``hclk`` cycles (7.5 ns). The drain of 8 ``hclk`` cycles (20 ns) covers
+both, also at ``clk`` periods up to 2 ns, so no transfer after the reset
+takes an old acknowledge. The first address phase after ``hresetn`` is
+accepted at once and its data phase waits out the drain.
+
+Core reset
+~~~~~~~~~~
+
+The core reset sets ``reset_flag``. The slave answers it with ``reset_seen``
+only in READY, that is between transfers, and the core clears the flag when
+``reset_seen`` arrives. A transfer in progress when the core reset is
+asserted therefore either took effect before the reset, which cleared it,
+or is refused. A transfer that sees the flag before raising its request
+ends with an ERROR response at once. A transfer that starts after the slave
+has answered the flag is performed normally once the core is out of reset.
+
+Staging registers and STATUS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 matrix words and the CULL and GUARD registers of the four views are
+registers in ``ccp_cfg_regs``, cleared by the core reset. One word
+multiplexer serves both the configuration beats, which get the word of all
+four views at one address, and AHB reads. Its select is a register loaded
+a cycle ahead, because it fans out to every staging bit. A configuration
+beat entering the pipeline has priority, and an access waits for a cycle
+without one. STATUS.BUSY is the OR of the batch buffer, the assembler, the
+sending sequencer, the views' ``busy`` and the merge.
+
+Sequencer
+~~~~~~~~~
+
+A write of CTRL.COMMIT sets COMMIT_PENDING. The sequencer waits until no
+batch is open at the index link and the assembler holds no index or
+triangle, then offers the 18 words in address order, one beat each. The
+assembler gives them priority over triangle beats, so they never fall
+inside a triangle. COMMIT_PENDING falls when the last beat is issued. While
+a commit is pending and no batch is open, ``idx_ready`` is 0.
+
+Batch buffer
+------------
+
+Positions enter a two-entry skid, whose head drives the write data of both
+batch SRAMs. ``pos_ready`` is 1 when the skid will have a free entry in the
+next cycle. A slot moves through these states:
+
+=========  ==============================================  ===================
+state      meaning                                         left by
+=========  ==============================================  ===================
+FREE       empty                                           first position
+FILLING    positions arriving                              ``pos_last`` or the
+                                                           128th position
+CLOSED     complete, indices not yet ended                 ``idx_last`` taken
+ENDED      indices ended, results still in the views       slot release
+=========  ==============================================  ===================
+
+Slots fill in turn. A position is written at address {slot, vertex} of
+``u_batch_xy`` (x, y) and ``u_batch_zw`` (z, w) when the fill slot is FREE
+or FILLING and the assembler does not read in that cycle, so a read always
+wins and the fill waits in the skid.
+
+Assembler
+---------
+
+=============  ==================================  ==============================
+stage          holds                               work
+=============  ==================================  ==============================
+index skid     two indices with their slot         ``idx_ready``
+collector      up to two indices                   range check
+formed         one triangle                        sent-vertex lookup
+current        the triangle being issued           beat select, credits
+issue          one beat                            batch SRAM address
+read           one beat                            SRAM access
+output         one beat and its position           SRAM output register,
+                                                   configuration words
+center         one copy per view                   drives that view's inputs
+=============  ==================================  ==============================
+
+An index is in range when bits 31:7 are 0 and bits 6:0 are below the
+position count of its slot. A triangle is formed from three indices, or
+from one or two when ``idx_last`` ends the batch early, and a formed
+triangle with an index out of range or fewer than three indices is
+discarded and counted in STATUS.DISCARDS. A valid triangle looks up the
+sent-vertex bits of its slot (128 per slot), gets the next primitive ID and
+sets the bits of its indices. A repeated index within one triangle is new
+only at its first use. The sent-vertex bits of a slot are cleared when the
+slot is released.
+
+A beat is issued when ``htree_on`` is 1 and every view holds a credit. The
+credit check is a register computed from the next credit counts. A new
+vertex beat reads the batch SRAMs at the edge that ends the issue stage,
+and the position is registered at the output stage, then in the center
+copies, then in the views' input registers, 4 cycles after the read. The
+center copy of view ``v`` carries bits 32v+31:32v of the configuration
+words in bits 31:0.
+
+Slot release
+~~~~~~~~~~~~
+
+When a batch's last index has been processed, the assembler records the
+low 8 bits ``p`` of the ID of the batch's last broadcast primitive. The
+merge counts, for each view, the primitives whose last result beat (the
+header of a culled triangle, the third vertex of a kept one) has been
+written into the FIFO. The slot is released when, for every view, that
+count minus ``p + 1`` is below 128 modulo 256. Fewer than 128 primitives are
+ever in flight in a view, so the comparison is exact. A batch without a
+broadcast primitive releases its slot at once.
+
+Merge
+-----
+
+Results of each view are registered in the top and written into that
+view's FIFO (128 entries of 128 bits) in the next cycle. ``res_stop`` is
+registered and is 1 when fewer than 8 entries are free. The free count
+takes the oldest entry still needed (by the current or next plan, a queued
+header or the header cursor), one cycle late, so it errs toward fewer free
+entries. The view sends at most 4 beats after ``res_stop`` rises, and one
+more can be in the input register, which the 8 free entries cover.
+
+Header cursors
+~~~~~~~~~~~~~~
+
+Each FIFO has a cursor that reads headers ahead into a queue of 4. After
+each header it reads the next entry, on the guess that the view culled the
+triangle. When the header shows KEEP, that read and any read issued in the
+same cycle are dropped and the cursor moves past the three vertex beats.
+So a run of culled triangles is read at one header per cycle. The cursor
+reads only when the FIFO's read port is free of vertex reads and the entry
+has been written in an earlier cycle.
+
+Decision and beat sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When all four queues hold a header, the merge takes them together, builds
+the view mask from the KEEP bits and compares the four tags with the low 8
+bits of its 32-bit primitive counter. A mismatch sets STATUS.TAG_ERROR and
+fails the assertion ``tag_order``. A primitive with an empty mask is
+dropped. Any other becomes the next plan, which holds the primitive ID, the
+mask, each view's flags and header address, and its first view.
+
+The current plan issues one beat per cycle: a header beat built from the
+plan, then the view's three vertex beats read from its FIFO, for each view
+of the mask from view 0 upward. The next view and its FIFO address are
+chosen one cycle ahead, and the next plan is loaded in the cycle of the
+last beat of the current one, so no cycle is lost between views or between
+primitives. Vertex beats of a view start once all three are in its FIFO, by
+a flag that is one cycle old.
+
+Output
+~~~~~~
+
+A beat read from a FIFO reaches the output register two cycles after it is
+issued. The output register and a queue of three behind it give four
+places: one for the beat on the output, two for the beats in flight, and
+one because the count of free places that gates the issue is a register.
+``out_ready`` only enables the load of the output register and moves the
+queue pointers. The output register drives ``out_valid``, ``out_data`` and
+``out_last`` directly.
+
+Size and timing
+---------------
+
+Synthesized at SS (0.63 V, 100 C) against the functional constraints, with
+the views as black boxes, registers kept and the units below kept as
+hierarchy.
+
+===================  ======  ==========  ==================================
+unit                 cells   area (um2)  note
+===================  ======  ==========  ==================================
+ccp_ahb_slave           339        48.2
+ccp_cfg_regs          7,868     1,156.1  2,336 staging bits
+ccp_cfg_seq              44         5.2
+ccp_batch_buf         1,043     1,525.0  two 256x64 macros
+ccp_assembler         4,809       692.3  256 sent-vertex bits
+ccp_merge             7,752     3,321.9  eight 128x64 macros
+ccp_clock_reset          41         6.3
+top level glue           15         0.7
+total                21,911     6,755.9  5,838 registers
+===================  ======  ==========  ==================================
+
+The estimate of the layout meets the 1.111 ns clock with 7 ps to spare.
+With ideal clocks and wires by fanout alone, before any buffering, the
+worst slack is -57 ps, on the enable of the index skid behind
+``idx_valid`` (450 ps input delay), whose fanout of 43 and 56 is left to
+repair. Both macro models are typical-only, so every path through them is
+an estimate that carries a 10% derate. The synthesized netlist is proved
+equal to the RTL with the views as black boxes.

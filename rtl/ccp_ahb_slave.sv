@@ -1,0 +1,166 @@
+module ccp_ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic [31:0] hrdata,
+  output logic        hresp,
+  output logic        request,
+  output logic [9:0]  hold_address,
+  output logic        hold_write,
+  output logic [31:0] hold_wdata,
+  input  logic        acknowledge,
+  input  logic        core_error,
+  input  logic [31:0] core_rdata,
+  input  logic        reset_flag,
+  output logic        reset_seen
+);
+
+  // The core sees a request cut by hresetn fall within three clk cycles and
+  // drops its acknowledge a cycle later, which the slave sees within three
+  // hclk cycles. Eight hclk cycles cover that for clk periods up to 2 ns, so
+  // no transfer after hresetn takes an old acknowledge.
+  localparam int DRAIN_CYCLES = 8;
+
+  typedef enum logic [2:0] {
+    READY,
+    DRAIN,
+    RAISE,
+    WAIT_ACK,
+    ERROR_END
+  } state_t;
+
+  state_t     state;
+  logic [3:0] drain_count;
+  logic [9:0] address_q;
+  logic       write_q;
+  logic       acknowledge_sync;
+  logic       reset_flag_sync;
+  logic       start;
+  logic       launch;
+
+  ccp_sync u_acknowledge_sync (
+    .clk (hclk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  ccp_sync u_reset_flag_sync (
+    .clk (hclk),
+    .d   (reset_flag),
+    .q   (reset_flag_sync)
+  );
+
+  assign start = hready && hsel && htrans[1];
+  assign launch = state == DRAIN && drain_count == 4'd0 && !acknowledge_sync
+                  && !(reset_flag_sync && !reset_seen);
+
+  // A core reset is acknowledged only between transfers. Until then the core
+  // refuses every request, so a transfer that meets the reset either took
+  // effect before it or ends in an error. A transfer that has not yet raised
+  // its request ends in an error at once.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_seen <= 1'b0;
+    end else if (reset_flag_sync && state == READY) begin
+      reset_seen <= 1'b1;
+    end else if (!reset_flag_sync) begin
+      reset_seen <= 1'b0;
+    end
+  end
+
+  // drain after reset
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      drain_count <= 4'(DRAIN_CYCLES);
+    end else if (drain_count != 4'd0) begin
+      drain_count <= drain_count - 4'd1;
+    end
+  end
+
+  // address phase
+  always_ff @(posedge hclk) begin
+    if (state == READY && start) begin
+      address_q <= haddr[11:2];
+      write_q <= hwrite;
+    end
+  end
+
+  // Held toward the core and never reset, so that a request cut by hresetn
+  // still finds its address and data unchanged.
+  always_ff @(posedge hclk) begin
+    if (launch) begin
+      hold_address <= address_q;
+      hold_write <= write_q;
+      hold_wdata <= hwdata;
+    end
+  end
+
+  // data phase
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      state <= READY;
+      request <= 1'b0;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+    end else begin
+      case (state)
+        READY: begin
+          if (start && hsize != 3'b010) begin
+            state <= ERROR_END;
+            hreadyout <= 1'b0;
+            hresp <= 1'b1;
+          end else if (start) begin
+            state <= DRAIN;
+            hreadyout <= 1'b0;
+            hresp <= 1'b0;
+          end else begin
+            hreadyout <= 1'b1;
+            hresp <= 1'b0;
+          end
+        end
+        DRAIN: begin
+          if (reset_flag_sync && !reset_seen) begin
+            state <= ERROR_END;
+            hresp <= 1'b1;
+          end else if (launch) begin
+            state <= RAISE;
+          end
+        end
+        RAISE: begin
+          state <= WAIT_ACK;
+          request <= 1'b1;
+        end
+        WAIT_ACK: begin
+          if (acknowledge_sync && core_error) begin
+            state <= ERROR_END;
+            request <= 1'b0;
+            hresp <= 1'b1;
+          end else if (acknowledge_sync) begin
+            state <= READY;
+            request <= 1'b0;
+            hreadyout <= 1'b1;
+          end
+        end
+        default: begin
+          state <= READY;
+          hreadyout <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // read data, held by the core until the request falls
+  always_ff @(posedge hclk) begin
+    if (state == WAIT_ACK && acknowledge_sync && !hold_write) begin
+      hrdata <= core_rdata;
+    end
+  end
+
+endmodule

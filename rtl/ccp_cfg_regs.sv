@@ -1,0 +1,207 @@
+module ccp_cfg_regs
+  import ccp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         request,
+  input  logic [9:0]   hold_address,
+  input  logic         hold_write,
+  input  logic [31:0]  hold_wdata,
+  output logic         acknowledge,
+  output logic         error,
+  output logic [31:0]  read_data,
+  output logic         reset_flag,
+  input  logic         reset_seen,
+  input  logic         status_busy,
+  input  logic         commit_pending,
+  input  logic         tag_error,
+  input  logic [15:0]  discards,
+  output logic         commit,
+  input  logic         beat_next,
+  input  logic [4:0]   beat_next_address,
+  output logic [127:0] beat_words
+);
+
+  localparam logic [9:0] WORD_CTRL   = ADDR_CTRL[11:2];
+  localparam logic [9:0] WORD_STATUS = ADDR_STATUS[11:2];
+
+  logic [3:0][15:0][31:0] matrix;
+  logic [3:0][3:0]        cull;
+  logic [3:0][3:0]        guard;
+
+  logic        request_sync;
+  logic        reset_seen_sync;
+  logic        execute;
+  logic        command_stale;
+  logic [9:0]  command_address;
+  logic        command_write;
+  logic [31:0] command_wdata;
+
+  logic        view_block;
+  logic [1:0]  view;
+  logic [4:0]  word;
+  logic        is_matrix;
+  logic        is_cull;
+  logic        is_guard;
+  logic        is_ctrl;
+  logic        is_status;
+  logic        refused;
+  logic        perform;
+  logic        write_now;
+  logic [4:0]  word_select;
+  logic        select_command;
+  logic [31:0] status;
+  logic [31:0] read_value;
+
+  ccp_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  ccp_sync u_reset_seen_sync (
+    .clk (clk),
+    .d   (reset_seen),
+    .q   (reset_seen_sync)
+  );
+
+  // Raised by every core reset and held until the AHB side has seen it
+  // between two transfers. Requests that the core takes before that are
+  // refused, so none that began before the reset lands after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_flag <= 1'b1;
+    end else if (reset_seen_sync) begin
+      reset_flag <= 1'b0;
+    end
+  end
+
+  // Through a core reset the acknowledge keeps following the request, so a
+  // request that meets the reset is answered once, with an error and no effect.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      execute <= 1'b0;
+      acknowledge <= request_sync;
+    end else if (perform) begin
+      execute <= 1'b0;
+      acknowledge <= 1'b1;
+    end else if (!execute && request_sync && !acknowledge) begin
+      execute <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // command, taken from the held AHB registers once the request is stable
+  always_ff @(posedge clk) begin
+    if (rst_n && !execute && request_sync && !acknowledge) begin
+      command_address <= hold_address;
+      command_write <= hold_write;
+      command_wdata <= hold_wdata;
+      command_stale <= reset_flag && !reset_seen_sync;
+    end
+  end
+
+  // decode
+  assign view_block = command_address[9:7] == 3'd0;
+  assign view = command_address[6:5];
+  assign word = command_address[4:0];
+  assign is_matrix = view_block && !word[4];
+  assign is_cull = view_block && word == 5'(CFG_ADDR_CULL);
+  assign is_guard = view_block && word == 5'(CFG_ADDR_GUARD);
+  assign is_ctrl = command_address == WORD_CTRL;
+  assign is_status = command_address == WORD_STATUS;
+  assign refused = command_stale
+                   || (command_write && commit_pending && (is_matrix || is_cull || is_guard || is_ctrl));
+
+  // The word multiplexer serves the configuration beats first and AHB
+  // accesses in the cycles between them. Its select is a register, loaded a
+  // cycle ahead, because it fans out to every staging bit.
+  always_ff @(posedge clk) begin
+    if (beat_next) begin
+      word_select <= beat_next_address;
+    end else begin
+      word_select <= word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_command <= 1'b0;
+    end else begin
+      select_command <= execute && !beat_next;
+    end
+  end
+
+  assign perform = execute && select_command;
+  assign write_now = perform && command_write && !refused;
+  assign commit = rst_n && write_now && is_ctrl && command_wdata[0];
+
+  // staging registers
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 4; v++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (!rst_n) begin
+          matrix[v][k] <= '0;
+        end else if (write_now && is_matrix && view == 2'(v) && word[3:0] == 4'(k)) begin
+          matrix[v][k] <= command_wdata;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 4; v++) begin
+      if (!rst_n) begin
+        cull[v] <= '0;
+        guard[v] <= '0;
+      end else if (write_now && view == 2'(v)) begin
+        if (is_cull) begin
+          cull[v] <= command_wdata[3:0];
+        end
+        if (is_guard) begin
+          guard[v] <= command_wdata[3:0];
+        end
+      end
+    end
+  end
+
+  // read
+  assign status = {discards, 13'd0, tag_error, commit_pending, status_busy};
+
+  always_comb begin
+    read_value = '0;
+    if (is_matrix || is_cull || is_guard) begin
+      read_value = beat_words[32*view +: 32];
+    end else if (is_status) begin
+      read_value = status;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (request_sync && !acknowledge) begin
+        error <= 1'b1;
+      end
+    end else if (perform) begin
+      error <= refused;
+      read_data <= read_value;
+    end
+  end
+
+  // configuration words of all four views at one word address
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      if (!word_select[4]) begin
+        beat_words[32*v +: 32] = matrix[v][word_select[3:0]];
+      end else if (word_select == 5'(CFG_ADDR_CULL)) begin
+        beat_words[32*v +: 32] = {28'd0, cull[v]};
+      end else if (word_select == 5'(CFG_ADDR_GUARD)) begin
+        beat_words[32*v +: 32] = {28'd0, guard[v]};
+      end else begin
+        beat_words[32*v +: 32] = '0;
+      end
+    end
+  end
+
+endmodule
