@@ -1,0 +1,310 @@
+Floorplan
+=========
+
+Both levels are floorplanned from one set of numbers in
+``flow/dimensions.tcl``: the view's outline, core and pin positions, the
+top's die, spine, channels and pins, the SRAM places at both levels and the
+clock taps. The view's floorplan script, the top's floorplan script and the
+floorplan check all read that file, as the SiliconCompiler ZeroSoC
+floorplanning tutorial (sections 1.4 and 1.7) does for its core and pad
+ring. Every size below is computed there and printed by the floorplan
+scripts.
+
+All sizes are snapped to the kit's grids:
+
+==========  ========  ===============================================
+grid        pitch     used for
+==========  ========  ===============================================
+row         0.27 um   heights of the view and the spine
+site        0.054 um  core widths
+M1 and M3   0.036 um  core origins (with the site: 0.108 um)
+M4          0.048 um  SRAM bases, so that their M4 pins are on tracks
+M5          0.048 um  view pins, view origins and view widths
+M7          0.064 um  ``clk`` and the test pins of the top
+==========  ========  ===============================================
+
+Partition ``ccp_view``
+----------------------
+
+Outline
+~~~~~~~
+
+The outline is 3:2 (width to height) at 54% starting utilization, counted
+as the standard cells after scan insertion and the two vertex-store SRAMs
+over the core area.
+
+====================================  ====================================
+quantity                              value
+====================================  ====================================
+cells of the first synthesis          33,131, of them 6,479 flops
+cell area after scan insertion        5,072.5 um2
+SRAMs (2 x 16.72 x 42.0)              1,404.5 um2
+core area at 54%                      11,994 um2
+core margins                          1.08 um south, 0.54 um elsewhere
+outline before snapping               135.890 x 90.593 um
+outline                               135.912 x 90.720 um (336 rows)
+core                                  134.784 x 89.100 um (330 rows)
+utilization of the snapped core       53.9%
+====================================  ====================================
+
+The floorplan script prints the cell area of the netlist that it reads, with
+every flop counted as a scan flop, next to the planned figure. The floorplan
+check fails when the starting utilization is more than 4 points off 54%, so
+a later synthesis that grows or shrinks the view cannot pass unnoticed. The
+figure in ``flow/dimensions.tcl`` is then updated and both levels are
+floorplanned again.
+
+The outline height is the margins plus the core height for a 3:2 outline,
+rounded to whole rows. The width is rounded to an odd number of half M5
+pitches (0.024 um). The view's M5 tracks start 0.012 um from its west
+edge, so this width makes the set of M5 tracks symmetric about the view's
+centre line: a copy flipped east to west (``MY``, ``R180``) then has its
+pins and supply straps on the top's M5 tracks as an unflipped copy does. The core's
+east margin takes up the rounding to whole sites.
+
+SRAMs
+~~~~~
+
+``u_store_zw`` (mirrored, ``MY``) and ``u_store_xy`` (``R0``) sit in the
+north-west corner with their pin edges facing each other across a 12.96 um
+channel, which holds the store's address, write-data and read registers and
+leaves room for the hold buffers that the SRAM inputs need. Rows are cut
+2.0 um around each SRAM.
+
+=============  ===========  =================  ===========
+instance       orientation  lower-left corner  pins face
+=============  ===========  =================  ===========
+u_store_zw     MY           2.592, 46.176      east
+u_store_xy     R0           32.292, 46.176     west
+=============  ===========  =================  ===========
+
+Pins
+~~~~
+
+All 291 pins are on M5 on the south edge, on every second M5 track
+(0.096 um), in one group that ends 3 um from the east edge. ``clk``, the
+view's clock tap, is in the middle of the group with one free step on each
+side. West of it lie the broadcast inputs, east of it the credit, the
+result bus, ``busy``, the reset and the test pins:
+
+=================  ======================================================
+side of ``clk``    pins, from ``clk`` outward
+=================  ======================================================
+west (147)         ``bc_valid``, ``bc_kind``, ``bc_prim``, ``bc_index``,
+                   ``bc_position``
+east (143)         ``bc_credit``, ``res_valid``, ``res_data``,
+                   ``res_stop``, ``busy``, ``rst_n``, ``scan_en``,
+                   ``test_mode``, ``scan_in``, ``scan_out``
+=================  ======================================================
+
+The group spans 104.844 to 132.876 um, and ``clk`` is at 119.052 um,
+0.19 um east of the group's middle because the halves differ by four pins.
+The supply pins are the view's M5 straps.
+
+Top ``ccp_top``
+---------------
+
+Die
+~~~
+
+The die is two columns of views around the north and south channels, and
+two rows of views around the spine:
+
+===============  =====================================================
+dimension        value
+===============  =====================================================
+width            2 x 2.16 + 2 x 135.912 + 10.008 = 286.152 um, with the
+                 core rounded up to whole sites: 286.200 um
+height           2 x 2.16 + 2 x 90.72 + 46.17 = 231.930 um
+spine            46.17 um (171 rows), 92.880 to 139.050 um
+channels         10.008 um wide (138.072 to 148.080 um), 90.72 um long
+centre           143.076, 115.965
+===============  =====================================================
+
+The sums of the first estimate (2 x 82 + 48 um and 2 x 122 + 12 um, finding
+R12 in :doc:`design_review`) give neither whole rows nor views on the M5
+grid, so the die is computed from the snapped view outline instead.
+
+The margins of 2.16 um are on the row, site and M5 grids, so the west views
+start on an M5 track. The channel width is an odd number of half M5
+pitches, which puts the east views on the grid too. The spine must hold the
+batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um) and the top's logic.
+The first synthesis of the top has 3,591.5 um2 of cells after scan insertion
+(21,843 cells, 5,795 of them flops). At 60% utilization beside the SRAMs and
+FIFOs with their halos, it needs 45.19 um, so the SRAMs set the spine at
+46.17 um. With all macros the spine starts at 55.7% utilization. The core
+of the top is the spine alone: the rows beside the views are removed, so the
+channels carry wires only.
+
+Views and clock taps
+~~~~~~~~~~~~~~~~~~~~
+
+=========  ===========  =================  ==================
+instance   orientation  lower-left corner  ``clk`` tap
+=========  ===========  =================  ==================
+u_view0    R0           2.160, 139.050     121.212, 139.050
+u_view1    MY           148.080, 139.050   164.940, 139.050
+u_view2    MX           2.160, 2.160       121.212, 92.880
+u_view3    R180         148.080, 2.160     164.940, 92.880
+=========  ===========  =================  ==================
+
+Every view's pin edge lies on the spine, and the four taps are mirror images
+about the die centre, 21.864 um to either side of it and on the spine's two
+edges. The broadcast and result groups lie between 8.0 and 36.1 um of the
+vertical centre line. A view's broadcast pins have the same x as those of
+the view across the spine, so each broadcast bit can run straight down one
+M5 track from the north view to the south one.
+
+SRAMs
+~~~~~
+
+The batch SRAMs stand west of the centre, both mirrored so that their pins
+face east toward the assembler. The result FIFOs stand east of the centre in
+one pair per view, ``u_fifo<v>_lo`` mirrored and ``u_fifo<v>_hi`` not, so
+that the pins of a pair face each other across a 10.8 um channel of that
+view's address and data logic. Pairs stand back to back, 1.08 um apart.
+
+=============  ===========  =================
+instance       orientation  lower-left corner
+=============  ===========  =================
+u_batch_xy     MY           74.736, 94.944
+u_batch_zw     MY           102.276, 94.944
+u_fifo0_lo     MY           151.092, 99.168
+u_fifo0_hi     R0           170.316, 99.168
+u_fifo1_lo     MY           179.712, 99.168
+u_fifo1_hi     R0           198.936, 99.168
+u_fifo2_lo     MY           208.332, 99.168
+u_fifo2_hi     R0           227.556, 99.168
+u_fifo3_lo     MY           236.952, 99.168
+u_fifo3_hi     R0           256.176, 99.168
+=============  ===========  =================
+
+Pins
+~~~~
+
+=======  ======  =========================================================
+edge     layer   pins
+=======  ======  =========================================================
+west     M4      ``rst_n``, ``pos_*``, ``idx_*``, every second track,
+                 centred on the spine
+east     M4      ``out_*``, every second track, centred on the spine
+south    M5      AHB-Lite (95 pins), every second track, centred on the
+                 south channel
+south    M7      ``clk`` at the centre, ``test_mode``, ``scan_en`` and
+                 ``scan_in`` west of it, ``scan_out`` east of it, every
+                 second track
+=======  ======  =========================================================
+
+All south pins lie within the mouth of the south channel: the AHB pins from
+138.588 to 147.612 um, the M7 pins from 140.112 to 145.744 um.
+
+Power grid
+----------
+
+=========  ======  ================  ========  ===========================
+level      layer   width             pitch     use
+=========  ======  ================  ========  ===========================
+ccp_view   M1, M2  rails             0.54 um   cell rows
+ccp_view   M5      0.12 um           5.4 um    straps, the view's supply
+                                               pins, over the SRAMs' M4
+                                               supply bars
+ccp_top    M1, M2  rails             0.54 um   spine rows
+ccp_top    M5      0.12 um           5.4 um    spine straps, over the SRAMs
+                                               and FIFOs
+ccp_top    M8      1.6 um            21.6 um   straps over the whole die
+ccp_top    M9      1.6 um            21.6 um   straps over the whole die,
+                                               the top's supply pins
+=========  ======  ================  ========  ===========================
+
+The top joins its M8 straps to the views' M5 straps and to its own M5 straps
+by via stacks. The via arrays above M6 are given a cut pitch of 0.078 um
+(M5 to M8) and 0.114 um (M8 to M9), because pdngen's default arrays break
+the kit's via spacing rules there. Both grids pass the connectivity check of
+every supply net at the end of placement.
+
+Scan
+----
+
+The flops of the netlist are replaced by scan flops after the floorplan
+(``SDFHx1`` to ``x3`` for ``DFFHQNx1`` to ``x3``, ``SDFHx4`` with an
+inverter for a ``DFFHQx4``). The reset synchronizer's first stages, whose
+asynchronous clear has no scan twin, stay out of the chains. After a first
+global placement the scan flops of each clock are ordered in a serpentine
+over bands of 20 rows and cut into chains of equal length:
+
+=========  ========  =============  =======================================
+level      chains    clock          ports
+=========  ========  =============  =======================================
+ccp_view   0 to 3    ``clk``        ``scan_in[3:0]``, ``scan_out[3:0]``
+ccp_top    0 to 15   (views)        ``u_view<v>`` chain c on port 4v + c
+ccp_top    16 to 18  ``clk``        ``scan_in[18:16]``, ``scan_out[18:16]``
+ccp_top    19        ``hclk``       ``scan_in[19]``, ``scan_out[19]``
+=========  ========  =============  =======================================
+
+The kit's scan flops have QN only, so each chain inverts at every stage.
+The repairs may also put buffers and inverters between a flop's output and
+the next scan input, so the polarity of a chain is read from the placed
+netlist, not counted from its length. A
+flop whose D comes from a flop of the other clock is the first stage of a
+synchronizer, and is moved away from the end of its chain. The scan outputs,
+tied low in the netlist, are driven from the last flop of their chain
+through a buffer. ``scan_en`` reaches the SE pins through a tree of
+``BUFx4`` buffers with a fanout of at most 24, built by location and kept
+from the later repairs.
+
+Placement
+---------
+
+===============================  ==============  ==============
+setting                          ccp_view        ccp_top
+===============================  ==============  ==============
+signal layers                    M2 to M5        M2 to M7
+target density                   0.62            0.66
+tap cell distance                25 um           25 um
+macro halo                       2.0 um          2.0 um
+===============================  ==============  ==============
+
+Placement is timing driven at SS with the functional constraints. The top
+places the views as blocks, with the abstract and the SS, TT and FF timing
+views written from the placed view, one corner a session, from a copy of the
+view's constraints without ``set_driving_cell``. The abstract blocks M1 to
+M5 over the whole view but for its pins.
+
+Floorplan check
+---------------
+
+``checks/floorplan_check.tcl`` reads a placed DEF, the DEF of the scan
+stage, ``flow/settings.tcl``, ``flow/dimensions.tcl`` and the routing limits
+of the level, and fails on any rule below. ``make floorplan-check`` runs it
+on both placed levels, and CI on the placed view.
+
+======================  ===================================================
+rule                    holds
+======================  ===================================================
+outline                 die and core as planned, and the view at 3:2
+macro                   every SRAM and view fixed at its planned place and
+                        orientation
+macro_pins              SRAM pin edges facing their logic, view pin edges
+                        on the spine
+halo                    no cell within 2.0 um of a macro
+channels                no logic cell in the channels between the views
+start_utilization       cells after scan insertion and SRAMs over the core
+                        within 4 points of the plan
+placed_utilization      at most 70%
+pins, pin_sides         every port at its planned place, on its edge
+clock_pin               ``clk`` in the middle of the view's pin group, or at
+                        the centre of the top's south edge
+routing_layer           the flow's top layer equal to the level's limit
+signal_layers           no signal pin or wire above the limit
+supply_layers           supply pins on the limit's supply layer, no grid
+                        above it
+view_keepout            the view abstract blocks M1 to M5 over its outline
+view_pin_tracks         every view pin on one of the top's M5 tracks
+scan_flops              no plain flop left
+chain_N                 each chain from its scan input through one clock's
+                        flops to its scan output, not ending on a
+                        synchronizer's first stage
+chains_cover            every scan flop on a chain
+scan_enable             every SE pin on the ``scan_en`` tree, no net of it
+                        over the planned fanout
+======================  ===================================================

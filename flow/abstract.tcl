@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $results_dir/4_place.odb
+
+# The timing views come from a copy of the SDC without set_driving_cell,
+# because a driving cell on clk would be counted into every arc of the view.
+set sdc_in [open $::env(SDC_FILE)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set kept {}
+set dropped 0
+foreach line [split $sdc_text \n] {
+  if {[string match *set_driving_cell* $line]} {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+set abstract_sdc $results_dir/abstract_${lib_corner}.sdc
+set sdc_out [open $abstract_sdc w]
+puts $sdc_out [join $kept \n]
+close $sdc_out
+puts "abstract: $dropped set_driving_cell lines left out of $abstract_sdc"
+
+read_sdc $abstract_sdc
+source $SET_RC_TCL
+estimate_parasitics -placement
+
+# One corner a session, so that each view has its own corner's delays.
+write_timing_model -library_name ccp_view_${lib_corner} -cell_name ccp_view \
+  $results_dir/ccp_view_${lib_corner}.lib
+
+# The abstract blocks M1 to M5 over the whole view but for the pins, so the
+# top routes over it on M6 and M7 only.
+if {$corner eq "WC"} {
+  write_abstract_lef -bloat_occupied_layers $results_dir/ccp_view.lef
+}

@@ -1,0 +1,99 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $results_dir/3_pdn.odb
+
+# A constraint that matches nothing is only a warning, so any warning while
+# the constraints are read stops the run.
+utl::teeStringBegin
+read_sdc $::env(SDC_FILE)
+if {[string match *WARNING* [utl::teeStringEnd]]} {
+  error "the constraints do not read clean"
+}
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
+  -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# first placement, for the scan order
+global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED -skip_routability
+source $flow_dir/scan_stitch.tcl
+
+# timing-driven placement
+global_placement -timing_driven -routability_driven -skip_initial_place \
+  -density $PLACE_DENSITY -random_seed $PLACE_SEED
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# supplies and constraints
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+utl::teeStringBegin
+check_setup -verbose
+if {[string trim [utl::teeStringEnd]] ne ""} {
+  error "check_setup finds unconstrained or unclocked pins"
+}
+
+write_db $results_dir/4_place.odb
+write_def $results_dir/4_place.def
+
+# reports
+set report $results_dir/4_place
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report.setup.rpt
+report_failing_paths -format tsv -slack_max 100 -max_count 200 -file $report.critical.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+report_design_area > $report.area.rpt
+set place_wns [worst_slack -max]
+set place_tns [total_negative_slack -max]
+
+global_route -allow_congestion -verbose -congestion_report_file $report.congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 1 > $report.setup_grt.rpt
+set grt_wns [worst_slack -max]
+set grt_tns [total_negative_slack -max]
+
+# Utilization counts cells, taps and SRAMs over the box of the rows, which
+# at the top is the spine.
+set block [ord::get_db_block]
+set rows_x0 {}
+set rows_y0 {}
+set rows_x1 {}
+set rows_y1 {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows_x0 [$box xMin]
+  lappend rows_y0 [$box yMin]
+  lappend rows_x1 [$box xMax]
+  lappend rows_y1 [$box yMax]
+}
+set core_area [expr {([tcl::mathfunc::max {*}$rows_x1] - [tcl::mathfunc::min {*}$rows_x0]) \
+  * ([tcl::mathfunc::max {*}$rows_y1] - [tcl::mathfunc::min {*}$rows_y0]) / 1e6}]
+set cell_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "ccp_view"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+puts [format "place: utilization %.1f%%, %.1f um2 of cells and SRAMs over %.1f um2" \
+  [expr {100 * $cell_area / $core_area}] $cell_area $core_area]
+puts [format "place: %d cells, %.1f%% SLVT" $cells [expr {100.0 * $slvt / $cells}]]
+puts [format "place: setup wns %.1f ps, tns %.1f ps (placement), wns %.1f ps, tns %.1f ps (global route)" \
+  $place_wns $place_tns $grt_wns $grt_tns]
+if {$grt_wns < $SETUP_SLACK_GOAL_PS} {
+  puts "place: warning: worst setup slack is below the goal of $SETUP_SLACK_GOAL_PS ps"
+}

@@ -1,0 +1,106 @@
+include tools/layout.mk
+
+OPENROAD ?= openroad
+PLACE_SEED ?= 1
+
+ccp_view_PLACED_DEF := build/ccp_view/4_place.def
+ccp_top_PLACED_DEF := build/ccp_top/4_place.def
+VIEW_ABSTRACT := build/ccp_view/ccp_view.lef $(foreach corner,SS TT FF,build/ccp_view/ccp_view_$(corner).lib)
+
+FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/dimensions.tcl
+
+# $(call layout_stage,LEVEL,SCRIPT,STAGE) runs one stage script of a level.
+define layout_stage
+DESIGN_NAME=$(1) RESULTS_DIR=build/$(1) SYNTH_NETLIST_FILES=$($(1)_NETLIST) \
+	SDC_FILE=constraints/$(1)_func.sdc NUM_CORES=$(THREADS) CORNER=$(or $(4),WC) PLACE_SEED=$(PLACE_SEED) \
+	$(PNR) flow/$(2).tcl > build/$(1)/$(3).log 2>&1 \
+	|| { tail -n 20 build/$(1)/$(3).log; exit 1; }
+endef
+
+# $(call picture,LEVEL,STAGE) draws a stage's DEF.
+define picture
+QT_QPA_PLATFORM=offscreen DEF_FILE=build/$(1)/$(2).def IMAGE_FILE=build/$(1)/$(2).png \
+	$(if $(filter ccp_top,$(1)),VIEW_LEF=build/ccp_view/ccp_view.lef) $(OPENROAD) -exit checks/layout_picture.tcl > build/$(1)/$(2).png.log 2>&1 \
+	|| { tail -n 20 build/$(1)/$(2).png.log; exit 1; }
+endef
+
+# floorplan
+build/ccp_view/1_floorplan.sig: $(ccp_view_NETLIST) flow/floorplan_view.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_top/1_floorplan.sig: $(ccp_top_NETLIST) flow/floorplan_top.tcl $(FLOW_COMMON) build/ccp_view/ccp_view.lef FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_view/1_floorplan.odb build/ccp_view/1_floorplan.def &: build/ccp_view/1_floorplan.sig
+	$(call layout_stage,ccp_view,floorplan_view,1_floorplan)
+
+build/ccp_top/1_floorplan.odb build/ccp_top/1_floorplan.def &: build/ccp_top/1_floorplan.sig
+	$(call layout_stage,ccp_top,floorplan_top,1_floorplan)
+
+# scan flops
+build/%/2_scan.sig: build/%/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/%/2_scan.odb build/%/2_scan.def: build/%/2_scan.sig
+	$(call layout_stage,$*,scan_swap,2_scan)
+
+# power grid
+build/ccp_view/3_pdn.sig: build/ccp_view/2_scan.odb flow/pdn_view.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_top/3_pdn.sig: build/ccp_top/2_scan.odb flow/pdn_top.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_view/3_pdn.odb build/ccp_view/3_pdn.def &: build/ccp_view/3_pdn.sig
+	$(call layout_stage,ccp_view,pdn_view,3_pdn)
+
+build/ccp_top/3_pdn.odb build/ccp_top/3_pdn.def &: build/ccp_top/3_pdn.sig
+	$(call layout_stage,ccp_top,pdn_top,3_pdn)
+
+# placement, with the scan chains stitched after the first global placement
+build/%/4_place.sig: build/%/3_pdn.odb constraints/%_func.sdc flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS) $(PLACE_SEED))
+
+build/ccp_top/4_place.sig: build/ccp_view/ccp_view_SS.lib
+
+build/%/4_place.odb build/%/4_place.def: build/%/4_place.sig
+	$(call layout_stage,$*,place,4_place)
+	@grep '^place:' build/$*/4_place.log
+
+# view abstract, one corner a run
+build/ccp_view/abstract.sig: build/ccp_view/4_place.odb constraints/ccp_view_func.sdc flow/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_view/ccp_view_SS.lib build/ccp_view/ccp_view.lef &: build/ccp_view/abstract.sig
+	$(call layout_stage,ccp_view,abstract,5_abstract_SS,WC)
+
+build/ccp_view/ccp_view_TT.lib: build/ccp_view/abstract.sig
+	$(call layout_stage,ccp_view,abstract,5_abstract_TT,TC)
+
+build/ccp_view/ccp_view_FF.lib: build/ccp_view/abstract.sig
+	$(call layout_stage,ccp_view,abstract,5_abstract_FF,BC)
+
+# pictures
+build/%/4_place.png: build/%/4_place.def checks/layout_picture.tcl
+	$(call picture,$*,4_place)
+
+build/%/1_floorplan.png: build/%/1_floorplan.def checks/layout_picture.tcl
+	$(call picture,$*,1_floorplan)
+
+# floorplan and scan rules of a placed level
+FLOORPLAN_CHECK = DESIGN_NAME=ccp_view RESULTS_DIR=build/ccp_view DEF_FILE=$(ccp_view_PLACED_DEF) \
+	$(OPENROAD) -exit checks/floorplan_check.tcl
+
+.PHONY: place-view place-top abstract-view floorplan-check pictures
+
+place-view: $(ccp_view_PLACED_DEF)
+place-top: $(ccp_top_PLACED_DEF)
+abstract-view: $(VIEW_ABSTRACT)
+pictures: build/ccp_view/4_place.png build/ccp_top/4_place.png
+
+floorplan-check: $(ccp_view_PLACED_DEF) $(ccp_top_PLACED_DEF)
+	$(FLOORPLAN_CHECK)
+	DESIGN_NAME=ccp_top RESULTS_DIR=build/ccp_top DEF_FILE=$(ccp_top_PLACED_DEF) \
+		VIEW_LEF=build/ccp_view/ccp_view.lef $(OPENROAD) -exit checks/floorplan_check.tcl
+
+.SECONDARY: $(foreach level,ccp_view ccp_top,$(foreach stage,2_scan 4_place,build/$(level)/$(stage).sig build/$(level)/$(stage).odb build/$(level)/$(stage).def))
