@@ -309,8 +309,10 @@ A view sends no beat in a cycle in which it has seen ``res_stop`` high in
 its input register, so at most 4 beats follow the cycle in which
 ``res_stop`` rises.
 
-``busy`` is 1 in every cycle in which the view holds a beat, a task or a
-result, or drives ``bc_credit`` or ``res_valid``.
+``busy`` is 1 in every cycle in which the view holds a beat in its queue, a
+task or a result, or drives ``bc_credit`` or ``res_valid``. A beat in the
+view's input register is not counted, because the top holds one of its
+credits in that cycle.
 
 Scan
 ----

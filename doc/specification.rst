@@ -174,10 +174,14 @@ With ``L`` lanes a new vertex takes ``16 / L`` issue cycles and a
 determinant ``9 / L``. At 0.5 new vertices per triangle, the lanes need
 ``(8 + 9) / L`` cycles per triangle, which is 8.5 at two lanes and 5.7 at
 three, against the target of 9. One lane would need 17, so ``LANES`` is 2
-or 3. From a new vertex to its triangle's determinant sign takes about 42
-cycles (four dependent transform operations, the store write and reads, and
-five dependent determinant operations at 4 cycles each), so about five
-triangles must be in flight at 9 cycles each. The merge emits four beats
+or 3. With the issue select and the store access registered, a new vertex
+takes about 62 cycles from the queue to its triangle's header, and a
+triangle of reused vertices about 38. The window therefore holds 9
+triangles, of which 5 can hold determinant operands at once. The
+scheduler's cycle model (``model/sched_model.py``) gives 8.77 cycles per
+triangle at two lanes and 7.74 at three on a workload of 0.5 new vertices
+per triangle, and equals the RTL's cycle count on the same workload.
+The merge emits four beats
 per kept view, so a triangle kept by all four views takes 16 cycles at the
 output, and a triangle kept by two views 8.
 
