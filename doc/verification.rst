@@ -1,0 +1,298 @@
+Verification
+============
+
+The top-level testbench ``ccp_top_tb`` drives ``ccp_top`` at its ports and
+checks every output beat, bit for bit, against a reference model of its own.
+It is written from :doc:`interface` and :doc:`arithmetic` alone and never
+looks inside the design, so the four views are tested where they stand, as
+``dut.u_view0`` to ``dut.u_view3``. The same runs serve the RTL, the
+synthesized netlist and the routed netlist.
+
+Reference models
+----------------
+
+Two models implement the same specification and are checked against each
+other.
+
+=====================  ========================================================
+file                   contents
+=====================  ========================================================
+``model/fp32.py``      FMA, product, negation, ordered comparisons and guard
+                       scaling on 32-bit integer words, exact with Python
+                       integers
+``model/ccp_model.py`` the pipe at transaction level: registers and commits,
+                       batches, index checks, discards, primitive IDs,
+                       transform, outcodes, determinant, cull decision and
+                       output beats
+``model/gen_cases.py`` writes the case files of ``tests/cases/`` with the
+                       output that ``ccp_model.py`` expects for each
+``tb/ccp_tb_fp32.sv``  the FMA and comparisons in SystemVerilog, with 160-bit
+                       integer arithmetic
+``tb/ccp_tb_model.sv`` transform, determinant, outcodes, cull decision and
+                       header of one triangle in one view
+``tb/ccp_tb_env.sv``   the bench's state, batch table, register model, link
+                       queues, stimulus generators and case file player
+``tb/ccp_top_tb.sv``   clocks, resets, link drivers, AHB master, output
+                       monitor and the runs
+=====================  ========================================================
+
+Every run first evaluates the bench's FMA on the 4,096 vectors of
+``tests/cases/fma_vectors.hex`` (special values, denormals, overflow, flush
+to zero, exact and near cancellation, random words) and fails on the first
+difference from ``fp32.py``. A run that plays a case file first computes the
+whole case with the bench's model and compares every beat and the discard
+count with the file's ``.expected.hex``. The design is then judged only
+against the bench's model.
+
+The bench's FMA aligns both terms in one 160-bit integer. A term more than
+``2**100`` below the other is replaced by a single bit of its own sign at
+that distance, which leaves the rounded result unchanged.
+
+Link timing and protocol
+------------------------
+
+Every input of the design changes 100 ps after the rising edge of its clock,
+and every output is sampled at the falling edge, so no register of the
+design, behind a clock gate or not, can see an input change at the edge that
+the bench drives it on. ``clk`` takes ``+period_ns`` (1.111 ns when it is
+not given) and ``hclk`` runs at 2.5 ns with an adjustable phase.
+
+The drivers keep a valid signal and its data unchanged until the transfer.
+The monitor fails a run on any of these:
+
+* a beat that differs from the model in data or ``out_last``, or that
+  arrives when the model expects none,
+* ``out_valid`` falling, or ``out_data`` changing, before the beat is taken,
+* ``pos_ready``, ``idx_ready`` or ``out_valid`` not 0 from the fourth
+  ``clk`` edge after ``rst_n`` falls to the third edge after it rises,
+* an AHB ERROR response without its first cycle, ``hresp`` unknown on an
+  OKAY, or an IDLE or BUSY transfer without a zero-wait OKAY,
+* STATUS.TAG_ERROR set, or a reserved STATUS bit set, on any read,
+* an expected beat still missing after the run's time limit.
+
+The specification gives the release latency of the core reset but not its
+assertion latency. The bench allows four edges, as for the release.
+
+Configuration rule
+------------------
+
+The bench writes a commit only after the first index of every batch that it
+has queued has been taken, and it offers the first index of the next batch
+only after the commit's OKAY response. The interface then fixes the batch
+that first uses the new values, so the model takes the configuration of a
+batch from the last commit answered with OKAY before its first index is
+offered. Staging writes update the model only on OKAY.
+
+After an AHB reset that cut a commit write short, the bench keeps a batch
+open, reads STATUS.COMMIT_PENDING and takes the commit as landed when it is
+1. After one that cut a staging write short, it reads the register back and
+accepts the old or the new value, never a third.
+
+Case files
+----------
+
+``python3 model/gen_cases.py`` writes the case files. Each is a list of
+32-bit hexadecimal words after a first line that names the generator, and
+holds a sequence of operations:
+
+=========  =====  ==============================================================
+operation  code   words that follow
+=========  =====  ==============================================================
+END        0      none
+CONFIG     1      72 words, 18 for each view in the order of the register map,
+                  written to the staging registers and committed
+BATCH      2      flags (bit 0: the 128th position closes the batch, no
+                  ``pos_last``), position count, four words (x, y, z, w) for
+                  each position, index count, the indices
+IDLE       3      cycles to wait after every expected beat has left
+HOLD       4      cycles of ``out_ready`` held low, starting at once
+=========  =====  ==============================================================
+
+``NAME.expected.hex`` holds the beat count, the discard count and then each
+beat as ``out_last`` and four data words, bits 31:0 first. ``fma_vectors.hex``
+holds the vector count and then ``a``, ``b``, ``c`` and the result.
+
+========================  =========  =====  ========  ================  ==============
+case                      triangles  beats  discards  new vertices per  views keeping
+                                                      triangle          a triangle
+========================  =========  =====  ========  ================  ==============
+``workload``              2,048      15,864 0         0.50              1.94
+``all_views``             420        6,720  0         0.61              4.00
+``order``                 537        6,364  0         0.24              2.96
+``slot_reuse``            18         288    0         2.00              4.00
+``errors``                38         480    11        1.53              3.16
+========================  =========  =====  ========  ================  ==============
+
+The workload is eight tori of 16 by 8 vertices, one 128-position batch each,
+seen by the headset's four views: two eyes 64 mm apart at a zoom of 1.5 and
+their foveal insets at a zoom of 4. Every view culls back faces, trivially
+rejected and degenerate triangles. Each torus is closed, so about half of its
+triangles face away from a view, and the insets reject those outside their
+narrower frustum. Its triangles come ring by ring, so a triangle brings
+exactly half a new vertex on average.
+
+Runs
+----
+
+A run is selected by ``+test=NAME``, and ``random`` also takes
+``+seed=N``. Each run ends with its last line ``BENCH PASS`` or
+``BENCH FAIL``, and a watchdog fails it after 3 ms of simulated time. At its
+end every run waits for all expected beats, waits 64 cycles and reads STATUS,
+which must show BUSY and COMMIT_PENDING at 0 and DISCARDS equal to the
+model's count. A run that checked no beat fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 14 14
+
+   * - run
+     - what it checks
+     - findings
+     - figures
+   * - ``workload``
+     - The workload case with ``out_ready`` high and no gaps on the input
+       links, then 3 us with no batch in flight.
+     - R7
+     - ``cycles_per_triangle``, ``busy_start_ns``, ``busy_end_ns``,
+       ``idle_start_ns``, ``idle_end_ns``, ``cycles``
+   * - ``all_views``
+     - Flat grids, front-facing and inside every view's frustum, so that all
+       four views keep every triangle.
+     - R7
+     - ``all_views_cycles_per_triangle``
+   * - ``backpressure``
+     - Six random batches with 30% valid gaps on both input links and
+       ``out_ready`` low in random runs of up to 24 cycles and of 200 cycles,
+       an extra 200-cycle stop in mid-traffic, then a batch of 120 triangles
+       behind 400 cycles of ``out_ready`` low.
+     - R9
+     -
+   * - ``commit``
+     - A commit at idle right after reset, then a batch. A commit written
+       with a batch held open and ``out_ready`` low for 300 cycles: STATUS
+       shows BUSY and COMMIT_PENDING, staging and CTRL writes get ERROR and
+       change nothing. A commit at idle while a closed batch waits for its
+       first index. Four commits that flip CULL (back faces culled or kept)
+       and GUARD between batches whose boundary triangles are back-facing,
+       have a vertex at x = 3w and are written while the earlier batch is
+       held open.
+     - R2, R3, R9, R10
+     -
+   * - ``core_reset``
+     - A core reset in the middle of a four-beat group, with reads and
+       writes on the bus across it, every access started 30 ns or more into
+       the reset answered with ERROR. After the release a position, an index,
+       an output header and an AHB write are offered at once, and the write
+       must be answered with OKAY within 40 ns. A reset at a random point
+       under backpressure, then four resets asserted and released at
+       different phases of ``clk``, then a new configuration. After every
+       reset the model starts from cleared registers and primitive ID 0.
+     - R11, S4
+     - ``core_reset_position_cycles``, ``core_reset_index_cycles``
+   * - ``ahb_reset``
+     - An AHB reset alone in mid-traffic. AHB resets one to six ``hclk``
+       cycles after a staging write starts, at six phases of ``hclk`` against ``clk``, each
+       followed by a write and read-back in the first cycle after
+       ``hresetn`` rises. AHB resets during a commit's configuration beats,
+       checked by the next batch. AHB resets one to five cycles after a commit
+       write starts while a batch is held open, resolved by STATUS.
+     - R4, R8, S1
+     -
+   * - ``errors``
+     - ERROR on byte, halfword and doubleword transfers, unused addresses
+       reading 0, unused CULL and GUARD bits, IDLE, BUSY and SEQ transfers.
+       Then the errors case: indices at or above the count and with bits
+       above 6 set, incomplete last triangles, batches with no valid
+       triangle followed by normal batches and a commit, a one-position
+       batch, a 128-position batch closed by count followed by the batch
+       its 129th position opens, NaN, infinite and denormal positions and
+       matrix words, repeated and collinear vertices, and GUARD 15 on a
+       w of ``2**120``.
+     - R5, S3
+     -
+   * - ``slot_reuse``
+     - Batches A (4 positions, ending with a triangle that uses vertex 3),
+       B (one triangle) and C (refilling A's slot), once with ``out_ready``
+       high and once behind 200 cycles of ``out_ready`` low. Then a
+       one-triangle batch after 20 idle cycles and two more batches, each
+       after 20 idle cycles.
+     - R1, R2
+     -
+   * - ``order``
+     - Batches of 16, 40 and 72 positions in which every triangle with a new
+       vertex is followed by two to five triangles of reused vertices, with
+       different cull settings in each view, so that the view masks vary.
+     - R6
+     -
+   * - ``random``
+     - Fourteen batches of 1 to 128 positions and 1 to 90 triangles (some of
+       128 closed by count), random out-of-range indices and incomplete
+       tails, random configurations committed between batches, random gaps
+       and backpressure, STATUS reads and idle periods. Seeds 1, 2 and 3.
+     - R5, R10
+     -
+
+Figures
+-------
+
+``cycles_per_triangle`` is measured in steady state from the output headers.
+With ``P`` primitives broadcast in the run, the bench takes the first header
+of the first primitive whose ID is at least ``P/8``, and the first of the
+first primitive whose ID is at least ``7P/8``. The figure is the number of
+``clk`` cycles between the two headers divided by the difference of their
+IDs, which leaves out the filling and draining of the pipe.
+``all_views_cycles_per_triangle`` is measured the same way in the
+``all_views`` run, where the output link carries 16 beats for every
+primitive.
+
+The busy window of the workload runs from the first index transfer
+(``busy_start_ns``) to the last beat (``busy_end_ns``). The idle window
+starts 200 cycles after the last beat, which lets the H-tree gate close, and
+lasts 3 us with no batch in flight. ``cycles`` is the number of ``clk``
+cycles from the first index to the last beat.
+
+Measured on the RTL, with Verilator 5.046:
+
+=====================================  ==========  ======
+figure                                 measured    goal
+=====================================  ==========  ======
+``cycles_per_triangle``                8.74        9.0
+``all_views_cycles_per_triangle``      16.00       16.0
+``cycles`` (workload)                  17,960
+``core_reset_position_cycles``         6
+``core_reset_index_cycles``            9
+twelve runs, wall time                 about 5 s   40 s
+=====================================  ==========  ======
+
+Running
+-------
+
+The sign-off command builds the bench with Verilator and runs the plusargs
+listed in ``designs/ccp_top.json``. ``make bench`` runs the same list in the
+simulator in four states, ``make bench-random-start`` runs it from random
+register states in ``ccp_top`` and ``make bench-run RUN='+test=commit'``
+runs one (:file:`tools/README.rst` gives the commands). The case files are
+written again by ``python3 model/gen_cases.py`` and must be committed with
+any change to the generator or the models.
+
+Limits
+------
+
+* Credits, FIFO counts and the H-tree gate are not visible at the ports.
+  The checks that R2 asks for after each gate case are made through the
+  traffic that follows, which stalls or loses beats if a credit or a beat
+  was lost.
+* The bench never offers a first index while a commit is on its way, so a
+  commit that meets a first index in the core is not exercised. A design
+  that takes the first index of a batch while a commit is pending at idle
+  passes, because the configuration beats then leave first anyway.
+* STATUS.TAG_ERROR is only checked to stay 0, and the DISCARDS counter is
+  not driven to its saturation at 0xFFFF.
+* The response to a write to STATUS is not judged, because the
+  specification does not give it. STATUS must be unchanged by it.
+* A guard value that overflows to an infinity cannot be told from one that
+  becomes a NaN at the ports, because the CLIP flag is set by the depth
+  planes whenever ``w'`` is negative.
+* Random matrices are mostly projections with small random changes, and
+  special values appear in about one random position in 60 and one random
+  configuration in 10.
