@@ -14,27 +14,27 @@ Reference models
 Two models implement the same specification and are checked against each
 other.
 
-=====================  ========================================================
-file                   contents
-=====================  ========================================================
-``model/fp32.py``      FMA, product, negation, ordered comparisons and guard
-                       scaling on 32-bit integer words, exact with Python
-                       integers
-``model/ccp_model.py`` the pipe at transaction level: registers and commits,
-                       batches, index checks, discards, primitive IDs,
-                       transform, outcodes, determinant, cull decision and
-                       output beats
-``model/gen_cases.py`` writes the case files of ``tests/cases/`` with the
-                       output that ``ccp_model.py`` expects for each
-``tb/ccp_tb_fp32.sv``  the FMA and comparisons in SystemVerilog, with 160-bit
-                       integer arithmetic
-``tb/ccp_tb_model.sv`` transform, determinant, outcodes, cull decision and
-                       header of one triangle in one view
-``tb/ccp_tb_env.sv``   the bench's state, batch table, register model, link
-                       queues, stimulus generators and case file player
-``tb/ccp_top_tb.sv``   clocks, resets, link drivers, AHB master, output
-                       monitor and the runs
-=====================  ========================================================
+========================  ======================================================
+file                      contents
+========================  ======================================================
+``model/fp32.py``         FMA, product, negation, ordered comparisons and guard
+                          scaling on 32-bit integer words, exact with Python
+                          integers
+``model/ccp_model.py``    the pipe at transaction level: registers and commits,
+                          batches, index checks, discards, primitive IDs,
+                          transform, outcodes, determinant, cull decision and
+                          output beats
+``model/gen_cases.py``    writes the case files of ``tests/cases/`` with the
+                          output that ``ccp_model.py`` expects for each
+``tb/ccp_tb_fp32.sv``     the FMA and comparisons in SystemVerilog, with 160-bit
+                          integer arithmetic
+``tb/ccp_tb_model.sv``    transform, determinant, outcodes, cull decision and
+                          header of one triangle in one view
+``tb/ccp_tb_env.sv``      the bench's state, batch table, register model, link
+                          queues, stimulus generators and case file player
+``tb/ccp_top_tb.sv``      clocks, resets, link drivers, AHB master, output
+                          monitor and the runs
+========================  ======================================================
 
 Every run first evaluates the bench's FMA on the 4,096 vectors of
 ``tests/cases/fma_vectors.hex`` (special values, denormals, overflow, flush
@@ -112,19 +112,19 @@ HOLD       4      cycles of ``out_ready`` held low, starting at once
 beat as ``out_last`` and four data words, bits 31:0 first. ``fma_vectors.hex``
 holds the vector count and then ``a``, ``b``, ``c`` and the result.
 
-========================  =========  =====  ========  ================  ==============
-case                      triangles  beats  discards  new vertices per  views keeping
-                                                      triangle          a triangle
-========================  =========  =====  ========  ================  ==============
-``workload``              2,048      15,864 0         0.50              1.94
-``all_views``             420        6,720  0         0.61              4.00
-``order``                 537        6,364  0         0.24              2.96
-``slot_reuse``            18         288    0         2.00              4.00
-``errors``                38         480    11        1.53              3.16
-========================  =========  =====  ========  ================  ==============
+==============  =========  ======  ========  ============  ==============
+case            triangles  beats   discards  new vertices  views keeping
+                                             per triangle  a triangle
+==============  =========  ======  ========  ============  ==============
+``workload``    2,048      15,864  0         0.50          1.94
+``all_views``   420        6,720   0         0.61          4.00
+``order``       537        6,364   0         0.24          2.96
+``slot_reuse``  18         288     0         2.00          4.00
+``errors``      38         480     11        1.53          3.16
+==============  =========  ======  ========  ============  ==============
 
 The workload is eight tori of 16 by 8 vertices, one 128-position batch each,
-seen by the headset's four views: two eyes 64 mm apart at a zoom of 1.5 and
+seen by the headset's four views: two eyes 0.064 units apart at a zoom of 1.5 and
 their foveal insets at a zoom of 4. Every view culls back faces, trivially
 rejected and degenerate triangles. Each torus is closed, so about half of its
 triangles face away from a view, and the insets reject those outside their
@@ -165,7 +165,7 @@ model's count. A run that checked no beat fails.
        ``out_ready`` low in random runs of up to 24 cycles and of 200 cycles,
        an extra 200-cycle stop in mid-traffic, then a batch of 120 triangles
        behind 400 cycles of ``out_ready`` low.
-     - R9
+     -
      -
    * - ``commit``
      - A commit at idle right after reset, then a batch. A commit written
