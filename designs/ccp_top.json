@@ -77,7 +77,9 @@
       "+test=errors",
       "+test=slot_reuse",
       "+test=order",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,7 +57,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_view0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=all_views",
+      "+test=backpressure",
+      "+test=commit",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=errors",
+      "+test=slot_reuse",
+      "+test=order",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

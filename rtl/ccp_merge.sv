@@ -283,7 +283,17 @@ module ccp_merge
 
   assign decide = &head_valid && (mask == 4'd0 || !next_valid);
 
-  tag_order: assert property (@(posedge clk) disable iff (!rst_n) decide |-> tags_ok);
+  // The check starts after the first reset, because the reset stages ahead of
+  // rst_n have no reset of their own and can read 1 at power-up.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  tag_order: assert property (@(posedge clk) disable iff (!rst_n || reset_seen !== 1'b1) decide |-> tags_ok);
 
   always_comb begin
     first_view = 2'd3;
