@@ -184,7 +184,7 @@ if {$design eq "ccp_top"} {
 # utilization
 # The starting figure counts the cells of the netlist after scan insertion,
 # as the scan stage wrote it, and the SRAMs, over the core (the spine at the
-# top). The placed figure counts all cells.
+# top). The placed figure counts all cells but the fillers.
 set start_names [dict create]
 set scan_def [open $results_dir/2_scan.def]
 set in_components 0
@@ -204,7 +204,7 @@ set start_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "ccp_view"} {
+  if {[$master getName] eq "ccp_view" || [string match FILLER* [$master getName]]} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
@@ -303,12 +303,16 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit_level} {
-        lappend high [$net getName]
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
+      lappend high [$net getName]
+      break
     }
   }
 }

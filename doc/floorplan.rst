@@ -36,14 +36,14 @@ over the core area.
 ====================================  ====================================
 quantity                              value
 ====================================  ====================================
-cells of the first synthesis          33,131, of them 6,479 flops
-cell area after scan insertion        5,072.5 um2
+cells of the final synthesis          32,733, of them 6,554 flops
+cell area after scan insertion        5,035.6 um2
 SRAMs (2 x 16.72 x 42.0)              1,404.5 um2
-core area at 54%                      11,994 um2
+core area at 54%                      11,926 um2
 core margins                          1.08 um south, 0.54 um elsewhere
-outline before snapping               135.890 x 90.593 um
-outline                               135.912 x 90.720 um (336 rows)
-core                                  134.784 x 89.100 um (330 rows)
+outline before snapping               135.507 x 90.338 um
+outline                               135.528 x 90.450 um (335 rows)
+core                                  134.406 x 88.830 um (329 rows)
 utilization of the snapped core       53.9%
 ====================================  ====================================
 
@@ -74,8 +74,8 @@ leaves room for the hold buffers that the SRAM inputs need. Rows are cut
 =============  ===========  =================  ===========
 instance       orientation  lower-left corner  pins face
 =============  ===========  =================  ===========
-u_store_zw     MY           2.592, 46.176      east
-u_store_xy     R0           32.292, 46.176     west
+u_store_zw     MY           2.592, 45.888      east
+u_store_xy     R0           32.292, 45.888     west
 =============  ===========  =================  ===========
 
 Pins
@@ -97,7 +97,7 @@ east (143)         ``bc_credit``, ``res_valid``, ``res_data``,
                    ``test_mode``, ``scan_in``, ``scan_out``
 =================  ======================================================
 
-The group spans 104.844 to 132.876 um, and ``clk`` is at 119.052 um,
+The group spans 104.460 to 132.492 um, and ``clk`` is at 118.668 um,
 0.19 um east of the group's middle because the halves differ by four pins.
 The supply pins are the view's M5 straps.
 
@@ -113,12 +113,12 @@ two rows of views around the spine:
 ===============  =====================================================
 dimension        value
 ===============  =====================================================
-width            2 x 2.16 + 2 x 135.912 + 10.008 = 286.152 um, with the
-                 core rounded up to whole sites: 286.200 um
-height           2 x 2.16 + 2 x 90.72 + 46.17 = 231.930 um
-spine            46.17 um (171 rows), 92.880 to 139.050 um
-channels         10.008 um wide (138.072 to 148.080 um), 90.72 um long
-centre           143.076, 115.965
+width            2 x 2.16 + 2 x 135.528 + 10.008 = 285.384 um, with the
+                 core rounded up to whole sites: 285.390 um
+height           2 x 2.16 + 2 x 90.45 + 46.17 = 231.390 um
+spine            46.17 um (171 rows), 92.610 to 138.780 um
+channels         10.008 um wide (137.688 to 147.696 um), 90.45 um long
+centre           142.692, 115.695
 ===============  =====================================================
 
 The sums of the first estimate (2 x 82 + 48 um and 2 x 122 + 12 um, finding
@@ -129,10 +129,10 @@ The margins of 2.16 um are on the row, site and M5 grids, so the west views
 start on an M5 track. The channel width is an odd number of half M5
 pitches, which puts the east views on the grid too. The spine must hold the
 batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um) and the top's logic.
-The first synthesis of the top has 3,591.5 um2 of cells after scan insertion
-(21,843 cells, 5,795 of them flops). At 60% utilization beside the SRAMs and
-FIFOs with their halos, it needs 45.19 um, so the SRAMs set the spine at
-46.17 um. With all macros the spine starts at 55.7% utilization. The core
+The final synthesis of the top has 3,603.9 um2 of cells after scan insertion
+(21,911 cells, 5,836 of them flops). At 60% utilization beside the SRAMs and
+FIFOs with their halos, it needs 45.38 um, so the SRAMs set the spine at
+46.17 um. With all macros the spine starts at 55.9% utilization. The core
 of the top is the spine alone: the rows beside the views are removed, so the
 channels carry wires only.
 
@@ -142,10 +142,10 @@ Views and clock taps
 =========  ===========  =================  ==================
 instance   orientation  lower-left corner  ``clk`` tap
 =========  ===========  =================  ==================
-u_view0    R0           2.160, 139.050     121.212, 139.050
-u_view1    MY           148.080, 139.050   164.940, 139.050
-u_view2    MX           2.160, 2.160       121.212, 92.880
-u_view3    R180         148.080, 2.160     164.940, 92.880
+u_view0    R0           2.160, 138.780     120.828, 138.780
+u_view1    MY           147.696, 138.780   164.556, 138.780
+u_view2    MX           2.160, 2.160       120.828, 92.610
+u_view3    R180         147.696, 2.160     164.556, 92.610
 =========  ===========  =================  ==================
 
 Every view's pin edge lies on the spine, and the four taps are mirror images
@@ -167,16 +167,16 @@ view's address and data logic. Pairs stand back to back, 1.08 um apart.
 =============  ===========  =================
 instance       orientation  lower-left corner
 =============  ===========  =================
-u_batch_xy     MY           74.736, 94.944
-u_batch_zw     MY           102.276, 94.944
-u_fifo0_lo     MY           151.092, 99.168
-u_fifo0_hi     R0           170.316, 99.168
-u_fifo1_lo     MY           179.712, 99.168
-u_fifo1_hi     R0           198.936, 99.168
-u_fifo2_lo     MY           208.332, 99.168
-u_fifo2_hi     R0           227.556, 99.168
-u_fifo3_lo     MY           236.952, 99.168
-u_fifo3_hi     R0           256.176, 99.168
+u_batch_xy     MY           74.412, 94.704
+u_batch_zw     MY           101.952, 94.704
+u_fifo0_lo     MY           150.768, 98.880
+u_fifo0_hi     R0           169.992, 98.880
+u_fifo1_lo     MY           179.388, 98.880
+u_fifo1_hi     R0           198.612, 98.880
+u_fifo2_lo     MY           207.900, 98.880
+u_fifo2_hi     R0           227.124, 98.880
+u_fifo3_lo     MY           236.520, 98.880
+u_fifo3_hi     R0           255.744, 98.880
 =============  ===========  =================
 
 Pins
@@ -196,7 +196,7 @@ south    M7      ``clk`` at the centre, ``test_mode``, ``scan_en`` and
 =======  ======  =========================================================
 
 All south pins lie within the mouth of the south channel: the AHB pins from
-138.588 to 147.612 um, the M7 pins from 140.112 to 145.744 um.
+138.204 to 147.228 um, the M7 pins from 139.728 to 145.360 um.
 
 Power grid
 ----------
@@ -264,11 +264,24 @@ tap cell distance                25 um           25 um
 macro halo                       2.0 um          2.0 um
 ===============================  ==============  ==============
 
-Placement is timing driven at SS with the functional constraints. The top
-places the views as blocks, with the abstract and the SS, TT and FF timing
-views written from the placed view, one corner a session, from a copy of the
-view's constraints without ``set_driving_cell``. The abstract blocks M1 to
-M5 over the whole view but for its pins.
+Placement is timing driven at SS with the functional constraints. Before
+it, every input that reaches logic ahead of a register gets a ``BUFx2``
+behind its pin, because sign-off asks for a buffer at every port that
+switches. In the view this is ``bc_valid`` alone, in the top 217 inputs of
+the AHB, position and index links. Inputs that go straight into registers or
+into the ``scan_en`` tree keep their direct connection. The top places the
+views as blocks, with the abstract and timing views of the finished view
+(:doc:`layout`).
+
+.. figure:: images/ccp_view_place.png
+
+   ``ccp_view`` after placement, with the store SRAMs in the north-west
+   corner and the pin group on the south edge.
+
+.. figure:: images/ccp_top_place.png
+
+   ``ccp_top`` after placement. The spine holds the batch SRAMs west of the
+   centre and the result FIFO pairs east of it.
 
 Floorplan check
 ---------------
@@ -276,7 +289,8 @@ Floorplan check
 ``checks/floorplan_check.tcl`` reads a placed DEF, the DEF of the scan
 stage, ``flow/settings.tcl``, ``flow/dimensions.tcl`` and the routing limits
 of the level, and fails on any rule below. ``make floorplan-check`` runs it
-on both placed levels, and CI on the placed view.
+on both placed levels, and CI on the placed view. On the view's final DEF it
+also holds the routed wires to the layer limit.
 
 ======================  ===================================================
 rule                    holds
@@ -290,7 +304,7 @@ halo                    no cell within 2.0 um of a macro
 channels                no logic cell in the channels between the views
 start_utilization       cells after scan insertion and SRAMs over the core
                         within 4 points of the plan
-placed_utilization      at most 70%
+placed_utilization      at most 70%, fill cells not counted
 pins, pin_sides         every port at its planned place, on its edge
 clock_pin               ``clk`` in the middle of the view's pin group, or at
                         the centre of the top's south edge

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $results_dir/4_place.odb
+read_db $results_dir/6_final.odb
 
 # The timing views come from a copy of the SDC without set_driving_cell,
 # because a driving cell on clk would be counted into every arc of the view.
@@ -22,9 +22,11 @@ puts $sdc_out [join $kept \n]
 close $sdc_out
 puts "abstract: $dropped set_driving_cell lines left out of $abstract_sdc"
 
+read_spef $results_dir/6_final.spef
+set ::clock_tree_built 1
 read_sdc $abstract_sdc
-source $SET_RC_TCL
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results_dir/6_final.spef
 
 # One corner a session, so that each view has its own corner's delays.
 write_timing_model -library_name ccp_view_${lib_corner} -cell_name ccp_view \

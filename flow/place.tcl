@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $results_dir/3_pdn.odb
+set block [ord::get_db_block]
 
 # A constraint that matches nothing is only a warning, so any warning while
 # the constraints are read stops the run.
@@ -17,6 +18,29 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 # first placement, for the scan order
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED -skip_routability
 source $flow_dir/scan_stitch.tcl
+
+# port buffers
+# A switching input that reaches logic ahead of any register gets a buffer
+# behind its pin, as sign-off asks of every port.
+set buffered {}
+foreach port [all_inputs -no_clocks] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -net [get_full_name $port] -buffer_cell $PORT_BUFFER -buffer_name input_buffer
+    lappend buffered [get_full_name $port]
+  }
+}
+puts "place: [llength $buffered] inputs buffered [lrange $buffered 0 3]"
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -skip_initial_place \
@@ -45,7 +69,7 @@ set report $results_dir/4_place
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $report.setup.rpt
-report_failing_paths -format tsv -slack_max 100 -max_count 200 -file $report.critical.tsv
+report_path_causes $report.critical.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
 report_design_area > $report.area.rpt
 set place_wns [worst_slack -max]

@@ -76,7 +76,9 @@ proc remove_dead_driver {net} {
 }
 
 # Scan outputs are tied low in the netlist. Each gets a buffer from its
-# chain's last flop in place of the tie.
+# chain's last flop in place of the tie. The new names carry no brackets,
+# because a name that starts like a bus bit of a port (scan_out[0]_scan) is
+# not matched by the timer when it reads extracted parasitics.
 proc drive_scan_output {port qn_net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -85,9 +87,10 @@ proc drive_scan_output {port qn_net} {
     $bterm disconnect
     remove_dead_driver $old_net
   }
-  set out_net [odb::dbNet_create $block ${port}_scan]
+  set name [string map {[ _ ] {}} $port]
+  set out_net [odb::dbNet_create $block ${name}_scan]
   $bterm connect $out_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${port}_scan_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_scan_buffer]
   [$buffer findITerm A] connect $qn_net
   [$buffer findITerm Y] connect $out_net
   set pin [lindex [$bterm getBPins] 0]

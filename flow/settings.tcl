@@ -16,25 +16,40 @@ proc env_or {name default} {
 
 # libraries
 # CORNER is WC (SS, 0.63 V, 100 C), TC (TT, 0.70 V, 0 C) or BC (FF, 0.77 V,
-# 25 C).
+# 25 C). CORNERS names several, which the stages after placement load into
+# one session so that each repair sees both the slow and the fast corner.
 set corner [env_or CORNER WC]
+set corners [env_or CORNERS $corner]
 set lib_corner [dict get {WC SS BC FF TC TT} $corner]
+set corner_names [lmap name $corners {dict get {WC SS BC FF TC TT} $name}]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
-set lib_files {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    lappend lib_files {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_*.lib*]
-  }
 }
 
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
-set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib]
 if {$design eq "ccp_top"} {
   set view_dir [env_or VIEW_RESULTS_DIR [file dirname $results_dir]/ccp_view]
   lappend macro_lefs $platform_dir/lef/fakeregfile_128x64.lef $view_dir/ccp_view.lef
-  lappend macro_libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib $view_dir/ccp_view_${lib_corner}.lib
+}
+
+# The SRAMs have one typical Liberty view, which serves every corner. The
+# kit has two issues of some FF libraries, so each group names its issue.
+proc corner_libs {corner} {
+  global platform_dir design view_dir
+  set name [dict get {WC SS BC FF TC TT} $corner]
+  set libs {}
+  foreach vt {R L SL} {
+    foreach {group issue} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${name}_nldm_${issue}.lib*]
+    }
+  }
+  lappend libs $platform_dir/lib/NLDM/fakeram_256x64.lib
+  if {$design eq "ccp_top"} {
+    lappend libs $platform_dir/lib/NLDM/fakeregfile_128x64.lib $view_dir/ccp_view_${name}.lib
+  }
+  return $libs
 }
 
 set SET_RC_TCL  $platform_dir/setRC.tcl
@@ -74,5 +89,29 @@ set PDN_STRAP_M9_PITCH 21.6
 # placement
 set DONT_USE_CELLS   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* SDFL*}
 set PLACE_DENSITY    [dict get {ccp_view 0.62 ccp_top 0.66} $design]
+set PORT_BUFFER      BUFx2_ASAP7_75t_R
 set SETUP_SLACK_GOAL_PS -55
 set PLACE_SEED       [env_or PLACE_SEED 1]
+
+# clock tree
+# The tree is built of LVT buffers and estimated as M5 wire, the layer that
+# carries most of it (19 ohm/um, where the platform's clock value is 51).
+set CTS_ROOT_BUFFER  BUFx12_ASAP7_75t_L
+set CTS_BUFFERS      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set CTS_WIRE_LAYER   M5
+set CTS_MAX_SKEW     30
+set CTS_ARGS [list -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS]
+
+# repairs after the tree
+# The hold margin is kept inside the block because flat timing across the
+# levels reads hold a few picoseconds worse than the block alone.
+set SETUP_SLACK_MARGIN 10
+set HOLD_SLACK_MARGIN  12
+set HOLD_BUFFER_PERCENT 10
+
+# routing
+set ROUTING_LAYER_ADJUSTMENT 0.15
+set ROUTE_SETUP_GATE   -20
+set ROUTE_ITERATIONS   64
+set FILL_CELLS {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set EXTRACTION_RULES $platform_dir/rcx_patterns.rules

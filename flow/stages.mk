@@ -7,12 +7,13 @@ ccp_view_PLACED_DEF := build/ccp_view/4_place.def
 ccp_top_PLACED_DEF := build/ccp_top/4_place.def
 VIEW_ABSTRACT := build/ccp_view/ccp_view.lef $(foreach corner,SS TT FF,build/ccp_view/ccp_view_$(corner).lib)
 
-FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/dimensions.tcl
+FLOW_COMMON := flow/load.tcl flow/settings.tcl flow/dimensions.tcl $(LAYOUT_HOOKS)
 
-# $(call layout_stage,LEVEL,SCRIPT,STAGE) runs one stage script of a level.
+# $(call layout_stage,LEVEL,SCRIPT,STAGE[,CORNER[,CORNERS]]) runs one stage
+# script of a level.
 define layout_stage
 DESIGN_NAME=$(1) RESULTS_DIR=build/$(1) SYNTH_NETLIST_FILES=$($(1)_NETLIST) \
-	SDC_FILE=constraints/$(1)_func.sdc NUM_CORES=$(THREADS) CORNER=$(or $(4),WC) PLACE_SEED=$(PLACE_SEED) \
+	SDC_FILE=constraints/$(1)_func.sdc NUM_CORES=$(THREADS) CORNER=$(or $(4),WC) CORNERS='$(5)' PLACE_SEED=$(PLACE_SEED) \
 	$(PNR) flow/$(2).tcl > build/$(1)/$(3).log 2>&1 \
 	|| { tail -n 20 build/$(1)/$(3).log; exit 1; }
 endef
@@ -67,18 +68,56 @@ build/%/4_place.odb build/%/4_place.def: build/%/4_place.sig
 	$(call layout_stage,$*,place,4_place)
 	@grep '^place:' build/$*/4_place.log
 
+# clock tree, with the repairs at SS and FF
+REPAIR_CORNERS := WC BC
+
+build/ccp_view/5_cts.sig: build/ccp_view/4_place.odb constraints/ccp_view_func.sdc flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_view/5_cts.odb build/ccp_view/5_cts.def &: build/ccp_view/5_cts.sig
+	$(call layout_stage,ccp_view,cts,5_cts,WC,$(REPAIR_CORNERS))
+	@grep '^cts:' build/ccp_view/5_cts.log
+
+# routing, judged on global routes before the detailed route
+build/ccp_view/6_route.sig: build/ccp_view/5_cts.odb constraints/ccp_view_func.sdc flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_view/6_route.odb: build/ccp_view/6_route.sig
+	$(call layout_stage,ccp_view,route,6_route,WC,$(REPAIR_CORNERS))
+	@grep '^route:' build/ccp_view/6_route.log
+
+# fill, final database and timing on extracted wires
+build/ccp_view/6_final.sig: build/ccp_view/6_route.odb constraints/ccp_view_func.sdc flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_view/6_final.odb build/ccp_view/6_final.def build/ccp_view/6_final.spef &: build/ccp_view/6_final.sig
+	$(call layout_stage,ccp_view,final,6_final,WC,$(REPAIR_CORNERS))
+	@grep '^final:' build/ccp_view/6_final.log
+
+# The kit has no layout of the SRAMs, so their cells stay empty in the GDS.
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_CELLS := fakeram_*
+
+build/ccp_view/6_final.gds: build/ccp_view/6_final.def flow/merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+		-rd empty_cells="$(GDS_EMPTY_CELLS)" -r flow/merge_gds.py > $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
+	@grep '^gds:' $@.log
+
 # view abstract, one corner a run
-build/ccp_view/abstract.sig: build/ccp_view/4_place.odb constraints/ccp_view_func.sdc flow/abstract.tcl $(FLOW_COMMON) FORCE
+build/ccp_view/abstract.sig: build/ccp_view/6_final.odb build/ccp_view/6_final.spef constraints/ccp_view_func.sdc flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS))
 
 build/ccp_view/ccp_view_SS.lib build/ccp_view/ccp_view.lef &: build/ccp_view/abstract.sig
-	$(call layout_stage,ccp_view,abstract,5_abstract_SS,WC)
+	$(call layout_stage,ccp_view,abstract,7_abstract_SS,WC)
 
 build/ccp_view/ccp_view_TT.lib: build/ccp_view/abstract.sig
-	$(call layout_stage,ccp_view,abstract,5_abstract_TT,TC)
+	$(call layout_stage,ccp_view,abstract,7_abstract_TT,TC)
 
 build/ccp_view/ccp_view_FF.lib: build/ccp_view/abstract.sig
-	$(call layout_stage,ccp_view,abstract,5_abstract_FF,BC)
+	$(call layout_stage,ccp_view,abstract,7_abstract_FF,BC)
 
 # pictures
 build/%/4_place.png: build/%/4_place.def checks/layout_picture.tcl
@@ -87,16 +126,37 @@ build/%/4_place.png: build/%/4_place.def checks/layout_picture.tcl
 build/%/1_floorplan.png: build/%/1_floorplan.def checks/layout_picture.tcl
 	$(call picture,$*,1_floorplan)
 
+build/%/6_final.png: build/%/6_final.def checks/layout_picture.tcl
+	$(call picture,$*,6_final)
+
+# Pictures for the documents are cut to 16 colours, which keeps each file
+# under 300 kB.
+DOC_IMAGES := doc/images/ccp_view_place.png doc/images/ccp_top_place.png doc/images/ccp_view_route.png
+doc/images/ccp_view_place.png: build/ccp_view/4_place.png
+doc/images/ccp_top_place.png: build/ccp_top/4_place.png
+doc/images/ccp_view_route.png: build/ccp_view/6_final.png
+
+$(DOC_IMAGES):
+	@mkdir -p $(@D)
+	convert $< -resize 1000x -colors 16 +dither -strip $@
+
 # floorplan and scan rules of a placed level
 FLOORPLAN_CHECK = DESIGN_NAME=ccp_view RESULTS_DIR=build/ccp_view DEF_FILE=$(ccp_view_PLACED_DEF) \
 	$(OPENROAD) -exit checks/floorplan_check.tcl
 
-.PHONY: place-view place-top abstract-view floorplan-check pictures
+.PHONY: place-view cts-view route-view final-view place-top abstract-view floorplan-check final-check pictures doc-images
 
 place-view: $(ccp_view_PLACED_DEF)
+cts-view: build/ccp_view/5_cts.odb
+route-view: build/ccp_view/6_route.odb
+final-view: build/ccp_view/6_final.def build/ccp_view/6_final.gds
 place-top: $(ccp_top_PLACED_DEF)
 abstract-view: $(VIEW_ABSTRACT)
 pictures: build/ccp_view/4_place.png build/ccp_top/4_place.png
+doc-images: $(DOC_IMAGES)
+
+final-check: build/ccp_view/6_final.def
+	DESIGN_NAME=ccp_view RESULTS_DIR=build/ccp_view DEF_FILE=$< $(OPENROAD) -exit checks/floorplan_check.tcl
 
 floorplan-check: $(ccp_view_PLACED_DEF) $(ccp_top_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
@@ -104,3 +164,4 @@ floorplan-check: $(ccp_view_PLACED_DEF) $(ccp_top_PLACED_DEF)
 		VIEW_LEF=build/ccp_view/ccp_view.lef $(OPENROAD) -exit checks/floorplan_check.tcl
 
 .SECONDARY: $(foreach level,ccp_view ccp_top,$(foreach stage,2_scan 4_place,build/$(level)/$(stage).sig build/$(level)/$(stage).odb build/$(level)/$(stage).def))
+.SECONDARY: $(foreach stage,5_cts 6_route 6_final,build/ccp_view/$(stage).sig build/ccp_view/$(stage).odb)

@@ -6,3 +6,15 @@ view_first_place,ccp_view,4_place,-7.9,-7.9,,0,,6685.6,55.7,first_placement.rst
 view_first_place_seed2,ccp_view,4_place,50.6,0.0,,0,,6685.8,55.7,first_placement.rst
 view_first_place_seed3,ccp_view,4_place,80.0,0.0,,0,,6685.3,55.7,first_placement.rst
 top_first_place,ccp_top,4_place,46.9,0.0,,0,,7720.8,59.3,first_placement.rst
+view_final_place,ccp_view,4_place,-48.5,-1035.6,,0,,6649.5,55.7,final_placement.rst
+view_final_place_seed2,ccp_view,4_place,-52.6,-233.2,,0,,6652.4,55.7,final_placement.rst
+view_final_place_seed3,ccp_view,4_place,-42.5,-80.8,,0,,6657.1,55.8,final_placement.rst
+view_final_place_seed4,ccp_view,4_place,16.6,0.0,,0,,6651.8,55.7,final_placement.rst
+top_final_place,ccp_top,4_place,72.1,0.0,,0,,7740.9,59.7,final_placement.rst
+view_place_port_buffer,ccp_view,4_place,-29.3,-29.3,,0,,6654.2,55.7,view_route.rst
+view_route_hold8,ccp_view,6_final,30.5,0.0,5.8,0,0,6792.1,56.9,view_route.rst
+view_cts,ccp_view,5_cts,43.1,0.0,12.0,,,6770.7,,view_route.rst
+view_route,ccp_view,6_route,23.7,0.0,12.2,0,0,,,view_route.rst
+view_final,ccp_view,6_final,30.9,0.0,8.6,0,0,6798.1,56.9,view_route.rst
+view_final_signoff_timing,ccp_view,6_final,42.8,0.0,8.8,,,,,view_route.rst
+top_place_routed_view,ccp_top,4_place,74.8,0.0,,0,,7750.3,59.7,view_route.rst
