@@ -1,2 +1,3 @@
 # layout stages: $(PNR) SCRIPT
-PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+PNR = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -no_init -no_splash -threads $(THREADS) -exit
