@@ -10,20 +10,23 @@ added cases S1 to S4.
 
 The runs named in the last column are those of the top-level testbench
 (:doc:`verification`), the scheduler's cycle model, the floorplan script and
-the sign-off command. The status of each run is kept in the README's table.
+the sign-off command. The results are those of the testbench's twelve runs on the RTL, the
+cycle model, the placed floorplan and the early sign-off run, as listed in
+the README's table with their runs and commits.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 30 7 26 18 14
 
    * - ID
      - failing case
      - severity
      - fix
      - test or run
+     - result
    * - R1
      - Batch A ends with a triangle that uses its last new vertex, batch B
        is one triangle, batch C refills A's slot. C's new vertex 0 is
@@ -36,6 +39,7 @@ Findings
        order.
      - bench run ``slot_reuse``: that sequence with 4-vertex batches, with
        ``out_ready`` high and held low for 200 cycles
+     - passes
    * - R2
      - The H-tree gate closes while beats, credits or results are in flight:
        a commit at idle after reset loses its beats and COMMIT_PENDING stays
@@ -48,6 +52,7 @@ Findings
        with the enable already on.
      - bench runs ``commit`` (commit at idle after reset) and ``slot_reuse``
        (one-triangle batch after 20 idle cycles, batches separated by idle)
+     - passes
    * - R3
      - A commit that changes CULL reaches a view while triangles of the
        previous batch are still being culled, so a back-facing triangle of
@@ -57,6 +62,7 @@ Findings
        triangle has written its header.
      - bench run ``commit``: CULL and GUARD flipped between two batches
        whose boundary triangles are back-facing and outside the guard band
+     - passes
    * - R4
      - An AHB reset in the middle of a commit clears staging registers in
        the ``hclk`` domain that the core reads unsynchronized, so the views
@@ -67,6 +73,7 @@ Findings
        data, so a word lands whole or not at all.
      - bench run ``ahb_reset``: reset in a staging write and in a commit's
        beats, then the next batch checked
+     - passes
    * - R5
      - A batch whose last triangle is discarded never broadcasts
        ``idx_last``, so its slot is never freed and a pending commit never
@@ -78,6 +85,7 @@ Findings
      - bench run ``errors``: batches ending in an incomplete triangle, in an
        index out of range and with no valid triangle, then normal batches
        and a commit
+     - passes
    * - R6
      - A triangle with a new vertex finishes after the next triangle of
        reused vertices, so a view's FIFO receives headers out of order and
@@ -86,6 +94,7 @@ Findings
      - Each view retires in broadcast order through an in-order decision
        table. The merge compares the echoed tags with its own counter.
      - bench run ``order``, and the merge's tag assertion in every run
+     - passes, no assertion fired
    * - R7
      - A 4,000-cell scheduler window holds about two triangles and gives
        about 17 cycles per triangle. The rule "nearest 26,000 cells" could
@@ -95,6 +104,7 @@ Findings
        two transforms, re-estimated at 10,000 cells.
      - the scheduler's cycle model, then ``FIGURE cycles_per_triangle`` of
        the bench run ``workload`` against 9.0
+     - model 8.77 cycles, workload 8.74
    * - R8
      - An AHB write in the first cycle after ``hresetn`` rises is lost
        behind a reset synchronizer while HREADYOUT is high.
@@ -102,6 +112,7 @@ Findings
      - ``hresetn`` is a synchronous input.
      - bench run ``ahb_reset``: write and read-back in the first cycle
        after each reset
+     - passes
    * - R9
      - A staging write during a pending commit could hold the bus for a
        whole batch, or for ever while ``out_ready`` is low.
@@ -109,6 +120,7 @@ Findings
      - Such a write receives an ERROR response and changes nothing.
      - bench run ``commit``: write during a pending commit with
        ``out_ready`` low
+     - passes
    * - R10
      - Which batch first uses a commit depends on synchronizer timing.
      - minor
@@ -116,6 +128,7 @@ Findings
        boundary after it reaches the core. For an exact batch, software
        commits while STATUS.BUSY is 0 or before the batch's first index.
      - bench run ``commit``: commits at idle and in mid-traffic
+     - passes
    * - R11
      - A core reset in the middle of a four-beat group drops ``out_valid``
        mid-group.
@@ -123,6 +136,7 @@ Findings
      - The interface states that the first beat after a core reset is a
        header.
      - bench run ``core_reset``: reset in mid-group, then framing checked
+     - passes
    * - R12
      - 2 x 82 + 48 = 212 um and 2 x 122 + 12 = 256 um, and 82 and 48 are
        not multiples of the 0.27 um row.
@@ -130,12 +144,14 @@ Findings
      - Sizes are snapped to rows and tracks, and the die is computed from
        them.
      - the floorplan script's report (:doc:`floorplan`)
+     - 335 rows of 0.27 um, die 285.39 x 231.39 um
    * - R13
      - ``scan_en`` held by case analysis in both modes breaks the sign-off
        rule for inserted enables and skips hold repair on shift paths.
      - minor
      - ``scan_en`` is 0 in ``func`` and free in ``shift``.
      - ``signoff run --early`` at both levels, both modes
+     - every judged check passes at both levels
    * - S1
      - An AHB reset while the core is taking a held write clears the held
        address and data, so the core writes zeros or mixed bits, possibly
@@ -147,6 +163,7 @@ Findings
        before it raises a new request.
      - bench run ``ahb_reset``: reset at several phases of a write, then a
        transfer in the first cycle after it
+     - passes
    * - S2
      - The top's IR analysis would cover only its own cells and SRAMs, not
        the views' current, which its M8 and M9 straps carry.
@@ -155,6 +172,7 @@ Findings
        (cells and 8 mW of SRAM) at the view's M5 pins.
      - the top's sign-off ``ir`` check, with the views' power listed in
        its report
+     - not run: the top is not routed
    * - S3
      - With a discarded triangle, primitive IDs could count every triangle
        or only broadcast ones, and the assembler and the merge could
@@ -163,6 +181,7 @@ Findings
      - Discarded triangles take no ID. Both counters advance only for
        broadcast triangles.
      - bench run ``errors``: valid, invalid and valid triangles, IDs checked
+     - passes
    * - S4
      - ``rst_n`` falling just before a ``clk`` edge reaches the synchronous
        resets of all registers untimed, so some clear a cycle late or go
@@ -172,3 +191,4 @@ Findings
        every core register is reset from their output.
      - bench run ``core_reset`` (reset at several phases), and the timed
        reset paths in the sign-off timing check
+     - bench passes; the top's timing check not run
