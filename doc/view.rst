@@ -25,7 +25,9 @@ instance          module            function
 
 The scheduler has two parts of its own: ``ccp_view_sched_pick`` chooses the
 operations of a cycle, and ``ccp_view_sched_operand`` reads their operands
-into the operand registers, which drive the lanes directly.
+into the operand registers, which drive the lanes directly. Between the two,
+the select registers hold the picks as one-hot enables of the operand
+multiplexers.
 
 Every input is registered behind its pin, ``rst_n`` included, and the units
 take the registered reset. Every output comes from a register.
@@ -121,19 +123,60 @@ In every cycle the picker gives each lane at most one ready operation. The
 operations are grouped by slot: transform slot 0, transform slot 1, then the
 compute slots from the oldest. Lanes go to the groups in that order, lowest
 operation first, and one group gives at most two operations in a cycle. An
-age matrix of the compute slots sets their order, and the counts of
-operations ahead are summed as thermometer codes, so the picker has no wide
-priority chain.
+age matrix of the compute slots sets their order, and the counts of ready
+operations, within a group and ahead of it, are summed in trees as
+thermometer codes, so the picker has no wide priority chain.
 
 Readiness is registered a cycle ahead, and the picks reach the slot state a
 cycle later through registers of their own, which keeps the state update out
-of the issue loop. The pipeline of one operation:
+of the issue loop. Whether a group's first and second operations are picked
+follows from the count of operations ahead of the group alone, so the lane
+conditions are not part of that loop.
+
+The select registers load the pick of every lane one-hot, as enables of the
+source words at five compute slots:
+
+====================  ========  ==============================================
+register              per lane  contents
+====================  ========  ==============================================
+``select_valid``      1         the lane has an operation
+``select_transform``  2         transform slot, one-hot
+``select_compute``    5         compute slot, one-hot
+``select_w``          15        w0, w1, w2 of each compute slot, for ``a``
+``select_x``          15        x0, x1, x2 for ``a`` and s0, s1, s2 for ``b``,
+                                both read by d0, d1 and d
+``select_y``          15        y0, y1, y2 for ``b``
+``select_s``          15        s0, s1, s2 for ``c``
+``select_sum``        8         running sum of each chain, for ``c``
+``select_row``        4         row of the transform
+``select_step``       4         step of the transform
+====================  ========  ==============================================
+
+The matrix word of ``a`` is enabled by ``select_row`` and ``select_step``,
+the position word of ``b`` by ``select_transform`` and ``select_step``, and
+every other source word by one register.
+
+Each enable is formed from a lane condition of the picker and the early first
+or second ready operation of the group, so it is no later than the pick
+itself. The step count of a chain is read in the pick cycle, which is exact
+because it moves only in the cycle after the chain's operation is picked. The
+operand read is then an AND-OR of the source words, and the lane tag and the
+form of ``c`` are derived from the same registers.
+
+An operation picked 5 cycles after the one whose result it takes finds that
+result at a lane output. The scheduler copies the lane tags through the first
+three lane stages and registers, a cycle ahead, the destination word of each
+lane output, so the bypass is an AND of these registers with the enables. The
+copies rely on the lane latency of four cycles, as the wait of dependent
+operations does. The step of a transform result is not compared, because a
+chain has one operation in flight and a transform slot is taken again only
+after its last result. The pipeline of one operation:
 
 =========  =====================================================================
 cycle      event
 =========  =====================================================================
-s          picked
-s + 1      select register, operand read, lane results bypassed by tag
+s          picked into the select registers
+s + 1      operand read, lane results bypassed
 s + 2      operand registers, first lane stage
 s + 5      earliest pick of an operation that takes the result
 s + 6      result at the lane output, written into its slot at the end of the cycle
@@ -256,27 +299,30 @@ settings and registers kept as written, without clock gating or scan:
 =================  =======  ================
 unit               cells    worst slack (ps)
 =================  =======  ================
-ccp_view_sched     14,722   +23
-ccp_fma (2)        9,304    -71
-ccp_view_queue     3,145    +107
-ccp_view_result    1,926    +6
-ccp_view_cfg       1,637    +74
-ccp_view_store     915      +50
-ccp_view_cull      754      +17
-ccp_view           330      +312
-total              32,733
+ccp_view_sched     15,055   +60
+ccp_fma (2)        9,287    -60
+ccp_view_queue     3,149    +244
+ccp_view_result    1,909    +27
+ccp_view_cfg       1,656    +117
+ccp_view_store     913      +55
+ccp_view_cull      754      -3
+ccp_view           315      +297
+total              33,038
 =================  =======  ================
 
 The slacks are those of paths ending in the unit, timed with the extra 5%
 late derate that synthesis adds for the layout. By the synthesis estimate of
-the layout the view meets 1.111 ns with 2 ps to spare. The lanes' figure is
-the first lane stage behind the operand registers, which is the lane's own
-budget. The two store macros are counted in ``ccp_view_store`` and have a
+the layout the view meets 1.111 ns with 1 ps to spare. The lanes' figure is
+a path between their own stages, which is the lane's own budget, and the
+first lane stage behind the operand registers has -56 ps. The paths into the
+operand registers have +235 ps or more, and those into the select registers
++71 ps. The two store macros are counted in ``ccp_view_store`` and have a
 typical timing view only, so paths through them are estimates. At three
-lanes the view is 40,446 cells, of which the scheduler has 17,932. In this
-kit a data bit that loads with an enable costs a flip-flop, its output
-inverter and an enable multiplexer, until clock gating removes the
-multiplexer.
+lanes the view is 41,304 cells, of which the scheduler has 18,490. The select
+registers, the tag copies and the registered destinations of the bypass hold
+268 flip-flops at two lanes. In this kit a data bit that loads with an enable
+costs a flip-flop, its output inverter and an enable multiplexer, until clock
+gating removes the multiplexer.
 
 Verification
 ------------

@@ -88,15 +88,21 @@ module ccp_view_sched
     return result;
   endfunction
 
-  function automatic logic [SLOT_BITS-1:0] first_slot(input logic [COMPUTES-1:0] bits);
-    logic [SLOT_BITS-1:0] result;
-    result = '0;
-    for (int slot = COMPUTES - 1; slot >= 0; slot--) begin
-      if (bits[slot]) begin
-        result = SLOT_BITS'(slot);
-      end
-    end
-    return result;
+  // Words of a compute slot that the operations p0 p1 p2 c0 c1 c2 d0 d1 d
+  // read: w for a, y for b and s for c. The lane gives the same bits with a
+  // and b swapped, so a always comes from w or x and b from y or a partial
+  // result, which keeps the operand multiplexers narrow. d0, d1 and d read x0,
+  // x1 and x2 for a and s0, s1 and s2 for b, so their op bits enable both.
+  function automatic logic [2:0] w_words(input logic [DET_OPS-1:0] op);
+    return {op[1] | op[3], op[0] | op[5], op[2] | op[4]};
+  endfunction
+
+  function automatic logic [2:0] y_words(input logic [DET_OPS-1:0] op);
+    return {op[0] | op[4], op[2] | op[3], op[1] | op[5]};
+  endfunction
+
+  function automatic logic [2:0] s_words(input logic [DET_OPS-1:0] op);
+    return {op[5], op[4], op[3] | op[7] | op[8]};
   endfunction
 
   function automatic logic [TAG_WIDTH-1:0] partial_tag(input logic [SLOT_BITS-1:0] slot, input logic [1:0] word);
@@ -140,7 +146,7 @@ module ccp_view_sched
   logic [WINDOW-1:0]                     eligible_later;
   logic                                  start;
   logic [ENTRY_BITS-1:0]                 start_entry;
-  logic [SLOT_BITS-1:0]                  start_slot;
+  logic [COMPUTES-1:0]                   slot_start;
 
   logic [COMPUTES-1:0]                   compute_busy;
   logic [COMPUTES-1:0][ENTRY_BITS-1:0]   compute_entry;
@@ -167,27 +173,40 @@ module ccp_view_sched
   logic [GROUPS-1:0][DET_OPS-1:0]        groups;
   logic [GROUPS-1:0][GROUPS-1:0]         ahead;
   logic [LANES-1:0][GROUPS-1:0]          pick_group;
-  logic [LANES-1:0][DET_OPS-1:0]         pick_ops;
+  logic [LANES-1:0][GROUPS-1:0]          pick_first;
+  logic [LANES-1:0][GROUPS-1:0]          pick_second;
+  logic [GROUPS-1:0][DET_OPS-1:0]        first_op;
+  logic [GROUPS-1:0][DET_OPS-1:0]        second_op;
   logic [GROUPS-1:0][DET_OPS-1:0]        picked;
 
   logic [LANES-1:0]                      pick_valid;
-  logic [LANES-1:0]                      pick_transform;
-  logic [LANES-1:0]                      pick_transform_slot;
-  logic [LANES-1:0][SLOT_BITS-1:0]       pick_slot;
-  logic [LANES-1:0][DET_OPS-1:0]         pick_op;
+  logic [LANES-1:0][3:0]                 pick_row;
+  logic [LANES-1:0][3:0]                 pick_step;
+  logic [LANES-1:0][TRANSFORMS-1:0][3:0] pick_sum;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   pick_w;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   pick_x;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   pick_y;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   pick_s;
   logic [LANES-1:0]                      select_valid;
-  logic [LANES-1:0]                      select_transform;
-  logic [LANES-1:0]                      select_transform_slot;
-  logic [LANES-1:0][1:0]                 select_row;
-  logic [LANES-1:0][1:0]                 select_step;
-  logic [LANES-1:0][SLOT_BITS-1:0]       select_slot;
-  logic [LANES-1:0][DET_OPS-1:0]         select_op;
-  logic [LANES-1:0][TAG_WIDTH-1:0]       select_tag;
-  logic [LANES-1:0]                      select_b_bypass;
-  logic [LANES-1:0][TAG_WIDTH-1:0]       select_b_source;
+  logic [LANES-1:0][TRANSFORMS-1:0]      select_transform;
+  logic [LANES-1:0][COMPUTES-1:0]        select_compute;
+  logic [LANES-1:0][3:0]                 select_row;
+  logic [LANES-1:0][3:0]                 select_step;
+  logic [LANES-1:0][TRANSFORMS-1:0][3:0] select_sum;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_w;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_x;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_y;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_s;
   logic [LANES-1:0]                      select_c_zero;
   logic [LANES-1:0]                      select_c_negate;
-  logic [LANES-1:0][TAG_WIDTH-1:0]       select_c_source;
+  logic [LANES-1:0][TAG_WIDTH-1:0]       select_tag;
+  logic [TRANSFORMS-1:0][3:0][1:0]       chain_step;
+  logic [LANES-1:0][2:0]                 flight_valid;
+  logic [LANES-1:0][2:0][TAG_WIDTH-1:0]  flight_tag;
+  logic [LANES-1:0][TRANSFORMS-1:0][3:0] chain_result;
+  logic [LANES-1:0][COMPUTES-1:0][2:0]   partial_result;
+  logic [LANES-1:0][LANES-1:0]           b_bypass;
+  logic [LANES-1:0][LANES-1:0]           c_bypass;
   logic                                  operand_busy;
 
   // queue head
@@ -390,15 +409,24 @@ module ccp_view_sched
   end
 
   assign start_entry = (eligible_later != '0) ? first_entry(eligible_later) : first_entry(eligible);
-  assign start_slot = first_slot(~compute_busy);
   assign start = eligible != '0 && compute_busy != '1;
+
+  // The lowest free slot is found one-hot, with no slot number between, which
+  // shortens the start enables of the slot registers.
+  always_comb begin
+    for (int slot = 0; slot < COMPUTES; slot++) begin
+      logic [COMPUTES-1:0] lower;
+      lower = COMPUTES'((1 << slot) - 1);
+      slot_start[slot] = start && !compute_busy[slot] && (compute_busy & lower) == lower;
+    end
+  end
 
   // compute slots
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < COMPUTES; slot++) begin
       if (!rst_n) begin
         compute_busy[slot] <= 1'b0;
-      end else if (start && start_slot == SLOT_BITS'(slot)) begin
+      end else if (slot_start[slot]) begin
         compute_busy[slot] <= 1'b1;
       end else if (freed[slot]) begin
         compute_busy[slot] <= 1'b0;
@@ -408,7 +436,7 @@ module ccp_view_sched
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < COMPUTES; slot++) begin
-      if (start && start_slot == SLOT_BITS'(slot)) begin
+      if (slot_start[slot]) begin
         compute_entry[slot] <= start_entry;
         compute_index[slot] <= table_index[start_entry];
       end
@@ -417,7 +445,7 @@ module ccp_view_sched
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < COMPUTES; slot++) begin
-      if (!rst_n || (start && start_slot == SLOT_BITS'(slot))) begin
+      if (!rst_n || slot_start[slot]) begin
         compute_reads[slot] <= '0;
         compute_present[slot] <= '0;
         compute_issued[slot] <= '0;
@@ -436,7 +464,7 @@ module ccp_view_sched
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < COMPUTES; slot++) begin
       for (int word = 0; word < 3; word++) begin
-        if (!rst_n || (start && start_slot == SLOT_BITS'(slot))) begin
+        if (!rst_n || slot_start[slot]) begin
           compute_timer[slot][word] <= '0;
         end else if (det_issued[slot][word] || det_issued[slot][3 + word]
                      || (word == 0 && (det_issued[slot][6] || det_issued[slot][7]))) begin
@@ -462,9 +490,9 @@ module ccp_view_sched
       for (int other = 0; other < COMPUTES; other++) begin
         if (!rst_n) begin
           older[slot][other] <= 1'b0;
-        end else if (start && start_slot == SLOT_BITS'(slot)) begin
+        end else if (slot_start[slot]) begin
           older[slot][other] <= 1'b0;
-        end else if (start && start_slot == SLOT_BITS'(other)) begin
+        end else if (slot_start[other]) begin
           older[slot][other] <= compute_busy[slot];
         end
       end
@@ -563,11 +591,14 @@ module ccp_view_sched
     .GROUPS (GROUPS),
     .WIDTH  (DET_OPS)
   ) u_pick (
-    .ready      (groups),
-    .ahead      (ahead),
-    .pick_group (pick_group),
-    .pick_op    (pick_ops),
-    .picked     (picked)
+    .ready       (groups),
+    .ahead       (ahead),
+    .pick_group  (pick_group),
+    .pick_first  (pick_first),
+    .pick_second (pick_second),
+    .first       (first_op),
+    .second      (second_op),
+    .picked      (picked)
   );
 
   always_comb begin
@@ -593,27 +624,54 @@ module ccp_view_sched
     end
   end
 
-  // descriptors of the picked operations
+  // The operand multiplexers are enabled from registers that load the pick
+  // one-hot: the row, step and chain of a transform and the words that a
+  // determinant operation reads in its slot. Each is formed from the late lane
+  // condition of the picker and the early first or second operation of the
+  // group, so it is no later than a pick bit, and the operand read decodes
+  // nothing. A chain's step count moves only in the cycle after its operation
+  // is picked, so the count beside the pick is the step of that operation.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [SLOT_BITS-1:0] slot;
-      logic                 transform_slot;
-      slot = '0;
-      for (int other = 0; other < COMPUTES; other++) begin
-        if (pick_group[lane][TRANSFORMS + other]) begin
-          slot = SLOT_BITS'(other);
-        end
-      end
-      transform_slot = pick_group[lane][1];
       pick_valid[lane] = pick_group[lane] != '0;
-      pick_transform[lane] = pick_group[lane][TRANSFORMS-1:0] != '0;
-      pick_transform_slot[lane] = transform_slot;
-      pick_slot[lane] = slot;
-      pick_op[lane] = pick_ops[lane];
+      pick_row[lane] = '0;
+      pick_step[lane] = '0;
+      for (int slot = 0; slot < TRANSFORMS; slot++) begin
+        logic [3:0] first_step;
+        logic [3:0] second_step;
+        first_step = '0;
+        second_step = '0;
+        for (int row = 0; row < 4; row++) begin
+          if (first_op[slot][row]) begin
+            first_step[chain_step[slot][row]] = 1'b1;
+          end
+          if (second_op[slot][row]) begin
+            second_step[chain_step[slot][row]] = 1'b1;
+          end
+        end
+        pick_sum[lane][slot] = (pick_first[lane][slot] ? first_op[slot][3:0] : 4'b0000)
+                             | (pick_second[lane][slot] ? second_op[slot][3:0] : 4'b0000);
+        pick_row[lane] = pick_row[lane] | pick_sum[lane][slot];
+        pick_step[lane] = pick_step[lane] | (pick_first[lane][slot] ? first_step : 4'b0000)
+                        | (pick_second[lane][slot] ? second_step : 4'b0000);
+      end
+      for (int slot = 0; slot < COMPUTES; slot++) begin
+        logic                 take_first;
+        logic                 take_second;
+        logic [DET_OPS-1:0]   first;
+        logic [DET_OPS-1:0]   second;
+        take_first = pick_first[lane][TRANSFORMS + slot];
+        take_second = pick_second[lane][TRANSFORMS + slot];
+        first = first_op[TRANSFORMS + slot];
+        second = second_op[TRANSFORMS + slot];
+        pick_w[lane][slot] = (take_first ? w_words(first) : 3'b000) | (take_second ? w_words(second) : 3'b000);
+        pick_x[lane][slot] = (take_first ? first[8:6] : 3'b000) | (take_second ? second[8:6] : 3'b000);
+        pick_y[lane][slot] = (take_first ? y_words(first) : 3'b000) | (take_second ? y_words(second) : 3'b000);
+        pick_s[lane][slot] = (take_first ? s_words(first) : 3'b000) | (take_second ? s_words(second) : 3'b000);
+      end
     end
   end
 
-  // registered issue select
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= '0;
@@ -622,61 +680,139 @@ module ccp_view_sched
     end
   end
 
-  // small enough to load every cycle, which keeps the late pick off an enable
+  // loaded every cycle, which keeps the late pick off an enable
   always_ff @(posedge clk) begin
-    select_transform <= pick_transform;
-    select_transform_slot <= pick_transform_slot;
-    select_slot <= pick_slot;
-    select_op <= pick_op;
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_transform[lane] <= pick_group[lane][TRANSFORMS-1:0];
+      select_compute[lane] <= pick_group[lane][GROUPS-1:TRANSFORMS];
+    end
+    select_row <= pick_row;
+    select_step <= pick_step;
+    select_sum <= pick_sum;
+    select_w <= pick_w;
+    select_x <= pick_x;
+    select_y <= pick_y;
+    select_s <= pick_s;
   end
 
-  // Lane tags and bypass sources of the selected operations. The slot state
-  // takes the picks a cycle late, so the chain's step count still stands at the
-  // selected step, and a freed slot keeps its entry until it starts again.
+  // step of each chain
+  always_comb begin
+    for (int slot = 0; slot < TRANSFORMS; slot++) begin
+      for (int row = 0; row < 4; row++) begin
+        chain_step[slot][row] = transform_next[slot][row][1:0];
+      end
+    end
+  end
+
+  // Lane tags of the selected operations and the form of c, taken from the
+  // enables. A p or c operation writes the word of its slot that neither its
+  // w nor its y comes from, d0 and d1 write word 0, and d the determinant. A
+  // freed slot keeps its entry until it starts again.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      select_row[lane] = '0;
-      for (int row = 0; row < 4; row++) begin
-        if (select_op[lane][row]) begin
-          select_row[lane] = 2'(row);
-        end
-      end
-      select_step[lane] = transform_next[select_transform_slot[lane]][select_row[lane]][1:0];
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0]            row;
+      logic [1:0]            step;
       logic [SLOT_BITS-1:0]  slot;
       logic [ENTRY_BITS-1:0] entry;
-      logic [DET_OPS-1:0]    op;
-      logic [1:0]            step;
-      logic [1:0]            word;
-      slot = select_slot[lane];
-      op = select_op[lane];
-      step = select_step[lane];
+      logic [2:0]            w_read;
+      logic [2:0]            x_read;
+      logic [2:0]            y_read;
+      logic [2:0]            s_read;
+      logic [2:0]            destination;
+      row = {select_row[lane][3] | select_row[lane][2], select_row[lane][3] | select_row[lane][1]};
+      step = {select_step[lane][3] | select_step[lane][2], select_step[lane][3] | select_step[lane][1]};
+      slot = '0;
       entry = '0;
+      w_read = '0;
+      x_read = '0;
+      y_read = '0;
+      s_read = '0;
       for (int other = 0; other < COMPUTES; other++) begin
-        if (slot == SLOT_BITS'(other)) begin
-          entry = compute_entry[other];
+        if (select_compute[lane][other]) begin
+          slot = slot | SLOT_BITS'(other);
+          entry = entry | compute_entry[other];
         end
+        w_read = w_read | select_w[lane][other];
+        x_read = x_read | select_x[lane][other];
+        y_read = y_read | select_y[lane][other];
+        s_read = s_read | select_s[lane][other];
       end
-      word = {op[2] | op[5], op[1] | op[4]};
-      if (select_transform[lane]) begin
-        select_tag[lane] = transform_tag(select_transform_slot[lane], select_row[lane], step);
-        select_b_bypass[lane] = 1'b0;
-        select_b_source[lane] = '0;
-        select_c_zero[lane] = step == 2'd0;
+      destination = (w_read != '0) ? ~(w_read | y_read) : 3'b001;
+      if (select_transform[lane] != '0) begin
+        select_tag[lane] = transform_tag(select_transform[lane][1], row, step);
+        select_c_zero[lane] = select_step[lane][0];
         select_c_negate[lane] = 1'b0;
-        select_c_source[lane] = transform_tag(select_transform_slot[lane], select_row[lane], step - 2'd1);
       end else begin
-        if (op[OP_D]) begin
+        if (x_read[2]) begin
           select_tag[lane] = {TAG_FINAL, (TAG_WIDTH - 2 - ENTRY_BITS)'(0), entry};
         end else begin
-          select_tag[lane] = partial_tag(slot, word);
+          select_tag[lane] = partial_tag(slot, {destination[2], destination[1]});
         end
-        select_b_bypass[lane] = op[6] || op[7] || op[8];
-        select_b_source[lane] = partial_tag(slot, {op[8], op[7]});
-        select_c_zero[lane] = op[0] || op[1] || op[2] || op[6];
-        select_c_negate[lane] = op[3] || op[4] || op[5];
-        select_c_source[lane] = partial_tag(slot, {op[5], op[4]});
+        select_c_zero[lane] = s_read == '0;
+        select_c_negate[lane] = s_read != '0 && x_read == '0;
+      end
+    end
+  end
+
+  // Copies of the lane tags follow the first three lane stages, so that the
+  // result that reaches a lane output is known a cycle ahead and its
+  // destination can be registered. This takes the tag compare off the bypass
+  // and relies on the lanes' fixed latency of four cycles, as DEPENDENT_WAIT
+  // does.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        flight_valid[lane] <= {flight_valid[lane][1:0], lane_valid[lane]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      flight_tag[lane] <= {flight_tag[lane][1:0], lane_tag[lane]};
+    end
+  end
+
+  // The step of a transform result is not compared. A chain has one operation
+  // in flight and a slot is taken again only after its last result, so a
+  // result of the chain on a lane output is always the step before the
+  // selected one.
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < LANES; source++) begin
+      logic [TAG_WIDTH-1:0] tag;
+      tag = flight_tag[source][2];
+      for (int slot = 0; slot < TRANSFORMS; slot++) begin
+        for (int row = 0; row < 4; row++) begin
+          logic [TAG_WIDTH-1:0] chain;
+          chain = transform_tag(slot[0], row[1:0], 2'd0);
+          if (!rst_n) begin
+            chain_result[source][slot][row] <= 1'b0;
+          end else begin
+            chain_result[source][slot][row] <= flight_valid[source][2] && tag[TAG_WIDTH-1:2] == chain[TAG_WIDTH-1:2];
+          end
+        end
+      end
+      for (int slot = 0; slot < COMPUTES; slot++) begin
+        for (int word = 0; word < 3; word++) begin
+          if (!rst_n) begin
+            partial_result[source][slot][word] <= 1'b0;
+          end else begin
+            partial_result[source][slot][word] <= flight_valid[source][2] && tag == partial_tag(SLOT_BITS'(slot), word[1:0]);
+          end
+        end
+      end
+    end
+  end
+
+  // lane results that the selected operations take
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int source = 0; source < LANES; source++) begin
+        b_bypass[lane][source] = (select_x[lane] & partial_result[source]) != '0;
+        c_bypass[lane][source] = (select_s[lane] & partial_result[source]) != '0
+                              || (select_sum[lane] & chain_result[source]) != '0;
       end
     end
   end
@@ -684,40 +820,38 @@ module ccp_view_sched
   ccp_view_sched_operand #(
     .LANES     (LANES),
     .COMPUTES  (COMPUTES),
-    .TAG_WIDTH (TAG_WIDTH),
-    .SLOT_BITS (SLOT_BITS)
+    .TAG_WIDTH (TAG_WIDTH)
   ) u_operand (
-    .clk                   (clk),
-    .rst_n                 (rst_n),
-    .select_valid          (select_valid),
-    .select_transform      (select_transform),
-    .select_transform_slot (select_transform_slot),
-    .select_row            (select_row),
-    .select_step           (select_step),
-    .select_slot           (select_slot),
-    .select_op             (select_op),
-    .select_tag            (select_tag),
-    .select_b_bypass       (select_b_bypass),
-    .select_b_source       (select_b_source),
-    .select_c_zero         (select_c_zero),
-    .select_c_negate       (select_c_negate),
-    .select_c_source       (select_c_source),
-    .matrix                (matrix),
-    .position              (transform_position),
-    .sum                   (transform_sum),
-    .vertex_x              (vertex_x),
-    .vertex_y              (vertex_y),
-    .vertex_w              (vertex_w),
-    .partial               (partial),
-    .result_valid          (result_valid),
-    .result_value          (result_value),
-    .result_tag            (result_tag),
-    .lane_valid            (lane_valid),
-    .lane_a                (lane_a),
-    .lane_b                (lane_b),
-    .lane_c                (lane_c),
-    .lane_tag              (lane_tag),
-    .busy                  (operand_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .select_valid     (select_valid),
+    .select_transform (select_transform),
+    .select_row       (select_row),
+    .select_step      (select_step),
+    .select_sum       (select_sum),
+    .select_w         (select_w),
+    .select_x         (select_x),
+    .select_y         (select_y),
+    .select_s         (select_s),
+    .select_c_zero    (select_c_zero),
+    .select_c_negate  (select_c_negate),
+    .select_tag       (select_tag),
+    .matrix           (matrix),
+    .position         (transform_position),
+    .sum              (transform_sum),
+    .vertex_x         (vertex_x),
+    .vertex_y         (vertex_y),
+    .vertex_w         (vertex_w),
+    .partial          (partial),
+    .b_bypass         (b_bypass),
+    .c_bypass         (c_bypass),
+    .result_value     (result_value),
+    .lane_valid       (lane_valid),
+    .lane_a           (lane_a),
+    .lane_b           (lane_b),
+    .lane_c           (lane_c),
+    .lane_tag         (lane_tag),
+    .busy             (operand_busy)
   );
 
   assign busy = transform_busy != '0 || compute_busy != '0 || det_pending != '0 || select_valid != '0 || operand_busy;

@@ -1,25 +1,23 @@
 module ccp_view_sched_operand #(
   parameter int LANES     = 2,
   parameter int COMPUTES  = 5,
-  parameter int TAG_WIDTH = 8,
-  parameter int SLOT_BITS = 3
+  parameter int TAG_WIDTH = 8
 )(
   input  logic                                  clk,
   input  logic                                  rst_n,
 
   input  logic [LANES-1:0]                      select_valid,
-  input  logic [LANES-1:0]                      select_transform,
-  input  logic [LANES-1:0]                      select_transform_slot,
-  input  logic [LANES-1:0][1:0]                 select_row,
-  input  logic [LANES-1:0][1:0]                 select_step,
-  input  logic [LANES-1:0][SLOT_BITS-1:0]       select_slot,
-  input  logic [LANES-1:0][8:0]                 select_op,
-  input  logic [LANES-1:0][TAG_WIDTH-1:0]       select_tag,
-  input  logic [LANES-1:0]                      select_b_bypass,
-  input  logic [LANES-1:0][TAG_WIDTH-1:0]       select_b_source,
+  input  logic [LANES-1:0][1:0]                 select_transform,
+  input  logic [LANES-1:0][3:0]                 select_row,
+  input  logic [LANES-1:0][3:0]                 select_step,
+  input  logic [LANES-1:0][1:0][3:0]            select_sum,
+  input  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_w,
+  input  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_x,
+  input  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_y,
+  input  logic [LANES-1:0][COMPUTES-1:0][2:0]   select_s,
   input  logic [LANES-1:0]                      select_c_zero,
   input  logic [LANES-1:0]                      select_c_negate,
-  input  logic [LANES-1:0][TAG_WIDTH-1:0]       select_c_source,
+  input  logic [LANES-1:0][TAG_WIDTH-1:0]       select_tag,
 
   input  logic [15:0][31:0]                     matrix,
   input  logic [1:0][3:0][31:0]                 position,
@@ -29,9 +27,9 @@ module ccp_view_sched_operand #(
   input  logic [COMPUTES-1:0][2:0][31:0]        vertex_w,
   input  logic [COMPUTES-1:0][2:0][31:0]        partial,
 
-  input  logic [LANES-1:0]                      result_valid,
+  input  logic [LANES-1:0][LANES-1:0]           b_bypass,
+  input  logic [LANES-1:0][LANES-1:0]           c_bypass,
   input  logic [LANES-1:0][31:0]                result_value,
-  input  logic [LANES-1:0][TAG_WIDTH-1:0]       result_tag,
 
   output logic [LANES-1:0]                      lane_valid,
   output logic [LANES-1:0][31:0]                lane_a,
@@ -43,90 +41,58 @@ module ccp_view_sched_operand #(
 
   localparam logic [31:0] NEGATIVE_ZERO = 32'h8000_0000;
 
-  // Operands of p0 p1 p2 c0 c1 c2 d0 d1 d. The fma gives the same bits with a
-  // and b swapped, so a always comes from x or w and b from y or a partial
-  // result, which keeps the operand multiplexers narrow.
-  function automatic logic [31:0] a_word(input int op, input logic [2:0][31:0] x, input logic [2:0][31:0] w);
-    case (op)
-      0: return w[1];
-      1: return w[2];
-      2: return w[0];
-      3: return w[2];
-      4: return w[0];
-      5: return w[1];
-      6: return x[0];
-      7: return x[1];
-      default: return x[2];
-    endcase
-  endfunction
-
-  function automatic logic [31:0] b_word(input int op, input logic [2:0][31:0] y, input logic [2:0][31:0] partial_words);
-    case (op)
-      0: return y[2];
-      1: return y[0];
-      2: return y[1];
-      3: return y[1];
-      4: return y[2];
-      5: return y[0];
-      6: return partial_words[0];
-      7: return partial_words[1];
-      default: return partial_words[2];
-    endcase
-  endfunction
-
   logic [LANES-1:0][31:0]          operand_a;
   logic [LANES-1:0][31:0]          operand_b;
   logic [LANES-1:0][31:0]          operand_c;
 
-  // operand read, with the lane results bypassed
+  // operand read, with the lane results bypassed after it
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [2:0][31:0]     x;
-      logic [2:0][31:0]     y;
-      logic [2:0][31:0]     w;
-      logic [2:0][31:0]     partials;
-      logic [31:0]          det_a;
-      logic [31:0]          det_b;
-      logic [31:0]          det_c;
-      logic [31:0]          c_value;
-      x = '0;
-      y = '0;
-      w = '0;
-      partials = '0;
+      logic [31:0]      b_value;
+      logic [31:0]      c_value;
+      logic             b_keep;
+      logic             c_keep;
+      logic [LANES-1:0] b_from;
+      logic [LANES-1:0] c_from;
+      operand_a[lane] = '0;
+      b_value = '0;
+      c_value = '0;
+      for (int row = 0; row < 4; row++) begin
+        for (int step = 0; step < 4; step++) begin
+          operand_a[lane] = operand_a[lane] | (matrix[4 * row + step] & {32{select_row[lane][row] & select_step[lane][step]}});
+        end
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int index = 0; index < 4; index++) begin
+          b_value = b_value | (position[slot][index] & {32{select_transform[lane][slot] & select_step[lane][index]}});
+          c_value = c_value | (sum[slot][index] & {32{select_sum[lane][slot][index]}});
+        end
+      end
       for (int slot = 0; slot < COMPUTES; slot++) begin
-        if (select_slot[lane] == SLOT_BITS'(slot)) begin
-          x = vertex_x[slot];
-          y = vertex_y[slot];
-          w = vertex_w[slot];
-          partials = partial[slot];
+        for (int word = 0; word < 3; word++) begin
+          operand_a[lane] = operand_a[lane] | (vertex_w[slot][word] & {32{select_w[lane][slot][word]}});
+          operand_a[lane] = operand_a[lane] | (vertex_x[slot][word] & {32{select_x[lane][slot][word]}});
+          b_value = b_value | (vertex_y[slot][word] & {32{select_y[lane][slot][word]}});
+          b_value = b_value | (partial[slot][word] & {32{select_x[lane][slot][word]}});
+          c_value = c_value | (partial[slot][word] & {32{select_s[lane][slot][word]}});
         end
       end
-      det_a = '0;
-      det_b = '0;
-      for (int op = 0; op < 9; op++) begin
-        if (select_op[lane][op]) begin
-          det_a = det_a | a_word(op, x, w);
-          det_b = det_b | b_word(op, y, partials);
-        end
-      end
-      det_c = select_op[lane][4] ? partials[1] : select_op[lane][5] ? partials[2] : partials[0];
-      if (select_transform[lane]) begin
-        operand_a[lane] = matrix[{select_row[lane], select_step[lane]}];
-        operand_b[lane] = position[select_transform_slot[lane]][select_step[lane]];
-        c_value = sum[select_transform_slot[lane]][select_row[lane]];
-      end else begin
-        operand_a[lane] = det_a;
-        operand_b[lane] = det_b;
-        c_value = det_c;
-      end
+
+      // The later lane wins. Each choice has its own select, so that the
+      // wide selects are not in series.
+      b_keep = b_bypass[lane] == '0;
+      c_keep = c_bypass[lane] == '0;
       for (int source = 0; source < LANES; source++) begin
-        if (select_b_bypass[lane] && result_valid[source] && result_tag[source] == select_b_source[lane]) begin
-          operand_b[lane] = result_value[source];
-        end
-        if (result_valid[source] && result_tag[source] == select_c_source[lane]) begin
-          c_value = result_value[source];
-        end
+        b_from[source] = b_bypass[lane][source] && (b_bypass[lane] >> (source + 1)) == '0;
+        c_from[source] = c_bypass[lane][source] && (c_bypass[lane] >> (source + 1)) == '0;
       end
+      b_value = b_value & {32{b_keep}};
+      c_value = c_value & {32{c_keep}};
+      for (int source = 0; source < LANES; source++) begin
+        b_value = b_value | (result_value[source] & {32{b_from[source]}});
+        c_value = c_value | (result_value[source] & {32{c_from[source]}});
+      end
+      operand_b[lane] = b_value;
       if (select_c_zero[lane]) begin
         operand_c[lane] = NEGATIVE_ZERO;
       end else begin

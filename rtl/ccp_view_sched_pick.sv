@@ -6,12 +6,13 @@ module ccp_view_sched_pick #(
   input  logic [GROUPS-1:0][WIDTH-1:0]  ready,
   input  logic [GROUPS-1:0][GROUPS-1:0] ahead,
   output logic [LANES-1:0][GROUPS-1:0]  pick_group,
-  output logic [LANES-1:0][WIDTH-1:0]   pick_op,
+  output logic [LANES-1:0][GROUPS-1:0]  pick_first,
+  output logic [LANES-1:0][GROUPS-1:0]  pick_second,
+  output logic [GROUPS-1:0][WIDTH-1:0]  first,
+  output logic [GROUPS-1:0][WIDTH-1:0]  second,
   output logic [GROUPS-1:0][WIDTH-1:0]  picked
 );
 
-  logic [GROUPS-1:0][WIDTH-1:0] first;
-  logic [GROUPS-1:0][WIDTH-1:0] second;
   logic [GROUPS-1:0][LANES-1:0] own;
   logic [GROUPS-1:0][LANES-1:0] taken;
 
@@ -36,23 +37,39 @@ module ccp_view_sched_pick #(
     return at_least && !above;
   endfunction
 
+  // One or more, and two or more, of a set of ready operations. They are summed
+  // in a tree, because a chain along the group would set the depth of the
+  // whole pick.
+  function automatic logic [1:0] ready_count(input logic [WIDTH-1:0] bits);
+    logic [WIDTH-1:0][1:0] items;
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      items[bit_index] = {1'b0, bits[bit_index]};
+    end
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      for (int bit_index = 0; bit_index + span < WIDTH; bit_index = bit_index + 2 * span) begin
+        items[bit_index][1] = items[bit_index][1] | items[bit_index + span][1]
+                            | (items[bit_index][0] & items[bit_index + span][0]);
+        items[bit_index][0] = items[bit_index][0] | items[bit_index + span][0];
+      end
+    end
+    return items[0];
+  endfunction
+
   // first and second ready operation of each group, lowest bit first
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
-      logic [WIDTH-1:0] below;
-      logic [WIDTH-1:0] two_below;
-      below = '0;
-      two_below = '0;
-      for (int bit_index = 1; bit_index < WIDTH; bit_index++) begin
-        below[bit_index] = below[bit_index-1] | ready[group][bit_index-1];
-        two_below[bit_index] = two_below[bit_index-1] | (below[bit_index-1] & ready[group][bit_index-1]);
+      logic [1:0] count;
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+        logic [1:0] below;
+        below = ready_count(ready[group] & WIDTH'((1 << bit_index) - 1));
+        first[group][bit_index] = ready[group][bit_index] && !below[0];
+        second[group][bit_index] = ready[group][bit_index] && below[0] && !below[1];
       end
-      first[group] = ready[group] & ~below;
-      second[group] = ready[group] & below & ~two_below;
+      count = ready_count(ready[group]);
       own[group] = '0;
-      own[group][0] = ready[group] != '0;
+      own[group][0] = count[0];
       if (LANES > 1) begin
-        own[group][1] = (ready[group] & below) != '0;
+        own[group][1] = count[1];
       end
     end
   end
@@ -75,21 +92,26 @@ module ccp_view_sched_pick #(
 
   // a group gives at most two operations in a cycle, to the lanes after those of the groups ahead
   always_comb begin
-    pick_group = '0;
-    pick_op = '0;
-    picked = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int group = 0; group < GROUPS; group++) begin
-        if (own[group][0] && at_count(taken[group], lane)) begin
-          pick_group[lane][group] = 1'b1;
-          pick_op[lane] = pick_op[lane] | first[group];
-          picked[group] = picked[group] | first[group];
-        end
-        if (lane > 0 && own[group][LANES > 1 ? 1 : 0] && at_count(taken[group], lane - 1)) begin
-          pick_group[lane][group] = 1'b1;
-          pick_op[lane] = pick_op[lane] | second[group];
-          picked[group] = picked[group] | second[group];
-        end
+        pick_first[lane][group] = own[group][0] && at_count(taken[group], lane);
+        pick_second[lane][group] = lane > 0 && own[group][LANES > 1 ? 1 : 0] && at_count(taken[group], lane - 1);
+      end
+    end
+    pick_group = pick_first | pick_second;
+  end
+
+  // A group's first operation is picked while fewer operations than lanes are
+  // ahead of it, and its second while two lanes or more are left. Neither
+  // needs a lane number, which keeps the lane conditions off the ready loop.
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      picked[group] = '0;
+      if (own[group][0] && !taken[group][LANES-1]) begin
+        picked[group] = picked[group] | first[group];
+      end
+      if (LANES > 1 && own[group][LANES > 1 ? 1 : 0] && !taken[group][LANES > 1 ? LANES - 2 : 0]) begin
+        picked[group] = picked[group] | second[group];
       end
     end
   end
