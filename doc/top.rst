@@ -80,9 +80,9 @@ Every NONSEQ or SEQ transfer that selects the slave crosses into the
 write flag and write data, raises ``request`` one ``hclk`` cycle later, and
 waits for the synchronized ``acknowledge``. The core side synchronizes
 ``request``, copies the held registers into its command registers, performs
-the access, and raises ``acknowledge`` together with the response and the
-read data, which stay unchanged until the next access. Address bits 1:0
-are ignored.
+the access, and a cycle later raises ``acknowledge`` together with the read
+data. The response and the read data stay unchanged until the next access.
+Address bits 1:0 are ignored.
 
 ==================  =========  =================================================
 signal              domain     meaning
@@ -127,8 +127,8 @@ AHB reset
 registers, so a request that it cuts finds its address and data unchanged
 and lands whole or not at all. The drain count is set to 8 by ``hresetn``.
 The core sees the fall of ``request`` within three ``clk`` cycles, and an
-``acknowledge`` that it raised for the old request falls one cycle later,
-at most 4.5 ns after the reset. That fall reaches the slave within three
+``acknowledge`` that it raised for the old request falls two cycles later,
+at most 5.6 ns after the reset. That fall reaches the slave within three
 ``hclk`` cycles (7.5 ns). The drain of 8 ``hclk`` cycles (20 ns) covers
 both, also at ``clk`` periods up to 2 ns, so no transfer after the reset
 takes an old acknowledge. The first address phase after ``hresetn`` is
@@ -154,8 +154,12 @@ multiplexer serves both the configuration beats, which get the word of all
 four views at one address, and AHB reads. Its select is a register loaded
 a cycle ahead, because it fans out to every staging bit. A configuration
 beat entering the pipeline has priority, and an access waits for a cycle
-without one. STATUS.BUSY is the OR of the batch buffer, the assembler, the
-sending sequencer, the views' ``busy`` and the merge.
+without one. For a read, the word of the addressed view, or STATUS, is
+registered behind the word level of the multiplexer in the cycle of the
+access, the other three views are cleared, and the read data is the OR of
+the four words in the next cycle, when ``acknowledge`` rises. STATUS.BUSY
+is the OR of the batch buffer, the assembler, the sending sequencer, the
+views' ``busy`` and the merge.
 
 Sequencer
 ~~~~~~~~~
@@ -297,21 +301,21 @@ hierarchy.
 ===================  ======  ==========  ==================================
 unit                 cells   area (um2)  note
 ===================  ======  ==========  ==================================
-ccp_ahb_slave           339        48.2
-ccp_cfg_regs          7,868     1,156.1  2,336 staging bits
-ccp_cfg_seq              44         5.2
-ccp_batch_buf         1,043     1,525.0  two 256x64 macros
-ccp_assembler         4,809       692.3  256 sent-vertex bits
-ccp_merge             7,752     3,321.9  eight 128x64 macros
-ccp_clock_reset          41         6.3
-top level glue           15         0.7
-total                21,911     6,755.9  5,838 registers
+ccp_ahb_slave           337        48.1
+ccp_cfg_regs          8,146     1,203.2  2,336 staging bits, 128 read bits
+ccp_cfg_seq              45         5.3
+ccp_batch_buf           965     1,519.3  two 256x64 macros
+ccp_assembler         4,816       692.1  256 sent-vertex bits
+ccp_merge             7,739     3,320.7  eight 128x64 macros
+ccp_clock_reset          40         6.3
+top level glue           14         0.7
+total                22,102     6,795.6  5,967 registers
 ===================  ======  ==========  ==================================
 
-The estimate of the layout meets the 1.111 ns clock with 7 ps to spare.
+The estimate of the layout meets the 1.111 ns clock with 1 ps to spare.
 With ideal clocks and wires by fanout alone, before any buffering, the
-worst slack is -57 ps, on the enable of the index skid behind
-``idx_valid`` (450 ps input delay), whose fanout of 43 and 56 is left to
+worst slack is -79 ps, on the enable of the index skid behind
+``idx_valid`` (450 ps input delay), whose fanout of 50 and 48 is left to
 repair. Both macro models are typical-only, so every path through them is
 an estimate that carries a 10% derate. The synthesized netlist is proved
 equal to the RTL with the views as black boxes.

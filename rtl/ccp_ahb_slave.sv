@@ -23,7 +23,7 @@ module ccp_ahb_slave (
 );
 
   // The core sees a request cut by hresetn fall within three clk cycles and
-  // drops its acknowledge a cycle later, which the slave sees within three
+  // drops its acknowledge two cycles later, which the slave sees within three
   // hclk cycles. Eight hclk cycles cover that for clk periods up to 2 ns, so
   // no transfer after hresetn takes an old acknowledge.
   localparam int DRAIN_CYCLES = 8;

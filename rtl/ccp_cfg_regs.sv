@@ -32,6 +32,7 @@ module ccp_cfg_regs
   logic        request_sync;
   logic        reset_seen_sync;
   logic        execute;
+  logic        respond;
   logic        command_stale;
   logic [9:0]  command_address;
   logic        command_write;
@@ -51,7 +52,7 @@ module ccp_cfg_regs
   logic [4:0]  word_select;
   logic        select_command;
   logic [31:0] status;
-  logic [31:0] read_value;
+  logic [3:0][31:0] read_words;
 
   ccp_sync u_request_sync (
     .clk (clk),
@@ -78,12 +79,18 @@ module ccp_cfg_regs
 
   // Through a core reset the acknowledge keeps following the request, so a
   // request that meets the reset is answered once, with an error and no effect.
+  // The acknowledge rises a cycle after the access, when the read data has
+  // left the second level of the word multiplexer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       execute <= 1'b0;
+      respond <= 1'b0;
       acknowledge <= request_sync;
     end else if (perform) begin
       execute <= 1'b0;
+      respond <= 1'b1;
+    end else if (respond) begin
+      respond <= 1'b0;
       acknowledge <= 1'b1;
     end else if (!execute && request_sync && !acknowledge) begin
       execute <= 1'b1;
@@ -94,7 +101,7 @@ module ccp_cfg_regs
 
   // command, taken from the held AHB registers once the request is stable
   always_ff @(posedge clk) begin
-    if (rst_n && !execute && request_sync && !acknowledge) begin
+    if (rst_n && !execute && !respond && request_sync && !acknowledge) begin
       command_address <= hold_address;
       command_write <= hold_write;
       command_wdata <= hold_wdata;
@@ -169,12 +176,18 @@ module ccp_cfg_regs
   // read
   assign status = {discards, 13'd0, tag_error, commit_pending, status_busy};
 
-  always_comb begin
-    read_value = '0;
-    if (is_matrix || is_cull || is_guard) begin
-      read_value = beat_words[32*view +: 32];
-    end else if (is_status) begin
-      read_value = status;
+  // The word of each view is registered between the word and the view level
+  // of the multiplexer, which splits the path from the select through all
+  // staging bits. Only the addressed view keeps its word, so the view level
+  // is an OR. STATUS is taken in the cycle of the access.
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 4; v++) begin
+      read_words[v] <= '0;
+      if ((is_matrix || is_cull || is_guard) && view == 2'(v)) begin
+        read_words[v] <= beat_words[32*v +: 32];
+      end else if (is_status && v == 0) begin
+        read_words[v] <= status;
+      end
     end
   end
 
@@ -185,7 +198,8 @@ module ccp_cfg_regs
       end
     end else if (perform) begin
       error <= refused;
-      read_data <= read_value;
+    end else if (respond) begin
+      read_data <= read_words[0] | read_words[1] | read_words[2] | read_words[3];
     end
   end
 
