@@ -301,7 +301,38 @@ which every triangle survives in all four views, prints
 Size
 ----
 
-The specification's estimates are about 14,000 cells for the top's own
-logic, about 26,000 for each view and about 118,000 in total. With the
-scheduler re-estimated at 10,000 cells, a view is about 30,000 cells at two
-lanes.
+The counts below are cells after synthesis at SS with every register kept,
+macros included, with ``LANES`` at 2. At three lanes the view is 41,304
+cells, so two lanes give the view nearest to the specification's 26,000.
+
+================  ==========  ========
+unit              estimate    measured
+================  ==========  ========
+ccp_ahb_slave     600         337
+ccp_cfg_regs      4,400       8,146
+ccp_cfg_seq       1,000       45
+ccp_batch_buf     1,800       965
+ccp_assembler     2,200       4,816
+ccp_merge         3,000       7,739
+clock and reset   500         40
+top, own logic    14,000      22,098
+ccp_view_queue    1,500       3,149
+ccp_view_cfg      1,500       1,656
+ccp_fma (two)     13,000      9,287
+ccp_view_sched    10,000      15,055
+ccp_view_store    1,000       913
+ccp_view_cull     1,500       754
+ccp_view_result   1,500       1,909
+view              30,000      33,038
+design            118,000     154,250
+================  ==========  ========
+
+The top is 58% above its estimate and the view 27% above the
+specification's 26,000. The staging registers cost about three cells a bit
+(a QN-only flip-flop, an inverter and an enable multiplexer, since no clock
+gates are inferred), and the read-back adds a 72-word multiplexer. The
+scheduler's window of 9 triangles, which the rate needs, is 50% above its
+estimate. The sequencer is smaller than planned because the staging
+registers' read-back serves it. No function was added or removed to move
+these counts. Both levels stay inside the sign-off command's limits (28,000
+and 52,000 cells, with synthesis allowed 1.5 times that).
