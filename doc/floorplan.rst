@@ -36,15 +36,15 @@ over the core area.
 ====================================  ====================================
 quantity                              value
 ====================================  ====================================
-cells of the final synthesis          32,733, of them 6,554 flops
-cell area after scan insertion        5,035.6 um2
+cells of the final synthesis          33,038, of them 6,792 flops
+cell area after scan insertion        5,135.5 um2
 SRAMs (2 x 16.72 x 42.0)              1,404.5 um2
-core area at 54%                      11,926 um2
+core area at 54%                      12,111 um2
 core margins                          1.08 um south, 0.54 um elsewhere
-outline before snapping               135.507 x 90.338 um
-outline                               135.528 x 90.450 um (335 rows)
-core                                  134.406 x 88.830 um (329 rows)
-utilization of the snapped core       53.9%
+outline before snapping               136.540 x 91.027 um
+outline                               136.584 x 90.990 um (337 rows)
+core                                  135.486 x 89.370 um (331 rows)
+utilization of the snapped core       54.0%
 ====================================  ====================================
 
 The floorplan script prints the cell area of the netlist that it reads, with
@@ -74,8 +74,8 @@ leaves room for the hold buffers that the SRAM inputs need. Rows are cut
 =============  ===========  =================  ===========
 instance       orientation  lower-left corner  pins face
 =============  ===========  =================  ===========
-u_store_zw     MY           2.592, 45.888      east
-u_store_xy     R0           32.292, 45.888     west
+u_store_zw     MY           2.592, 46.416      east
+u_store_xy     R0           32.292, 46.416     west
 =============  ===========  =================  ===========
 
 Pins
@@ -97,7 +97,7 @@ east (143)         ``bc_credit``, ``res_valid``, ``res_data``,
                    ``test_mode``, ``scan_in``, ``scan_out``
 =================  ======================================================
 
-The group spans 104.460 to 132.492 um, and ``clk`` is at 118.668 um,
+The group spans 105.516 to 133.548 um, and ``clk`` is at 119.724 um,
 0.19 um east of the group's middle because the halves differ by four pins.
 The supply pins are the view's M5 straps.
 
@@ -113,12 +113,12 @@ two rows of views around the spine:
 ===============  =====================================================
 dimension        value
 ===============  =====================================================
-width            2 x 2.16 + 2 x 135.528 + 10.008 = 285.384 um, with the
-                 core rounded up to whole sites: 285.390 um
-height           2 x 2.16 + 2 x 90.45 + 46.17 = 231.390 um
-spine            46.17 um (171 rows), 92.610 to 138.780 um
-channels         10.008 um wide (137.688 to 147.696 um), 90.45 um long
-centre           142.692, 115.695
+width            2 x 2.16 + 2 x 136.584 + 10.008 = 287.496 um, which
+                 leaves the core a whole number of sites
+height           2 x 2.16 + 2 x 90.99 + 46.17 = 232.470 um
+spine            46.17 um (171 rows), 93.150 to 139.320 um
+channels         10.008 um wide (138.744 to 148.752 um), 90.99 um long
+centre           143.748, 116.235
 ===============  =====================================================
 
 The sums of the first estimate (2 x 82 + 48 um and 2 x 122 + 12 um, finding
@@ -129,9 +129,9 @@ The margins of 2.16 um are on the row, site and M5 grids, so the west views
 start on an M5 track. The channel width is an odd number of half M5
 pitches, which puts the east views on the grid too. The spine must hold the
 batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um) and the top's logic.
-The final synthesis of the top has 3,603.9 um2 of cells after scan insertion
-(21,911 cells, 5,836 of them flops). At 60% utilization beside the SRAMs and
-FIFOs with their halos, it needs 45.38 um, so the SRAMs set the spine at
+The final synthesis of the top has 3,653.0 um2 of cells after scan insertion
+(22,102 cells, 5,967 of them flops). At 60% utilization beside the SRAMs and
+FIFOs with their halos, it needs 45.36 um, so the SRAMs set the spine at
 46.17 um. With all macros the spine starts at 55.9% utilization. The core
 of the top is the spine alone: the rows beside the views are removed, so the
 channels carry wires only.
@@ -142,10 +142,10 @@ Views and clock taps
 =========  ===========  =================  ==================
 instance   orientation  lower-left corner  ``clk`` tap
 =========  ===========  =================  ==================
-u_view0    R0           2.160, 138.780     120.828, 138.780
-u_view1    MY           147.696, 138.780   164.556, 138.780
-u_view2    MX           2.160, 2.160       120.828, 92.610
-u_view3    R180         147.696, 2.160     164.556, 92.610
+u_view0    R0           2.160, 139.320     121.884, 139.320
+u_view1    MY           148.752, 139.320   165.612, 139.320
+u_view2    MX           2.160, 2.160       121.884, 93.150
+u_view3    R180         148.752, 2.160     165.612, 93.150
 =========  ===========  =================  ==================
 
 Every view's pin edge lies on the spine, and the four taps are mirror images
@@ -167,16 +167,16 @@ view's address and data logic. Pairs stand back to back, 1.08 um apart.
 =============  ===========  =================
 instance       orientation  lower-left corner
 =============  ===========  =================
-u_batch_xy     MY           74.412, 94.704
-u_batch_zw     MY           101.952, 94.704
-u_fifo0_lo     MY           150.768, 98.880
-u_fifo0_hi     R0           169.992, 98.880
-u_fifo1_lo     MY           179.388, 98.880
-u_fifo1_hi     R0           198.612, 98.880
-u_fifo2_lo     MY           207.900, 98.880
-u_fifo2_hi     R0           227.124, 98.880
-u_fifo3_lo     MY           236.520, 98.880
-u_fifo3_hi     R0           255.744, 98.880
+u_batch_xy     MY           75.384, 95.232
+u_batch_zw     MY           102.924, 95.232
+u_fifo0_lo     MY           151.848, 99.456
+u_fifo0_hi     R0           171.072, 99.456
+u_fifo1_lo     MY           180.360, 99.456
+u_fifo1_hi     R0           199.584, 99.456
+u_fifo2_lo     MY           208.980, 99.456
+u_fifo2_hi     R0           228.204, 99.456
+u_fifo3_lo     MY           237.600, 99.456
+u_fifo3_hi     R0           256.824, 99.456
 =============  ===========  =================
 
 Pins
@@ -196,7 +196,7 @@ south    M7      ``clk`` at the centre, ``test_mode``, ``scan_en`` and
 =======  ======  =========================================================
 
 All south pins lie within the mouth of the south channel: the AHB pins from
-138.204 to 147.228 um, the M7 pins from 139.728 to 145.360 um.
+139.260 to 148.284 um, the M7 pins from 140.816 to 146.448 um.
 
 Power grid
 ----------

@@ -41,11 +41,11 @@ which need 50 ps of hold at every corner.
 =========================================  ====================
 figure (SS)                                value
 =========================================  ====================
-clock buffers                              190, 6 levels
-tree latency at the flops, as built        232 to 235 ps
-flop clock arrivals, late, extracted       227 to 256 ps
-SRAM clock arrivals, late, extracted       257 and 261 ps
-largest slew at a flop, as built           38 ps
+clock buffers                              188, 5 levels
+tree latency at the flops, as built        211.7 to 217.0 ps
+largest slew at a flop, as built           37.1 ps
+earliest flop clock arrival, extracted     176.8 ps
+latest clock arrival, extracted            242.9 ps (``u_store_zw``)
 =========================================  ====================
 
 Repairs after the tree
@@ -69,7 +69,8 @@ hold                12 ps    extraction reads hold about 4 ps worse than
                              than the view alone
 ==================  =======  ==================================================
 
-The block thus ends with 8 to 9 ps of hold slack at FF on extracted wires.
+The block ends with 6.7 ps of hold slack at FF on extracted wires, on the
+scan input of chain 2 (``scan_in[2]``).
 Hold buffers are ``BUFx2``, the smallest buffer that the flow allows, and
 their area is capped at 10% of the cell area.
 
@@ -122,22 +123,25 @@ Results
 =======================================  ======================
 figure                                   ``6_final``
 =======================================  ======================
-cells (no taps or fill)                  35,960
-cell area with SRAMs and taps            6,798.1 um2
-placed utilization                       56.9%
-hold buffer area                         103.8 um2 (1.5%)
-SLVT share of the cells                  1.3%
-setup slack, SS                          +30.9 ps
-hold slack, FF                           +8.6 ps
+cells (no taps or fill)                  36,351
+cell area with SRAMs and taps            6,904.7 um2
+placed utilization                       57.0%
+hold buffer area                         99.0 um2 (1.4%)
+SLVT share of the cells                  1.8%
+setup slack, SS                          +60.8 ps
+setup slack, FF                          +272.8 ps
+hold slack, SS                           +27.5 ps
+hold slack, FF                           +6.7 ps
 global route overflow                    0
 detailed route violations                0
 antenna violations                       0
-signal wire                              221,008 um
+signal wire                              217,251 um
 =======================================  ======================
 
-Sign-off's own timing run on the same layout is recorded in
-``runs/view_route.rst``. The SRAM paths rest on the SRAMs' typical timing
-view and are estimates.
+Sign-off's own timing run, recorded in ``runs/view_route.rst``, was made on
+the layout before the operand selects were registered
+(``runs/operand_select.rst``) and has not been repeated on this one. The
+SRAM paths rest on the SRAMs' typical timing view and are estimates.
 
 .. figure:: images/ccp_view_route.png
 

@@ -41,8 +41,8 @@ set regfile_height  33.6
 
 # ccp_view outline
 # Cell area after scan insertion, from the final synthesis of the view
-# (32,733 cells, 6,554 of them flops).
-set view_cell_area  5035.6
+# (33,038 cells, 6,792 of them flops).
+set view_cell_area  5135.5
 set view_util       0.54
 set view_aspect     1.5
 set view_margin_south 1.08
@@ -143,8 +143,8 @@ set channel_width  [nm [expr {[snap_near 10.0 $m5_pitch] + $m5_pitch / 2}]]
 
 # The spine holds the batch SRAMs with their halos, and the top's logic at
 # the spine utilization. Cell area after scan insertion, from the final
-# synthesis of the top (21,911 cells, 5,836 of them flops).
-set top_cell_area  3603.9
+# synthesis of the top (22,102 cells, 5,967 of them flops).
+set top_cell_area  3653.0
 set spine_util     0.60
 set spine_sram_fit [expr {$sram_height + 2 * $macro_halo}]
 set top_width      [nm [expr {2 * $top_margin_x + [snap_up [expr {2 * $view_width + $channel_width}] $site_width]}]]

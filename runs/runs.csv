@@ -18,3 +18,8 @@ view_route,ccp_view,6_route,23.7,0.0,12.2,0,0,,,view_route.rst
 view_final,ccp_view,6_final,30.9,0.0,8.6,0,0,6798.1,56.9,view_route.rst
 view_final_signoff_timing,ccp_view,6_final,42.8,0.0,8.8,,,,,view_route.rst
 top_place_routed_view,ccp_top,4_place,74.8,0.0,,0,,7750.3,59.7,view_route.rst
+view_operand_place,ccp_view,4_place,66.7,0.0,,0,,6760.9,55.8,operand_select.rst
+view_operand_cts,ccp_view,5_cts,60.3,0.0,12.2,,,6886.6,,operand_select.rst
+view_operand_route,ccp_view,6_route,45.1,0.0,12.1,0,0,,,operand_select.rst
+view_operand_final,ccp_view,6_final,60.8,0.0,6.7,0,0,6904.7,57.0,operand_select.rst
+top_operand_place,ccp_top,4_place,113.8,0.0,,0,,7785.0,59.5,operand_select.rst
