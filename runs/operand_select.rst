@@ -99,11 +99,44 @@ FF falls from 12.1 ps on the global routes to 6.7 ps on extracted wires, where
 the worst path is the scan input of chain 2 (``scan_in[2]`` to
 ``u_sched.vertex_y[87]``). The earlier layout lost 3.6 ps in the same step.
 
+Sign-off timing
+---------------
+
+The sign-off command's timing group was then run on the new final view
+(``signoff run signoff/ccp_view.toml --only timing``, both modes, SS, TT and
+FF, extracted parasitics). All eight checks pass::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    figures: period_ns=1.111 setup_slack_ns=0.068778 hold_slack_ns=0.005613
+
+=========================  ========
+figure                     value
+=========================  ========
+setup slack, SS            +68.8 ps
+hold slack, FF             +5.6 ps
+hold slack, SS             +25.4 ps
+clock latency, SS          194 ps
+clock skew                 21 ps
+port skew                  16 ps
+clock slew                 50.1 ps
+=========================  ========
+
+Paths that touch the SRAMs are estimates, because their timing views are
+typical only.
+
 Not checked
 -----------
 
-Sign-off was not run on the new final view, so the flat timing across both
-levels, which read hold 4 to 6 ps worse than the view alone, is open. The
+The flat timing across both levels, which read hold 4 to 6 ps worse than
+the view alone, is open, and the view's hold margin of 5.6 ps is thin for
+it. The
 GDS and the FF and TT timing views of the view were not written again. The
 top was placed only: it has no clock tree, no routing and no hold or FF
 figures. The SRAM paths rest on a typical-only timing view and are
