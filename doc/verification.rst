@@ -120,7 +120,7 @@ case            triangles  beats   discards  new vertices  views keeping
 ``all_views``   420        6,720   0         0.61          4.00
 ``order``       537        6,364   0         0.24          2.96
 ``slot_reuse``  18         288     0         2.00          4.00
-``errors``      38         480     11        1.53          3.16
+``errors``      52         624     11        1.81          3.00
 ==============  =========  ======  ========  ============  ==============
 
 The workload is eight tori of 16 by 8 vertices, one 128-position batch each,
@@ -151,13 +151,15 @@ model's count. A run that checked no beat fails.
      - figures
    * - ``workload``
      - The workload case with ``out_ready`` high and no gaps on the input
-       links, then 3 us with no batch in flight.
+       links, then 3 us with no batch in flight. Fails when
+       ``cycles_per_triangle`` is above its goal.
      - R7
      - ``cycles_per_triangle``, ``busy_start_ns``, ``busy_end_ns``,
        ``idle_start_ns``, ``idle_end_ns``, ``cycles``
    * - ``all_views``
      - Flat grids, front-facing and inside every view's frustum, so that all
-       four views keep every triangle.
+       four views keep every triangle. Fails when
+       ``all_views_cycles_per_triangle`` is above its goal.
      - R7
      - ``all_views_cycles_per_triangle``
    * - ``backpressure``
@@ -185,8 +187,13 @@ model's count. A run that checked no beat fails.
        an output header and an AHB write are offered at once, and the write
        must be answered with OKAY within 40 ns. A reset at a random point
        under backpressure, then four resets asserted and released at
-       different phases of ``clk``, then a new configuration. After every
-       reset the model starts from cleared registers and primitive ID 0.
+       different phases of ``clk``. Then 72 staging writes, each cut by a
+       core reset of about two ``clk`` cycles that is asserted 0.2 ns to
+       26.5 ns after the write starts, in steps of 0.37 ns. Whatever the
+       response, the word must then read 0, because the write either took
+       effect before the reset, which cleared it, or had no effect. Then a
+       new configuration. After every reset the model starts from cleared
+       registers and primitive ID 0.
      - R11, S4
      - ``core_reset_position_cycles``, ``core_reset_index_cycles``
    * - ``ahb_reset``
@@ -207,7 +214,12 @@ model's count. A run that checked no beat fails.
        batch, a 128-position batch closed by count followed by the batch
        its 129th position opens, NaN, infinite and denormal positions and
        matrix words, repeated and collinear vertices, and GUARD 15 on a
-       w of ``2**120``.
+       w of ``2**120``. Last come signed zeros against a negative ``w'``,
+       with CULL.REJECT on in every view and then off. In each of these
+       triangles one coordinate alone decides the trivial reject or the CLIP
+       flag. It is ``x'`` or ``y'`` at +0 or -0, or ``z'`` at +0, with
+       ``w'`` = -1, or a vertex (+0, +0, +0, -0) whose guard value ``g*w'``
+       is -0.
      - R5, S3
      -
    * - ``slot_reuse``
@@ -243,7 +255,8 @@ first primitive whose ID is at least ``7P/8``. The figure is the number of
 IDs, which leaves out the filling and draining of the pipe.
 ``all_views_cycles_per_triangle`` is measured the same way in the
 ``all_views`` run, where the output link carries 16 beats for every
-primitive.
+primitive. A run whose rate is above the goal in the table below prints the
+figure and then fails.
 
 The busy window of the workload runs from the first index transfer
 (``busy_start_ns``) to the last beat (``busy_end_ns``). The idle window
@@ -274,6 +287,51 @@ register states in ``ccp_top`` and ``make bench-run RUN='+test=commit'``
 runs one (:file:`tools/README.rst` gives the commands). The case files are
 written again by ``python3 model/gen_cases.py`` and must be committed with
 any change to the generator or the models.
+
+Mutants
+-------
+
+The sign-off command's mutant check runs the twelve runs against each drawn
+mutant, at both levels:
+
+=========  ====================  =====  =====================  =====
+level      over all modules      bar    in control logic       bar
+=========  ====================  =====  =====================  =====
+ccp_top    26 of 30              26     19 of 20               14
+ccp_view   30 of 30              26     17 of 20               14
+=========  ====================  =====  =====================  =====
+
+The survivors on ``ccp_top`` below change nothing that the specification
+constrains at the ports, so no test can be derived for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - place
+     - change
+     - reason
+   * - CULL address compare in ``rtl/ccp_view_cfg.sv``
+     - address bit 2 stuck at 0
+     - Only address 20 would differ, and a commit sends configuration words
+       0 to 17 only.
+   * - ``htree_on`` in ``rtl/ccp_clock_reset.sv`` and the enable of the
+       H-tree gate in ``rtl/ccp_clock_gate.sv``
+     - stuck at 1
+     - The H-tree clock gate never closes. Only the idle power changes.
+   * - transform-done compare in ``rtl/ccp_view_sched.sv``
+     - slot bit of the result tag stuck at 0
+     - Slot 0 then also counts a row as done when slot 1 finishes that row.
+       In every run slot 0 finishes that row itself no later than its other
+       rows, so no transform is written early, and no beat or cycle count
+       changes.
+   * - step counter of a transform row in ``rtl/ccp_view_sched.sv``
+     - one bit stuck at 1 at the adder input
+     - The workload rate rises from 8.74 to 8.86 cycles per triangle,
+       within its goal, and no beat changes.
+
+A scheduler change of this kind that takes a rate above its goal fails the
+``workload`` or ``all_views`` run.
 
 Limits
 ------

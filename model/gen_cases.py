@@ -320,7 +320,59 @@ def errors():
     case.configure(config(matrices, [0, 0, 0, CULL_REJECT], [15, 0, 4, 15]))
     positions = [random_position(rng) for _ in range(6)] + special[:2]
     case.batch(positions, [0, 1, 2, 3, 4, 5, 6, 1, 2, 0, 7, 5, 2, 4, 1])
+
+    # signed zeros against a negative w', with trivial reject on, then off
+    flip = flipped_w()
+    zeros = signed_zero_triangles()
+    case.configure(config([flip] * VIEWS, [CULL_REJECT] * VIEWS, [0, 1, 4, 15]))
+    case.batch(*zeros)
+    case.configure(config([flip] * VIEWS, [0] * VIEWS, [15, 4, 1, 0]))
+    case.batch(*zeros)
     return case
+
+
+def flipped_w():
+    """Identity with w' = -w. The -0 off the diagonal keeps a -0 product chain at -0."""
+    matrix = [fp32.NEG_ZERO] * 16
+    for row in range(3):
+        matrix[5 * row] = word(1.0)
+    matrix[15] = word(-1.0)
+    return matrix
+
+
+def signed_zero_triangles():
+    """Triangles whose cull decision or CLIP flag rests on a zero coordinate against a negative w'.
+
+    The vertex (+0, +0, +0, -0) starts two triangles. In the first the other
+    vertices lie inside every plane, so the zero vertex alone decides CLIP. In
+    the second they lie beyond x' = w', y' = w' and z' = w', so it alone decides
+    the trivial reject. In each later triangle the vertices share exactly one
+    reject plane, through a +0 or -0 coordinate of the first vertex with
+    w' = -1. Under flipped_w() a -0 stays -0 only when the other coordinates of
+    its position are +0 or positive.
+    """
+    positions = [
+        position(0.0, 0.0, 0.0, 0.0),
+        position(0.5, 0.5, 0.5, -1.0),
+        position(0.25, -0.25, 0.75, -1.0),
+        position(1.0, 1.0, 1.0, 0.0),
+        position(2.0, 2.0, 2.0, 0.0),
+        position(0.0, 5.0, -5.0),
+        position(5.0, -5.0, 5.0),
+        position(5.0, 5.0, 5.0),
+        pack_vector(fp32.NEG_ZERO, word(5.0), word(5.0), word(1.0)),
+        position(-5.0, -5.0, -5.0),
+        position(-6.0, -5.0, -5.0),
+        position(5.0, 0.0, -5.0),
+        position(-5.0, 5.0, 5.0),
+        position(-6.0, 5.0, 5.0),
+        pack_vector(word(5.0), fp32.NEG_ZERO, word(5.0), word(1.0)),
+        position(5.0, 5.0, 0.0),
+        position(-5.0, -5.0, 5.0),
+        position(-6.0, -5.0, 5.0),
+    ]
+    indices = [0, 1, 2, 0, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 9, 10, 15, 16, 17]
+    return positions, indices
 
 
 def fma_vectors(count=4096):

@@ -653,7 +653,7 @@ package ccp_tb_env;
       end
     endtask
 
-    static function void report_rate(input string figure);
+    static function void report_rate(input string figure, input real limit);
       int total;
       int first;
       int last;
@@ -668,6 +668,7 @@ package ccp_tb_env;
       if (first < 0 || last <= first) fail($sformatf("too few primitives to measure %s", figure));
       rate = real'(measured_cycle[last] - measured_cycle[first]) / real'(measured_prim[last] - measured_prim[first]);
       $display("FIGURE %s %0.2f", figure, rate);
+      if (rate > limit) fail($sformatf("%s is %0.3f, above its limit of %0.1f", figure, rate, limit));
     endfunction
 
     // Front-facing triangles between back-facing ones that have a vertex at x = 3w, with

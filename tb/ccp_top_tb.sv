@@ -414,7 +414,7 @@ module ccp_top_tb;
     $display("FIGURE busy_start_ns %0.1f", first_index_time);
     $display("FIGURE busy_end_ns %0.1f", $realtime);
     $display("FIGURE cycles %0d", last_beat_cycle - first_index_cycle);
-    bench::report_rate("cycles_per_triangle");
+    bench::report_rate("cycles_per_triangle", 9.0);
     repeat (200) @(posedge clk);
     idle_start = $realtime;
     #3000;
@@ -426,7 +426,7 @@ module ccp_top_tb;
     measure = 1'b1;
     bench::play_case("all_views");
     bench::wait_drained(400000);
-    bench::report_rate("all_views_cycles_per_triangle");
+    bench::report_rate("all_views_cycles_per_triangle", 16.0);
   endtask
 
   task automatic run_backpressure();
@@ -630,10 +630,47 @@ module ccp_top_tb;
       core_reset_release((clk_low_ps + clk_high_ps) * (8 - 2 * phase) / 9);
       bench::wait_drained(100000);
     end
+
+    // short resets at every point of a staging write's handshake
+    for (int step = 0; step < 72; step++) begin
+      write_across_reset(12'(32'h80 * (step % 4) + 4 * (step % 16)), 32'h4100_0000 + 32'(step), 200 + 370 * step);
+    end
+    $display("staging writes cut by a core reset: %0d OKAY, %0d ERROR", reset_write_okays, reset_write_errors);
+
     bench::headset_config(4'b0001, 4'd3, views);
     bench::configure(views);
     bench::random_batch(40, 50, 0);
     bench::push_batch(1'b0, 1'b0);
+  endtask
+
+  int reset_write_okays;
+  int reset_write_errors;
+
+  // Starts a staging write and asserts rst_n for about two clk cycles a given number of
+  // picoseconds later. Whether the write answers OKAY or ERROR, the reset leaves the word
+  // at 0, so a write that lands after the reset fails the read-back.
+  task automatic write_across_reset(input logic [11:0] address, input logic [31:0] value, input int delay_ps);
+    logic [31:0] data;
+    logic [31:0] unused;
+    int response;
+    int read_response;
+    @(posedge hclk);
+    fork
+      bench::ahb_transfer(1'b1, address, value, HSIZE_WORD, 1'b1, unused, response);
+      begin
+        #(delay_ps / 1000.0);
+        core_reset_assert();
+        @(posedge clk);
+        core_reset_release(clk_high_ps);
+      end
+    join
+    if (response == OKAY) reset_write_okays++;
+    else reset_write_errors++;
+    read_response = ERROR;
+    for (int attempt = 0; attempt < 20 && read_response != OKAY; attempt++) begin
+      bench::read_register(address, ANY, data, read_response);
+    end
+    if (read_response != OKAY) bench::fail($sformatf("no read of %h accepted after the core reset", address));
   endtask
 
   task automatic run_ahb_reset();
@@ -885,6 +922,8 @@ module ccp_top_tb;
     first_position_cycle = -1;
     first_index_cycle = -1;
     case_close_by_count = 1'b0;
+    reset_write_okays = 0;
+    reset_write_errors = 0;
     bench::model_reset();
 
     bench::check_fma_vectors();
