@@ -322,3 +322,9 @@ chains_cover            every scan flop on a chain
 scan_enable             every SE pin on the ``scan_en`` tree, no net of it
                         over the planned fanout
 ======================  ===================================================
+
+The check was run once on altered copies of the placed DEFs, which are not
+kept. On the view, with ``u_store_xy`` flipped and ``scan_out[0]`` moved off
+the south edge, it failed ``macro``, ``macro_pins``, ``pins`` and
+``pin_sides`` (19 passed, 4 failed). On the top, with ``u_view1`` moved by
+24 nm, it failed ``macro`` and ``view_pin_tracks`` (64 passed, 2 failed).
