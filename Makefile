@@ -105,7 +105,7 @@ build/eq/ccp_view/verdict.txt: build/eq/ccp_view/inputs.sig
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 CI_STEPS := ci-function-view ci-function-top synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
 
 # Every step runs even after a failure, so that one run shows all that fails.
