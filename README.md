@@ -38,6 +38,7 @@ and are estimates.
 | view clock tree | skew at most 100 ps | skew 21 ps, latency 194 ps at SS (view alone) | sign-off timing group | cc54961 |
 | hold buffers, view | under 10% of cell area | 1.4% | `view_operand_final` | cc54961 |
 | floorplan and scan rules | `checks/floorplan_check.tcl` | view 23 of 23, top 66 of 66 | `make floorplan-check` | cc54961 |
+| coverage of lines and branches | 90% | top 99.9% and 99.7%, view 100% and 100% | `signoff run --only coverage` | 3af5df2 |
 | mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 19 of 20; view 30 of 30 and 17 of 20 | `signoff run --only mutants` | f9ecf00 |
 | sign-off lock, design, bench, mutants; equivalence of the placed view; early sign-off of both levels in both modes | pass | every step passes (below) | `make ci` | 938a940 |
 | tap arrivals, insertion delay and skew, flat | 20 ps, 600 ps, 100 ps | not measured: the top has no clock tree yet | | |
@@ -49,12 +50,13 @@ and are estimates.
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants`
-checks at both levels, synthesizes the view and takes it through global
+It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
+`mutants` checks at both levels, synthesizes the view and takes it through global
 placement, proves the placed netlist equal to the RTL, runs the early
 sign-off of both levels in both modes, and checks the floorplan and scan
 rules. On a clean checkout with an empty home folder it took 15 minutes on
-8 threads at commit 938a940.
+8 threads at commit 938a940, and the coverage check added at 3af5df2 takes
+about a minute a level.
 
 | command | what it does |
 |---|---|
@@ -84,6 +86,9 @@ steps:
 | early sign-off of `ccp_view` (placed DEF) | placement, exceptions, constrained and sdc pass |
 | synthesis and early sign-off of `ccp_top` (netlist) | constrained, exceptions and sdc pass |
 | floorplan and scan rules of the placed view | 23 of 23 |
+
+The sign-off steps of both levels were run again on a clean checkout at
+commit 3af5df2, with coverage: every item passed, in 9.5 minutes.
 
 ## Tools
 
