@@ -95,6 +95,7 @@ build/signoff/bench/run%.pass: build/signoff/bench/inputs.sig
 bench: $(foreach run,$(BENCH_RUNS),build/signoff/bench/run$(run).pass)
 
 include tools/sim.mk tools/sim_unit.mk
+include checks/timing.mk checks/scan.mk
 
 # equivalence of the placed view
 build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_view_RTL) $(MACRO_LIBS) tools/strip_outputs.tcl FORCE
@@ -145,8 +146,19 @@ signoff: all
 	$(SIGNOFF) signoff/ccp_top.toml
 	$(MAKE) --no-print-directory checks
 
-checks: $(ccp_view_NETLIST) $(ccp_top_NETLIST) floorplan-check
+# Every own check runs even after a failure, so that one run shows all that
+# fails.
+OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x
+
+checks: $(ccp_view_NETLIST) $(ccp_top_NETLIST)
 	tclsh checks/cell_counts.tcl
+	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff build/eq

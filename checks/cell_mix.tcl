@@ -1,0 +1,178 @@
+# usage: make check-cells, or [TOP_DEF VIEW_DEF HOLD_PREFIX=hold] tclsh checks/cell_mix.tcl
+
+set check_dir [file dirname [file normalize [info script]]]
+set root [file dirname $check_dir]
+foreach {name value} [list DESIGN_NAME ccp_top RESULTS_DIR $root/build/ccp_top] {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+source $root/flow/settings.tcl
+
+set passed 0
+set failed 0
+proc rule {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc finish {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+
+proc first_few {names} {
+  if {![llength $names]} {
+    return ""
+  }
+  return " ([join [lrange $names 0 4] {, }])"
+}
+
+proc percent {part whole} {
+  if {$whole == 0} {
+    return 0.0
+  }
+  return [expr {100.0 * $part / $whole}]
+}
+
+set defs [dict create \
+  ccp_top [env_or TOP_DEF $results_dir/6_final.def] \
+  ccp_view [env_or VIEW_DEF $view_dir/6_final.def]]
+set hold_prefix [env_or HOLD_PREFIX hold]
+
+# cell sizes
+set sizes [dict create]
+foreach lef $cell_lefs {
+  if {[catch {open $lef} channel]} {
+    rule cell_lefs 0 "cannot read $lef"
+    finish
+  }
+  set master ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> master]} {
+      continue
+    }
+    if {$master ne "" && [regexp {^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $line -> width height]} {
+      dict set sizes $master [expr {$width * $height}]
+      set master ""
+    }
+  }
+  close $channel
+}
+rule cell_lefs [expr {[dict size $sizes] > 0}] "[dict size $sizes] cell sizes from [llength $cell_lefs] LEF files"
+
+# components of each level
+# Fill, tap and decap cells are physical only. The SRAMs and the views are
+# counted apart from the standard cells.
+set levels {}
+foreach level {ccp_view ccp_top} {
+  set path [dict get $defs $level]
+  set tally [dict create cells 0 area 0.0 slvt 0 hold 0 hold_area 0.0 hold_masters {} \
+    hold_names {} other_hold {} srams 0 views 0 physical 0 unknown {}]
+  if {[catch {open $path} channel]} {
+    rule $level.def 0 "cannot read $path"
+    continue
+  }
+  set declared -1
+  set found 0
+  set closed 0
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    if {!$inside} {
+      if {[regexp {^COMPONENTS\s+(\d+)\s*;} $line -> declared]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      set closed 1
+      break
+    }
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+      continue
+    }
+    incr found
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+      dict incr tally physical
+    } elseif {$master eq "ccp_view"} {
+      dict incr tally views
+    } elseif {[regexp {^fake(ram|regfile)_} $master]} {
+      dict incr tally srams
+    } elseif {![dict exists $sizes $master]} {
+      dict lappend tally unknown $master
+    } else {
+      set area [dict get $sizes $master]
+      dict incr tally cells
+      dict set tally area [expr {[dict get $tally area] + $area}]
+      if {[string match *_SL $master]} {
+        dict incr tally slvt
+      }
+      if {[string match $hold_prefix* $name]} {
+        if {![string match BUF* $master]} {
+          dict lappend tally other_hold "$name ($master)"
+        }
+        dict incr tally hold
+        dict set tally hold_area [expr {[dict get $tally hold_area] + $area}]
+        set hold_masters [dict get $tally hold_masters]
+        dict incr hold_masters $master
+        dict set tally hold_masters $hold_masters
+        set pattern [regsub -all {\d+} $name <n>]
+        if {$pattern ni [dict get $tally hold_names]} {
+          dict lappend tally hold_names $pattern
+        }
+      }
+    }
+  }
+  close $channel
+  set complete [expr {$closed && $found == $declared && $found > 0}]
+  rule $level.def $complete "$found of $declared components read from $path[expr {$closed ? "" : ", no END COMPONENTS"}]"
+  set unknown [lsort -unique [dict get $tally unknown]]
+  rule $level.masters [expr {[llength $unknown] == 0}] "[llength $unknown] masters without a cell size[first_few $unknown]"
+  if {!$complete || [llength $unknown]} {
+    continue
+  }
+  dict set levels $level $tally
+
+  dict with tally {
+    puts [format "%s: %d cells, %.1f um2, %d SLVT (%.1f%%), %d SRAMs, %d fill and tap cells" \
+      $level $cells $area $slvt [percent $slvt $cells] $srams $physical]
+    if {$hold} {
+      set masters [lmap {master count} [lsort -stride 2 $hold_masters] {string cat $master " " $count}]
+      puts [format "%s: %d hold buffers named %s, %.1f um2 (%.2f%%), masters %s" $level $hold \
+        [join $hold_names {, }] $hold_area [percent $hold_area $area] [join $masters {, }]]
+    } else {
+      puts "$level: no hold buffers named $hold_prefix*"
+    }
+    rule $level.hold_cells [expr {[llength $other_hold] == 0}] \
+      "[llength $other_hold] cells named $hold_prefix* that are no buffers[first_few $other_hold]"
+  }
+}
+if {[dict size $levels] != 2} {
+  finish
+}
+
+# whole design
+set top [dict get $levels ccp_top]
+set view [dict get $levels ccp_view]
+rule views [expr {[dict get $top views] == 4}] "[dict get $top views] instances of ccp_view in the top"
+set copies 4
+foreach figure {cells area slvt hold hold_area} {
+  set whole($figure) [expr {[dict get $top $figure] + $copies * [dict get $view $figure]}]
+}
+puts [format "design: %d cells, %.1f um2 of standard cells, the top and four views" $whole(cells) $whole(area)]
+
+set hold_share [percent $whole(hold_area) $whole(area)]
+rule hold_area [expr {$hold_share < 10}] \
+  [format "%d hold buffers, %.1f um2, %.2f%% of the standard-cell area, under 10%%" $whole(hold) $whole(hold_area) $hold_share]
+set slvt_share [percent $whole(slvt) $whole(cells)]
+rule slvt_share [expr {$slvt_share <= 35}] \
+  [format "%d SLVT cells, %.2f%% of the cells, at most 35%%" $whole(slvt) $slvt_share]
+
+finish
