@@ -105,7 +105,8 @@ order, the view mask holds bit ``v`` when view ``v`` keeps the triangle
 mask produces nothing. Otherwise, for every view ``v`` in the mask from view
 0 upward, the link carries four beats: a header, then the view's transformed
 vertices of the triangle's first, second and third index. ``out_last`` is 1
-on the fourth beat. Vertex beats carry ``x'``, ``y'``, ``z'`` and ``w'``.
+on the fourth beat and 0 while ``out_valid`` is 0, also during and after a
+core reset. Vertex beats carry ``x'``, ``y'``, ``z'`` and ``w'``.
 
 Header beat:
 

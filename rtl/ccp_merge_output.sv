@@ -83,7 +83,16 @@ module ccp_merge_output (
   always_ff @(posedge clk) begin
     if (out_load) begin
       out_data <= next_data;
-      out_last <= next_last;
+    end
+  end
+
+  // out_last is held low while no beat is loaded, so that it is known from
+  // reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (out_load) begin
+      out_last <= next_last && (queue_count != 2'd0 || beat_valid);
     end
   end
 
