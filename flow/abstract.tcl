@@ -28,6 +28,28 @@ read_sdc $abstract_sdc
 set_propagated_clock [all_clocks]
 read_spef $results_dir/6_final.spef
 
+# register clock arrivals
+# The top balances its own registers to the mean arrival at the view's
+# registers, counted from the view's clk pin.
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells -filter is_sequential *] -filter is_clock] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {[llength $arrivals] == 0} {
+  error "no register clock pins with an arrival"
+}
+set arrival_sum 0.0
+foreach arrival $arrivals {
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+}
+set clock_out [open $results_dir/ccp_view_${lib_corner}.clock.tcl w]
+puts $clock_out "# written by flow/abstract.tcl from the final view at $lib_corner"
+puts $clock_out [format "set view_clock_arrival_mean %.2f" [expr {$arrival_sum / [llength $arrivals]}]]
+puts $clock_out [format "set view_clock_arrival_min %.2f" [tcl::mathfunc::min {*}$arrivals]]
+puts $clock_out [format "set view_clock_arrival_max %.2f" [tcl::mathfunc::max {*}$arrivals]]
+puts $clock_out "set view_clock_registers [llength $arrivals]"
+close $clock_out
+
 # One corner a session, so that each view has its own corner's delays.
 write_timing_model -library_name ccp_view_${lib_corner} -cell_name ccp_view \
   $results_dir/ccp_view_${lib_corner}.lib

@@ -182,6 +182,9 @@ set view_places [list \
 # mirrored and u_fifo<v>_hi not, so that the pins of a pair face each other
 # across a channel of its own address and data logic. The backs of
 # neighbouring pairs, which have no pins, stand close together.
+# The pin edge of an unmirrored FIFO stands midway between two M5 tracks.
+# With a track 12 nm inside that edge, the router set vias on the pins whose
+# M4 enclosure crowded the supply bars, and could not close.
 set batch_gap      10.8
 set batch_to_center 24.0
 set fifo_channel   10.8
@@ -199,7 +202,7 @@ for {set v 0} {$v < 4} {incr v} {
   set pair_x [snap_up [expr {$die_center_x + $fifo_from_center + $v * $fifo_pair_pitch}] $core_grid]
   lappend top_macro_places \
     [list u_fifo${v}_lo MY $pair_x $fifo_y] \
-    [list u_fifo${v}_hi R0 [snap_up [expr {$pair_x + $regfile_width + $fifo_channel}] $core_grid] $fifo_y]
+    [list u_fifo${v}_hi R0 [nm [expr {[snap_up [expr {$pair_x + $regfile_width + $fifo_channel}] $m5_pitch] + $m5_pitch / 2}]] $fifo_y]
 }
 
 # Position in the top of a point given in the frame of a placed view.

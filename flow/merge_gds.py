@@ -1,5 +1,6 @@
 # usage: klayout -zz -rd def_file=D -rd gds_file=G -rd lef_files="L ..."
-#   -rd cell_gds="C ..." -rd empty_cells="PATTERN ..." -rd tech_file=T -r flow/merge_gds.py
+#   -rd cell_gds="C ..." -rd block_gds="B ..." -rd empty_cells="PATTERN ..."
+#   -rd tech_file=T -r flow/merge_gds.py
 
 import fnmatch
 import sys
@@ -42,10 +43,17 @@ library = pya.Layout()
 for file_name in cell_gds.split():
     library.read(file_name)
 
+# Hardened blocks bring their own layout, whose top cell has the block's name.
+blocks = {}
+for file_name in globals().get("block_gds", "").split():
+    block = pya.Layout()
+    block.read(file_name)
+    blocks[block.top_cell().name] = file_name
+
 allowed_empty = empty_cells.split()
 missing = []
 for cell in layout.each_cell():
-    if cell.cell_index() == top.cell_index() or cell.name not in macros:
+    if cell.cell_index() == top.cell_index() or cell.name not in macros or cell.name in blocks:
         continue
     source = library.cell(cell.name)
     if source is None:
@@ -60,6 +68,28 @@ for cell in layout.each_cell():
 
 if missing:
     fail(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:10])}")
+
+# The abstract of each block is renamed and its layout read beside it. Cells
+# that both layouts hold, the kit's cells and the vias, keep the top's copy,
+# and the top's instances are then moved from the abstract to the layout.
+for name, file_name in blocks.items():
+    abstract = layout.cell(name)
+    if abstract is None:
+        fail(f"{name} is not placed in {def_file}")
+    abstract.name = name + "_abstract"
+    read = pya.LoadLayoutOptions()
+    read.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    layout.read(file_name, read)
+    block_cell = layout.cell(name)
+    if block_cell is None or block_cell.is_empty():
+        fail(f"{file_name} has no layout for {name}")
+    moved = 0
+    for instance in list(top.each_inst()):
+        if instance.cell_index == abstract.cell_index():
+            instance.cell_index = block_cell.cell_index()
+            moved += 1
+    abstract.delete()
+    print(f"gds: {moved} instances of {name} take their layout from {file_name}")
 
 # Cells that the DEF does not place are left out.
 layout.cleanup()

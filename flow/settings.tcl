@@ -102,6 +102,18 @@ set CTS_WIRE_LAYER   M5
 set CTS_MAX_SKEW     30
 set CTS_ARGS [list -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS]
 
+# h-tree of the top
+# The bar's buffers stand 21.87 um either side of the centre line, 0.43 um
+# inside the view taps, which keeps the west one clear of the batch SRAM's
+# halo. The top's registers are balanced to the views' registers by a chain
+# of delay buffers ahead of their own tree.
+set HTREE_GATE   u_clock_reset.u_htree_gate.u_cell
+set HTREE_BUFFER BUFx12_ASAP7_75t_L
+set HTREE_BAR_BUFFER_OFFSET 21.87
+set BALANCE_BUFFER BUFx2_ASAP7_75t_R
+set BALANCE_TOLERANCE 8
+set BALANCE_MAX_BUFFERS 24
+
 # repairs after the tree
 # The hold margin is kept inside the block because flat timing across the
 # levels reads hold a few picoseconds worse than the block alone.

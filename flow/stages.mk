@@ -94,10 +94,34 @@ build/ccp_view/6_final.odb build/ccp_view/6_final.def build/ccp_view/6_final.spe
 	$(call layout_stage,ccp_view,final,6_final,WC,$(REPAIR_CORNERS))
 	@grep '^final:' build/ccp_view/6_final.log
 
+# top: H-tree and clock trees, routing and final database
+TOP_CTS_INPUTS := flow/cts_top.tcl flow/htree.tcl flow/htree_balance.tcl build/ccp_view/ccp_view_SS.clock.tcl
+
+build/ccp_top/5_cts.sig: build/ccp_top/4_place.odb constraints/ccp_top_func.sdc $(TOP_CTS_INPUTS) $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_top/5_cts.odb build/ccp_top/5_cts.def &: build/ccp_top/5_cts.sig
+	$(call layout_stage,ccp_top,cts_top,5_cts,WC,$(REPAIR_CORNERS))
+	@grep -E '^(cts|htree|balance):' build/ccp_top/5_cts.log
+
+build/ccp_top/6_route.sig: build/ccp_top/5_cts.odb constraints/ccp_top_func.sdc flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_top/6_route.odb: build/ccp_top/6_route.sig
+	$(call layout_stage,ccp_top,route,6_route,WC,$(REPAIR_CORNERS))
+	@grep '^route:' build/ccp_top/6_route.log
+
+build/ccp_top/6_final.sig: build/ccp_top/6_route.odb constraints/ccp_top_func.sdc flow/final.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_top/6_final.odb build/ccp_top/6_final.def build/ccp_top/6_final.spef &: build/ccp_top/6_final.sig
+	$(call layout_stage,ccp_top,final,6_final,WC,$(REPAIR_CORNERS))
+	@grep '^final:' build/ccp_top/6_final.log
+
 # The kit has no layout of the SRAMs, so their cells stay empty in the GDS.
 KLAYOUT ?= klayout
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS_EMPTY_CELLS := fakeram_*
+GDS_EMPTY_CELLS := fakeram_* fakeregfile_*
 
 build/ccp_view/6_final.gds: build/ccp_view/6_final.def flow/merge_gds.py
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -106,11 +130,18 @@ build/ccp_view/6_final.gds: build/ccp_view/6_final.def flow/merge_gds.py
 		|| { tail -n 20 $@.log; exit 1; }
 	@grep '^gds:' $@.log
 
+build/ccp_top/6_final.gds: build/ccp_top/6_final.def build/ccp_view/6_final.gds build/ccp_view/ccp_view.lef flow/merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) build/ccp_view/ccp_view.lef" -rd cell_gds="$(CELL_GDS)" \
+		-rd block_gds=build/ccp_view/6_final.gds -rd empty_cells="$(GDS_EMPTY_CELLS)" -r flow/merge_gds.py > $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
+	@grep '^gds:' $@.log
+
 # view abstract, one corner a run
 build/ccp_view/abstract.sig: build/ccp_view/6_final.odb build/ccp_view/6_final.spef constraints/ccp_view_func.sdc flow/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS))
 
-build/ccp_view/ccp_view_SS.lib build/ccp_view/ccp_view.lef &: build/ccp_view/abstract.sig
+build/ccp_view/ccp_view_SS.lib build/ccp_view/ccp_view.lef build/ccp_view/ccp_view_SS.clock.tcl &: build/ccp_view/abstract.sig
 	$(call layout_stage,ccp_view,abstract,7_abstract_SS,WC)
 
 build/ccp_view/ccp_view_TT.lib: build/ccp_view/abstract.sig
@@ -144,13 +175,16 @@ $(DOC_IMAGES):
 FLOORPLAN_CHECK = DESIGN_NAME=ccp_view RESULTS_DIR=build/ccp_view DEF_FILE=$(ccp_view_PLACED_DEF) \
 	$(OPENROAD) -exit checks/floorplan_check.tcl
 
-.PHONY: place-view cts-view route-view final-view place-top abstract-view floorplan-check final-check pictures doc-images
+.PHONY: place-view cts-view route-view final-view place-top cts-top route-top final-top abstract-view floorplan-check final-check pictures doc-images
 
 place-view: $(ccp_view_PLACED_DEF)
 cts-view: build/ccp_view/5_cts.odb
 route-view: build/ccp_view/6_route.odb
 final-view: build/ccp_view/6_final.def build/ccp_view/6_final.gds
 place-top: $(ccp_top_PLACED_DEF)
+cts-top: build/ccp_top/5_cts.odb
+route-top: build/ccp_top/6_route.odb
+final-top: build/ccp_top/6_final.def build/ccp_top/6_final.gds
 abstract-view: $(VIEW_ABSTRACT)
 pictures: build/ccp_view/4_place.png build/ccp_top/4_place.png
 doc-images: $(DOC_IMAGES)
@@ -164,4 +198,4 @@ floorplan-check: $(ccp_view_PLACED_DEF) $(ccp_top_PLACED_DEF)
 		VIEW_LEF=build/ccp_view/ccp_view.lef $(OPENROAD) -exit checks/floorplan_check.tcl
 
 .SECONDARY: $(foreach level,ccp_view ccp_top,$(foreach stage,2_scan 4_place,build/$(level)/$(stage).sig build/$(level)/$(stage).odb build/$(level)/$(stage).def))
-.SECONDARY: $(foreach stage,5_cts 6_route 6_final,build/ccp_view/$(stage).sig build/ccp_view/$(stage).odb)
+.SECONDARY: $(foreach level,ccp_view ccp_top,$(foreach stage,5_cts 6_route 6_final,build/$(level)/$(stage).sig build/$(level)/$(stage).odb))

@@ -49,3 +49,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and chained after global placement"
+
+# The view has no clock gate and no reset bypass: its clock is gated in the
+# top, ahead of the H-tree, and its reset is synchronized there. test_mode is
+# a port of every level by the interface and has no load in the view.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no clock gate or reset bypass inside the view; the top's H-tree gate and reset synchronizer take test_mode"
