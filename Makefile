@@ -50,9 +50,9 @@ include flow/stages.mk
 ccp_view_GDS ?= build/ccp_view/6_final.gds
 ccp_top_GDS ?= build/ccp_top/6_final.gds
 
-.PHONY: all synth-view synth-top bench ci ci-place-view ci-equivalence ci-early-view ci-early-top ci-floorplan signoff checks clean FORCE
+.PHONY: all bumps-check synth-view synth-top bench ci ci-reset ci-place-view ci-equivalence ci-early-view ci-early-top ci-floorplan signoff checks clean FORCE
 
-all: $(foreach level,$(LEVELS),$($(level)_NETLIST) $($(level)_GDS))
+all: $(foreach level,$(LEVELS),$($(level)_NETLIST) $($(level)_GDS)) $(VIEW_ABSTRACT)
 
 # $(call signature,SETTINGS) writes the hash of the prerequisites' contents and
 # of the settings to the target, and touches it only when the hash changes, so
@@ -95,7 +95,7 @@ build/signoff/bench/run%.pass: build/signoff/bench/inputs.sig
 bench: $(foreach run,$(BENCH_RUNS),build/signoff/bench/run$(run).pass)
 
 include tools/sim.mk tools/sim_unit.mk
-include checks/timing.mk checks/scan.mk
+include checks/timing.mk checks/scan.mk checks/power.mk
 
 # equivalence of the placed view
 build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_view_RTL) $(MACRO_LIBS) tools/strip_outputs.tcl FORCE
@@ -107,7 +107,7 @@ build/eq/ccp_view/verdict.txt: build/eq/ccp_view/inputs.sig
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function-view ci-function-top synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
+CI_STEPS := ci-function-view ci-function-top ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
 
 # Every step runs even after a failure, so that one run shows all that fails.
 ci:
@@ -121,6 +121,10 @@ ci:
 
 ci-function-%:
 	$(SIGNOFF) signoff/ccp_$*.toml --only $(CI_CHECKS) --out build/signoff/ci/ccp_$*
+
+# The four-state reset check on the RTL needs no layout.
+ci-reset:
+	$(MAKE) --no-print-directory check-reset-x RESET_LEVELS=rtl
 
 ci-place-view: $(ccp_view_PLACED_DEF)
 	@mkdir -p build/signoff/ci
@@ -141,14 +145,26 @@ ci-floorplan: $(ccp_view_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # sign-off, view first, then the project's own checks
-signoff: all
-	$(SIGNOFF) signoff/ccp_view.toml
-	$(SIGNOFF) signoff/ccp_top.toml
-	$(MAKE) --no-print-directory checks
+# sign-off, view first, then the top, whose configuration reads the view's
+# report from build/signoff/run; the own checks run even when a level fails.
+# The bump list is generated from the top's final DEF and must match the
+# committed one.
+build/ccp_top/bumps.toml: build/ccp_top/6_final.def flow/bumps.py
+	python3 flow/bumps.py $< > $@
+
+bumps-check: build/ccp_top/bumps.toml
+	@cmp -s $< signoff/ccp_top.bumps.toml || { echo "signoff/ccp_top.bumps.toml differs from flow/bumps.py's output, $<"; exit 1; }
+
+signoff: all bumps-check
+	@status=0; \
+	$(SIGNOFF) signoff/ccp_view.toml --out build/signoff/run/ccp_view || status=1; \
+	$(SIGNOFF) signoff/ccp_top.toml --out build/signoff/run/ccp_top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Every own check runs even after a failure, so that one run shows all that
 # fails.
-OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x
+OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x check-idle-power
 
 checks: $(ccp_view_NETLIST) $(ccp_top_NETLIST)
 	tclsh checks/cell_counts.tcl

@@ -1,4 +1,4 @@
-include = "signoff/ccp_top.limits.toml"
+include = ["signoff/ccp_top.limits.toml", "signoff/ccp_top.bumps.toml"]
 design = "designs/ccp_top.json"
 
 [files]
@@ -35,6 +35,7 @@ name = "ccp_view"
 lef = "build/ccp_view/ccp_view.lef"
 gds = "build/ccp_view/6_final.gds"
 lib = { slow = "build/ccp_view/ccp_view_SS.lib", typical = "build/ccp_view/ccp_view_TT.lib", fast = "build/ccp_view/ccp_view_FF.lib" }
+report = "build/signoff/run/ccp_view/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
