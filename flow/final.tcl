@@ -50,14 +50,25 @@ foreach name $corner_names {
 report_path_causes $report.critical.tsv
 
 # figures
-set core_area [expr {[[$block getCoreArea] area] / 1e6}]
+# Utilization counts over the box of the rows, which at the top is the
+# spine.
+set row_edges {{} {} {} {}}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lset row_edges 0 end+1 [$box xMin]
+  lset row_edges 1 end+1 [$box yMin]
+  lset row_edges 2 end+1 [$box xMax]
+  lset row_edges 3 end+1 [$box yMax]
+}
+set core_area [expr {([tcl::mathfunc::max {*}[lindex $row_edges 2]] - [tcl::mathfunc::min {*}[lindex $row_edges 0]]) \
+  * ([tcl::mathfunc::max {*}[lindex $row_edges 3]] - [tcl::mathfunc::min {*}[lindex $row_edges 1]]) / 1e6}]
 set cell_area 0.0
 set cells 0
 set slvt 0
 set hold_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} {
+  if {[string match FILLER* [$master getName]] || [$master getName] eq "ccp_view"} {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]

@@ -101,8 +101,8 @@ set bar_offset [expr {round($HTREE_BAR_BUFFER_OFFSET * 1000 / $site_width / 1000
 set west [new_clock_cell htree_west $HTREE_BUFFER [expr {$center_x - $bar_offset}] $center_y]
 set east [new_clock_cell htree_east $HTREE_BUFFER [expr {$center_x + $bar_offset - $buffer_width}] $center_y]
 set bar_net [new_clock_net htree_bar]
-set west_net [new_clock_net htree_west]
-set east_net [new_clock_net htree_east]
+set west_net [new_clock_net htree_leg_west]
+set east_net [new_clock_net htree_leg_east]
 foreach iterm $views {
   $iterm disconnect
 }
@@ -125,11 +125,12 @@ foreach net [list $west_net $east_net] {
   }
 }
 
-# The H-tree keeps to M6 and M7. Its cells and nets are kept out of every
+# No net takes the name of a cell, which the extracted parasitics would not
+# tell apart. The H-tree keeps to M6 and M7. Its cells and nets are kept out of every
 # repair once the core branch is balanced.
-set_net_routing -layers M6-M7 {htree_bar htree_west htree_east}
+set_net_routing -layers M6-M7 {htree_bar htree_leg_west htree_leg_east}
 set htree_cells [list $gate $pin_buffer $core_root $root $west $east]
-set htree_nets [list clk clk_spine [$gated_net getName] htree_bar htree_west htree_east]
+set htree_nets [list clk clk_spine [$gated_net getName] htree_bar htree_leg_west htree_leg_east]
 
 foreach inst $htree_cells {
   set box [$inst getBBox]

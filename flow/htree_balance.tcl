@@ -53,7 +53,7 @@ while {$target - $core_mean > $BALANCE_TOLERANCE} {
     error "the top's registers are still [format %.1f [expr {$target - $core_mean}]] ps early after $added delay buffers"
   }
   set feed [[$core_root findITerm A] getNet]
-  set net [odb::dbNet_create $block clk_balance_$added]
+  set net [odb::dbNet_create $block clk_delay_$added]
   $net setSigType CLOCK
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $BALANCE_BUFFER] clk_balance_$added]
   [$core_root findITerm A] disconnect
@@ -64,7 +64,7 @@ while {$target - $core_mean > $BALANCE_TOLERANCE} {
   set column [expr {$added % 8 - 4}]
   place_clock_cell $inst [expr {$center_x + $column * $balance_width}] $row_y
   lappend htree_cells $inst
-  lappend htree_nets clk_balance_$added
+  lappend htree_nets clk_delay_$added
   incr added
   estimate_parasitics -placement
   set core_mean [mean_arrival $core_pins]

@@ -99,6 +99,17 @@ proc drive_scan_output {port qn_net} {
   $buffer setPlacementStatus PLACED
 }
 
+# A hardened block's pin lies far from the block's origin, so the pin
+# itself places it in the tree.
+proc sink_location {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  return [$inst getLocation]
+}
+
 # Splits the loads of a net into groups of nearby pins, each behind a buffer
 # at its centre, and repeats on the buffers' inputs until the net drives at
 # most fanout pins.
@@ -112,7 +123,7 @@ proc buffer_tree {net fanout band} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [sink_location $iterm] x y
       set row [expr {int($y / $band)}]
       lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
     }
@@ -129,7 +140,7 @@ proc buffer_tree {net fanout band} {
       set sum_x 0
       set sum_y 0
       foreach iterm $members {
-        lassign [[$iterm getInst] getLocation] x y
+        lassign [sink_location $iterm] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         $iterm connect $branch
