@@ -116,6 +116,28 @@ proc sink_location {iterm} {
 proc buffer_tree {net fanout band} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+
+  # A hardened block's input gets a buffer of its own at the pin, because
+  # its slew limit is tighter than a flop's.
+  set count 0
+  set block_buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name "[$net getName]_block_$count"
+    set branch [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    lassign [sink_location $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend block_buffers $buffer
+    incr count
+  }
+
   set level 0
   while {1} {
     set keyed {}
@@ -128,6 +150,9 @@ proc buffer_tree {net fanout band} {
       lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
     }
     if {[llength $keyed] <= $fanout} {
+      foreach buffer $block_buffers {
+        $buffer setDoNotTouch 1
+      }
       return
     }
     set sinks [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
@@ -290,6 +315,8 @@ puts "scan: [llength $sync_first] synchronizer first stages kept off chain ends"
 # would otherwise rebuild it with fanouts of 40 and more.
 buffer_tree [port_net scan_en] $SCAN_ENABLE_FANOUT $band
 set_dont_touch [get_cells scan_en_tree_*]
-set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+if {$SCAN_ENABLE_NETS_KEPT} {
+  set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+}
 puts "scan: scan_en drives [[port_net scan_en] getITermCount] pins after buffering"
 

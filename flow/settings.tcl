@@ -77,6 +77,9 @@ set SCAN_FLOP_MAP {
 set SCAN_CHAINS [dict get {ccp_view {clk 4} ccp_top {clk 3 hclk 1}} $design]
 set SCAN_FIRST_TOP_CHAIN 16
 set SCAN_ENABLE_FANOUT 24
+# The top's scan-enable nets span the die and need repeaters, so only their
+# buffers are kept from the repairs there. The view's tree is kept whole.
+set SCAN_ENABLE_NETS_KEPT [dict get {ccp_view 1 ccp_top 0} $design]
 
 # power grid
 set PDN_STRAP_M5_WIDTH 0.12
