@@ -32,6 +32,7 @@
     "files": [
       "rtl/ccp_clock_gate.sv",
       "rtl/ccp_sync.sv",
+      "rtl/ccp_reset_bypass.sv",
       "rtl/ccp_reset_sync.sv",
       "rtl/ccp_rf_128x64.sv",
       "rtl/ccp_clock_reset.sv",

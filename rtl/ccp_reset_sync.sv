@@ -23,6 +23,11 @@ module ccp_reset_sync (
     timed_stage <= {timed_stage[0], release_stage[1]};
   end
 
-  assign core_rst_n = test_mode ? rst_n : timed_stage[1];
+  ccp_reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .core_rst_n (timed_stage[1]),
+    .rst_n      (core_rst_n)
+  );
 
 endmodule
