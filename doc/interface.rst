@@ -129,8 +129,9 @@ first beat after a core reset is always a header.
 Configuration registers
 -----------------------
 
-The AHB-Lite slave decodes ``haddr[11:0]``. Each view ``v`` has a block of
-registers at ``0x080 * v``.
+The AHB-Lite slave decodes ``haddr[11:2]``. Every accepted transfer is an
+aligned word, so ``haddr[1:0]`` are not read. Each view ``v`` has a block
+of registers at ``0x080 * v``.
 
 =============  =======  ===========  ===========================================
 address        name     reset        contents
@@ -177,8 +178,8 @@ AHB-Lite transfers
 Every NONSEQ or SEQ transfer with ``hsel`` high crosses into the core by a
 four-phase handshake, with the address and data held, and ends after a
 number of wait states that depends on the clock phases. IDLE and BUSY
-transfers get a zero-wait OKAY response. ``hburst`` and ``hprot`` are
-ignored.
+transfers get a zero-wait OKAY response, so only ``htrans[1]`` is read.
+``hburst`` and ``hprot`` are ignored.
 
 An ERROR response (two cycles, as AHB-Lite requires) is given, and nothing
 changes, for:

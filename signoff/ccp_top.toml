@@ -74,3 +74,11 @@ reason = "held from before the request rises until the acknowledge is seen, and 
 scheme = "qualified"
 from = ["u_cfg_regs*error*", "u_cfg_regs*read_data*"]
 reason = "held by the core until the request falls, and taken by the slave only behind the synchronized acknowledge"
+
+# The slave takes aligned words only and treats NONSEQ like SEQ and IDLE
+# like BUSY, and it needs no burst or protection information
+# (doc/interface.rst, "Configuration registers" and "AHB-Lite transfers").
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
+reason = "an AHB-Lite slave of aligned word registers that ignores burst and protection: haddr[1:0] are zero on every accepted transfer, htrans[0] only tells NONSEQ from SEQ and IDLE from BUSY, which the slave treats alike"
