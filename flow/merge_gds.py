@@ -3,6 +3,7 @@
 #   -rd tech_file=T -r flow/merge_gds.py
 
 import fnmatch
+import os
 import sys
 
 import pya
@@ -16,12 +17,24 @@ def fail(message):
 technology = pya.Technology()
 technology.load(tech_file)
 
-# The LEF files are given with their full paths, because the paths in the
-# technology file count from the DEF's folder, and a LEF that is not found
-# there costs the GDS its vias with only a warning.
+# The LEF files are given with their full paths, because the reader counts
+# a relative path from the DEF's folder, and a LEF that is not found there
+# costs the GDS its vias, or a block its size, with only a warning.
+lef_list = [os.path.abspath(name) for name in lef_files.split()]
+missing_lefs = [name for name in lef_list if not os.path.isfile(name)]
+if missing_lefs:
+    fail(f"no LEF file {' '.join(missing_lefs)}")
+# With hardened blocks, every macro takes the LEF's geometry, FOREIGN or
+# not. Otherwise a block whose FOREIGN cell no file holds is placed as a
+# dummy without an outline, and its mirrored instances land a block's width
+# off.
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split()
-options.lefdef_config.read_lef_with_def = False
+config = options.lefdef_config
+config.lef_files = lef_list
+config.read_lef_with_def = False
+if globals().get("block_gds", "").split():
+    config.macro_resolution_mode = 1
+options.lefdef_config = config
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -31,7 +44,7 @@ print(f"gds: {def_file} read as {top.name}, {top.child_instances()} instances")
 # Only the LEF's macros take their layout from the cell libraries. The via
 # cells that the DEF reader makes stay as they are.
 macros = set()
-for file_name in lef_files.split():
+for file_name in lef_list:
     with open(file_name) as lef:
         for line in lef:
             words = line.split()
@@ -76,6 +89,8 @@ for name, file_name in blocks.items():
     abstract = layout.cell(name)
     if abstract is None:
         fail(f"{name} is not placed in {def_file}")
+    if abstract.bbox().empty():
+        fail(f"{name} has no LEF outline, so its instances would be placed wrongly")
     abstract.name = name + "_abstract"
     read = pya.LoadLayoutOptions()
     read.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
@@ -83,6 +98,8 @@ for name, file_name in blocks.items():
     block_cell = layout.cell(name)
     if block_cell is None or block_cell.is_empty():
         fail(f"{file_name} has no layout for {name}")
+    if block_cell.bbox() != abstract.bbox():
+        fail(f"{file_name} spans {block_cell.bbox()}, its abstract {abstract.bbox()}")
     moved = 0
     for instance in list(top.each_inst()):
         if instance.cell_index == abstract.cell_index():
