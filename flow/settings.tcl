@@ -84,10 +84,17 @@ set SCAN_ENABLE_NETS_KEPT [dict get {ccp_view 1 ccp_top 0} $design]
 # power grid
 set PDN_STRAP_M5_WIDTH 0.12
 set PDN_STRAP_M5_PITCH 5.4
-set PDN_STRAP_M8_WIDTH 1.6
-set PDN_STRAP_M8_PITCH 21.6
-set PDN_STRAP_M9_WIDTH 1.6
-set PDN_STRAP_M9_PITCH 21.6
+# The top's current, the views' included, runs on M8 and M9, which the
+# kit makes thin (about 0.4 ohm a square). At 1.6 um every 21.6 um the top
+# dropped 5.5% on VDD and 8.2% on VSS, most of it in M8 and M9 between the
+# bumps, so the straps are 2 um wide, the widest that the kit allows, every
+# 10.8 um. At 5.4 um the via stacks from M5 to M8 left no room for the
+# spine's routing on M6 and M7.
+set PDN_STRAP_M8_WIDTH 2.0
+set PDN_STRAP_M8_PITCH 10.8
+set PDN_STRAP_M9_WIDTH 2.0
+set PDN_STRAP_M9_PITCH 10.8
+set PDN_VIA_ARRAY_MAX 12
 
 # placement
 set DONT_USE_CELLS   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* SDFL*}
