@@ -125,9 +125,12 @@ set BALANCE_TOLERANCE 8
 set BALANCE_MAX_BUFFERS 24
 
 # repairs after the tree
+# Setup repair stops at its margin. At 10 ps the top's worst path, the
+# merge's 32-bit primitive counter whose carry runs through 25 gates, was
+# left at +8 ps after the repairs on global routes, so the top keeps 40 ps.
+set SETUP_SLACK_MARGIN [dict get {ccp_view 10 ccp_top 40} $design]
 # The hold margin is kept inside the block because flat timing across the
 # levels reads hold a few picoseconds worse than the block alone.
-set SETUP_SLACK_MARGIN 10
 set HOLD_SLACK_MARGIN  12
 set HOLD_BUFFER_PERCENT 10
 
