@@ -27,15 +27,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Via cuts above M6 need a wider pitch than pdngen picks, or they break the
-# kit's via spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# kit's via spacing rules. A stack from M5 to M8 leaves pads on M6 as tall
+# as the M8 strap is wide, and M6 may be at most 0.64 um wide, so each stack
+# has at most 6 rows of cuts. That also gives every level of a stack the
+# same rows, where a V7 array with a row more than the V6 array below it
+# stood outside its M7 pad.
+set stack_rows 6
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 \
   -max_rows $PDN_VIA_ARRAY_MAX -max_columns $PDN_VIA_ARRAY_MAX
 
 # view grids
 # Each view's M5 supply straps are joined from the M8 straps by via stacks.
 define_pdn_grid -name view -voltage_domains CORE -macro -cells ccp_view
-add_pdn_connect -grid view -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid view -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # SRAM grids
 # A FIFO is 8.36 um wide, so the core's M5 straps crossed it once a rail,
@@ -51,7 +56,7 @@ add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -spacing 0.3 \
   -pitch $sram_strap_pitch -offset 1.5 \
   -number_of_straps $sram_straps
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen
 
