@@ -144,9 +144,6 @@ ci-early-top: $(ccp_top_NETLIST) $(VIEW_ABSTRACT)
 ci-floorplan: $(ccp_view_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
-# sign-off, view first, then the project's own checks
-# sign-off, view first, then the top, whose configuration reads the view's
-# report from build/signoff/run; the own checks run even when a level fails.
 # The bump list is generated from the top's final DEF and must match the
 # committed one.
 build/ccp_top/bumps.toml: build/ccp_top/6_final.def flow/bumps.py
@@ -155,6 +152,9 @@ build/ccp_top/bumps.toml: build/ccp_top/6_final.def flow/bumps.py
 bumps-check: build/ccp_top/bumps.toml
 	@cmp -s $< signoff/ccp_top.bumps.toml || { echo "signoff/ccp_top.bumps.toml differs from flow/bumps.py's output, $<"; exit 1; }
 
+# sign-off, view first, then the top, whose configuration reads the view's
+# report from build/signoff/run, then the own checks, which run even when a
+# level fails
 signoff: all bumps-check
 	@status=0; \
 	$(SIGNOFF) signoff/ccp_view.toml --out build/signoff/run/ccp_view || status=1; \

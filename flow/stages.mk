@@ -163,10 +163,11 @@ build/%/6_final.png: build/%/6_final.def checks/layout_picture.tcl
 
 # Pictures for the documents are cut to 16 colours, which keeps each file
 # under 300 kB.
-DOC_IMAGES := doc/images/ccp_view_place.png doc/images/ccp_top_place.png doc/images/ccp_view_route.png
+DOC_IMAGES := doc/images/ccp_view_place.png doc/images/ccp_top_place.png doc/images/ccp_view_route.png doc/images/ccp_top_route.png
 doc/images/ccp_view_place.png: build/ccp_view/4_place.png
 doc/images/ccp_top_place.png: build/ccp_top/4_place.png
 doc/images/ccp_view_route.png: build/ccp_view/6_final.png
+doc/images/ccp_top_route.png: build/ccp_top/6_final.png
 
 $(DOC_IMAGES):
 	@mkdir -p $(@D)
