@@ -10,9 +10,9 @@ added cases S1 to S4.
 
 The runs named in the last column are those of the top-level testbench
 (:doc:`verification`), the scheduler's cycle model, the floorplan script and
-the sign-off command. The results are those of the testbench's twelve runs on the RTL, the
-cycle model, the placed floorplan and the early sign-off run, as listed in
-the README's table with their runs and commits.
+the sign-off command. The results are those of the testbench's twelve runs
+on the RTL, the cycle model, the placed floorplan and the sign-off runs of
+both levels, as listed in the README's table with their runs and commits.
 
 Findings
 --------
@@ -172,7 +172,8 @@ Findings
        (cells and 8 mW of SRAM) at the view's M5 pins.
      - the top's sign-off ``ir`` check, with the views' power listed in
        its report
-     - not run: the top is not routed
+     - each view counts with 23.97 mW. VSS passes, VDD reads 2.59% against
+       2% and is open (``runs/top_power.rst``)
    * - S3
      - With a discarded triangle, primitive IDs could count every triangle
        or only broadcast ones, and the assembler and the merge could
@@ -191,4 +192,5 @@ Findings
        every core register is reset from their output.
      - bench run ``core_reset`` (reset at several phases), and the timed
        reset paths in the sign-off timing check
-     - bench passes; the top's timing check not run
+     - bench passes. The top's slack and crossings checks pass, once the
+       test bypass of the reset was built from gates

@@ -1,9 +1,10 @@
-Layout of the view
-==================
+Layout after placement
+======================
 
-``ccp_view`` is taken from its placed database to GDS in three stages, each
-with its own script and database. The timing views that the top is placed
-and timed with are written from the final database.
+Both levels are taken from their placed databases to GDS in three stages,
+each with its own script and database. The view is finished first, and the
+timing views that the top is placed and timed with are written from its
+final database.
 
 =============  =======================  ========================  =================
 stage          script                   database or views         make target
@@ -19,8 +20,8 @@ timing views   ``flow/abstract.tcl``    ``ccp_view.lef``,         ``abstract-vie
 The stages after placement load the SS and FF libraries into one session,
 so that every repair sees setup at SS and hold at FF together.
 
-Clock tree
-----------
+Clock tree of the view
+----------------------
 
 The tree is built from the ``clk`` pin, which is the view's tap of the top's
 H-tree. It uses LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12``, with a
@@ -117,8 +118,8 @@ propagated, so the view's own tree delay is part of its model (about 200 to
 290 ps at SS, by input slew). The abstract blocks M1 to M5 over the whole
 view but for its pins.
 
-Results
--------
+Results of the view
+-------------------
 
 =======================================  ======================
 figure                                   ``6_final``
@@ -146,3 +147,127 @@ SRAM paths rest on the SRAMs' typical timing view and are estimates.
 .. figure:: images/ccp_view_route.png
 
    ``ccp_view`` after routing and fill.
+
+Layout of the top
+-----------------
+
+The top runs the same routing and finishing scripts as the view, with
+signals on M2 to M7. Its clock tree stage is its own script,
+``flow/cts_top.tcl`` (``make cts-top``), which builds the H-tree by script
+before the tree builder runs.
+
+=============  ==========================  ====================  ===============
+stage          script                      database              make target
+=============  ==========================  ====================  ===============
+clock trees    ``flow/cts_top.tcl``,       ``5_cts.odb``         ``cts-top``
+               ``flow/htree.tcl``,
+               ``flow/htree_balance.tcl``
+routing        ``flow/route.tcl``          ``6_route.odb``       ``route-top``
+finishing      ``flow/final.tcl``          ``6_final.odb``       ``final-top``
+GDS            ``flow/merge_gds.py``       ``6_final.gds``       ``final-top``
+=============  ==========================  ====================  ===============
+
+H-tree
+~~~~~~
+
+``clk`` rises from its pin at mid-south through the south channel to
+``clk_pin_buffer`` at the spine's south edge, and from there to the center of
+the die. At the center the net splits. One branch feeds ``clk_core_root``,
+the root of the top's own registers, which run on the free clock. The other
+feeds the H-tree gate ``u_clock_reset.u_htree_gate.u_cell``, which drives
+``htree_root``. The bar ``htree_bar`` runs on M6 from ``htree_root`` to
+``htree_west`` and ``htree_east``, which stand 21.438 um either side of the
+center line in the center row. Each of them drives an M7 leg north and south
+to the ``clk`` pins of two views. All H-tree cells are ``BUFx12`` in LVT,
+placed by ``flow/htree.tcl`` at mirrored positions and fixed, and every
+H-tree net is kept out of the repairs. The tree builder is given only
+``clk_core`` and ``hclk``, so it builds nothing above the taps, and the
+views' own trees start below them.
+
+The SRAM clock pins of the top (two batch SRAMs and the 16 clock pins of the
+eight result FIFOs) are taken off ``clk_core`` for the build and then hung on
+the nearest leaves of the core tree, one pin a leaf, as in the view.
+
+Balance
+~~~~~~~
+
+The views' registers are clocked at the tap arrival plus the view's own
+mean insertion delay, which the view's SS abstract run writes to
+``ccp_view_SS.clock.tcl`` (197.8 ps from its pin). Delay buffers
+(``BUFx2``, RVT) are inserted one at a time ahead of ``clk_core_root`` until
+the mean arrival at the top's registers lies within 8 ps of that sum, or
+the last buffer has passed it. The core branch leaves the H-tree's branch
+only at the center, so both share the path from the pin.
+
+=======================================  =================
+figure (SS, placement estimates)         value
+=======================================  =================
+tap arrivals, four views                 233.7 to 233.9 ps
+planned arrival at the views' registers  432.3 ps
+top's registers, mean, before balance    361.3 ps
+delay buffers                            3
+top's registers, mean, after balance     438.3 ps
+=======================================  =================
+
+Result FIFO placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Each result FIFO has its pins in one column on its M4 edge, 0.024 um wide,
+and M4 supply bars 0.048 um inside that edge. Where an M5 track ran 0.012 um
+inside the pin edge, the router set vias on the pins whose M4 enclosure
+crowded the supply bars. The first route of the top ended with 674
+violations at the three unmirrored FIFOs placed so and did not converge. The
+unmirrored FIFOs now stand with their pin edge midway between two M5 tracks,
+and the route ends with none.
+
+GDS
+~~~
+
+The top's GDS is merged from its final DEF, the kit's cell layouts and the
+view's GDS. The view's abstract cell is renamed, the view's layout is read
+beside it with the cells that both hold (the kit's cells and vias) kept from
+the top, and the four instances are moved to the view's layout. The kit has
+no layout of the SRAMs, so ``fakeram_256x64`` and ``fakeregfile_128x64``
+stay empty cells and sign-off treats them as black boxes.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid (``flow/pdn_top.tcl``) has rails on M1 and M2 and M5 straps
+over the spine, four M5 straps a rail of its own over each SRAM, and M8 and
+M9 straps 2 um wide every 10.8 um a rail over the whole die. Via stacks join
+the M8 straps to the views' M5 pins, to the spine's M5 straps and to the
+SRAMs' straps, with at most 6 rows of cuts, because M6 may be at most
+0.64 um wide. The M8 straps are offset so that both rails pass within
+4.1 um of the middle of both view rows, where the drop analysis feeds the
+views' pins. The M9 straps are the top's supply pins, and the bumps that
+feed them are written by ``flow/bumps.py`` into
+``signoff/ccp_top.bumps.toml`` (``make bumps-check`` compares the two). The
+runs that set this grid are in ``runs/top_power.rst``.
+
+Results of the top
+~~~~~~~~~~~~~~~~~~
+
+=======================================  ======================
+figure (run ``top_final``, 291c852)      ``6_final``
+=======================================  ======================
+cells of the top, taps included          35,257
+hold buffers                             202.0 um2, 2.4% of the
+                                         top's cell area
+SLVT share of the top's cells            3.2%
+utilization of the spine                 65.3%
+setup slack, SS, extracted               +153.4 ps
+hold slack, FF, extracted                +11.2 ps
+detailed route violations                0
+signal wire                              306,247 um
+=======================================  ======================
+
+The repair on global routes inserts 5,816 buffers on 5,369 nets, 285 of
+them long wires, which no limit asks for and which were not analysed
+further. Flat timing and the other checks of both levels together are in
+the README's table.
+
+.. figure:: images/ccp_top_route.png
+
+   ``ccp_top`` after routing and fill, with the views drawn by their
+   abstracts.

@@ -156,7 +156,7 @@ unit             contents                                             estimate
 ccp_view_queue   input queue of 6 beats, credit return, framing       1,500
 ccp_view_cfg     active matrix, CULL and GUARD (18 words)             1,500
 ccp_fma          one FP32 FMA lane, ``LANES`` instances               6,500
-ccp_view_sched   task window, operand registers, scoreboard, issue   10,000
+ccp_view_sched   task window, operand registers, scoreboard, issue    10,000
 ccp_view_store   two 256x64 SRAMs and their ports                     1,000
 ccp_view_cull    outcodes, trivial reject, guard band, facing         1,500
 ccp_view_result  in-order decision table, result beats, res_stop      1,500
@@ -242,7 +242,9 @@ Clock tree
 
 ``clk`` enters at mid-south and rises through the south channel to the
 center, where it splits before the H-tree gate, so the top's own registers
-keep a free-running root with their own clock gates. Behind the gate, an
+keep a free-running root. Synthesis infers no clock gates, because the
+inferred gates take no test enable, so those registers are clocked in every
+cycle and their idle power is measured with them. Behind the gate, an
 H-tree on M6 (horizontal bar) and M7 (four legs) reaches one tap per view,
 the view's ``clk`` pin. The H-tree buffers are placed by script at mirrored
 positions with equal loads, and only the nets below the taps are left to the
@@ -279,6 +281,15 @@ Each 256x64 macro is taken at 4 mW and each 128x64 macro at 2.5 mW. The
 top's analysis includes the power of the four views, at their own full-load
 figure, so the top's straps carry all of the chip's current.
 
+The view's grid ends in M5 straps (0.12 um every 5.4 um a rail), which are
+its supply pins. The top carries the current on M8 and M9 straps, 2 um wide
+every 10.8 um a rail, with via stacks down to the views' M5 pins, to its
+own M5 straps and rails, and to four M5 straps a rail over each SRAM. The
+top's supply pins are its M9 straps. The package is assumed to feed them
+through bumps with 16 um pads, 32.4 um apart on each rail, with the VSS
+bumps half a pitch from the VDD bumps in both directions, as
+``flow/bumps.py`` writes them for the sign-off command.
+
 Both SRAM models have only a typical view, so every timing figure that
 involves an SRAM is an estimate and carries a 10% derate.
 
@@ -298,6 +309,15 @@ run of the testbench as ``FIGURE cycles_per_triangle``. A second run, in
 which every triangle survives in all four views, prints
 ``FIGURE all_views_cycles_per_triangle``, which must be 16.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6615250, the last change that a run called for
+(the core reset's test bypass built from gates, after the top's
+clock-domain crossing check failed in ``func`` mode). Any later change to
+``rtl/`` must give in its commit message the report, review finding or
+failing test that calls for it.
+
 Size
 ----
 
@@ -308,14 +328,14 @@ cells, so two lanes give the view nearest to the specification's 26,000.
 ================  ==========  ========
 unit              estimate    measured
 ================  ==========  ========
-ccp_ahb_slave     600         337
-ccp_cfg_regs      4,400       8,146
+ccp_ahb_slave     600         339
+ccp_cfg_regs      4,400       8,163
 ccp_cfg_seq       1,000       45
-ccp_batch_buf     1,800       965
-ccp_assembler     2,200       4,816
-ccp_merge         3,000       7,739
+ccp_batch_buf     1,800       971
+ccp_assembler     2,200       4,821
+ccp_merge         3,000       7,859
 clock and reset   500         40
-top, own logic    14,000      22,098
+top, own logic    14,000      22,252
 ccp_view_queue    1,500       3,149
 ccp_view_cfg      1,500       1,656
 ccp_fma (two)     13,000      9,287
@@ -324,10 +344,10 @@ ccp_view_store    1,000       913
 ccp_view_cull     1,500       754
 ccp_view_result   1,500       1,909
 view              30,000      33,038
-design            118,000     154,250
+design            118,000     154,404
 ================  ==========  ========
 
-The top is 58% above its estimate and the view 27% above the
+The top is 59% above its estimate and the view 27% above the
 specification's 26,000. The staging registers cost about three cells a bit
 (a QN-only flip-flop, an inverter and an enable multiplexer, since no clock
 gates are inferred), and the read-back adds a 72-word multiplexer. The

@@ -333,6 +333,91 @@ constrains at the ports, so no test can be derived for them:
 A scheduler change of this kind that takes a rate above its goal fails the
 ``workload`` or ``all_views`` run.
 
+Checks of the layout
+--------------------
+
+The sign-off command judges each level on its own. The checks below, in
+``checks/``, cover what it does not measure across the levels. ``make
+checks`` runs them all on the final databases of both levels and ends with
+the number passed and failed. A check whose input is missing, whose report
+lacks a section or whose run does not end fails. The results stand in the
+README's table with their run and commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 36 24
+
+   * - make target
+     - script
+     - what it measures
+     - limit
+   * - ``check-flat-timing``
+     - ``flat_timing.tcl``
+     - Setup and hold of the flat design (the top's netlist with the four
+       views' netlists, each view's parasitics read by its instance path)
+       at SS and FF in modes ``func`` and ``shift``, with 5% OCV, and hold
+       on every path from the top into a view and from a view into the top
+     - no negative slack
+   * - ``check-clocks``
+     - ``clock_arrivals.tcl``
+     - Arrival at the four taps at SS, insertion delay and core skew over
+       the registers and SRAM clock pins of both levels, and that every
+       register clock pin is reached by ``clk`` or ``hclk``
+     - 20 ps, 600 ps, 100 ps
+   * - ``check-cells``
+     - ``cell_mix.tcl``
+     - Hold-buffer area as a share of the standard-cell area, and the share
+       of SLVT cells, over both final DEFs with each view counted four times
+     - under 10%, at most 35%
+   * - ``check-scan``
+     - ``scan_shift.py``, ``scan_shift_tb.sv``
+     - Traces every chain of the view and of the top (the views' 16 chains
+       through the top's ports, the top's chains 16 to 19) in the final
+       netlists, then shifts a random pattern through each in the
+       simulator and compares what leaves the chain
+     - every chain
+   * - ``check-reset-x``
+     - ``reset_x_tb.sv``
+     - Four-state simulation of the RTL and of the final netlists from an
+       unknown state: after both resets every control output must be 0 or
+       1
+     - no unknown output
+   * - ``check-idle-power``
+     - ``idle_power.tcl``
+     - Power at TT of the final netlists with parasitics, from the
+       workload's busy and idle windows recorded in a gate-level run,
+       clock trees and the H-tree included
+     - idle at most 15% of busy
+   * - ``check-ir-top``
+     - ``ir_top.py``
+     - Static drop at the top's own cells and SRAMs, read from the
+       sign-off command's drop analysis of the top. The views' figures are
+       listed, not judged.
+     - 2%
+   * - ``floorplan-check``
+     - ``floorplan_check.tcl``
+     - Outline, macro places and pin sides, channels, layers, scan chains
+       and the scan-enable tree of both placed levels
+     - as planned
+
+Each check was seen to fail on a bad input, and the runs that show it stay
+in the Makefile:
+
+=============================  ==================================================
+make target                    bad inputs
+=============================  ==================================================
+``check-timing-bad-inputs``    a view SPEF with every tenth net left out, a top
+                               netlist with one view's clock pin open, a DEF cut
+                               after 1,000 components
+``check-scan-faults``          a scan enable tied low, a cut scan input, a
+                               register with its reset removed in the netlist,
+                               an RTL register forced to an unknown value
+``check-idle-power-faults``    a missing window record, an idle record in which
+                               a view's clock toggles
+``check-ir-top-faults``        a drop table with an unreadable row, a limit of
+                               0.5%
+=============================  ==================================================
+
 Limits
 ------
 
@@ -354,3 +439,17 @@ Limits
 * Random matrices are mostly projections with small random changes, and
   special values appear in about one random position in 60 and one random
   configuration in 10.
+* The scan shift and four-state runs have no cell delays. They show that
+  each chain shifts and that every control output is known after reset,
+  not that shift meets timing, which the sign-off command's ``shift`` mode
+  judges.
+* The equivalence of each level with its RTL rests in part on random
+  cycles: 174 of the view's 20,657 compare points were not proved, and were
+  simulated for 20,000 cycles instead.
+* ``check-ir-top`` judges only the top's own cells and SRAMs. The drop at
+  the top's via stacks into the views is part of the views' figures in the
+  same analysis, which the analysis feeds at one point a pin, and is not
+  judged on its own.
+* The unit bench of the AHB slave, ``tests/unit/ccp_top_ahb_tb.sv``, has
+  no make target. It is built in Verilator from the top's RTL files, and
+  passed with the reset bypass built from gates.

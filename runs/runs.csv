@@ -23,3 +23,13 @@ view_operand_cts,ccp_view,5_cts,60.3,0.0,12.2,,,6886.6,,operand_select.rst
 view_operand_route,ccp_view,6_route,45.1,0.0,12.1,0,0,,,operand_select.rst
 view_operand_final,ccp_view,6_final,60.8,0.0,6.7,0,0,6904.7,57.0,operand_select.rst
 top_operand_place,ccp_top,4_place,113.8,0.0,,0,,7785.0,59.5,operand_select.rst
+top_htree_first,ccp_top,6_route,112.5,0.0,12.0,0,674,,,top_route.rst
+top_htree_final,ccp_top,6_final,48.0,0.0,9.1,0,0,,,top_route.rst
+top_scan_pins,ccp_top,6_final,62.9,0.0,11.2,0,0,8473.0,64.8,top_route.rst
+top_enable_repair,ccp_top,6_final,133.4,0.0,10.7,0,0,8513.9,65.1,top_route.rst
+top_scan_buffers,ccp_top,6_final,78.8,0.0,11.9,0,0,8526.0,65.2,top_route.rst
+view_signoff,ccp_view,6_final,68.8,0.0,5.6,0,0,6904.7,57.0,view_signoff.rst
+top_wide_straps,ccp_top,6_final,108.1,0.0,8.3,0,0,8613.6,65.9,top_power.rst
+top_sram_straps,ccp_top,6_final,10.0,0.0,11.1,0,0,8544.8,65.4,top_power.rst
+top_setup_margin,ccp_top,6_final,83.5,0.0,10.8,0,0,8572.4,65.6,top_route.rst
+top_final,ccp_top,6_final,153.4,0.0,11.2,0,0,8542.4,65.3,top_signoff.rst

@@ -1,4 +1,27 @@
 name,figure,value
+ccp_top,bench_all_views_cycles_per_triangle,16
+ccp_top,bench_busy_end_ns,21988.4
+ccp_top,bench_busy_start_ns,2034.8
+ccp_top,bench_checked_beats,15864
+ccp_top,bench_core_reset_index_cycles,9
+ccp_top,bench_core_reset_position_cycles,6
+ccp_top,bench_cycles,17960
+ccp_top,bench_cycles_per_triangle,8.74
+ccp_top,bench_idle_end_ns,25210.6
+ccp_top,bench_idle_start_ns,22210.6
+ccp_top,cell_area_um2,4813.37
+ccp_top,core_area_um2,13074.2
+ccp_top,die_area_um2,66834.2
+ccp_top,excepted_endpoints,17900
+ccp_top,exceptions,15
+ccp_top,hold_slack_ns,0.010758
+ccp_top,max_delays_ns,11.111
+ccp_top,period_ns,1.111
+ccp_top,power_mw,179.733
+ccp_top,setup_slack_ns,0.163621
+ccp_top,synth_cells,22238
+ccp_top,timed_endpoints,33006
+ccp_top,wire_length_um,305794
 ccp_view,bench_all_views_cycles_per_triangle,16
 ccp_view,bench_busy_end_ns,21988.4
 ccp_view,bench_busy_start_ns,2034.8

@@ -62,6 +62,27 @@ lines and branches covered          100%, 100%
 mutants killed                      100%, 85% in control
 ==================================  ============
 
+Run with the reset bypass built from gates
+------------------------------------------
+
+The reset bypass that the top's crossings check called for
+(``rtl/ccp_reset_bypass.sv``) sits in the view's reset synchronizer too.
+The view was rebuilt from synthesis at commit 4c3dd83 and came out with the
+same figures at every stage, and the whole run was made again (4 jobs,
+23 minutes), the run whose report the top reads:
+
+::
+
+    PASS  crossings    4 of 4 items passed, 360 s
+    PASS  slack        36 of 36 items passed, 414 s
+    PASS  ir           2 of 2 items passed, 1060 s
+    PASS  drc          3 of 3 items passed, 1260 s
+    PASS  mutants      2 of 2 items passed, 1378 s
+    SIGNOFF PASS ccp_view: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its 22 recorded figures equal those of the run before, so
+``runs/signoff.csv`` did not change.
+
 What the run leaves open
 ------------------------
 
