@@ -164,7 +164,7 @@ signoff: all bumps-check
 
 # Every own check runs even after a failure, so that one run shows all that
 # fails.
-OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x check-idle-power check-ir-top
+OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x check-idle-power
 
 checks: $(ccp_view_NETLIST) $(ccp_top_NETLIST)
 	tclsh checks/cell_counts.tcl

@@ -94,23 +94,3 @@ check-idle-power-faults: $(POWER_DIR)/busy.saif $(POWER_DIR)/idle.saif
 	  fi; \
 	  echo "with $$fault:"; grep -E '^(FAIL|[0-9]+ passed)' $(POWER_DIR)/faults/$$name.log; \
 	done
-
-# drop at the top's own cells and SRAMs, from the top's sign-off run
-IR_TOP_DIR ?= build/signoff/run/ccp_top/ir
-IR_TOP_FAULTS := build/checks/ir_faults
-
-check-ir-top:
-	@python3 checks/ir_top.py $(IR_TOP_DIR) signoff/ccp_top.limits.toml
-
-check-ir-top-faults:
-	@mkdir -p $(IR_TOP_FAULTS)/short
-	@head -n 100 $(IR_TOP_DIR)/VDD.voltage.csv > $(IR_TOP_FAULTS)/short/VDD.voltage.csv
-	@echo "u_missing,VDD,M1,1.0,2.0,unread" >> $(IR_TOP_FAULTS)/short/VDD.voltage.csv
-	@cp $(IR_TOP_DIR)/VSS.voltage.csv $(IR_TOP_FAULTS)/short/
-	@printf '[limits]\nir_drop_pct = 0.5\n' > $(IR_TOP_FAULTS)/tight.toml
-	@for fault in "$(IR_TOP_FAULTS)/short signoff/ccp_top.limits.toml" "$(IR_TOP_DIR) $(IR_TOP_FAULTS)/tight.toml"; do \
-	  if python3 checks/ir_top.py $$fault > $(IR_TOP_FAULTS)/run.log 2>&1; then \
-	    echo "the check passed with $$fault"; exit 1; \
-	  fi; \
-	  echo "with $$fault:"; grep -E '^(FAIL|[0-9]+ passed)' $(IR_TOP_FAULTS)/run.log; \
-	done

@@ -82,7 +82,11 @@ set SCAN_ENABLE_FANOUT 24
 set SCAN_ENABLE_NETS_KEPT [dict get {ccp_view 1 ccp_top 0} $design]
 
 # power grid
-set PDN_STRAP_M5_WIDTH 0.12
+# The view's M5 straps are its supply pins, and the top's drop analysis
+# feeds each of them at one point in its middle, so the view's are 0.312 um
+# wide, which also gives each via stack from the top's M8 four columns of
+# cuts. The top keeps 0.12 um straps in the spine, where M5 carries signals.
+set PDN_STRAP_M5_WIDTH [dict get {ccp_view 0.312 ccp_top 0.12} $design]
 set PDN_STRAP_M5_PITCH 5.4
 # The top's current, the views' included, runs on M8 and M9, which the
 # kit makes thin (about 0.4 ohm a square). At 1.6 um every 21.6 um the top
