@@ -56,9 +56,14 @@ while {[llength $frontier] > 0} {
 }
 puts "cts: [llength $core_buffers] buffers in the core tree"
 
+# A clock pin of an SRAM loads its leaf with 25 fF, so the leaf's buffer is
+# made the strongest of the tree. A BUFx4 leaf with 17 flops and a FIFO read
+# clock reached 79 ps of slew at TT, where 60 ps is the limit.
+set sram_leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set used_leaves {}
 foreach pin $sram_clocks {
   set best ""
+  set best_inst ""
   set best_distance 0
   foreach inst $core_buffers {
     set output [$inst getFirstOutput]
@@ -75,6 +80,7 @@ foreach pin $sram_clocks {
     }
     if {$leaf && ($best eq "" || [distance $output $pin] < $best_distance)} {
       set best $net
+      set best_inst $inst
       set best_distance [distance $output $pin]
     }
   }
@@ -82,6 +88,7 @@ foreach pin $sram_clocks {
     error "no leaf net of the core tree for [[$pin getInst] getName]"
   }
   $pin connect $best
+  $best_inst swapMaster $sram_leaf_buffer
   lappend used_leaves $best
   puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
