@@ -172,8 +172,8 @@ Findings
        (cells and 8 mW of SRAM) at the view's M5 pins.
      - the top's sign-off ``ir`` check, with the views' power listed in
        its report
-     - each view counts with 23.97 mW. VSS passes, VDD reads 2.59% against
-       2% and is open (``runs/top_power.rst``)
+     - each view counts with its own run's 23.99 mW. The top's drop is
+       1.28%, within its 2% (``runs/top_power.rst``)
    * - S3
      - With a discarded triangle, primitive IDs could count every triangle
        or only broadcast ones, and the assembler and the merge could

@@ -205,22 +205,26 @@ Power grid
 level      layer   width             pitch     use
 =========  ======  ================  ========  ===========================
 ccp_view   M1, M2  rails             0.54 um   cell rows
-ccp_view   M5      0.12 um           5.4 um    straps, the view's supply
+ccp_view   M5      0.312 um          5.4 um    straps, the view's supply
                                                pins, over the SRAMs' M4
                                                supply bars
 ccp_top    M1, M2  rails             0.54 um   spine rows
-ccp_top    M5      0.12 um           5.4 um    spine straps, over the SRAMs
-                                               and FIFOs
-ccp_top    M8      1.6 um            21.6 um   straps over the whole die
-ccp_top    M9      1.6 um            21.6 um   straps over the whole die,
+ccp_top    M5      0.12 um           5.4 um    spine straps
+ccp_top    M5      0.216 um          1.62 um   four straps over each SRAM
+                                               and FIFO
+ccp_top    M8      2.0 um            10.8 um   straps over the whole die
+ccp_top    M9      2.0 um            10.8 um   straps over the whole die,
                                                the top's supply pins
 =========  ======  ================  ========  ===========================
 
-The top joins its M8 straps to the views' M5 straps and to its own M5 straps
-by via stacks. The via arrays above M6 are given a cut pitch of 0.078 um
-(M5 to M8) and 0.114 um (M8 to M9), because pdngen's default arrays break
-the kit's via spacing rules there. Both grids pass the connectivity check of
-every supply net at the end of placement.
+Pitches are those of each rail. The top joins its M8 straps to the views'
+M5 straps, to its own M5 straps and to the SRAMs' straps by via stacks of at
+most 6 rows of cuts, because M6 may be at most 0.64 um wide. The via arrays
+above M6 are given a cut pitch of 0.078 um (M5 to M8) and 0.114 um (M8 to
+M9, at most 12 by 12 cuts), because pdngen's default arrays break the kit's
+via spacing rules there. Both grids pass the connectivity check of every
+supply net at the end of placement. The runs that set the top's grid are in
+``runs/top_power.rst``.
 
 Scan
 ----

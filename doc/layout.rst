@@ -122,27 +122,24 @@ Results of the view
 -------------------
 
 =======================================  ======================
-figure                                   ``6_final``
+figure (run ``view_final``, 20e61fb)     ``6_final``
 =======================================  ======================
-cells (no taps or fill)                  36,351
-cell area with SRAMs and taps            6,904.7 um2
-placed utilization                       57.0%
-hold buffer area                         99.0 um2 (1.4%)
-SLVT share of the cells                  1.8%
-setup slack, SS                          +60.8 ps
-setup slack, FF                          +272.8 ps
-hold slack, SS                           +27.5 ps
-hold slack, FF                           +6.7 ps
-global route overflow                    0
+cells, taps included                     36,473
+cell area with SRAMs and taps            6,914.7 um2
+placed utilization                       57.1%
+hold buffer area                         109.3 um2 (1.6%)
+SLVT share of the cells                  1.7%
+setup slack, SS                          +59.0 ps
+setup slack, FF                          +274.6 ps
+hold slack, SS                           +27.4 ps
+hold slack, FF                           +7.8 ps
 detailed route violations                0
-antenna violations                       0
-signal wire                              217,251 um
+signal wire                              217,863 um
 =======================================  ======================
 
-Sign-off's own timing run, recorded in ``runs/view_route.rst``, was made on
-the layout before the operand selects were registered
-(``runs/operand_select.rst``) and has not been repeated on this one. The
-SRAM paths rest on the SRAMs' typical timing view and are estimates.
+The view's whole sign-off run on this layout is recorded in
+``runs/view_signoff.rst``. The SRAM paths rest on the SRAMs' typical
+timing view and are estimates.
 
 .. figure:: images/ccp_view_route.png
 
@@ -186,7 +183,9 @@ views' own trees start below them.
 
 The SRAM clock pins of the top (two batch SRAMs and the 16 clock pins of the
 eight result FIFOs) are taken off ``clk_core`` for the build and then hung on
-the nearest leaves of the core tree, one pin a leaf, as in the view.
+the nearest leaves of the core tree, one pin a leaf, as in the view. Each
+such leaf is driven by a ``BUFx12``, because a clock pin loads it with
+25 fF.
 
 Balance
 ~~~~~~~
@@ -249,20 +248,20 @@ Results of the top
 ~~~~~~~~~~~~~~~~~~
 
 =======================================  ======================
-figure (run ``top_final``, 291c852)      ``6_final``
+figure (run ``top_final``, 5d18bd1)      ``6_final``
 =======================================  ======================
-cells of the top, taps included          35,257
-hold buffers                             202.0 um2, 2.4% of the
+cells of the top, taps included          34,688
+hold buffers                             141.0 um2, 1.7% of the
                                          top's cell area
-SLVT share of the top's cells            3.2%
-utilization of the spine                 65.3%
-setup slack, SS, extracted               +153.4 ps
-hold slack, FF, extracted                +11.2 ps
+SLVT share of the top's cells            3.6%
+utilization of the spine                 64.9%
+setup slack, SS, extracted               +143.1 ps
+hold slack, FF, extracted                +12.0 ps
 detailed route violations                0
-signal wire                              306,247 um
+signal wire                              297,662 um
 =======================================  ======================
 
-The repair on global routes inserts 5,816 buffers on 5,369 nets, 285 of
+The repair on global routes inserts 5,667 buffers on 5,193 nets, 280 of
 them long wires, which no limit asks for and which were not analysed
 further. Flat timing and the other checks of both levels together are in
 the README's table.

@@ -281,8 +281,8 @@ Each 256x64 macro is taken at 4 mW and each 128x64 macro at 2.5 mW. The
 top's analysis includes the power of the four views, at their own full-load
 figure, so the top's straps carry all of the chip's current.
 
-The view's grid ends in M5 straps (0.12 um every 5.4 um a rail), which are
-its supply pins. The top carries the current on M8 and M9 straps, 2 um wide
+The view's grid ends in M5 straps (0.312 um every 5.4 um a rail), which
+are its supply pins. The top carries the current on M8 and M9 straps, 2 um wide
 every 10.8 um a rail, with via stacks down to the views' M5 pins, to its
 own M5 straps and rails, and to four M5 straps a rail over each SRAM. The
 top's supply pins are its M9 straps. The package is assumed to feed them

@@ -388,12 +388,6 @@ README's table with their run and commit.
        workload's busy and idle windows recorded in a gate-level run,
        clock trees and the H-tree included
      - idle at most 15% of busy
-   * - ``check-ir-top``
-     - ``ir_top.py``
-     - Static drop at the top's own cells and SRAMs, read from the
-       sign-off command's drop analysis of the top. The views' figures are
-       listed, not judged.
-     - 2%
    * - ``floorplan-check``
      - ``floorplan_check.tcl``
      - Outline, macro places and pin sides, channels, layers, scan chains
@@ -414,8 +408,6 @@ make target                    bad inputs
                                an RTL register forced to an unknown value
 ``check-idle-power-faults``    a missing window record, an idle record in which
                                a view's clock toggles
-``check-ir-top-faults``        a drop table with an unreadable row, a limit of
-                               0.5%
 =============================  ==================================================
 
 Limits
@@ -446,10 +438,6 @@ Limits
 * The equivalence of each level with its RTL rests in part on random
   cycles: 174 of the view's 20,657 compare points were not proved, and were
   simulated for 20,000 cycles instead.
-* ``check-ir-top`` judges only the top's own cells and SRAMs. The drop at
-  the top's via stacks into the views is part of the views' figures in the
-  same analysis, which the analysis feeds at one point a pin, and is not
-  judged on its own.
 * The unit bench of the AHB slave, ``tests/unit/ccp_top_ahb_tb.sv``, has
   no make target. It is built in Verilator from the top's RTL files, and
   passed with the reset bypass built from gates.

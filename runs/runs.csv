@@ -32,4 +32,7 @@ view_signoff,ccp_view,6_final,68.8,0.0,5.6,0,0,6904.7,57.0,view_signoff.rst
 top_wide_straps,ccp_top,6_final,108.1,0.0,8.3,0,0,8613.6,65.9,top_power.rst
 top_sram_straps,ccp_top,6_final,10.0,0.0,11.1,0,0,8544.8,65.4,top_power.rst
 top_setup_margin,ccp_top,6_final,83.5,0.0,10.8,0,0,8572.4,65.6,top_route.rst
-top_final,ccp_top,6_final,153.4,0.0,11.2,0,0,8542.4,65.3,top_signoff.rst
+top_stack_rows,ccp_top,6_final,153.4,0.0,11.2,0,0,8542.4,65.3,top_signoff.rst
+view_final,ccp_view,6_final,59.0,0.0,7.8,0,0,6914.7,57.1,view_signoff.rst
+top_view_straps,ccp_top,6_final,150.7,0.0,11.9,0,0,8504.2,65.0,top_signoff.rst
+top_final,ccp_top,6_final,143.1,0.0,12.0,0,0,8485.5,64.9,top_signoff.rst

@@ -77,34 +77,46 @@ stack keep the M6 pads under the 0.64 um that M6 allows, where 25 rows had
 been used. The fewer cuts raise the VDD drop at the views' feed points, all
 of whose current runs through the two stacks nearest to each feed point.
 
+View supply straps
+------------------
+
+The view's M5 straps are its supply pins, and the analysis runs each
+pin's current along the pin from its feed point. The view's straps were
+made 0.312 um wide, where they had been 0.12 um, which cuts the pin's
+resistance by 2.6 and gives every stack from the top's M8 four columns of
+cuts. The view was rebuilt and passed its whole run again (its own drop
+0.30%), and the top's drop fell to 1.35% on VDD, the worst place now a
+clock buffer of the top's spine.
+
 Results
 -------
 
-=======================  ========  ========  =========  ==========  =========  ==========
-figure                   7dfdf9b   wide      bumps      SRAM        fe51ceb    291c852
-                                   straps    32.4 um    straps,     (whole     (6-row
-                                                        M8 offset   run)       stacks)
-=======================  ========  ========  =========  ==========  =========  ==========
-VDD drop                 5.53%     2.37%     2.135%     2.072%      2.072%     2.586%
-VSS drop                 8.24%     2.59%     2.019%     pass        pass       pass
-worst VDD place                    FIFOs     u_view3    u_view1     u_view1    u_view1
-top's own cells, VDD                                    1.068%      1.090%     1.277%
-top's own cells, VSS                                    1.026%      1.050%     1.217%
-=======================  ========  ========  =========  ==========  =========  ==========
+=======================  ========  ========  =========  ==========  =========  =========  =========  =========
+figure                   7dfdf9b   wide      bumps      SRAM        fe51ceb    291c852    20e61fb    5d18bd1
+                                   straps    32.4 um    straps,     (whole     (6-row     (view      (whole
+                                                        M8 offset   run)       stacks)    straps)    run)
+=======================  ========  ========  =========  ==========  =========  =========  =========  =========
+VDD drop                 5.53%     2.37%     2.135%     2.072%      2.072%     2.586%     1.349%     1.279%
+VSS drop                 8.24%     2.59%     2.019%     pass        pass       pass       pass       pass
+worst VDD place                    FIFOs     u_view3    u_view1     u_view1    u_view1    spine      spine
+=======================  ========  ========  =========  ==========  =========  =========  =========  =========
 
-The columns ``fe51ceb`` and ``291c852`` are the whole sign-off runs of the
-top at commits 56f2719 and 291c852. The VDD figure stands in
-``signoff/pending`` with the cause above, and ``checks/ir_top.py`` judges
-the drop at the top's own cells and SRAMs from the same analysis.
+The columns ``fe51ceb``, ``291c852`` and ``5d18bd1`` are whole sign-off
+runs of the top (at commits 56f2719, 291c852 and 5d18bd1), and ``20e61fb``
+is a run of ``--only ir`` on that commit's layout. The last layout differs
+from the one before only in its clock tree (``runs/top_signoff.rst``). While the VDD drop was open, a
+short check read the drop at the top's own cells from the same analysis:
+1.07% at 56f2719 and 1.28% at 291c852. It was removed with the pending
+row.
 
 What was not done
 -----------------
 
 * Narrower M8 straps at a finer pitch (0.544 um every 2.7 um a rail) were
-  tried on the power grid stage only. They put a stack within 1.35 um of
-  every feed point, but where M8 straps partly overlap the ends of M5
-  straps, pdngen gave V7 one row more than V6 in 124 stacks, the fault that
-  ``drc`` had found, so the grid was not taken further. Single-cut stacks
-  (``-split_cuts``) were not routed or checked either.
-* The drop at the top's via stacks into the views is not separated from
-  the drop along the views' pins.
+  tried on the power grid stage only. Where such straps partly overlap the
+  ends of M5 straps, pdngen gave V7 one row more than V6 in 124 stacks,
+  the fault that ``drc`` had found, so that grid was not taken further.
+* The analysis takes each SRAM at Liberty's power plus the
+  specification's figure, so the drop figures hold 2.55 mW more for each
+  256x64 macro and 4.98 mW more for each 128x64 macro than the
+  requirements state.

@@ -116,10 +116,14 @@ SLVT share of the top's cells            2.8%            4.3%
 cells of the top                         35,354          35,594
 =======================================  ==============  ==============
 
-The via stacks of the power grid were then cut to 6 rows of cuts
-(``runs/top_power.rst``). That layout, commit 291c852 (``top_final``),
-reads +153.4 ps of setup at SS and +11.2 ps of hold at FF after
-extraction. The last whole sign-off run judged it
+The via stacks of the power grid were then cut to 6 rows of cuts, and the
+view's supply straps widened (``runs/top_power.rst``). The layout at commit
+291c852 (``top_stack_rows``) read +153.4 ps of setup at SS and +11.2 ps of
+hold at FF after extraction, and the one at commit 20e61fb
+(``top_view_straps``) +150.7 ps and +11.9 ps. Its clock slew at TT failed
+sign-off at a leaf that drove an SRAM clock pin, and with such leaves made
+``BUFx12`` the final layout at commit 5d18bd1 (``top_final``) reads
++143.1 ps and +12.0 ps. The last whole sign-off run judged the final layout
 (``runs/top_signoff.rst``), and flat timing and the own checks of it are
 in the README's table.
 

@@ -49,7 +49,7 @@ of its own and raised the VDD drop to 2.59%.
 Third run
 ---------
 
-At commit 291c852:
+At commit 291c852 every check passed but the drop:
 
 ::
 
@@ -85,33 +85,88 @@ cells, both levels                 154,356 after synthesis
 =================================  ==============================
 
 The four surviving mutants are those of ``doc/verification.rst``,
-"Mutants". The static drop stands in ``signoff/pending`` with its cause
-(``runs/top_power.rst``), and ``make check-ir-top`` judges the drop at the
+"Mutants". The static drop then stood in ``signoff/pending`` with its
+cause (``runs/top_power.rst``), and a short own check read the drop at the
 top's own cells and SRAMs from the same analysis: 1.28% on VDD at
 ``u_merge.u_fifo1_lo.u_macro`` and 1.22% on VSS.
+
+Fourth run
+----------
+
+The view's supply straps were then widened (``runs/top_power.rst``), which
+closed the drop, and the view and the top were rebuilt. At commit 20e61fb
+the run passed ``ir`` and failed ``clocks``, and was stopped before ``drc``
+and ``mutants`` ended:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 465 s
+            fail slew/func/TT: 79.333 ps (at most 60), u_assembler.bc_position[218]$_DFFE_PP_/CLK; 214 of 5967 pins over
+    PASS  ir           2 of 2 items passed, 599 s
+
+The leaf of that register was a ``BUFx4`` that drove 17 flops and the read
+clock of a result FIFO (25 fF). Every leaf that takes an SRAM clock pin is
+now a ``BUFx12`` (``flow/cts_top.tcl``).
+
+Fifth run
+---------
+
+At commit 5d18bd1 every check passed:
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  crossings    10 of 10 items passed
+    PASS  lvs          7 of 7 items passed
+            note: traced to their pins, and not checked inside: ccp_view
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 140 of the die's 696 windows; --seed draws others
+            note: 93810 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS ccp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ==============================
+figure                             value
+=================================  ==============================
+setup slack, SS (``func``)         +144.9 ps
+hold slack, FF (both modes)        +11.7 ps
+clock latency, SS                  389.3 ps (top's registers)
+clock skew                         28.0 ps
+port skew                          20.0 ps
+clock slew                         42.8 ps
+power (workload, TT)               179.8 mW, 168.9 mW of it in
+                                   the views and SRAMs
+static IR drop                     1.28% (8.95 mV)
+DRC violations                     0
+lines and branches covered         99.87%, 99.83%
+mutants killed                     26 of 30, 19 of 20 in control
+cells, both levels                 154,356 after synthesis
+=================================  ==============================
+
+The four surviving mutants are those of ``doc/verification.rst``,
+"Mutants". The run took 24 minutes on 8 jobs, beside ``make checks``.
 
 Own checks of both levels
 -------------------------
 
-``make checks`` on the same layout, 4 threads:
+``make checks`` on the final layout (commit 5d18bd1), 4 threads:
 
 ::
 
-    PASS SS_func.setup: worst setup slack 60.8 ps
-    PASS FF_func.hold: worst hold slack 11.2 ps
-    PASS FF_func.top_to_view: worst hold slack 43.4 ps
-    PASS FF_func.view_to_top: worst hold slack 35.9 ps
-    PASS SS.tap_spread: tap arrivals spread over 0.7 ps, at most 20 ps
-    PASS SS.clk.insertion: insertion delay 417.7 ps (late 445.9 ps), at most 600 ps
-    PASS SS.clk.skew: core skew over both levels 39.9 ps, at most 100 ps
-    PASS hold_area: 7056 hold buffers, 598.0 um2, 2.25% of the standard-cell area, under 10%
-    PASS slvt_share: 3674 SLVT cells, 2.03% of the cells, at most 35%
-    PASS idle_ratio: idle 9.465 mW is 13.25% of busy 71.426 mW, at most 15.0%
-    7 passed, 1 failed
-
-The one that failed, ``check-ir-top``, ran before the top's sign-off run
-had written its drop analysis, and failed for the missing input. Run after
-it, it passed (4 of 4 items).
+    PASS SS_func.setup: worst setup slack 59.0 ps
+    PASS FF_func.hold: worst hold slack 11.3 ps
+    PASS FF_func.top_to_view: worst hold slack 36.9 ps
+    PASS FF_func.view_to_top: worst hold slack 37.9 ps
+    PASS SS.tap_spread: tap arrivals spread over 0.4 ps, at most 20 ps
+    PASS SS.clk.insertion: insertion delay 415.3 ps (late 444.0 ps), at most 600 ps
+    PASS SS.clk.skew: core skew over both levels 36.7 ps, at most 100 ps
+    PASS hold_area: 6830 hold buffers, 578.3 um2, 2.17% of the standard-cell area, under 10%
+    PASS slvt_share: 3799 SLVT cells, 2.10% of the cells, at most 35%
+    PASS idle_ratio: idle 9.541 mW is 13.34% of busy 71.547 mW, at most 15.0%
+    7 passed, 0 failed
 
 The scan shift moved a random pattern through the view's 4 chains and the
 top's 20 chains (33,133 flops), and the four-state run found all 26
@@ -119,8 +174,13 @@ control outputs known after reset, on the RTL and on the final netlists.
 The worst flat setup path lies inside a view (an FMA product register),
 and equals the view's own figure. The worst hold path into a view starts at
 a scan input port of the top. The idle power counts the top's clock trees,
-which run at idle because the top's registers have no clock gates, at 31%
+which run at idle because the top's registers have no clock gates, at 32%
 of the idle figure.
+
+On the layout of commit 291c852 the same checks read +60.8 ps, +11.2 ps,
++43.4 ps and +35.9 ps, 0.7 ps, 417.7 ps, 39.9 ps, 2.25%, 2.03% and
+13.25%. The checks were seen to fail on bad inputs on the layout of commit
+56f2719 (``doc/verification.rst``, "Checks of the layout").
 
 What the runs leave open
 ------------------------

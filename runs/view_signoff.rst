@@ -83,6 +83,34 @@ same figures at every stage, and the whole run was made again (4 jobs,
 Its 22 recorded figures equal those of the run before, so
 ``runs/signoff.csv`` did not change.
 
+Run with wider supply straps
+----------------------------
+
+The view's M5 supply straps were then made 0.312 um wide
+(``runs/top_power.rst``), and the view was rebuilt from its power grid and
+run whole again at commit 20e61fb (8 jobs, 16 minutes):
+
+::
+
+    PASS  slack        36 of 36 items passed, 213 s
+    PASS  drc          3 of 3 items passed, 828 s
+    PASS  ir           2 of 2 items passed, 931 s
+            note: static, with ideal supplies: VDD over its 25 pin shapes on M5; VSS over its 26 pin shapes on M5
+    SIGNOFF PASS ccp_view: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==================================  ============  ============
+figure                              4c3dd83       20e61fb
+==================================  ============  ============
+setup slack, SS (func)              +68.8 ps      +65.7 ps
+hold slack, FF                      +5.6 ps       +7.9 ps
+clock latency, SS                   194.1 ps      193.9 ps
+clock skew                          21.0 ps       22.8 ps
+port skew                           16.3 ps       18.3 ps
+power (workload, TT)                23.97 mW      23.99 mW
+static IR drop                      0.21%         0.30%
+utilization                         57.0%         57.1%
+==================================  ============  ============
+
 What the run leaves open
 ------------------------
 
