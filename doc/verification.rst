@@ -435,9 +435,10 @@ Limits
   each chain shifts and that every control output is known after reset,
   not that shift meets timing, which the sign-off command's ``shift`` mode
   judges.
-* The equivalence of each level with its RTL rests in part on random
-  cycles: 174 of the view's 20,657 compare points were not proved, and were
-  simulated for 20,000 cycles instead.
+* The equivalence checks compare each level with ``scan_en`` at 0 and
+  leave the scan outputs out. In the view's run at 20e61fb, 173 of 20,657
+  compare points, all in the FMA lanes' product registers, rest on 20,000
+  random cycles instead of a proof.
 * The unit bench of the AHB slave, ``tests/unit/ccp_top_ahb_tb.sv``, has
   no make target. It is built in Verilator from the top's RTL files, and
   passed with the reset bypass built from gates.

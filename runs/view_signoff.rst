@@ -93,6 +93,8 @@ run whole again at commit 20e61fb (8 jobs, 16 minutes):
 ::
 
     PASS  slack        36 of 36 items passed, 213 s
+    PASS  equiv        6 of 6 items passed, 312 s
+            note: not a full proof: 173 of 20657 compare points rest on 20000 random cycles
     PASS  drc          3 of 3 items passed, 828 s
     PASS  ir           2 of 2 items passed, 931 s
             note: static, with ideal supplies: VDD over its 25 pin shapes on M5; VSS over its 26 pin shapes on M5
