@@ -149,6 +149,27 @@ cells, both levels                 154,356 after synthesis
 The four surviving mutants are those of ``doc/verification.rst``,
 "Mutants". The run took 24 minutes on 8 jobs, beside ``make checks``.
 
+Release run
+-----------
+
+``make signoff THREADS=8`` was run on a clean checkout of commit fd2a086
+with an empty home folder. It rebuilt both levels from synthesis to GDS in
+3 minutes, ran the sign-off command on the view and then the top, and then
+``make checks``, in 35 minutes in all:
+
+::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ccp_view: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS ccp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    7 passed, 0 failed
+
+The recorded figures of both levels matched ``runs/signoff.csv``, and the
+own checks gave the figures below, equal to those of the build at 5d18bd1.
+``lock`` is not applicable there, because no locked files stand beside a
+checkout outside the project's folder; it passed in the runs made in place.
+
 Own checks of both levels
 -------------------------
 

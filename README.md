@@ -10,11 +10,13 @@ top logic, `ccp_top`, with 18 SRAMs.
 
 ![ccp_top after routing, the views shown by their abstracts](doc/images/ccp_top_route.png)
 
-Both levels are routed to GDS and pass their whole sign-off runs (SIGNOFF
-PASS for `ccp_view` and for `ccp_top`), and the project's own checks of the
-two levels together pass, each run on the build of commit 5d18bd1 (the
-view's sign-off at 20e61fb, whose view layout is the same). The RTL is
-frozen at commit 6615250.
+Chiclayo-CCP is **signed off**. One `make signoff` run from a clean
+checkout of commit fd2a086, with an empty home folder and 8 threads, rebuilt
+both levels to GDS, gave SIGNOFF PASS for `ccp_view` (27 checks) and for
+`ccp_top` (29 checks), each with figures equal to those recorded in
+`runs/signoff.csv`, and passed all seven of the project's own checks, in 35
+minutes (`runs/top_signoff.rst`, "Release run"). The RTL is frozen at
+commit 6615250.
 
 ## Targets and results
 
