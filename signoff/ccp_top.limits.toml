@@ -75,3 +75,7 @@ max = 9.0
 [[goal]]
 figure = "bench_all_views_cycles_per_triangle"  # every triangle kept by all four views
 max = 16.0
+
+[[goal]]
+figure = "die_area_um2"        # four views at 54% around the spine, at RTL freeze 66,834 um2, plus one view row of snapping
+max = 67020.0

@@ -23,3 +23,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x64 = 4.0
+
+[[goal]]
+figure = "die_area_um2"        # 3:2 outline at 54% starting utilization, at RTL freeze 12,428 um2, plus one row of snapping
+max = 12470.0
