@@ -44,7 +44,12 @@ read_sdc -read_dir /opt/signoff $option(-sdc)
 # derate than the layout, which leaves room for placement and the tree.
 set_timing_derate -late 1.10 -cell_delay -net_delay
 
+# A clock gate on every register enable, with its test enable tied low here
+# and joined to scan_en by the scan step.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
 synthesize -stages $out/stages
+write_hints $out/hints
 
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt

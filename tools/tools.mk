@@ -34,7 +34,7 @@ define prove_equal
 @gatesyn ref --top $(1) $(addprefix --lib ,$(MACRO_LIBS)) --remove-port scan_out --unit-per-file \
 	--findings $(@D)/in/reference.findings -o $(@D)/in/reference.v $($(1)_RTL) > $(@D)/reference.log 2>&1 \
 	|| { cat $(@D)/reference.log; exit 1; }
-@cp -r build/$(1)/synth/stages $(@D)/in/stages
+@cp -r build/$(1)/synth/hints $(@D)/in/hints
 @{ echo 'input_paths:'; \
   echo "  - ['in/reference.v']"; \
   echo "  - ['in/netlist.v']"; \
@@ -47,7 +47,7 @@ define prove_equal
   echo 'coarse_cells: true'; \
   echo "clock: ['clk']"; \
   echo 'constants: {scan_en: 0}'; \
-  echo "hints: ['in/stages']"; \
+  echo "hints: ['in/hints']"; \
   echo 'budget_wall_s: 900'; \
   echo 'threads: $(THREADS)'; \
   echo 'report_json: report.json'; \
