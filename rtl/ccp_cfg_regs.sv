@@ -3,6 +3,7 @@ module ccp_cfg_regs
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         request,
   input  logic [9:0]   hold_address,
   input  logic         hold_write,
@@ -37,6 +38,10 @@ module ccp_cfg_regs
   logic [9:0]  command_address;
   logic        command_write;
   logic [31:0] command_wdata;
+  logic        take_command;
+  logic        command_clk;
+  logic        take_read_data;
+  logic        read_data_clk;
 
   logic        view_block;
   logic [1:0]  view;
@@ -100,13 +105,22 @@ module ccp_cfg_regs
   end
 
   // command, taken from the held AHB registers once the request is stable
-  always_ff @(posedge clk) begin
-    if (rst_n && !execute && !respond && request_sync && !acknowledge) begin
-      command_address <= hold_address;
-      command_write <= hold_write;
-      command_wdata <= hold_wdata;
-      command_stale <= reset_flag && !reset_seen_sync;
-    end
+  // The held words come from hclk under a bound on the data path, which keeps
+  // synthesis from gating this bank, so it has a clock gate of its own.
+  assign take_command = rst_n && !execute && !respond && request_sync && !acknowledge;
+
+  ccp_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (take_command),
+    .test_mode (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_address <= hold_address;
+    command_write <= hold_write;
+    command_wdata <= hold_wdata;
+    command_stale <= reset_flag && !reset_seen_sync;
   end
 
   // decode
@@ -198,9 +212,22 @@ module ccp_cfg_regs
       end
     end else if (perform) begin
       error <= refused;
-    end else if (respond) begin
-      read_data <= read_words[0] | read_words[1] | read_words[2] | read_words[3];
     end
+  end
+
+  // The AHB side reads this word under the same bound, so it is gated here
+  // as well.
+  assign take_read_data = rst_n && !perform && respond;
+
+  ccp_clock_gate u_read_data_gate (
+    .clk       (clk),
+    .enable    (take_read_data),
+    .test_mode (scan_en),
+    .gated_clk (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= read_words[0] | read_words[1] | read_words[2] | read_words[3];
   end
 
   // configuration words of all four views at one word address

@@ -3,6 +3,7 @@ module ccp_merge
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0]        res_valid,
   input  logic [3:0][127:0] res_data,
   output logic [3:0]        res_stop,
@@ -103,11 +104,20 @@ module ccp_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < 4; v++) begin
-      if (res_valid[v]) begin
-        write_data[v] <= res_data[v];
-      end
+  // Synthesis can't time the enables, which come from the views' ports, so
+  // each view's result word has a clock gate of its own.
+  for (genvar v = 0; v < 4; v++) begin : g_write
+    logic write_clk;
+
+    ccp_clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (res_valid[v]),
+      .test_mode (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_data[v] <= res_data[v];
     end
   end
 

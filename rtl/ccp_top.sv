@@ -141,6 +141,7 @@ module ccp_top
   ccp_cfg_regs u_cfg_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .request           (request),
     .hold_address      (hold_address),
     .hold_write        (hold_write),
@@ -310,6 +311,7 @@ module ccp_top
   ccp_merge u_merge (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .res_valid  (res_valid),
     .res_data   (res_data),
     .res_stop   (res_stop),
