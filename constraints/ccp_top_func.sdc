@@ -32,10 +32,16 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# rst_n is asserted asynchronously at the synchronizer's first stages, so it
-# is bounded to one core period and has no hold check
+# rst_n is asserted asynchronously at the synchronizer's first stages, so
+# those paths are bounded to one core period and have no hold check. The bound
+# names its endpoints because an exception on every path from rst_n, which
+# reaches the core resets through the test bypass, keeps synthesis from
+# gating registers that have a synchronous reset. Synthesis, which does not
+# know the registers' final names, leaves this bound out and so times rst_n
+# as a plain core input.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_cells {u_clock_reset.u_reset_sync.release_stage*}]
 set_false_path -hold -from [get_ports rst_n]
 
 # west links
@@ -77,5 +83,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 set scan_controls [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 334 $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls
-set_input_delay {*}$fabric -max 750 -add_delay $scan_controls
-set_input_delay {*}$fabric -min 0 -add_delay $scan_controls
+
+# test_mode reaches only core logic (the reset bypass and the H-tree gate).
+# A second delay on hclk would time the core resets to both clocks, and
+# synthesis would then gate no register that has a synchronous reset.
+set_input_delay {*}$fabric -max 750 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
