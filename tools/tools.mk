@@ -47,6 +47,7 @@ define prove_equal
   echo 'coarse_cells: true'; \
   echo "clock: ['clk']"; \
   echo 'constants: {scan_en: 0}'; \
+  sed -n 's/^# the job needs //p' $(@D)/in/hints/hints.lec; \
   echo "hints: ['in/hints']"; \
   echo 'budget_wall_s: 900'; \
   echo 'threads: $(THREADS)'; \
