@@ -32,11 +32,33 @@ proc distance {a b} {
   return [expr {abs([$box_a xCenter] - [$box_b xCenter]) + abs([$box_a yCenter] - [$box_b yCenter])}]
 }
 
+# Only the buffers of the free-running tree are candidates, so that no SRAM
+# lands behind a register bank's clock gate.
+set free_buffers {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend free_buffers $inst
+        set output [$inst getFirstOutput]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "cts: [llength $free_buffers] buffers in the free-running tree"
+
 set used_leaves {}
 foreach pin $sram_clocks {
   set best ""
   set best_distance 0
-  foreach inst [$block getInsts] {
+  foreach inst $free_buffers {
     set master [$inst getMaster]
     if {![$master isBlock] && [string match BUF* [$master getName]]} {
       set output [$inst getFirstOutput]

@@ -25,6 +25,26 @@ foreach pin $sram_clocks {
   $pin disconnect
 }
 
+# The tree builder builds only on the nets that it is given, and a listed net
+# behind a clock gate becomes a tree of its own that the core tree does not
+# balance against. The nets of the large gates, which need buffers, are built
+# first. The core tree is then built with every gate as a sink and allows for
+# the delay behind each gate. Gates of 12 registers or fewer drive them
+# directly.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [$net getITermCount] > 13} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "cts: [llength $gated_nets] nets behind clock gates with more than 12 registers"
+if {[llength $gated_nets]} {
+  clock_tree_synthesis {*}$CTS_ARGS -clk_nets $gated_nets
+}
+
 clock_tree_synthesis {*}$CTS_ARGS -clk_nets $HTREE_CLOCK_NETS
 set_propagated_clock [all_clocks]
 

@@ -40,9 +40,9 @@ set regfile_width   8.36
 set regfile_height  33.6
 
 # ccp_view outline
-# Cell area after scan insertion, from the final synthesis of the view
-# (33,038 cells, 6,792 of them flops).
-set view_cell_area  5135.5
+# Cell area after scan insertion, from the final synthesis of the view with
+# its clock gates (25,294 cells, 6,792 of them flops, 1,091 gates).
+set view_cell_area  4622.1
 set view_util       0.54
 set view_aspect     1.5
 set view_margin_south 1.08
@@ -143,9 +143,13 @@ set channel_width  [nm [expr {[snap_near 10.0 $m5_pitch] + $m5_pitch / 2}]]
 
 # The spine holds the batch SRAMs with their halos, and the top's logic at
 # the spine utilization. Cell area after scan insertion, from the final
-# synthesis of the top (22,102 cells, 5,967 of them flops).
-set top_cell_area  3653.0
-set spine_util     0.60
+# synthesis of the top with its clock gates (15,528 cells, 5,967 of them
+# flops, 886 gates).
+# The layout adds about 60% to that area (hold and edge buffers, the tree),
+# so the logic is placed at 50%. At 60% the gated top's spine was no taller
+# than the SRAMs' and detailed routing left 796 violations around the FIFOs.
+set top_cell_area  3193.6
+set spine_util     0.50
 set spine_sram_fit [expr {$sram_height + 2 * $macro_halo}]
 set top_width      [nm [expr {2 * $top_margin_x + [snap_up [expr {2 * $view_width + $channel_width}] $site_width]}]]
 set spine_macro_area [expr {2 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo) \
@@ -182,9 +186,10 @@ set view_places [list \
 # mirrored and u_fifo<v>_hi not, so that the pins of a pair face each other
 # across a channel of its own address and data logic. The backs of
 # neighbouring pairs, which have no pins, stand close together.
-# The pin edge of an unmirrored FIFO stands midway between two M5 tracks.
-# With a track 12 nm inside that edge, the router set vias on the pins whose
-# M4 enclosure crowded the supply bars, and could not close.
+# The pin edge of each FIFO has an M5 track 12 nm outside it and the next
+# 36 nm inside. With a track 12 nm inside an unmirrored FIFO's edge, or 8 nm
+# inside a mirrored one's, the router set vias on the pins whose M4
+# enclosure crowded the supply bars, and could not close.
 set batch_gap      10.8
 set batch_to_center 24.0
 set fifo_channel   10.8
@@ -199,10 +204,11 @@ set top_macro_places [list \
   [list u_batch_xy MY $batch_xy_x $batch_y] \
   [list u_batch_zw MY $batch_zw_x $batch_y]]
 for {set v 0} {$v < 4} {incr v} {
-  set pair_x [snap_up [expr {$die_center_x + $fifo_from_center + $v * $fifo_pair_pitch}] $core_grid]
+  set pin_edge [snap_up [expr {$die_center_x + $fifo_from_center + $v * $fifo_pair_pitch + $regfile_width}] $m5_pitch]
+  set pair_x [nm [expr {$pin_edge - $regfile_width}]]
   lappend top_macro_places \
     [list u_fifo${v}_lo MY $pair_x $fifo_y] \
-    [list u_fifo${v}_hi R0 [nm [expr {[snap_up [expr {$pair_x + $regfile_width + $fifo_channel}] $m5_pitch] + $m5_pitch / 2}]] $fifo_y]
+    [list u_fifo${v}_hi R0 [nm [expr {[snap_up [expr {$pin_edge + $fifo_channel}] $m5_pitch] + $m5_pitch / 2}]] $fifo_y]
 }
 
 # Position in the top of a point given in the frame of a placed view.

@@ -59,6 +59,52 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# clock gates
+# Synthesis ties the test enable of every gate that it infers low. Each is
+# joined to scan_en, so that every register behind a gate takes the shift
+# clock and the enables stay testable in capture.
+set joined 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net eq "NULL"} {
+    error "clock gate [$inst getName] has no test enable"
+  }
+  if {$test_net eq $scan_enable_net} {
+    continue
+  }
+  set driver [$test_net getFirstOutput]
+  if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    $test_pin disconnect
+    $test_pin connect $scan_enable_net
+    incr joined
+    if {[lsearch -exact $ties $test_net] < 0} {
+      lappend ties $test_net
+    }
+  }
+}
+foreach net $ties {
+  if {[$net getITermCount] == 1} {
+    odb::dbInst_destroy [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+  }
+}
+set gates 0
+set on_scan_enable 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+    if {[[$inst findITerm SE] getNet] eq $scan_enable_net} {
+      incr on_scan_enable
+    }
+  }
+}
+puts "scan: $joined clock gates joined to scan_en, $on_scan_enable of $gates gates on scan_en"
+
 puts "scan: $swapped flops swapped for scan flops, $inverted of them with an inverter for Q"
 puts "scan: [llength $kept] flops and latches kept out of the chains"
 foreach cell $kept {

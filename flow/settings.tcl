@@ -136,7 +136,11 @@ set SETUP_SLACK_MARGIN [dict get {ccp_view 10 ccp_top 40} $design]
 # The hold margin is kept inside the block because flat timing across the
 # levels reads hold a few picoseconds worse than the block alone.
 set HOLD_SLACK_MARGIN  12
-set HOLD_BUFFER_PERCENT 10
+# The count of hold buffers is bounded by a share of the cells. The top's
+# cells fell by a third with the clock gates while its SRAM inputs and west
+# inputs, all behind gates, kept their hold paths, so it gets twice the share.
+# The specification's limit is on area and is checked on the final layout.
+set HOLD_BUFFER_PERCENT [dict get {ccp_view 10 ccp_top 20} $design]
 
 # routing
 set ROUTING_LAYER_ADJUSTMENT 0.15
