@@ -158,6 +158,183 @@ if {[dict size $levels] != 2} {
   finish
 }
 
+# clock gates
+# Each level's nets are read from its DEF. A flop counts as gated when its
+# clock pin is reached from a clock gate's output through buffers and
+# inverters only. The H-tree gate, which stops all of a view, is counted
+# apart, and every other gate's test enable must come from scan_en through
+# buffers alone.
+proc read_nets {path} {
+  set masters [dict create]
+  set loads [dict create]
+  set drivers [dict create]
+  set ports [dict create]
+  set channel [open $path]
+  set section ""
+  set entry ""
+  while {[gets $channel line] >= 0} {
+    if {$section eq ""} {
+      if {[regexp {^COMPONENTS\s} $line]} {
+        set section components
+      } elseif {[regexp {^NETS\s} $line]} {
+        set section nets
+      }
+      continue
+    }
+    if {[string match "END *" $line]} {
+      set section ""
+      continue
+    }
+    if {$section eq "components"} {
+      if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+        dict set masters [string map {\\ {}} $name] $master
+      }
+      continue
+    }
+    if {[regexp {^\s*-\s+(\S+)(.*)$} $line -> net rest]} {
+      set entry [string map {\\ {}} $net]
+      set open 1
+      set line $rest
+    }
+    if {$entry eq "" || !$open} {
+      continue
+    }
+    set cut [string first " + " " $line"]
+    if {$cut >= 0} {
+      set line [string range $line 0 [expr {$cut - 1}]]
+      set open 0
+    }
+    if {[string first ";" $line] >= 0} {
+      set open 0
+    }
+    foreach {- inst pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $line] {
+      set inst [string map {\\ {}} $inst]
+      if {$inst eq "PIN"} {
+        dict set ports $entry $pin
+      } elseif {$pin in {Y GCLK QN Q}} {
+        dict set drivers $entry [list $inst $pin]
+      } else {
+        dict lappend loads $entry [list $inst $pin]
+      }
+    }
+  }
+  close $channel
+  return [list $masters $loads $drivers $ports]
+}
+
+proc unit_of {name} {
+  if {[string first . $name] < 0} {
+    return "(own)"
+  }
+  return [regsub {\[.*$} [lindex [split $name .] 0] {}]
+}
+
+set gating_ok 1
+foreach level {ccp_view ccp_top} {
+  set path [dict get $defs $level]
+  if {[catch {read_nets $path} nets]} {
+    rule $level.nets 0 "cannot read the nets of $path: $nets"
+    set gating_ok 0
+    continue
+  }
+  lassign $nets masters loads drivers ports
+  set pin_net [dict create]
+  dict for {net pins} $loads {
+    foreach pin $pins {
+      dict set pin_net [join $pin /] $net
+    }
+  }
+  set output_net [dict create]
+  dict for {net driver} $drivers {
+    dict set output_net [join $driver /] $net
+  }
+  set flops {}
+  set gates {}
+  dict for {name master} $masters {
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+      lappend flops $name
+    } elseif {[string match ICG* $master]} {
+      lappend gates $name
+    }
+  }
+  rule $level.nets [expr {[dict size $loads] > 0 && [llength $flops] > 0}] \
+    "[dict size $loads] nets and [llength $flops] flops read from $path"
+
+  set gated [dict create]
+  set bad_enables {}
+  set htree_gates 0
+  foreach gate $gates {
+    set test_net [dict get $pin_net $gate/SE]
+    while {![dict exists $ports $test_net] && [dict exists $drivers $test_net]} {
+      lassign [dict get $drivers $test_net] driver pin
+      if {![string match BUF* [dict get $masters $driver]] || ![dict exists $pin_net $driver/A]} {
+        break
+      }
+      set test_net [dict get $pin_net $driver/A]
+    }
+    set source [expr {[dict exists $ports $test_net] ? [dict get $ports $test_net] : "-"}]
+    if {$gate eq "$HTREE_GATE"} {
+      incr htree_gates
+      if {$source ne "test_mode"} {
+        lappend bad_enables "$gate on $source"
+      }
+      continue
+    }
+    if {$source ne "scan_en"} {
+      lappend bad_enables "$gate on $source"
+    }
+    set frontier {}
+    if {[dict exists $output_net $gate/GCLK]} {
+      lappend frontier [dict get $output_net $gate/GCLK]
+    }
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      if {![dict exists $loads $net]} {
+        continue
+      }
+      foreach load [dict get $loads $net] {
+        lassign $load inst pin
+        set master [dict get $masters $inst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          if {[dict exists $output_net $inst/Y]} {
+            lappend frontier [dict get $output_net $inst/Y]
+          }
+        } elseif {$pin eq "CLK" && [regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+          dict set gated $inst $gate
+        }
+      }
+    }
+  }
+  rule $level.gate_test_enables [expr {[llength $bad_enables] == 0}] \
+    "[expr {[llength $gates] - $htree_gates}] register clock gates on scan_en, $htree_gates H-tree gate on test_mode, [llength $bad_enables] others[first_few $bad_enables]"
+
+  set per_unit [dict create]
+  foreach flop $flops {
+    set unit [unit_of $flop]
+    if {![dict exists $per_unit $unit]} {
+      dict set per_unit $unit {0 0}
+    }
+    lassign [dict get $per_unit $unit] total behind
+    dict set per_unit $unit [list [incr total] [expr {$behind + [dict exists $gated $flop]}]]
+  }
+  puts [format "%s: %d of %d flops (%.1f%%) behind %d clock gates of their own" $level \
+    [dict size $gated] [llength $flops] [percent [dict size $gated] [llength $flops]] \
+    [expr {[llength $gates] - $htree_gates}]]
+  foreach unit [lsort [dict keys $per_unit]] {
+    lassign [dict get $per_unit $unit] total behind
+    puts [format "%s:   %-14s %5d of %5d flops gated (%.1f%%)" $level $unit $behind $total [percent $behind $total]]
+  }
+  dict set levels $level gated [dict size $gated]
+  dict set levels $level flops [llength $flops]
+}
+if {$gating_ok} {
+  set design_flops [expr {[dict get $levels ccp_top flops] + 4 * [dict get $levels ccp_view flops]}]
+  set design_gated [expr {[dict get $levels ccp_top gated] + 4 * [dict get $levels ccp_view gated]}]
+  puts [format "design: %d of %d flops (%.1f%%) behind clock gates of their own" \
+    $design_gated $design_flops [percent $design_gated $design_flops]]
+}
+
 # whole design
 set top [dict get $levels ccp_top]
 set view [dict get $levels ccp_view]

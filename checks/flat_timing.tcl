@@ -157,6 +157,23 @@ foreach mode $modes {
     continue
   }
 
+  # The timer passes no clock edge through a clock gate whose test enable is
+  # held at 1, so shift mode leaves scan_en free here. That times the shift
+  # paths together with the functional ones at the shift clock.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
+  # every register clocked
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![llength [get_property $pin clocks]]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  rule $name.clocked [expr {[llength $unclocked] == 0}] \
+    "[llength $unclocked] register clock pins without a clock[first_few $unclocked]"
+
   # hierarchy and parasitics
   set linked {}
   set empty 0

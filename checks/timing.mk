@@ -91,8 +91,11 @@ check-timing-bad-inputs: $(TIMING_TOP_FILES)
 	@sed '/^ *ccp_view u_view3 (/,/);/ s/\.clk([^)]*)/.clk()/' $(TIMING_TOP_NETLIST) > $(BAD_INPUTS)/top_open_clock.v
 	@awk '/^COMPONENTS/ { inside = 1 } inside && ++lines > 1000 { exit } { print }' \
 		$(TIMING_TOP_DEF) > $(BAD_INPUTS)/top_cut.def
+	@sed 's/( u_cull\.clockgate\$$_19 SE )/( u_cull.clockgate$$_19 TEST )/; s/( u_cull\.clockgate\$$_19 ENA )/( u_cull.clockgate$$_19 SE )/; s/( u_cull\.clockgate\$$_19 TEST )/( u_cull.clockgate$$_19 ENA )/' \
+		$(TIMING_VIEW).def > $(BAD_INPUTS)/view_gate_enable.def
 	@failures=0; \
 	$(call expect_failure,flat_timing,$(call flat_check,flat_timing,BC,$(BAD_INPUTS)/flat_timing.log,$(call timing_inputs,$(TIMING_TOP_NETLIST),$(TIMING_TOP_SPEF),$(BAD_INPUTS)/view_sparse.spef),MODES=func REPORT_DIR=$(BAD_INPUTS))); \
 	$(call expect_failure,clock_arrivals,$(call flat_check,clock_arrivals,WC,$(BAD_INPUTS)/clock_arrivals.log,$(call timing_inputs,$(BAD_INPUTS)/top_open_clock.v,$(TIMING_TOP_SPEF),$(TIMING_VIEW).spef),REPORT_DIR=$(BAD_INPUTS))); \
 	$(call expect_failure,cell_mix,TOP_DEF=$(BAD_INPUTS)/top_cut.def VIEW_DEF=$(TIMING_VIEW).def tclsh checks/cell_mix.tcl); \
+	$(call expect_failure,cell_mix_gate_enable,TOP_DEF=$(TIMING_TOP_DEF) VIEW_DEF=$(BAD_INPUTS)/view_gate_enable.def tclsh checks/cell_mix.tcl); \
 	test $$failures -eq 0
