@@ -96,6 +96,7 @@ bench: $(foreach run,$(BENCH_RUNS),build/signoff/bench/run$(run).pass)
 
 include tools/sim.mk tools/sim_unit.mk
 include checks/timing.mk checks/scan.mk checks/power.mk
+include flow/handoff.mk checks/handoff_readback.mk
 
 # equivalence of the placed view
 build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_view_RTL) $(MACRO_LIBS) tools/strip_outputs.tcl FORCE
@@ -103,6 +104,8 @@ build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_v
 
 build/eq/ccp_view/verdict.txt: build/eq/ccp_view/inputs.sig
 	$(call prove_equal,ccp_view,$(ccp_view_PLACED_DEF))
+
+include tools/fma_equivalence.mk
 
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
