@@ -25,6 +25,12 @@ foreach pin $sram_clocks {
   $pin disconnect
 }
 
+# The tree builder sizes each clock gate by its load. At the top the gates
+# toggle at idle, and sized freely 648 of 886 became ICGx8DC in SLVT, whose
+# clock pins and internal power made the gates 1.4 mW of the 6.7 mW at idle.
+# They are held to the three smallest RVT and LVT sizes.
+set_dont_use [get_lib_cells {*/ICGx4* */ICGx5* */ICGx6* */ICGx8* */ICG*_SL}]
+
 # The tree builder builds only on the nets that it is given, and a listed net
 # behind a clock gate becomes a tree of its own that the core tree does not
 # balance against. The nets of the large gates, which need buffers, are built
