@@ -208,6 +208,21 @@ foreach mode $modes {
     rule $name.$check [expr {$worst >= 0}] "worst $check slack [ps $worst] ps"
   }
 
+  # clock-gate enables
+  # The gates' enable checks are part of setup and hold above. Their worst
+  # slacks are printed apart, and a design without gates fails.
+  set gate_pins [get_pins -quiet -hierarchical */ENA]
+  if {![llength $gate_pins]} {
+    rule $name.gates 0 "no clock-gate enable pins found"
+  } else {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -to $gate_pins -group_path_count 1 -sort_by_slack]
+      if {[llength $paths]} {
+        puts "$name gating $check: worst slack [ps [get_property [lindex $paths 0] slack]] ps at [get_full_name [get_property [lindex $paths 0] endpoint]], [llength $gate_pins] gates"
+      }
+    }
+  }
+
   # paths between the levels
   set view_pins [lmap view $views {string cat $view /*}]
   set view_inputs [get_pins -quiet -filter "direction == input" $view_pins]
