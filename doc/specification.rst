@@ -242,13 +242,38 @@ Clock tree
 
 ``clk`` enters at mid-south and rises through the south channel to the
 center, where it splits before the H-tree gate, so the top's own registers
-keep a free-running root. Synthesis infers no clock gates, because the
-inferred gates take no test enable, so those registers are clocked in every
-cycle and their idle power is measured with them. Behind the gate, an
-H-tree on M6 (horizontal bar) and M7 (four legs) reaches one tap per view,
-the view's ``clk`` pin. The H-tree buffers are placed by script at mirrored
-positions with equal loads, and only the nets below the taps are left to the
-tree builder.
+keep a root that the H-tree gate does not stop. Behind the gate, an H-tree on
+M6 (horizontal bar) and M7 (four legs) reaches one tap per view, the view's
+``clk`` pin. The H-tree buffers are placed by script at mirrored positions
+with equal loads, and only the nets below the taps are left to the tree
+builder.
+
+Register banks that hold their value by an enable are clock-gated at both
+levels. Synthesis puts an integrated clock gate on every enable that it can
+time, one gate for each set of registers that shares an enable. Three banks
+at the top have gates in the RTL (``ccp_clock_gate``), because synthesis
+cannot time their enables: the merge's result words, loaded by ``res_valid``
+from the views' ports, and the configuration command and read words, which
+lie on the bounded paths of the AHB crossing. Registers that load in every
+cycle (pipeline valid bits, the view's input registers, counters that step
+with every beat) have no gate.
+
+Every register clock gate takes ``scan_en`` as its test enable. In shift all
+gates are open, and in capture they follow their functional enables, so the
+enable logic is tested like any other logic. ``test_mode`` would hold every
+gate open for the whole test and leave the enables untested. Synthesis ties
+the test enable of each gate that it infers low, and the scan step joins it
+to ``scan_en``. The H-tree gate keeps ``test_mode`` as its test enable, so the
+views' clocks run throughout a test. Note that the timer passes no clock
+edge through a gate whose test enable is held at 1, so registers behind the
+gates are untimed in shift mode with ``scan_en`` at 1. The sign-off command
+times them, and the project's flat timing check leaves ``scan_en`` free in
+shift mode.
+
+In the view the tree builder balances the gated branches against the
+free-running ones. At the top the nets behind the six gates of more than 12
+registers are built first, and the core tree is then built with each gate
+as a sink, allowing for the delay behind it.
 
 ===================================  ==========
 quantity                             limit
@@ -277,7 +302,11 @@ Standard cells use RVT and LVT, and SLVT on at most 35% of the cells. The
 idle power (standard cells, no batch in flight, H-tree included) is at most
 15% of the full-load power. The static IR drop limit of 3% per rail is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-Each 256x64 macro is taken at 4 mW and each 128x64 macro at 2.5 mW. The
+The requirements take each 256x64 macro at 4 mW and each 128x64 macro at
+2.5 mW. The sign-off command adds these figures to each macro's own Liberty
+power, so its power and drop analyses take a 256x64 macro at 6.55 mW and a
+128x64 macro at 7.48 mW (estimates, from the typical-only SRAM models). The
+drop that it reports therefore bounds the specified case from above. The
 top's analysis includes the power of the four views, at their own full-load
 figure, so the top's straps carry all of the chip's current.
 
@@ -321,38 +350,41 @@ failing test that calls for it.
 Size
 ----
 
-The counts below are cells after synthesis at SS with every register kept,
-macros included, with ``LANES`` at 2. At three lanes the view is 41,304
-cells, so two lanes give the view nearest to the specification's 26,000.
+The counts below are cells after synthesis at SS with every register kept
+and every register enable that synthesis can time behind a clock gate,
+macros included, with ``LANES`` at 2. The counts before the clock gates
+are given for comparison. At three lanes the view was 41,304 cells without
+gates, so two lanes give the view nearest to the specification's 26,000.
 
-================  ==========  ========
-unit              estimate    measured
-================  ==========  ========
-ccp_ahb_slave     600         339
-ccp_cfg_regs      4,400       8,163
-ccp_cfg_seq       1,000       45
-ccp_batch_buf     1,800       971
-ccp_assembler     2,200       4,821
-ccp_merge         3,000       7,859
-clock and reset   500         40
-top, own logic    14,000      22,252
-ccp_view_queue    1,500       3,149
-ccp_view_cfg      1,500       1,656
-ccp_fma (two)     13,000      9,287
-ccp_view_sched    10,000      15,055
-ccp_view_store    1,000       913
-ccp_view_cull     1,500       754
-ccp_view_result   1,500       1,909
-view              30,000      33,038
-design            118,000     154,404
-================  ==========  ========
+================  ==========  ==============  ========
+unit              estimate    without gates   measured
+================  ==========  ==============  ========
+ccp_ahb_slave     600         339             260
+ccp_cfg_regs      4,400       8,163           4,202
+ccp_cfg_seq       1,000       45              40
+ccp_batch_buf     1,800       971             818
+ccp_assembler     2,200       4,821           4,418
+ccp_merge         3,000       7,859           5,735
+clock and reset   500         40              41
+top, own logic    14,000      22,252          15,528
+ccp_view_queue    1,500       3,149           1,537
+ccp_view_cfg      1,500       1,656           1,209
+ccp_fma (two)     13,000      9,287           8,529
+ccp_view_sched    10,000      15,055          10,798
+ccp_view_store    1,000       913             671
+ccp_view_cull     1,500       754             671
+ccp_view_result   1,500       1,909           1,560
+view              30,000      33,038          25,294
+design            118,000     154,404         116,704
+================  ==========  ==============  ========
 
-The top is 59% above its estimate and the view 27% above the
-specification's 26,000. The staging registers cost about three cells a bit
-(a QN-only flip-flop, an inverter and an enable multiplexer, since no clock
-gates are inferred), and the read-back adds a 72-word multiplexer. The
-scheduler's window of 9 triangles, which the rate needs, is 50% above its
-estimate. The sequencer is smaller than planned because the staging
-registers' read-back serves it. No function was added or removed to move
-these counts. Both levels stay inside the sign-off command's limits (28,000
-and 52,000 cells, with synthesis allowed 1.5 times that).
+With the clock gates the design is 1% under its estimate, the top 11% above
+it and the view 3% under the specification's 26,000. A gate replaces the
+enable multiplexer of every bit behind it, so the staging registers now
+cost about two cells a bit (a QN-only flip-flop and an inverter), and the
+read-back adds a 72-word multiplexer. The scheduler's window of 9
+triangles, which the rate needs, is 8% above its estimate. The sequencer is
+smaller than planned because the staging registers' read-back serves it.
+No function was added or removed to move these counts. Both levels stay
+inside the sign-off command's limits (28,000 and 52,000 cells, with
+synthesis allowed 1.5 times that).

@@ -294,7 +294,9 @@ Size and timing
 ---------------
 
 The view at two lanes, synthesized alone at SS with the project's synthesis
-settings and registers kept as written, without clock gating or scan:
+settings and registers kept as written, without clock gating or scan, is
+given below. With its clock gates the view is 25,294 cells, per unit in
+:doc:`specification`, "Size".
 
 =================  =======  ================
 unit               cells    worst slack (ps)

@@ -50,10 +50,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and chained after global placement"
 
-# The view has no clock gate and no reset bypass: its clock is gated in the
-# top, ahead of the H-tree, and its reset is synchronized there. test_mode is
-# a port of every level by the interface and has no load in the view.
+# The view's register clock gates take scan_en as their test enable, and its
+# reset is synchronized in the top. test_mode is a port of every level by the
+# interface and has no load in the view.
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "no clock gate or reset bypass inside the view; the top's H-tree gate and reset synchronizer take test_mode"
+reason = "the view's clock gates are opened by scan_en and it has no reset bypass; the top's H-tree gate and reset synchronizer take test_mode"
