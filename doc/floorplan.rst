@@ -19,7 +19,8 @@ row         0.27 um   heights of the view and the spine
 site        0.054 um  core widths
 M1 and M3   0.036 um  core origins (with the site: 0.108 um)
 M4          0.048 um  SRAM bases, so that their M4 pins are on tracks
-M5          0.048 um  view pins, view origins and view widths
+M5          0.048 um  view pins, view origins, view widths and FIFO pin
+                      edges
 M7          0.064 um  ``clk`` and the test pins of the top
 ==========  ========  ===============================================
 
@@ -36,14 +37,15 @@ over the core area.
 ====================================  ====================================
 quantity                              value
 ====================================  ====================================
-cells of the final synthesis          33,038, of them 6,792 flops
-cell area after scan insertion        5,135.5 um2
+cells of the final synthesis          25,294, of them 6,792 flops and
+                                      1,091 clock gates
+cell area after scan insertion        4,622.1 um2
 SRAMs (2 x 16.72 x 42.0)              1,404.5 um2
-core area at 54%                      12,111 um2
+core area at 54%                      11,160 um2
 core margins                          1.08 um south, 0.54 um elsewhere
-outline before snapping               136.540 x 91.027 um
-outline                               136.584 x 90.990 um (337 rows)
-core                                  135.486 x 89.370 um (331 rows)
+outline before snapping               131.142 x 87.428 um
+outline                               131.160 x 87.480 um (324 rows)
+core                                  130.032 x 85.860 um (318 rows)
 utilization of the snapped core       54.0%
 ====================================  ====================================
 
@@ -74,8 +76,8 @@ leaves room for the hold buffers that the SRAM inputs need. Rows are cut
 =============  ===========  =================  ===========
 instance       orientation  lower-left corner  pins face
 =============  ===========  =================  ===========
-u_store_zw     MY           2.592, 46.416      east
-u_store_xy     R0           32.292, 46.416     west
+u_store_zw     MY           2.592, 42.912      east
+u_store_xy     R0           32.292, 42.912     west
 =============  ===========  =================  ===========
 
 Pins
@@ -97,7 +99,7 @@ east (143)         ``bc_credit``, ``res_valid``, ``res_data``,
                    ``test_mode``, ``scan_in``, ``scan_out``
 =================  ======================================================
 
-The group spans 105.516 to 133.548 um, and ``clk`` is at 119.724 um,
+The group spans 100.092 to 128.124 um, and ``clk`` is at 114.300 um,
 0.19 um east of the group's middle because the halves differ by four pins.
 The supply pins are the view's M5 straps.
 
@@ -113,12 +115,12 @@ two rows of views around the spine:
 ===============  =====================================================
 dimension        value
 ===============  =====================================================
-width            2 x 2.16 + 2 x 136.584 + 10.008 = 287.496 um, which
-                 leaves the core a whole number of sites
-height           2 x 2.16 + 2 x 90.99 + 46.17 = 232.470 um
-spine            46.17 um (171 rows), 93.150 to 139.320 um
-channels         10.008 um wide (138.744 to 148.752 um), 90.99 um long
-centre           143.748, 116.235
+width            2 x 2.16 + 2 x 131.16 + 10.008 = 276.648 um, and
+                 276.696 um with the core rounded up to whole sites
+height           2 x 2.16 + 2 x 87.48 + 48.33 = 227.610 um
+spine            48.33 um (179 rows), 89.640 to 137.970 um
+channels         10.008 um wide (133.320 to 143.328 um), 87.48 um long
+centre           138.324, 113.805
 ===============  =====================================================
 
 The sums of the first estimate (2 x 82 + 48 um and 2 x 122 + 12 um, finding
@@ -127,14 +129,19 @@ grid, so the die is computed from the snapped view outline instead.
 
 The margins of 2.16 um are on the row, site and M5 grids, so the west views
 start on an M5 track. The channel width is an odd number of half M5
-pitches, which puts the east views on the grid too. The spine must hold the
-batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um) and the top's logic.
-The final synthesis of the top has 3,653.0 um2 of cells after scan insertion
-(22,102 cells, 5,967 of them flops). At 60% utilization beside the SRAMs and
-FIFOs with their halos, it needs 45.36 um, so the SRAMs set the spine at
-46.17 um. With all macros the spine starts at 55.9% utilization. The core
-of the top is the spine alone: the rows beside the views are removed, so the
-channels carry wires only.
+pitches, which puts the east views on the grid too. The core is rounded up
+to whole sites, so its east end lies 0.048 um east of the east views. The
+spine must hold the batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um)
+and the top's logic. The final synthesis of the top has 3,193.6 um2 of cells
+after scan insertion (15,528 cells, 5,967 of them flops, 886 clock gates).
+The layout adds about 60% to that area in hold and edge buffers and the
+clock tree, so the logic is placed at 50% utilization. Beside the SRAMs and
+FIFOs with their halos it then needs 48.10 um, so the logic sets the spine
+at 48.33 um. At 60% the spine of the gated top was no taller than the SRAMs
+need, and detailed routing left 796 violations around the FIFOs. With all
+macros the spine starts at 52.0% utilization. The core of the top is the
+spine alone: the rows beside the views are removed, so the channels carry
+wires only.
 
 Views and clock taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -142,10 +149,10 @@ Views and clock taps
 =========  ===========  =================  ==================
 instance   orientation  lower-left corner  ``clk`` tap
 =========  ===========  =================  ==================
-u_view0    R0           2.160, 139.320     121.884, 139.320
-u_view1    MY           148.752, 139.320   165.612, 139.320
-u_view2    MX           2.160, 2.160       121.884, 93.150
-u_view3    R180         148.752, 2.160     165.612, 93.150
+u_view0    R0           2.160, 137.970     116.460, 137.970
+u_view1    MY           143.328, 137.970   160.188, 137.970
+u_view2    MX           2.160, 2.160       116.460, 89.640
+u_view3    R180         143.328, 2.160     160.188, 89.640
 =========  ===========  =================  ==================
 
 Every view's pin edge lies on the spine, and the four taps are mirror images
@@ -161,22 +168,26 @@ SRAMs
 The batch SRAMs stand west of the centre, both mirrored so that their pins
 face east toward the assembler. The result FIFOs stand east of the centre in
 one pair per view, ``u_fifo<v>_lo`` mirrored and ``u_fifo<v>_hi`` not, so
-that the pins of a pair face each other across a 10.8 um channel of that
-view's address and data logic. Pairs stand back to back, 1.08 um apart.
+that the pins of a pair face each other across a 10.824 um channel of that
+view's address and data logic. Pairs stand back to back, 1.064 um apart.
+The pin edge of every FIFO has an M5 track 0.012 um outside it and the next
+0.036 um inside, because the router cannot close at the pins of a FIFO with
+a track just inside its edge (:doc:`layout`, section Result FIFO
+placement).
 
 =============  ===========  =================
 instance       orientation  lower-left corner
 =============  ===========  =================
-u_batch_xy     MY           75.384, 95.232
-u_batch_zw     MY           102.924, 95.232
-u_fifo0_lo     MY           151.848, 99.456
-u_fifo0_hi     R0           171.072, 99.456
-u_fifo1_lo     MY           180.360, 99.456
-u_fifo1_hi     R0           199.584, 99.456
-u_fifo2_lo     MY           208.980, 99.456
-u_fifo2_hi     R0           228.204, 99.456
-u_fifo3_lo     MY           237.600, 99.456
-u_fifo3_hi     R0           256.824, 99.456
+u_batch_xy     MY           69.984, 92.784
+u_batch_zw     MY           97.524, 92.784
+u_fifo0_lo     MY           146.344, 97.008
+u_fifo0_hi     R0           165.528, 97.008
+u_fifo1_lo     MY           174.952, 97.008
+u_fifo1_hi     R0           194.136, 97.008
+u_fifo2_lo     MY           203.560, 97.008
+u_fifo2_hi     R0           222.744, 97.008
+u_fifo3_lo     MY           232.168, 97.008
+u_fifo3_hi     R0           251.352, 97.008
 =============  ===========  =================
 
 Pins
@@ -196,7 +207,7 @@ south    M7      ``clk`` at the centre, ``test_mode``, ``scan_en`` and
 =======  ======  =========================================================
 
 All south pins lie within the mouth of the south channel: the AHB pins from
-139.260 to 148.284 um, the M7 pins from 140.816 to 146.448 um.
+133.836 to 142.860 um, the M7 pins from 135.376 to 141.008 um.
 
 Power grid
 ----------
@@ -256,6 +267,12 @@ through a buffer. ``scan_en`` reaches the SE pins through a tree of
 ``BUFx4`` buffers with a fanout of at most 24, built by location and kept
 from the later repairs.
 
+Synthesis ties low the test enable of every clock gate that it infers. The
+scan step joins each of them to ``scan_en`` (1,091 gates in the view, 879 at
+the top), so that every register behind a gate takes the shift clock. The
+six gates of the top's RTL already take ``scan_en``, and the H-tree gate
+takes ``test_mode``.
+
 Placement
 ---------
 
@@ -271,10 +288,11 @@ macro halo                       2.0 um          2.0 um
 Placement is timing driven at SS with the functional constraints. Before
 it, every input that reaches logic ahead of a register gets a ``BUFx2``
 behind its pin, because sign-off asks for a buffer at every port that
-switches. In the view this is ``bc_valid`` alone, in the top 217 inputs of
-the AHB, position and index links. Inputs that go straight into registers or
-into the ``scan_en`` tree keep their direct connection. The top places the
-views as blocks, with the abstract and timing views of the finished view
+switches. In the view this is ``bc_valid`` alone, in the top 174 inputs of
+the AHB, position, index and output links, with ``rst_n`` and
+``test_mode``. Inputs that go straight into registers or into the
+``scan_en`` tree keep their direct connection. The top places the views as
+blocks, with the abstract and timing views of the finished view
 (:doc:`layout`).
 
 .. figure:: images/ccp_view_place.png

@@ -31,23 +31,35 @@ of M4 and M5 (20 and 19 ohm/um). The skew of the tree is bounded at 30 ps.
 Without a bound the builder trades skew for setup slack, which the top
 cannot see in the view's timing model.
 
-The two store SRAMs are taken off the clock net while the tree is built, and
-each is then connected to the nearest leaf net of the register tree. Left
-on the net, they would get a branch of their own that is clocked well ahead
-of the flops around them. Each SRAM gets its own leaf, because its clock pin
-is a 25 fF load. The SRAMs are then clocked at the late end of the flops.
-This eases setup into the SRAMs and costs hold buffers on their inputs,
-which need 50 ps of hold at every corner.
+Synthesis puts 1,091 clock gates on 6,076 of the view's 6,792 flops. The
+builder is given the whole ``clk`` net and builds through the gates, with
+the flops behind each gate as sinks, so it balances the gated branches
+against the free-running ones and the tree has 6,792 sinks.
 
-=========================================  ====================
+The two store SRAMs are taken off the clock net while the tree is built, and
+each is then connected to the nearest leaf net of the free-running tree, so
+that no SRAM is clocked through a register bank's gate. Left on the net,
+they would get a branch of their own that is clocked well ahead of the flops
+around them. Each SRAM gets its own leaf, because its clock pin is a 25 fF
+load. The SRAMs are then clocked near the mean arrival of the flops
+(235.0 ps at SS, extracted). Their inputs need 50 ps of hold at every
+corner, which costs hold buffers.
+
+=========================================  ============================
 figure (SS)                                value
-=========================================  ====================
-clock buffers                              188, 5 levels
-tree latency at the flops, as built        211.7 to 217.0 ps
-largest slew at a flop, as built           37.1 ps
-earliest flop clock arrival, extracted     176.8 ps
-latest clock arrival, extracted            242.9 ps (``u_store_zw``)
-=========================================  ====================
+=========================================  ============================
+clock buffers                              156, 7 levels
+tree latency at the flops, as built        223.8 to 250.2 ps
+largest slew at a flop, as built           45.0 ps
+earliest flop clock arrival, extracted     188.7 ps
+latest flop clock arrival, extracted       281.7 ps
+                                           (``u_store.access_data``)
+SRAM clock arrivals, extracted             233.3 ps (``u_store_xy``),
+                                           239.2 ps (``u_store_zw``)
+=========================================  ============================
+
+The extracted arrivals carry the constraints' derates, early for the
+earliest arrival and late for the others.
 
 Repairs after the tree
 ----------------------
@@ -70,10 +82,15 @@ hold                12 ps    extraction reads hold about 4 ps worse than
                              than the view alone
 ==================  =======  ==================================================
 
-The block ends with 6.7 ps of hold slack at FF on extracted wires, on the
-scan input of chain 2 (``scan_in[2]``).
-Hold buffers are ``BUFx2``, the smallest buffer that the flow allows, and
-their area is capped at 10% of the cell area.
+The block ends with 11.1 ps of hold slack at FF on extracted wires, on the
+shift path from ``u_queue.position[494]`` to the scan input of
+``u_queue.position[622]``, two flops behind different clock gates.
+Hold buffers are ``BUFx2``, the smallest buffer that the flow allows. Their
+count is capped at 10% of the cells in the view and at 20% in the top. The
+top's cells fell by a third with the clock gates, while the hold paths into
+its SRAMs and from its west inputs, all behind gates, remained. The
+specification's limit is on the area of the hold buffers and is checked on
+the final layout.
 
 Routing
 -------
@@ -114,32 +131,35 @@ database with its extracted parasitics, one corner in each session. With
 several corners loaded, every view would get the slow clock-to-output. The
 constraints are copied without ``set_driving_cell``, because a driving cell
 on ``clk`` would be counted into every arc of the view. The clock is
-propagated, so the view's own tree delay is part of its model (about 200 to
-290 ps at SS, by input slew). The abstract blocks M1 to M5 over the whole
-view but for its pins.
+propagated, so the view's own tree delay is part of its model (a mean of
+about 220 to 270 ps at the registers at SS, by input slew). The abstract
+blocks M1 to M5 over the whole view but for its pins.
 
 Results of the view
 -------------------
 
+The figures come from the layout that the flow of commit ebd1c3a made.
+
 =======================================  ======================
-figure (run ``view_final``, 20e61fb)     ``6_final``
+figure (flow of ebd1c3a)                 ``6_final``
 =======================================  ======================
-cells, taps included                     36,473
-cell area with SRAMs and taps            6,914.7 um2
+cells, without taps and fill             28,321
+cell area with SRAMs and taps            6,378.4 um2
 placed utilization                       57.1%
-hold buffer area                         109.3 um2 (1.6%)
-SLVT share of the cells                  1.7%
-setup slack, SS                          +59.0 ps
-setup slack, FF                          +274.6 ps
-hold slack, SS                           +27.4 ps
-hold slack, FF                           +7.8 ps
+hold buffer area                         128.2 um2 (2.0%)
+SLVT share of the cells                  4.4%
+setup slack, SS                          +36.6 ps
+setup slack, FF                          +271.3 ps
+hold slack, SS                           +33.2 ps
+hold slack, FF                           +11.1 ps
 detailed route violations                0
-signal wire                              217,863 um
+signal wire                              195,009 um
 =======================================  ======================
 
-The view's whole sign-off run on this layout is recorded in
-``runs/view_signoff.rst``. The SRAM paths rest on the SRAMs' typical
-timing view and are estimates.
+The view's whole sign-off run in ``runs/view_signoff.rst`` was made on the
+layout of commit 20e61fb, before the clock gates, and no sign-off run of
+this layout is recorded. The SRAM paths rest on the SRAMs' typical timing
+view and are estimates.
 
 .. figure:: images/ccp_view_route.png
 
@@ -178,21 +198,34 @@ center line in the center row. Each of them drives an M7 leg north and south
 to the ``clk`` pins of two views. All H-tree cells are ``BUFx12`` in LVT,
 placed by ``flow/htree.tcl`` at mirrored positions and fixed, and every
 H-tree net is kept out of the repairs. The tree builder is given only
-``clk_core`` and ``hclk``, so it builds nothing above the taps, and the
-views' own trees start below them.
+``clk_core``, ``hclk`` and the nets behind the top's large clock gates, so
+it builds nothing above the taps, and the views' own trees start below
+them.
+
+The builder builds only on the nets that it is given, and a listed net
+behind a clock gate becomes a tree of its own, which the core tree is not
+balanced against. The nets behind the six gates of more than 12 registers
+(the merge's four gates of its result words, 128 flops each, and the two of
+the configuration command and read words, 44 and 32 flops) are therefore
+built first, with 33 buffers. The core tree is then built on ``clk_core``
+with every gate as a sink, and allows for the delay behind each gate
+(191 buffers, skew 27.3 ps as built). The smaller gates drive their
+registers directly. With every gated net listed, the gated branches were
+not balanced, and with none listed, the large gates drove 128 flops with
+165 ps of slew.
 
 The SRAM clock pins of the top (two batch SRAMs and the 16 clock pins of the
 eight result FIFOs) are taken off ``clk_core`` for the build and then hung on
-the nearest leaves of the core tree, one pin a leaf, as in the view. Each
-such leaf is driven by a ``BUFx12``, because a clock pin loads it with
-25 fF.
+the nearest leaves of the core tree that no gate drives, one pin a leaf, as
+in the view. Each such leaf is driven by a ``BUFx12``, because a clock pin
+loads it with 25 fF.
 
 Balance
 ~~~~~~~
 
 The views' registers are clocked at the tap arrival plus the view's own
 mean insertion delay, which the view's SS abstract run writes to
-``ccp_view_SS.clock.tcl`` (197.8 ps from its pin). Delay buffers
+``ccp_view_SS.clock.tcl`` (221.2 ps from its pin). Delay buffers
 (``BUFx2``, RVT) are inserted one at a time ahead of ``clk_core_root`` until
 the mean arrival at the top's registers lies within 8 ps of that sum, or
 the last buffer has passed it. The core branch leaves the H-tree's branch
@@ -201,11 +234,11 @@ only at the center, so both share the path from the pin.
 =======================================  =================
 figure (SS, placement estimates)         value
 =======================================  =================
-tap arrivals, four views                 233.7 to 233.9 ps
-planned arrival at the views' registers  432.3 ps
-top's registers, mean, before balance    361.3 ps
+tap arrivals, four views                 229.3 to 229.5 ps
+planned arrival at the views' registers  451.3 ps
+top's registers, mean, before balance    377.9 ps
 delay buffers                            3
-top's registers, mean, after balance     438.3 ps
+top's registers, mean, after balance     454.8 ps
 =======================================  =================
 
 Result FIFO placement
@@ -213,11 +246,13 @@ Result FIFO placement
 
 Each result FIFO has its pins in one column on its M4 edge, 0.024 um wide,
 and M4 supply bars 0.048 um inside that edge. Where an M5 track ran 0.012 um
-inside the pin edge, the router set vias on the pins whose M4 enclosure
-crowded the supply bars. The first route of the top ended with 674
-violations at the three unmirrored FIFOs placed so and did not converge. The
-unmirrored FIFOs now stand with their pin edge midway between two M5 tracks,
-and the route ends with none.
+inside the pin edge of an unmirrored FIFO, or 0.008 um inside that of a
+mirrored one, the router set vias on the pins whose M4 enclosure crowded the
+supply bars. The first route of the top ended with 674 violations at the
+three unmirrored FIFOs placed so, and the first route of the gated top with
+487 at the pins of ``u_fifo2_lo``, and neither converged. Every FIFO now
+stands with an M5 track 0.012 um outside its pin edge and the next
+0.036 um inside, and the route ends with none.
 
 GDS
 ~~~
@@ -237,31 +272,36 @@ over the spine, four M5 straps a rail of its own over each SRAM, and M8 and
 M9 straps 2 um wide every 10.8 um a rail over the whole die. Via stacks join
 the M8 straps to the views' M5 pins, to the spine's M5 straps and to the
 SRAMs' straps, with at most 6 rows of cuts, because M6 may be at most
-0.64 um wide. The M8 straps are offset so that both rails pass within
-4.1 um of the middle of both view rows, where the drop analysis feeds the
-views' pins. The M9 straps are the top's supply pins, and the bumps that
-feed them are written by ``flow/bumps.py`` into
+0.64 um wide. The M8 straps are offset by 0.67 um, which let both rails
+pass within 4.1 um of the middle of both view rows, where the drop analysis
+feeds the views' pins, in the floorplan before the clock gates. In the
+present floorplan the VDD straps pass 5.0 um from the middle of the south
+row and the VSS straps 4.45 um from that of the north row. No drop
+analysis of this layout is recorded. The M9 straps are the top's supply
+pins, and the bumps that feed them are written by ``flow/bumps.py`` into
 ``signoff/ccp_top.bumps.toml`` (``make bumps-check`` compares the two). The
 runs that set this grid are in ``runs/top_power.rst``.
 
 Results of the top
 ~~~~~~~~~~~~~~~~~~
 
+The figures come from the layout that the flow of commit 425b0e5 made.
+
 =======================================  ======================
-figure (run ``top_final``, 5d18bd1)      ``6_final``
+figure (flow of 425b0e5)                 ``6_final``
 =======================================  ======================
-cells of the top, taps included          34,688
-hold buffers                             141.0 um2, 1.7% of the
+cells of the top, without taps and fill  28,558
+hold buffers                             310.7 um2, 3.7% of the
                                          top's cell area
-SLVT share of the top's cells            3.6%
-utilization of the spine                 64.9%
-setup slack, SS, extracted               +143.1 ps
-hold slack, FF, extracted                +12.0 ps
+SLVT share of the top's cells            2.3%
+utilization of the spine                 64.0%
+setup slack, SS, extracted               +135.8 ps
+hold slack, FF, extracted                +10.4 ps
 detailed route violations                0
-signal wire                              297,662 um
+signal wire                              271,094 um
 =======================================  ======================
 
-The repair on global routes inserts 5,667 buffers on 5,193 nets, 280 of
+The repair on global routes inserts 5,079 buffers on 4,683 nets, 315 of
 them long wires, which no limit asks for and which were not analysed
 further. Flat timing and the other checks of both levels together are in
 the README's table.
