@@ -50,7 +50,7 @@ include flow/stages.mk
 ccp_view_GDS ?= build/ccp_view/6_final.gds
 ccp_top_GDS ?= build/ccp_top/6_final.gds
 
-.PHONY: all bumps-check synth-view synth-top bench ci ci-reset ci-place-view ci-equivalence ci-early-view ci-early-top ci-floorplan signoff checks clean FORCE
+.PHONY: check-equivalence-final all bumps-check synth-view synth-top bench ci ci-reset ci-place-view ci-equivalence ci-early-view ci-early-top ci-floorplan signoff checks clean FORCE
 
 all: $(foreach level,$(LEVELS),$($(level)_NETLIST) $($(level)_GDS)) $(VIEW_ABSTRACT)
 
@@ -104,6 +104,14 @@ build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_v
 
 build/eq/ccp_view/verdict.txt: build/eq/ccp_view/inputs.sig
 	$(call prove_equal,ccp_view,$(ccp_view_PLACED_DEF))
+
+# equivalence of the routed view, an own check that reads the final layout
+# as it stands
+build/eq/ccp_view_final/verdict.txt: FORCE
+	@test -f build/ccp_view/6_final.def || { echo "build/ccp_view/6_final.def is missing"; exit 1; }
+	$(call prove_equal,ccp_view,build/ccp_view/6_final.def)
+
+check-equivalence-final: build/eq/ccp_view_final/verdict.txt
 
 include tools/fma_equivalence.mk
 
@@ -167,7 +175,7 @@ signoff: all bumps-check
 
 # Every own check runs even after a failure, so that one run shows all that
 # fails.
-OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x check-idle-power
+OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x check-idle-power check-equivalence-final
 
 checks: $(ccp_view_NETLIST) $(ccp_top_NETLIST)
 	tclsh checks/cell_counts.tcl
