@@ -36,3 +36,9 @@ top_stack_rows,ccp_top,6_final,153.4,0.0,11.2,0,0,8542.4,65.3,top_signoff.rst
 view_final,ccp_view,6_final,59.0,0.0,7.8,0,0,6914.7,57.1,view_signoff.rst
 top_view_straps,ccp_top,6_final,150.7,0.0,11.9,0,0,8504.2,65.0,top_signoff.rst
 top_final,ccp_top,6_final,143.1,0.0,12.0,0,0,8485.5,64.9,top_signoff.rst
+view_gated,ccp_view,6_final,36.6,0.0,11.1,0,0,6378.4,57.1,clock_gating.rst
+top_gated_cts,ccp_top,5_cts,17.2,0.0,-42.1,,,7819.4,,clock_gating.rst
+top_gated_spine60,ccp_top,6_route,92.2,0.0,12.0,,796,,,clock_gating.rst
+top_gated_spine50,ccp_top,6_route,143.8,0.0,12.0,,487,,,clock_gating.rst
+top_gated_fifo_edge,ccp_top,6_final,138.1,0.0,3.0,0,0,8350.0,63.4,clock_gating.rst
+top_gated_small_gates,ccp_top,6_final,135.8,0.0,10.4,0,0,8425.8,64.0,clock_gating.rst
