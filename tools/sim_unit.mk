@@ -1,23 +1,99 @@
-FMA_BUILD   ?= build/fma
-FMA_SEED    ?= 1
+# Unit testbenches in the simulator and in Verilator. Included by the
+# Makefile after CELL_MODELS, MODELS, ccp_view_RTL, ccp_top_RTL, BENCH_FILES
+# and BENCH_PERIOD_NS are set. A run passes when the last line of its log,
+# Verilator's closing report aside, starts with its pass word.
+
+UNIT_BUILD ?= build/unit
+UNIT_SEED  ?= 1
+UNIT_CELLS := $(addprefix -v ,$(CELL_MODELS))
+VERILATOR_UNIT := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style
+
+# units run side by side, each build on one thread
+UNIT_JOBS ?= $(THREADS)
+UNIT_THREADS ?= 1
+
+FMA_BUILD   ?= $(UNIT_BUILD)/fma
+FMA_SEED    ?= $(UNIT_SEED)
 FMA_SOURCES := rtl/ccp_fma.sv tests/unit/ccp_fma_tb.sv
 FMA_VECTORS := tests/cases/fma_vectors.txt
+
+# sources of each bench
+AHB_SOURCES := rtl/ccp_pkg.sv rtl/ccp_clock_gate.sv rtl/ccp_sync.sv rtl/ccp_reset_bypass.sv rtl/ccp_reset_sync.sv \
+	rtl/ccp_ahb_slave.sv rtl/ccp_cfg_regs.sv rtl/ccp_cfg_seq.sv tests/unit/ccp_top_ahb_tb.sv
+ASSEMBLER_SOURCES := models/fakeram_256x64.sv rtl/ccp_pkg.sv rtl/ccp_sram_256x64.sv rtl/ccp_batch_buf.sv \
+	rtl/ccp_assembler.sv rtl/ccp_cfg_seq.sv tests/unit/ccp_top_assembler_tb.sv
+MERGE_SOURCES := models/fakeregfile_128x64.sv rtl/ccp_pkg.sv rtl/ccp_clock_gate.sv rtl/ccp_rf_128x64.sv \
+	rtl/ccp_merge_cursor.sv rtl/ccp_merge_output.sv rtl/ccp_merge.sv tests/unit/ccp_top_merge_tb.sv
+VIEW_SOURCES := models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_tb.sv
+RATE_SOURCES := models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_rate_tb.sv
+CLOCKS_SOURCES := $(MODELS) $(ccp_top_RTL) $(filter-out tb/ccp_top_tb.sv,$(BENCH_FILES)) tb/ccp_tb_probe.sv tb/ccp_top_tb.sv
+
+# $(call unit_verdict,LOG,PASS WORD,LABEL)
+define unit_verdict
+last=$$(grep -v '^- ' $(1) | tail -n 1); echo "$(3): $$last"; \
+case "$$last" in "$(2)"*) ;; *) echo "$(3) failed, see $(1)"; exit 1;; esac
+endef
+
+# $(call unit_rules,NAME,TOP,SOURCES,PARAMETERS,PLUSARGS,PASS WORD)
+define unit_rules
+.PHONY: unit-$(1) unit-$(1)-poppy unit-$(1)-verilator
+unit-$(1): unit-$(1)-poppy unit-$(1)-verilator
+
+unit-$(1)-poppy:
+	@mkdir -p $(UNIT_BUILD)/$(1)
+	@poppy sim $(UNIT_CELLS) $(3) --top $(2) $(addprefix -G ,$(4)) --seed $(UNIT_SEED) $(5) \
+		> $(UNIT_BUILD)/$(1)/poppy.log 2>&1; \
+	$$(call unit_verdict,$(UNIT_BUILD)/$(1)/poppy.log,$(6),$(1) in Poppy)
+
+unit-$(1)-verilator:
+	@mkdir -p $(UNIT_BUILD)/$(1)
+	@$(VERILATOR_UNIT) -j $(UNIT_THREADS) --top-module $(2) $(addprefix -G,$(4)) -Mdir $(UNIT_BUILD)/$(1)/verilator \
+		$(UNIT_CELLS) $(3) > $(UNIT_BUILD)/$(1)/verilator_build.log 2>&1 \
+		|| { tail -n 20 $(UNIT_BUILD)/$(1)/verilator_build.log; exit 1; }
+	@$(UNIT_BUILD)/$(1)/verilator/V$(2) +verilator+seed+$(UNIT_SEED) $(5) > $(UNIT_BUILD)/$(1)/verilator.log 2>&1; \
+	$$(call unit_verdict,$(UNIT_BUILD)/$(1)/verilator.log,$(6),$(1) in Verilator)
+endef
+
+$(eval $(call unit_rules,ahb,ccp_top_ahb_tb,$(AHB_SOURCES),,,UNIT PASS))
+$(eval $(call unit_rules,assembler,ccp_top_assembler_tb,$(ASSEMBLER_SOURCES),,,UNIT PASS))
+$(eval $(call unit_rules,merge,ccp_top_merge_tb,$(MERGE_SOURCES),,,UNIT PASS))
+$(eval $(call unit_rules,view,ccp_view_tb,$(VIEW_SOURCES),LANES=2,,UNIT PASS))
+$(eval $(call unit_rules,view3,ccp_view_tb,$(VIEW_SOURCES),LANES=3,,UNIT PASS))
+$(eval $(call unit_rules,rate,ccp_view_rate_tb,$(RATE_SOURCES),LANES=2,,UNIT PASS))
+$(eval $(call unit_rules,clocks,ccp_top_tb,$(CLOCKS_SOURCES),,+test=workload +probes +order +period_ns=$(BENCH_PERIOD_NS),BENCH PASS))
+
+# The view's rate against the cycle model, given the decisions that the RTL
+# made and the unit bench's latencies (doc/view.rst, "Rate").
+.PHONY: unit-rate-model
+unit-rate-model:
+	@mkdir -p $(UNIT_BUILD)/rate
+	@poppy sim $(UNIT_CELLS) $(RATE_SOURCES) --top ccp_view_rate_tb -G LANES=2 --seed $(UNIT_SEED) \
+		+keeps=$(UNIT_BUILD)/rate/keeps.txt > $(UNIT_BUILD)/rate/keeps.log 2>&1; \
+	$(call unit_verdict,$(UNIT_BUILD)/rate/keeps.log,UNIT PASS,rate with its decisions in Poppy)
+	@python3 model/sched_model.py --lanes 2 --keeps $(UNIT_BUILD)/rate/keeps.txt --broadcast 2 --credit 2 --fill 0 \
+		> $(UNIT_BUILD)/rate/model.log
+	@rtl=$$(sed -n 's/^UNIT PASS: ccp_view_rate_tb, lanes 2, \([0-9]*\) cycles$$/\1/p' $(UNIT_BUILD)/rate/keeps.log); \
+	model=$$(sed -n 's/^  \([0-9]*\) cycles, .*/\1/p' $(UNIT_BUILD)/rate/model.log); \
+	echo "rate against the cycle model: RTL $$rtl cycles, model $$model cycles"; \
+	test -n "$$rtl" && test "$$rtl" = "$$model"
 
 .PHONY: unit-fma unit-fma-poppy unit-fma-verilator synth-fma
 
 unit-fma: unit-fma-poppy unit-fma-verilator
 
 unit-fma-poppy:
-	mkdir -p $(FMA_BUILD)
-	poppy sim $(FMA_SOURCES) --top ccp_fma_tb --seed $(FMA_SEED) +vectors=$(FMA_VECTORS) > $(FMA_BUILD)/poppy.log 2>&1; \
-	status=$$?; grep -E "mismatch|passed|UNIT" $(FMA_BUILD)/poppy.log; exit $$status
+	@mkdir -p $(FMA_BUILD)
+	@poppy sim $(FMA_SOURCES) --top ccp_fma_tb --seed $(FMA_SEED) +vectors=$(FMA_VECTORS) > $(FMA_BUILD)/poppy.log 2>&1; \
+	$(call unit_verdict,$(FMA_BUILD)/poppy.log,UNIT PASS,fma in Poppy)
 
 unit-fma-verilator:
-	mkdir -p $(FMA_BUILD)
-	verilator --binary --timing -j 3 --top-module ccp_fma_tb -Mdir $(FMA_BUILD)/verilator $(FMA_SOURCES) > $(FMA_BUILD)/verilator_build.log 2>&1 || \
-	{ tail -n 20 $(FMA_BUILD)/verilator_build.log; exit 1; }
-	$(FMA_BUILD)/verilator/Vccp_fma_tb +verilator+seed+$(FMA_SEED) +vectors=$(FMA_VECTORS) > $(FMA_BUILD)/verilator.log 2>&1; \
-	status=$$?; grep -E "mismatch|passed|UNIT" $(FMA_BUILD)/verilator.log; exit $$status
+	@mkdir -p $(FMA_BUILD)
+	@$(VERILATOR_UNIT) -j $(UNIT_THREADS) --top-module ccp_fma_tb -Mdir $(FMA_BUILD)/verilator $(FMA_SOURCES) \
+		> $(FMA_BUILD)/verilator_build.log 2>&1 || { tail -n 20 $(FMA_BUILD)/verilator_build.log; exit 1; }
+	@$(FMA_BUILD)/verilator/Vccp_fma_tb +verilator+seed+$(FMA_SEED) +vectors=$(FMA_VECTORS) > $(FMA_BUILD)/verilator.log 2>&1; \
+	$(call unit_verdict,$(FMA_BUILD)/verilator.log,UNIT PASS,fma in Verilator)
 
 synth-fma:
 	tools/fma_synth.sh $(FMA_BUILD)/synth
+
+UNIT_TARGETS := unit-fma unit-ahb unit-assembler unit-merge unit-view unit-view3 unit-rate unit-rate-model unit-clocks
