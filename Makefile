@@ -118,7 +118,7 @@ include tools/fma_equivalence.mk
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function-view ci-function-top ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
+CI_STEPS := ci-function-view ci-function-top units ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
 
 # Every step runs even after a failure, so that one run shows all that fails.
 ci:
@@ -132,6 +132,12 @@ ci:
 
 ci-function-%:
 	$(SIGNOFF) signoff/ccp_$*.toml --only $(CI_CHECKS) --out build/signoff/ci/ccp_$*
+
+# Unit testbenches side by side, every one run even after a failure.
+.PHONY: units
+units:
+	@$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) $(UNIT_TARGETS) && echo "every unit bench passed" \
+		|| { echo "a unit bench failed"; exit 1; }
 
 # The four-state reset check on the RTL needs no layout.
 ci-reset:

@@ -121,6 +121,7 @@ case            triangles  beats   discards  new vertices  views keeping
 ``order``       537        6,364   0         0.24          2.96
 ``slot_reuse``  18         288     0         2.00          4.00
 ``errors``      52         624     11        1.81          3.00
+``isolated``    18         144     0         2.00          2.00
 ==============  =========  ======  ========  ============  ==============
 
 The workload is eight tori of 16 by 8 vertices, one 128-position batch each,
@@ -152,16 +153,18 @@ model's count. A run that checked no beat fails.
    * - ``workload``
      - The workload case with ``out_ready`` high and no gaps on the input
        links, then 3 us with no batch in flight. Fails when
-       ``cycles_per_triangle`` is above its goal.
+       ``cycles_per_triangle`` is above its goal, or when the cycle count
+       differs from ``workload.cycles.hex`` (Mutants).
      - R7
      - ``cycles_per_triangle``, ``busy_start_ns``, ``busy_end_ns``,
        ``idle_start_ns``, ``idle_end_ns``, ``cycles``
    * - ``all_views``
      - Flat grids, front-facing and inside every view's frustum, so that all
        four views keep every triangle. Fails when
-       ``all_views_cycles_per_triangle`` is above its goal.
+       ``all_views_cycles_per_triangle`` is above its goal, or when the
+       cycle count differs from ``all_views.cycles.hex``.
      - R7
-     - ``all_views_cycles_per_triangle``
+     - ``all_views_cycles_per_triangle``, ``all_views_cycles``
    * - ``backpressure``
      - Six random batches with 30% valid gaps on both input links and
        ``out_ready`` low in random runs of up to 24 cycles and of 200 cycles,
@@ -227,7 +230,7 @@ model's count. A run that checked no beat fails.
        B (one triangle) and C (refilling A's slot), once with ``out_ready``
        high and once behind 200 cycles of ``out_ready`` low. Then a
        one-triangle batch after 20 idle cycles and two more batches, each
-       after 20 idle cycles.
+       after 20 idle cycles. Then the ``isolated`` case (Mutants).
      - R1, R2
      -
    * - ``order``
@@ -272,6 +275,7 @@ figure                                 measured    goal
 ``cycles_per_triangle``                8.74        9.0
 ``all_views_cycles_per_triangle``      16.00       16.0
 ``cycles`` (workload)                  17,960
+``all_views_cycles``                   6,842
 ``core_reset_position_cycles``         6
 ``core_reset_index_cycles``            9
 twelve runs, wall time                 about 5 s   40 s
@@ -285,53 +289,269 @@ listed in ``designs/ccp_top.json``. ``make bench`` runs the same list in the
 simulator in four states, ``make bench-random-start`` runs it from random
 register states in ``ccp_top`` and ``make bench-run RUN='+test=commit'``
 runs one (:file:`tools/README.rst` gives the commands). The case files are
-written again by ``python3 model/gen_cases.py`` and must be committed with
-any change to the generator or the models.
+written again by ``python3 model/gen_cases.py``, the cycle counts by
+``python3 tests/cases/gen_cycles.py`` and the isolated case by
+``python3 tests/cases/gen_isolated.py``. Each must be run again and its
+output committed with any change to the cases or the models.
 
 Mutants
 -------
 
-The sign-off command's mutant check runs the twelve runs against each drawn
-mutant, at both levels:
+The sign-off command's mutant check runs the twelve runs of the bench, and
+the runs of every extra bench that the sign-off configuration lists, against
+each drawn mutant, at both levels. Four parts of the bench answer survivors
+of earlier draws.
 
-=========  ====================  =====  =====================  =====
-level      over all modules      bar    in control logic       bar
-=========  ====================  =====  =====================  =====
-ccp_top    26 of 30              26     19 of 20               14
-ccp_view   30 of 30              26     17 of 20               14
-=========  ====================  =====  =====================  =====
+The rate runs compare their cycle counts with a cycle model.
+``tests/cases/gen_cycles.py`` runs the four views of ``model/sched_model.py``
+on the triangles of a case file, with the decisions of ``model/ccp_model.py``,
+behind one issue stage that sends a beat only when every view holds a
+credit, and feeds their result beats to a register-level model of the merge,
+whose ``res_stop`` stops a view. It writes ``NAME.cycles.hex`` for the
+``workload`` and ``all_views`` cases, and the run fails unless its beat
+count, its ``cycles``, and the cycles and primitive IDs between the two
+headers of its rate equal the model's. The model takes these latencies:
 
-The survivors on ``ccp_top`` below change nothing that the specification
-constrains at the ports, so no test can be derived for them:
+======================================================  ======
+step                                                    cycles
+======================================================  ======
+first index taken to the first beat issued              4
+beat issued to the head of every view's queue           7
+queue entry freed to a beat issued against its credit   2
+``res_stop`` of the merge to a view that stops          2
+======================================================  ======
+
+With them the model gives every result beat of every view and every output
+beat of both cases at the cycle of the RTL, 17,960 and 6,842 cycles from the
+first index to the last beat. It has no batch slot release, which neither
+case waits for.
+
+The ``slot_reuse`` run also plays ``tests/cases/isolated.hex``, written by
+``tests/cases/gen_isolated.py``. Each of its batches follows an idle pipe.
+A triangle whose third vertex lies far behind the views is the last to read
+the vertex store, and the next batch's triangle then starts in the compute
+slot that it left, slot 0 for a batch of one triangle and slot 1 for the
+second of two identical triangles. In every view the sign of the later
+determinant changes if its products ``p0`` and ``p1`` take the earlier third
+vertex, so a slot that counts a vertex as read before its own read arrives
+changes a header.
+
+The H-tree gate is not visible at the ports, and the sign-off's design check
+does not let the bench reach inside the design, so its check runs in an
+extra bench. ``tb/ccp_tb_probe.sv`` binds a probe into every
+``fakeram_256x64`` and counts the rising edges at the clock pin of each
+view's ``u_store_xy`` macro, whose path holds ``u_view<v>`` in the RTL, in
+both netlists and in a flattened design. The extra bench is ``ccp_top_tb``
+with this file, run as ``+test=workload +probes``. After the workload it
+requires, from :doc:`top` ("H-tree gate"), that no view clock rises later
+than 6 edges after the last beat: the last demand ends by that edge, the
+enable register takes it an edge later and falls after 4 cycles without
+demand, and the gate still passes the edge at which the enable falls. The
+idle window must therefore hold no view clock edge. It then sends a batch
+of 16 triangles and requires every view clock to rise at every edge from the
+second after the batch's first position, when the position skid has held
+the enable on for a cycle, to the batch's first beat. On the RTL every view
+clock stops 86 cycles before the last beat, while the merge still empties
+its FIFOs. The check fails on the mutant that holds ``htree_on`` at 1 (2,899
+edges after the last beat) and on a copy of the RTL whose enable follows the
+demand a cycle late (an edge missed 2 edges after the first position).
+
+The same file binds ``ccp_tb_transform_order`` into every
+``ccp_view_sched``. It fails a run in which a row of transform slot 0
+finishes after its three other rows, or slot 0 is written before its own
+four rows have finished, and it counts the slot 0 transforms during which
+slot 1 finished a row first. It exists where the scheduler does, in the RTL,
+and ``make unit-clocks`` requires it in all four views. In the workload it
+saw 2,090 transforms of slot 0, 1,339 of them with a row finished first by
+slot 1, and no failure. It fails on a copy of the RTL in which row 3 of
+slot 0 waits one cycle longer between its operations.
+
+Measured with ``signoff run CONFIG --only mutants`` on the RTL of d93c647
+with this bench. The top's second row adds the extra bench of the clock
+probes:
+
+=====================  ====================  =====  =====================  =====
+level                  over all modules      bar    in control logic       bar
+=====================  ====================  =====  =====================  =====
+ccp_top, bench         27 of 30              26     20 of 20               14
+ccp_top, extra bench   28 of 30              26     20 of 20               14
+ccp_view               30 of 30              26     19 of 20               14
+=====================  ====================  =====  =====================  =====
+
+The survivors of the earlier draws and their answers:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 28 24 48
 
    * - place
      - change
-     - reason
-   * - CULL address compare in ``rtl/ccp_view_cfg.sv``
-     - address bit 2 stuck at 0
-     - Only address 20 would differ, and a commit sends configuration words
-       0 to 17 only.
-   * - ``htree_on`` in ``rtl/ccp_clock_reset.sv`` and the enable of the
-       H-tree gate in ``rtl/ccp_clock_gate.sv``
+     - answer
+   * - ``htree_on`` in ``rtl/ccp_clock_reset.sv`` (``ccp_top``)
      - stuck at 1
-     - The H-tree clock gate never closes. Only the idle power changes.
-   * - transform-done compare in ``rtl/ccp_view_sched.sv``
-     - slot bit of the result tag stuck at 0
-     - Slot 0 then also counts a row as done when slot 1 finishes that row.
-       In every run slot 0 finishes that row itself no later than its other
-       rows, so no transform is written early, and no beat or cycle count
-       changes.
+     - Caught by the extra bench's ``+test=workload +probes``: the view
+       clocks still run in the idle window.
    * - step counter of a transform row in ``rtl/ccp_view_sched.sv``
-     - one bit stuck at 1 at the adder input
-     - The workload rate rises from 8.74 to 8.86 cycles per triangle,
-       within its goal, and no beat changes.
+       (``ccp_top`` and ``ccp_view``)
+     - bit 2 stuck at 1 at the adder input, or inverted at the register
+     - Caught by ``workload``: 18,178 and 18,182 cycles against the cycle
+       model's 17,960, at 8.86 cycles per triangle, within the goal.
+   * - present bits of compute slot 1 in ``rtl/ccp_view_sched.sv``
+       (``ccp_view``)
+     - ``next_cull`` stuck at 1, so that the tag of the last vertex read
+       marks a vertex as read
+     - Caught by ``slot_reuse`` through the isolated case.
+   * - transform-done compare in ``rtl/ccp_view_sched.sv`` (``ccp_top``)
+     - slot bit of the result tag stuck at 0 in a compare of slot 0
+     - Equivalent in effect. Slot 0 then also counts a row as done when
+       slot 1 finishes that row, which happens in most transforms of
+       slot 0. Slot 0 writes its transform only once all four rows are
+       counted, and its rows 2 and 3 always finish together and last
+       (:doc:`view`, "Issue"), so every row has its own result by then.
+       ``ccp_tb_transform_order`` shows this order in every run.
+   * - CULL address compare in ``rtl/ccp_view_cfg.sv`` (``ccp_top``)
+     - address bit 2 stuck at 0
+     - Equivalent. Only word address 20 would differ. A commit sends words
+       0 to 17 in order (:doc:`interface`, "Broadcast beats"), and the
+       sequencer's address is loaded with 0 and counts only up to 17, so no
+       configuration beat carries 20.
+   * - ``view_idle`` in ``rtl/ccp_view_sched.sv`` (``ccp_view``)
+     - ``transform_busy == '0`` stuck at 1
+     - Equivalent. A configuration beat then waits for an empty window
+       alone. It never arrives inside a triangle (:doc:`interface`,
+       "Broadcast beats"), and a busy transform slot belongs to a triangle
+       whose window entry stays until its header has left, after the
+       slot's store write, so the window is never empty while a slot is
+       busy and a configuration beat is at the queue head.
 
-A scheduler change of this kind that takes a rate above its goal fails the
-``workload`` or ``all_views`` run.
+Unit testbenches
+----------------
+
+The benches in ``tests/unit/`` test one unit or the view at its own ports.
+Each ends with a line ``UNIT PASS`` or ``UNIT FAIL``, and its make target
+fails unless the last line of the log, Verilator's closing report aside,
+is the pass line. ``make unit-NAME`` runs a bench in the simulator and in
+Verilator, and ``make units`` runs them all side by side, every one even
+after a failure. ``make ci`` runs ``units`` as a step. The times are those
+of each target alone on one thread, almost all of it Verilator's build, and
+every run takes under a second in either simulator. ``make units`` with four
+jobs took 94 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 46 14
+
+   * - bench
+     - make target
+     - what it checks
+     - time
+   * - ``ccp_fma_tb.sv``
+     - ``unit-fma``
+     - The FMA lane on every vector of ``tests/cases/fma_vectors.txt``,
+       with bubbles and two resets in the traffic.
+     - 10 s
+   * - ``ccp_top_ahb_tb.sv``
+     - ``unit-ahb``
+     - The AHB slave, the configuration registers and the sequencer: word
+       and other sizes, commits with a batch open and closed, the 18 beats
+       in order under stalls, AHB resets at many phases of both clocks and
+       core resets in mid-transfer.
+     - 20 s
+   * - ``ccp_top_assembler_tb.sv``
+     - ``unit-assembler``
+     - The batch buffer, the assembler and the sequencer on 40 batches:
+       every broadcast beat, discards, commits at random times, the H-tree
+       enable closed now and then, and slot release only after every view
+       has finished a batch.
+     - 20 s
+   * - ``ccp_top_merge_tb.sv``
+     - ``unit-merge``
+     - The merge on 600 primitives with every view mask, views at their own
+       pace, ``res_stop``, random stalls of ``out_ready`` and a burst that
+       must leave without a gap.
+     - 10 s
+   * - ``ccp_view_tb.sv``
+     - ``unit-view``, ``unit-view3``
+     - The view at two and three lanes against the arithmetic specification
+       (:doc:`view`, "Verification").
+     - 35 s each
+   * - ``ccp_view_rate_tb.sv``
+     - ``unit-rate``, ``unit-rate-model``
+     - The view at two lanes on the cycle model's workload. The second
+       target runs the cycle model with the decisions that the RTL made and
+       requires the same count, 17,838 cycles.
+     - 72 s
+   * - ``tb/ccp_top_tb.sv`` with ``tb/ccp_tb_probe.sv``
+     - ``unit-clocks``
+     - The extra bench's run with ``+order``: the view clocks around the
+       workload's idle window, and the transform order in all four views.
+     - 52 s
+
+The verdict of the targets was seen to fail on bad inputs: ``unit-fma`` in
+both simulators on a vector file with one result changed, ``unit-clocks`` in
+both on the copy of the RTL with the late enable and in the simulator on the
+copy with the slow row, and ``unit-rate-model`` on a copy whose step counter
+of slot 0 row 2 has bit 2 set at the adder input, which took 18,100 cycles.
+The other targets were not run on a bad input.
+
+Equivalence
+-----------
+
+Each netlist is compared with the RTL with ``scan_en`` held at 0 and the
+scan outputs left out. Four checks cover the view, and the FMA lane is also
+proved on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - check
+     - netlist
+     - compare points
+   * - sign-off ``equiv``
+     - routed view against the synthesized netlist
+     - 131 outputs, 150 SRAM pins, and the next state, clock and reset of
+       each of the 6,792 registers, register by register
+   * - sign-off ``rtl``
+     - routed view against the RTL
+     - the same 20,657 points, register by register
+   * - ``make ci-equivalence``
+     - placed view against the RTL
+     - 131 outputs and 150 SRAM pins, registers free
+   * - ``make check-equivalence-final``
+     - routed view against the RTL
+     - 131 outputs and 150 SRAM pins, registers free
+   * - ``make prove-fma``
+     - ``ccp_fma`` synthesized alone by the view's synthesis script
+     - 41 outputs, registers free
+
+The three checks of the equivalence checker run with the synthesis hints,
+which let it take each clock gate as the enable of its registers. Only its
+exit code 0 passes.
+
+==================================  ===================  ======  =========================
+run                                 points proved        time    verdict
+==================================  ===================  ======  =========================
+sign-off ``equiv``, c7a128b         20,657 of 20,657     145 s   pass
+sign-off ``rtl``, c7a128b           20,505 of 20,657     288 s   pass, 152 points on
+                                                                 20,000 random cycles
+``make check-equivalence-final``,   281 of 281           8 s     equivalent
+2f21dd5
+``make prove-fma``, 6bb5bce         41 of 41             2 s     equivalent
+==================================  ===================  ======  =========================
+
+The 152 points that the ``rtl`` check leaves to random cycles are the next
+states of the product registers (``s1_product_low``, ``s1_product_middle``
+and ``s1_product_high``) of ``g_lane[0].u_fma`` and ``g_lane[1].u_fma``,
+paired with the RTL's. They remain unproven register by register. The lane
+proof does not carry over to them, because synthesis builds each instance
+of the kept ``ccp_fma`` against its own timing context, so the view holds
+two variants that differ from each other and from the lane built alone,
+and layout then swaps in the scan flip-flops and resizes cells. The routed
+view's proof with registers free covers these registers wherever an output
+or an SRAM pin observes them, and the ``equiv`` check pairs them with the
+synthesized netlist. ``make prove-fma`` was seen to fail on a netlist with
+one product register's D pin moved to another net.
 
 Checks of the layout
 --------------------
@@ -356,7 +576,11 @@ README's table with their run and commit.
      - Setup and hold of the flat design (the top's netlist with the four
        views' netlists, each view's parasitics read by its instance path)
        at SS and FF in modes ``func`` and ``shift``, with 5% OCV, and hold
-       on every path from the top into a view and from a view into the top
+       on every path from the top into a view and from a view into the top.
+       The worst slacks at the clock gates' enables are printed apart. In
+       ``shift`` mode ``scan_en`` is left free, because the timer passes no
+       clock edge through a gate whose test enable is held at 1, and every
+       register clock pin must have a clock
      - no negative slack
    * - ``check-clocks``
      - ``clock_arrivals.tcl``
@@ -367,8 +591,12 @@ README's table with their run and commit.
    * - ``check-cells``
      - ``cell_mix.tcl``
      - Hold-buffer area as a share of the standard-cell area, and the share
-       of SLVT cells, over both final DEFs with each view counted four times
-     - under 10%, at most 35%
+       of SLVT cells, over both final DEFs with each view counted four times.
+       The share of flops behind a clock gate of their own, per level and
+       per unit, and that every register clock gate's test enable comes
+       from ``scan_en`` through buffers and the H-tree gate's from
+       ``test_mode``
+     - under 10%, at most 35%, every gate
    * - ``check-scan``
      - ``scan_shift.py``, ``scan_shift_tb.sv``
      - Traces every chain of the view and of the top (the views' 16 chains
@@ -388,6 +616,12 @@ README's table with their run and commit.
        workload's busy and idle windows recorded in a gate-level run,
        clock trees and the H-tree included
      - idle at most 15% of busy
+   * - ``check-equivalence-final``
+     - ``tools/tools.mk``
+     - The routed view's netlist against its RTL with the equivalence
+       checker and the synthesis hints, ``scan_en`` at 0, at the 131
+       outputs and 150 SRAM pins with registers free
+     - equivalent
    * - ``floorplan-check``
      - ``floorplan_check.tcl``
      - Outline, macro places and pin sides, channels, layers, scan chains
@@ -402,21 +636,26 @@ make target                    bad inputs
 =============================  ==================================================
 ``check-timing-bad-inputs``    a view SPEF with every tenth net left out, a top
                                netlist with one view's clock pin open, a DEF cut
-                               after 1,000 components
+                               after 1,000 components, a view DEF in which one
+                               clock gate's enable and test enable are swapped
 ``check-scan-faults``          a scan enable tied low, a cut scan input, a
                                register with its reset removed in the netlist,
                                an RTL register forced to an unknown value
 ``check-idle-power-faults``    a missing window record, an idle record in which
                                a view's clock toggles
+``check-equivalence-final``    seen to fail on the first routed gated view, whose
+                               SRAM clock pin had been hung behind a register
+                               bank's gate (NOT-EQUIVALENT at
+                               ``u_store.u_store_xy.u_macro.clk``)
 =============================  ==================================================
 
 Limits
 ------
 
-* Credits, FIFO counts and the H-tree gate are not visible at the ports.
-  The checks that R2 asks for after each gate case are made through the
-  traffic that follows, which stalls or loses beats if a credit or a beat
-  was lost.
+* Credits and FIFO counts are not visible at the ports. The checks that R2
+  asks for after each gate case are made through the traffic that follows,
+  which stalls or loses beats if a credit or a beat was lost. The H-tree
+  gate is checked by the extra bench run with probes (Mutants).
 * The bench never offers a first index while a commit is on its way, so a
   commit that meets a first index in the core is not exercised. A design
   that takes the first index of a batch while a commit is pending at idle
@@ -436,9 +675,6 @@ Limits
   not that shift meets timing, which the sign-off command's ``shift`` mode
   judges.
 * The equivalence checks compare each level with ``scan_en`` at 0 and
-  leave the scan outputs out. In the view's run at 20e61fb, 173 of 20,657
-  compare points, all in the FMA lanes' product registers, rest on 20,000
-  random cycles instead of a proof.
-* The unit bench of the AHB slave, ``tests/unit/ccp_top_ahb_tb.sv``, has
-  no make target. It is built in Verilator from the top's RTL files, and
-  passed with the reset bypass built from gates.
+  leave the scan outputs out. In the view's ``rtl`` check 152 of 20,657
+  register-paired compare points, all in the FMA lanes' product registers,
+  rest on 20,000 random cycles instead of a proof (Equivalence).

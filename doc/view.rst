@@ -127,6 +127,13 @@ age matrix of the compute slots sets their order, and the counts of ready
 operations, within a group and ahead of it, are summed in trees as
 thermometer codes, so the picker has no wide priority chain.
 
+A transform taken into slot 0 therefore issues rows 0 and 1 in the cycle
+after the slot is taken and rows 2 and 3 in the next, keeps this pairing for
+all four steps, and its last results arrive for rows 0 and 1 and a cycle
+later for rows 2 and 3 together. No row of slot 0 finishes after its three
+other rows, so a row that slot 1 finishes first never decides when slot 0 is
+written.
+
 Readiness is registered a cycle ahead, and the picks reach the slot state a
 cycle later through registers of their own, which keeps the state update out
 of the issue loop. Whether a group's first and second operations are picked

@@ -37,6 +37,14 @@ gds = "build/ccp_view/6_final.gds"
 lib = { slow = "build/ccp_view/ccp_view_SS.lib", typical = "build/ccp_view/ccp_view_TT.lib", fast = "build/ccp_view/ccp_view_FF.lib" }
 report = "build/signoff/run/ccp_view/report.json"
 
+# The H-tree gate is checked at the views' clock pins, which the bench itself
+# may not reach (doc/verification.rst, "Mutants").
+[[extra_bench]]
+top = "ccp_top_tb"
+files = ["tb/ccp_tb_fp32.sv", "tb/ccp_tb_model.sv", "tb/ccp_tb_env.sv", "tb/ccp_tb_probe.sv", "tb/ccp_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +probes"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -109,6 +109,16 @@ package ccp_tb_env;
   longint first_index_cycle;
   realtime first_index_time;
 
+  // probes of the view clocks and of the schedulers' transform order
+  int     view_clock_probes[VIEWS];
+  longint view_clock_edges[VIEWS];
+  int     order_checkers;
+  int     order_transforms;
+  int     order_slot1_first;
+
+  // cycle counts of the cycle model for a rate run
+  logic [31:0] cycle_words[4];
+
   // bus requests, served by the master process of the testbench
   bit          bus_pending;
   logic [1:0]  bus_trans;
@@ -653,11 +663,9 @@ package ccp_tb_env;
       end
     endtask
 
-    static function void report_rate(input string figure, input real limit);
+    // headers of the first primitives with IDs of at least P/8 and 7P/8
+    static function void rate_span(output int first, output int last);
       int total;
-      int first;
-      int last;
-      real rate;
       total = int'(model_prim);
       first = -1;
       last = -1;
@@ -665,10 +673,42 @@ package ccp_tb_env;
         if (first < 0 && measured_prim[number] >= total / 8) first = number;
         if (last < 0 && measured_prim[number] >= total - total / 8) last = number;
       end
+    endfunction
+
+    static function void report_rate(input string figure, input real limit);
+      int first;
+      int last;
+      real rate;
+      rate_span(first, last);
       if (first < 0 || last <= first) fail($sformatf("too few primitives to measure %s", figure));
       rate = real'(measured_cycle[last] - measured_cycle[first]) / real'(measured_prim[last] - measured_prim[first]);
       $display("FIGURE %s %0.2f", figure, rate);
       if (rate > limit) fail($sformatf("%s is %0.3f, above its limit of %0.1f", figure, rate, limit));
+    endfunction
+
+    // A rate run must take exactly the cycles of the cycle model for its case:
+    // beats, cycles from the first index to the last beat, and the cycles and
+    // primitives between the two headers of the rate.
+    static function void check_cycle_model(input string name, input longint cycles);
+      int first;
+      int last;
+      longint measured[4];
+      string labels[4];
+      for (int number = 0; number < 4; number++) cycle_words[number] = 'x;
+      $readmemh({"tests/cases/", name, ".cycles.hex"}, cycle_words);
+      rate_span(first, last);
+      if (first < 0 || last <= first) fail($sformatf("too few primitives to compare %s with the cycle model", name));
+      measured = '{checked_beats, cycles, measured_cycle[last] - measured_cycle[first],
+                   measured_prim[last] - measured_prim[first]};
+      labels = '{"beats", "cycles", "rate cycles", "rate primitives"};
+      for (int number = 0; number < 4; number++) begin
+        if ($isunknown(cycle_words[number])) fail($sformatf("tests/cases/%s.cycles.hex is missing or short", name));
+        if (measured[number] != longint'(cycle_words[number])) begin
+          fail($sformatf("%s: %s %0d, the cycle model gives %0d", name, labels[number], measured[number],
+                         cycle_words[number]));
+        end
+      end
+      $display("case %s: %0d cycles from the first index to the last beat, as in the cycle model", name, cycles);
     endfunction
 
     // Front-facing triangles between back-facing ones that have a vertex at x = 3w, with

@@ -268,6 +268,26 @@ module ccp_top_tb;
     end
   end
 
+  // View clocks, read between edges, in runs with +probes and the probes of
+  // tb/ccp_tb_probe.sv. view_edge_cycle is the number of the last clk edge
+  // that reached the view, counted as the monitor counts beats.
+  bit     probes;
+  longint seen_view_edges[VIEWS];
+  longint view_edge_cycle[VIEWS];
+  longint clock_run_from;
+
+  always @(negedge clk) begin
+    for (int view = 0; view < VIEWS; view++) begin
+      if (view_clock_edges[view] != seen_view_edges[view]) begin
+        seen_view_edges[view] = view_clock_edges[view];
+        view_edge_cycle[view] = cycle - 1;
+      end else if (clock_run_from >= 0 && cycle - 1 >= clock_run_from) begin
+        bench::fail($sformatf("view %0d missed clk edge %0d, %0d edges after the first position of the batch",
+                              view, cycle - 1, cycle - 1 - clock_run_from + 2));
+      end
+    end
+  end
+
   // AHB master
 
   initial begin : bus_master
@@ -397,6 +417,13 @@ module ccp_top_tb;
       bench::fail($sformatf("STATUS.DISCARDS is %0d, expected %0d", status[31:16], model_discards));
     end
     if (checked_beats == 0) bench::fail("no output beat was checked");
+    if (order_checkers > 0) begin
+      $display("transform order: %0d transforms of slot 0 in %0d schedulers, %0d with a row finished first by slot 1",
+               order_transforms, order_checkers, order_slot1_first);
+    end
+    if ($test$plusargs("order") && (order_checkers != VIEWS || order_transforms == 0)) begin
+      bench::fail($sformatf("transform order checked in %0d schedulers, %0d transforms", order_checkers, order_transforms));
+    end
     if (!failed) begin
       $display("FIGURE checked_beats %0d", checked_beats);
       $display("BENCH PASS");
@@ -406,27 +433,63 @@ module ccp_top_tb;
 
   // runs
 
+  // The last demand on the H-tree gate ends by the edge of the last beat. The
+  // enable register takes it an edge later and falls after 4 cycles without
+  // demand, and the gate still passes the edge at which the enable falls.
+  localparam int HTREE_STOP_EDGES = 1 + 4 + 1;
+
   task automatic run_workload();
     realtime idle_start;
+    longint last_beat;
     measure = 1'b1;
     bench::play_case("workload");
     bench::wait_drained(400000);
+    measure = 1'b0;
+    last_beat = last_beat_cycle;
     $display("FIGURE busy_start_ns %0.1f", first_index_time);
     $display("FIGURE busy_end_ns %0.1f", $realtime);
     $display("FIGURE cycles %0d", last_beat_cycle - first_index_cycle);
     bench::report_rate("cycles_per_triangle", 9.0);
+    bench::check_cycle_model("workload", last_beat_cycle - first_index_cycle);
     repeat (200) @(posedge clk);
     idle_start = $realtime;
     #3000;
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    if (probes) check_view_clocks(last_beat);
+  endtask
+
+  // Every view clock stopped after the last beat, and runs again from the
+  // second edge after the next position until the next beat.
+  task automatic check_view_clocks(input longint last_beat);
+    int start;
+    for (int view = 0; view < VIEWS; view++) begin
+      if (view_edge_cycle[view] > last_beat + HTREE_STOP_EDGES) begin
+        bench::fail($sformatf("view %0d clock still ran %0d edges after the last beat, %0d allowed", view,
+                              view_edge_cycle[view] - last_beat, HTREE_STOP_EDGES));
+      end
+      $display("view %0d clock: last edge %0d cycles after the last beat", view, view_edge_cycle[view] - last_beat);
+    end
+
+    bench::random_batch(24, 16, 0);
+    first_position_cycle = -1;
+    start = checked_beats;
+    bench::push_batch(1'b0, 1'b0);
+    wait (first_position_cycle >= 0);
+    clock_run_from = first_position_cycle + 2;
+    wait (checked_beats > start);
+    clock_run_from = -1;
+    $display("view clocks ran at every edge from the second after the restart's first position to its first beat");
   endtask
 
   task automatic run_all_views();
     measure = 1'b1;
     bench::play_case("all_views");
     bench::wait_drained(400000);
+    $display("FIGURE all_views_cycles %0d", last_beat_cycle - first_index_cycle);
     bench::report_rate("all_views_cycles_per_triangle", 16.0);
+    bench::check_cycle_model("all_views", last_beat_cycle - first_index_cycle);
   endtask
 
   task automatic run_backpressure();
@@ -924,6 +987,11 @@ module ccp_top_tb;
     case_close_by_count = 1'b0;
     reset_write_okays = 0;
     reset_write_errors = 0;
+    clock_run_from = -1;
+    for (int view = 0; view < VIEWS; view++) begin
+      seen_view_edges[view] = 0;
+      view_edge_cycle[view] = 0;
+    end
     bench::model_reset();
 
     bench::check_fma_vectors();
@@ -937,6 +1005,10 @@ module ccp_top_tb;
     repeat (12) @(posedge clk);
     core_reset_release(clk_low_ps / 2);
     repeat (8) @(posedge clk);
+    probes = $test$plusargs("probes");
+    for (int view = 0; view < VIEWS && probes; view++) begin
+      if (view_clock_probes[view] != 1) bench::fail($sformatf("%0d clock probes found for view %0d", view_clock_probes[view], view));
+    end
 
     case (test_name)
       "workload": run_workload();
@@ -946,7 +1018,10 @@ module ccp_top_tb;
       "core_reset": run_core_reset();
       "ahb_reset": run_ahb_reset();
       "errors": run_errors();
-      "slot_reuse": bench::play_case("slot_reuse");
+      "slot_reuse": begin
+        bench::play_case("slot_reuse");
+        bench::play_case("isolated");
+      end
       "order": bench::play_case("order");
       "random": run_random();
       default: bench::fail($sformatf("unknown test %s", test_name));

@@ -87,6 +87,7 @@ module ccp_top_ahb_tb;
   ccp_cfg_regs u_cfg_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (1'b0),
     .request           (request),
     .hold_address      (hold_address),
     .hold_write        (hold_write),
@@ -410,16 +411,16 @@ module ccp_top_ahb_tb;
     read_word(matrix_address(3, 0), 32'h4000_0000, 1'b0);
 
     if (errors == 0) begin
-      $display("ccp_top_ahb_tb PASS");
+      $display("UNIT PASS: ccp_top_ahb_tb");
     end else begin
-      $fatal(1, "ccp_top_ahb_tb FAIL, %0d errors", errors);
+      $fatal(1, "UNIT FAIL: ccp_top_ahb_tb, %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #2ms;
-    $fatal(1, "ccp_top_ahb_tb FAIL, watchdog");
+    $fatal(1, "UNIT FAIL: ccp_top_ahb_tb, watchdog");
   end
 
 endmodule

@@ -459,9 +459,9 @@ module ccp_top_assembler_tb;
     end
     $display("%0d beats, %0d discards, %0d commits, %0d cycles", received, expected_discards, commits, cycle);
     if (errors == 0) begin
-      $display("ccp_top_assembler_tb PASS");
+      $display("UNIT PASS: ccp_top_assembler_tb");
     end else begin
-      $fatal(1, "ccp_top_assembler_tb FAIL, %0d errors", errors);
+      $fatal(1, "UNIT FAIL: ccp_top_assembler_tb, %0d errors", errors);
     end
     $finish;
   end

@@ -30,6 +30,7 @@ module ccp_top_merge_tb;
   ccp_merge u_merge (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .res_valid  (res_valid),
     .res_data   (res_data),
     .res_stop   (res_stop),
@@ -217,16 +218,16 @@ module ccp_top_merge_tb;
     $display("%0d beats, %0d primitives, burst of %0d beats, res_stop high for %0d view cycles", received,
              PRIMS, burst_beats, stop_cycles);
     if (errors == 0) begin
-      $display("ccp_top_merge_tb PASS");
+      $display("UNIT PASS: ccp_top_merge_tb");
     end else begin
-      $fatal(1, "ccp_top_merge_tb FAIL, %0d errors", errors);
+      $fatal(1, "UNIT FAIL: ccp_top_merge_tb, %0d errors", errors);
     end
     $finish;
   end
 
   initial begin
     #2ms;
-    $fatal(1, "ccp_top_merge_tb FAIL, watchdog");
+    $fatal(1, "UNIT FAIL: ccp_top_merge_tb, watchdog");
   end
 
 endmodule

@@ -233,6 +233,11 @@ module ccp_view_rate_tb;
              kept, last_cycle - first_cycle);
     $display("FIGURE view_cycles_per_triangle_lanes%0d %0.3f", LANES, real'(last_cycle - first_cycle) / real'(triangles));
     $display("ccp_view_rate_tb: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors);
+    if (errors == 0) begin
+      $display("UNIT PASS: ccp_view_rate_tb, lanes %0d, %0d cycles", LANES, last_cycle - first_cycle);
+    end else begin
+      $display("UNIT FAIL: ccp_view_rate_tb, lanes %0d", LANES);
+    end
     $finish;
   end
 

@@ -699,6 +699,11 @@ module ccp_view_tb;
     $display("ccp_view_tb: lanes %0d, %0d triangles (%0d kept, %0d back, %0d degenerate, %0d clipped), %0d beats sent, %0d cycles, res_stop high in %0d",
              LANES, prim_count, kept, backs, degenerates, clips, sent_beats, limit, stop_cycles);
     $display("ccp_view_tb: %0d passed, %0d failed", matched, errors);
+    if (errors == 0 && matched > 0) begin
+      $display("UNIT PASS: ccp_view_tb, lanes %0d", LANES);
+    end else begin
+      $display("UNIT FAIL: ccp_view_tb, lanes %0d", LANES);
+    end
     $finish;
   end
 
