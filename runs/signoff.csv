@@ -1,4 +1,5 @@
 name,figure,value
+ccp_top,bench_all_views_cycles,6842
 ccp_top,bench_all_views_cycles_per_triangle,16
 ccp_top,bench_busy_end_ns,21988.4
 ccp_top,bench_busy_start_ns,2034.8
@@ -22,6 +23,7 @@ ccp_top,setup_slack_ns,0.153581
 ccp_top,synth_cells,15514
 ccp_top,timed_endpoints,35658
 ccp_top,wire_length_um,270699
+ccp_view,bench_all_views_cycles,6842
 ccp_view,bench_all_views_cycles_per_triangle,16
 ccp_view,bench_busy_end_ns,21988.4
 ccp_view,bench_busy_start_ns,2034.8
