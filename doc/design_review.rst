@@ -194,3 +194,94 @@ Findings
        reset paths in the sign-off timing check
      - bench passes. The top's slack and crossings checks pass, once the
        test bypass of the reset was built from gates
+
+Review of the signed-off design
+-------------------------------
+
+Once both levels had passed their whole sign-off runs (commits 20e61fb and
+5d18bd1), the landed files, pictures and run records were read again as a
+block owner reads them, with no flow run. Each finding below was a reason
+for a change after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - G1
+     - In every cycle, at idle and at full load, every register bank that
+       holds its value by an enable still toggles its clock pins and leaf
+       buffers. The view has no clock gate, and the top's clock trees are
+       32% of the idle power.
+     - serious
+     - Synthesis gates every enable that it can time, and the merge's
+       result words and the configuration command and read words are gated
+       in the RTL. Every register gate's test enable is ``scan_en``, joined
+       by the scan step. The trees are built through the gates.
+     - sign-off of both levels, ``make checks`` (gated share, gate enable
+       timing, taps, skew, insertion delay, scan shift, four-state reset,
+       idle power), ``runs/clock_gating.rst``
+     - 89.4% of the design's flops behind a gate of their own. Idle power
+       10.91% of full load (was 13.34%). Both levels pass
+   * - G2
+     - Four mutants survive at the top and three in the view's control
+       logic, and the view's survivors are not listed.
+     - serious
+     - Better tests for each survivor, or a stated reason that it is
+       equivalent. The design and the draw stay as they are.
+     - sign-off ``mutants`` at both levels, with the bench's new cycle
+       compare, the isolated case and the probe run (:doc:`verification`,
+       "Mutants")
+     - top 28 of 30 and 20 of 20, view 30 of 30 and 19 of 20. The CULL
+       address and the view's ``view_idle`` survivors are equivalent, with
+       the reasons stated
+   * - G3
+     - In the view's sign-off, the FMA lanes' product registers rest on
+       random cycles, not a proof.
+     - moderate
+     - The lane alone is proved equal to its RTL (``make prove-fma``), and
+       the routed view is proved equal to its RTL at its outputs and SRAM
+       pins with registers free (``make check-equivalence-final``).
+     - ``make prove-fma``, ``make check-equivalence-final``, sign-off
+       ``rtl`` and ``equiv``
+     - both proofs pass. The 152 register-paired points of the product
+       registers stay on random cycles in ``rtl`` and are listed
+   * - G4
+     - ``signoff/pending`` lists the SRAM power of the limits as a miss,
+       although the sign-off analyses with it bound the specified case
+       from above.
+     - minor
+     - The row is taken out, and the specification's power section states
+       the analysis (Liberty power plus 4.0 or 2.5 mW a macro).
+     - sign-off ``power`` and ``ir`` at both levels
+     - ``signoff/pending`` is empty. Drop 0.21% (view) and 1.79% (top)
+   * - G5
+     - The limits now hold outline goals (12,470 um2 for the view, 67,020
+       um2 for the top), which the copies in ``signoff/`` lack, so the
+       lock check fails.
+     - moderate
+     - Both limits files are copied unchanged. The outlines are derived
+       again from the gated cell areas at 54% and 3:2.
+     - sign-off ``lock`` and ``goals``
+     - view 11,474 um2, top 62,979 um2
+   * - G6
+     - The AHB slave's unit bench has no make target, and no unit bench
+       runs in CI.
+     - minor
+     - Every unit bench has a target with a pass or fail last line, and
+       CI runs them.
+     - ``make units`` in ``make ci``
+     - nine targets pass in both simulators in about 75 s (:doc:`verification`,
+       "Unit testbenches")
+   * - G7
+     - The changes above must be judged by a new sign-off of both levels.
+     - serious
+     - Each break fixed at its cause (``runs/clock_gating.rst``), then one
+       ``make signoff`` from a clean checkout.
+     - ``make signoff``, ``runs/release.rst``
+     - see ``runs/release.rst``
