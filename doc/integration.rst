@@ -1,94 +1,284 @@
-Integration notes
-=================
+Integration
+===========
 
-Chiclayo-CCP is delivered as one hard block, ``ccp_top``, with the four
-copies of ``ccp_view`` inside it. The GPU places two such blocks, one per
-geometry front end. Ports and registers are specified in :doc:`interface`.
+``ccp_top`` is one hard block that holds the shared top logic along a
+central spine and four placed instances of the partition ``ccp_view``. The
+GPU places two blocks, one per geometry front end. Positions and indices
+enter on the west edge, triangles leave on the east edge toward triangle
+setup, and the clock, the AHB-Lite bus and the test ports enter at the
+middle of the south edge. Ports and registers are specified in
+:doc:`interface`. The figures below come from the layouts of commit db49d45
+(``build/ccp_top/6_final.def`` and the project's checks named with each).
 
-Views
------
+Outline and pins
+----------------
 
-``make`` builds the hand-off views of each level under ``build/``:
+All sizes and pin positions are derived in ``flow/dimensions.tcl``, and the
+final DEF holds exactly those numbers. The width is 2 x 2.16 um of margin,
+two views of 131.16 um and a 10.008 um channel, rounded up to whole sites
+of the core. The height is 2 x 2.16 um of margin, two views of 87.48 um and
+the 48.33 um spine.
 
-==============  ======================================  ==========================
-view            ``ccp_view``                            ``ccp_top``
-==============  ======================================  ==========================
-GDS             ``build/ccp_view/6_final.gds``          assembled with the views'
-                                                        GDS
-LEF abstract    ``build/ccp_view/ccp_view.lef``         written from the routed top
-Liberty         ``build/ccp_view/ccp_view_SS.lib``,     one per corner, as for the
-                ``_TT.lib``, ``_FF.lib``                view
-netlist         ``build/ccp_view/6_final.v``            final netlist
-parasitics      ``build/ccp_view/6_final.spef``         one per corner
-constraints     ``constraints/ccp_view_func.sdc``,      ``constraints/ccp_top_*``
-                ``constraints/ccp_view_shift.sdc``
-==============  ======================================  ==========================
+====================  ==================================================
+quantity              value
+====================  ==================================================
+outline               276.696 x 227.610 um, origin at the lower-left
+spine                 y from 89.64 to 137.97 um (179 rows)
+north, south channel  x from 133.32 to 143.328 um
+centre                138.324, 113.805 um
+====================  ==================================================
 
-Each Liberty view of the partition is written in a session with that corner
-alone, from constraints without a driving cell on the clock port, so that
-its clock-to-output and hold figures are those of the corner. The top's
-views follow the same rule. The top's routed views are not built yet.
+The 436 signal pins lie on three edges, each 0.288 um long from the edge
+inward. Buses run from the most significant bit, and positions are those of
+the pin centres.
 
-Both SRAM types have only a typical timing view, so every figure on a path
-through an SRAM is an estimate and carries a 10% derate.
+======  =====  ========  ====================================================
+edge    layer  pitch     pins, from the south or west end
+======  =====  ========  ====================================================
+west    M4     0.096 um  ``rst_n``, ``pos_valid``, ``pos_ready``,
+                         ``pos_data[127:0]``, ``pos_last``, ``idx_valid``,
+                         ``idx_ready``, ``idx_data[31:0]``, ``idx_last``
+                         (167 pins, y 105.852 to 121.788 um)
+east    M4     0.096 um  ``out_valid``, ``out_ready``, ``out_data[127:0]``,
+                         ``out_last`` (131 pins, y 107.580 to 120.060 um)
+south   M5     0.096 um  ``hresetn``, ``hsel``, ``haddr``, ``htrans``,
+                         ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+                         ``hwdata``, ``hready``, ``hclk``, ``hreadyout``,
+                         ``hrdata``, ``hresp`` (95 pins, x 133.836 to
+                         142.860 um)
+south   M7     0.128 um  ``test_mode``, ``scan_en``, ``scan_in[19:0]``,
+                         ``clk`` at x 138.320 um, ``scan_out[19:0]``
+                         (43 pins, x 135.376 to 141.008 um)
+======  =====  ========  ====================================================
 
-Placement of the block
-----------------------
+Every pin sits on every second track of its layer (M4 and M5 tracks at
+0.048 um from an offset of 0.012 um, M7 at 0.064 um from 0.016 um), and
+``clk`` has one free step on each side. The west and east groups are
+centred on the spine, and the south pins lie in the mouth of the south
+channel. The north edge has no pin. Signals use M1 to M7, and M8 and M9
+carry the supply straps.
 
-The block is a rectangle with its pins on three edges:
+Clocks and resets
+-----------------
 
-======  ==========================================================
-edge    ports
-======  ==========================================================
-west    position and index links, ``rst_n``
-east    output link
-south   ``clk`` at the middle, AHB-Lite, ``hclk``, ``hresetn``,
-        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-======  ==========================================================
+``clk`` (1.111 ns, 900 MHz) clocks the top logic and, through the H-tree
+gate, the four views. ``hclk`` (2.5 ns, 400 MHz) clocks the AHB-Lite slave
+and is asynchronous to ``clk``. In scan mode both pins carry the 10 ns
+(100 MHz) scan clock. Each pin drives the block's own tree, with these
+arrivals at the register clock pins
+(``build/checks/timing/clock_arrivals_SS.log`` and ``_FF.log``):
 
-Signals use M1 to M7. M8 and M9 carry the supply straps and are free of
-signals, so the chip's grid joins the block on M9.
+=======================  ==================  ==================
+register clock pins      SS                  FF
+=======================  ==================  ==================
+``clk``, top             381.0 to 438.4 ps   206.2 to 241.9 ps
+``clk``, four views      397.5 to 456.6 ps   220.3 to 252.3 ps
+``hclk``                 169.4 to 174.8 ps   91.3 to 94.3 ps
+=======================  ==================  ==================
 
-Clocks and budgets
-------------------
+Register banks that hold their value by an enable are clock-gated at both
+levels (:doc:`specification`, section "Clock tree"). The top has 885 such
+gates and each view 1,091, which together clock 89.4% of all flops
+(``build/checks/timing/cell_mix.log``). Every register clock gate takes
+``scan_en`` as its test enable. The H-tree gate, which stops the views'
+clock after 4 idle cycles, takes ``test_mode``, so the views' clocks run
+throughout a test.
 
-``clk`` (1.111 ns) and ``hclk`` (2.5 ns) are asynchronous. The port budgets
-count from the mean clock arrival at the block's port registers:
+Each reset may be asserted alone at any time (:doc:`interface`, section
+"Resets", and :doc:`top`, section "Clocks and resets").
 
-===============  ===============  ========================================
-ports            clock            budget outside the block
-===============  ===============  ========================================
-pos_*, idx_*     clk              450 ps in and out
-out_*            clk              550 ps in and out
-h*               hclk             1.1 ns in and out
-scan_*           scan clock       30% of the period
-===============  ===============  ========================================
+===========  ================================================================
+reset        effect alone
+===========  ================================================================
+``rst_n``    Core reset, active low, asserted asynchronously. The core enters
+             reset two ``clk`` edges after the fall and leaves it four to five
+             edges after the rise. It empties the batch buffer, the views and
+             the FIFOs, drops every primitive in flight, and clears the
+             configuration, STATUS, the primitive ID and any pending commit,
+             which software must then load again. AHB transfers meanwhile end
+             with ERROR, and none in progress hangs. ``pos_ready``,
+             ``idx_ready`` and ``out_valid`` are 0 until the second cycle
+             after the release.
+``hresetn``  AHB reset, active low, synchronous to ``hclk``. It clears the
+             slave and its side of the handshake, and the core keeps its
+             configuration and traffic. A write already handed over lands
+             whole or not at all. The next transfer is accepted at once and
+             its data phase waits out a drain of 8 ``hclk`` cycles.
+===========  ================================================================
 
-In scan shift mode both clock ports carry the 100 MHz scan clock under the
-same names, ``test_mode`` is 1 and ``scan_en`` is driven by the tester.
+Port budgets
+------------
 
-Resets
-------
+The budgets of ``constraints/ccp_top_func.sdc`` give the time that the
+chip may take outside the block, counted from the mean clock arrival at the
+block's own registers, not from the clock pin. The SDC takes that reference
+from a helper of the sign-off command (``at_mean_arrival``), which names the
+register nearest the mean. The helper is not part of the hand-off, although
+the handed-off SDC sources it, so the chip must write its own budgets for
+these ports, taking the arrivals above as the reference.
 
-``rst_n`` may be asserted at any time without regard to ``clk``. The block
-synchronizes its release, and the core leaves reset four to five ``clk``
-edges after ``rst_n`` rises. ``hresetn`` must be released on an ``hclk``
-edge, as an AHB fabric does. Each reset may be used alone. What each one
-clears is specified in :doc:`interface`, section "Resets".
+=====================================  =====  ======  =====
+ports                                  clock  max     min
+=====================================  =====  ======  =====
+``pos_*``, ``idx_*``, in and out       clk    450 ps  0 ps
+``out_*``, in and out                  clk    550 ps  0 ps
+AHB inputs, ``hresetn`` and outputs    hclk   1.1 ns  0 ps
+``scan_in[18:0]``, ``scan_out[18:0]``  clk    334 ps  0 ps
+``scan_en``, ``test_mode``             clk    334 ps  0 ps
+``scan_in[19]``, ``scan_out[19]``      hclk   750 ps  0 ps
+``scan_en``                            hclk   750 ps  0 ps
+=====================================  =====  ======  =====
+
+The scan figures are 30% of each clock's period, and ``scan_en`` has a
+budget on each clock. In shift mode (``constraints/ccp_top_shift.sdc``)
+both clocks are 10 ns, and the tester drives and samples every port at 30%
+of that, 3 ns. Inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and outputs carry 5 fF. Setup uncertainty is 35 ps,
+hold uncertainty 10 ps, and 5% on-chip variation is applied early and late,
+with 10% on the SRAMs. ``rst_n`` has an input delay of 0 ps on ``clk`` and
+is bounded to one core period at the reset synchronizer, without a hold
+check. The ``clk`` and ``hclk`` crossings inside the block are bounded to
+one core period, also without a hold check.
+
+Flat timing of both levels on extracted parasitics passed all checks
+(``build/checks/timing/flat_timing_SS.log`` and ``_FF.log``):
+
+================================  ===========  ==========
+worst slack                       SS           FF
+================================  ===========  ==========
+setup, functional                 +36.6 ps     +317.8 ps
+hold, functional and shift        +9.7 ps      +2.8 ps
+setup, shift                      +5,741.1 ps  +6,326.6 ps
+================================  ===========  ==========
+
+The worst setup path lies inside a view's FMA lane. The worst hold path
+runs from ``hwdata[17]`` into the AHB slave with the input at its 0 ps
+minimum, so the chip must hold its AHB inputs at least until the block's
+mean ``hclk`` arrival. Paths through the SRAMs rest on their typical-only
+timing views and are estimates.
 
 Power
 -----
 
-The block has one supply pair. The drop inside the block is limited to 2%
-of the supply in the top and 1% in each view, so the chip's grid must keep
-its own share of the 3% per rail. The SRAMs are taken at 4 mW for each
-256x64 macro and 2.5 mW for each 128x64 macro.
+The block has one supply pair, whose pins are its vertical M9 straps, 2.0 um
+wide, 10.8 um apart on each rail and nearly as long as the outline is high:
+25 VDD straps at x = 9.56 + 10.8 k um, 26 VSS straps at x = 4.16 + 10.8 k um.
+
+The sign-off analysis feeds the straps through bumps with 16 um pads,
+32.4 um apart on each rail, each VSS bump half a pitch from the VDD bumps
+in both directions (:doc:`specification`, section "Power").
+``flow/bumps.py`` writes them from the final DEF, starting at (9.56, 16.0) um
+for VDD and (25.76, 32.2) um for VSS, with no pad across the outline. On the
+DEF of commit db49d45 this gives 56 VDD and 48 VSS bumps, on 8 straps of
+each rail. The chip's bumps must follow this pattern, or the block's drop
+must be analysed again with the chip's own.
+
+The static IR drop limit is 3% per rail, counted from the bumps, and is
+shared between the levels, whose drops add: 1% in a view and 2% in the top.
+The drop of the layouts of commit db49d45 has not been analysed yet. The
+requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
+The sign-off command adds these to each macro's own Liberty power, so its
+power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
+typical-only SRAM models).
+
+Standard-cell power at TT over the workload run
+(``build/checks/power/idle_power.log``) is 53.4 mW at full load and 6.7 mW
+at idle with the H-tree gate closed, 12.5% of full load. Both figures are
+estimates, because they rest on the SRAMs' typical-only models.
 
 Test
 ----
 
-The block has 20 scan chains. Chains 0 to 15 are the four views' chains,
-chains 16 to 18 hold the top's ``clk`` registers and chain 19 its ``hclk``
-registers, so no chain crosses a clock domain. The chains of ASAP7's scan
-flip-flops invert at every stage, and the layout's repair can add inverters,
-so the polarity of each chain is read from the final netlist.
+In functional operation ``test_mode`` and ``scan_en`` are 0. In scan mode
+``test_mode`` is 1, which bypasses the reset synchronizer and holds the
+H-tree gate open, ``scan_en`` is driven by the tester and opens every
+register clock gate during shift, and both clock pins carry the 10 ns scan
+clock. The block has 20 chains, each on one clock, as the layout stitched
+them (``build/checks/scan/check_scan.log``, all 20 shifted without a
+mismatch):
+
+=========  ===========================  ======  ======  ===============
+chains     flops                        clock   length  polarity
+=========  ===========================  ======  ======  ===============
+0 to 15    chain c of ``u_view<v>``     clk     1,698   non-inverting
+           on port 4v + c
+16         top                          clk     1,954   non-inverting
+17, 18     top                          clk     1,955   inverting
+19         top, ``hclk`` registers      hclk    101     inverting
+=========  ===========================  ======  ======  ===============
+
+The views' chains pass through the top's ports unchanged. Polarity is read
+from the final netlist, because repairs may add inverters on a chain, so
+it must be taken again from any new layout.
+
+Placing two blocks
+------------------
+
+Each block is a separate pipe, and no signal runs between the two. The
+west edge faces the geometry front end's position and index links, the east
+edge triangle setup, and the south edge the AHB fabric, the clock source and
+the tester. The LEF abstract blocks M1 to M8 over the whole outline, so the
+chip reaches the west, east and south pins from outside the outline, and
+only the north edge, which has no pin, can abut another block. M9 holds
+only the supply pins and is otherwise open in the abstract.
+
+The block was built, timed and signed off in R0. On a chip whose tracks
+have the offsets above, every pin lies on a track when the lower-left
+corner is at a multiple of 0.192 um in x and of 0.048 um in y. In MX the y
+must instead be 0.030 um past a multiple of 0.048 um, and in MY or R180 no
+position puts the M5 and M7 pins on tracks together. On a uniform bump
+array of the pitch above, a second block meets the bump pattern of the
+sign-off only when it is moved from the first by whole bump pitches
+(32.4 um) in x and y, in the same orientation.
+
+Hand-off
+--------
+
+``make handoff`` collects the views below in ``build/handoff/``. It stops
+unless the flat timing, clock and idle power checks have passed on the
+current layouts, and unless each level's sign-off verdict is PASS and was
+given on the files as they stand.
+
+==================================  ==========================================
+file in ``ccp_top/``                use
+==================================  ==========================================
+``ccp_top.gds``                     layout, with the views' layout merged in
+``ccp_top.lef``                     abstract, M1 to M8 blocked over the
+                                    outline, supply pins on M9
+``ccp_top_SS.lib``, TT, FF          timing models, one corner per session,
+                                    from the functional SDC without its
+                                    driving cell
+``ccp_top.v``                       routed netlist, the views as instances
+``ccp_top_SS.spef``, TT, FF         the one extraction, copied for each
+                                    corner, because the kit has one set of
+                                    rules
+``ccp_top_func.sdc``, ``_shift``    constraints of each mode
+==================================  ==========================================
+
+``ccp_view/`` holds the partition's GDS, LEF, netlist, models and
+parasitics, to time the block flat. ``reports/`` holds the flat timing,
+clock and idle power reports and both sign-off verdicts, ``sessions/`` the
+logs of the model sessions, and ``manifest.tsv`` the size and SHA-256 of
+every file, with the commit in ``source.txt``.
+
+The timing models have three known limits. Their clock-to-output arcs
+exclude the 5% on-chip variation, so the SDC's derates must be applied when
+the model is timed. The model writer drops every exception with ``-to`` or
+``-through``, so the models carry neither the ``clk`` and ``hclk`` crossing
+bounds nor the ``rst_n`` bound, and the chip must bound ``rst_n`` itself.
+The FF model carries a tight hold requirement on ``scan_in[19]``. Every arc
+through an SRAM is an estimate.
+
+``make check-handoff`` reads the folder back in fresh sessions and never
+rebuilds it. It checks the manifest, that each level's LEF and GDS agree on
+outline, pin shapes and labels, the top's blockages and supply layers, that
+the top's GDS holds the view's layout once for each view instance, and that
+every model loads at its corner's voltage and temperature with the pins of
+the netlist and of the abstract. It then compares the SS model with flat SS
+timing of the handed-off netlists and parasitics, within 5 ps, for the setup
+time of the west inputs, ``out_ready`` and the AHB inputs and the
+clock-to-output time of the east outputs. It does not compare the TT and FF
+models, hold requirements, the other outputs or the scan ports, does not
+time the shift mode, and runs no DRC or LVS, which remain the sign-off
+command's. No hand-off of the layouts of commit db49d45 has been made or
+read back yet.
