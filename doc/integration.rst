@@ -7,8 +7,9 @@ GPU places two blocks, one per geometry front end. Positions and indices
 enter on the west edge, triangles leave on the east edge toward triangle
 setup, and the clock, the AHB-Lite bus and the test ports enter at the
 middle of the south edge. Ports and registers are specified in
-:doc:`interface`. The figures below come from the layouts of commit db49d45
-(``build/ccp_top/6_final.def`` and the project's checks named with each).
+:doc:`interface`. The figures below come from the release run on commit
+7e711cf (``runs/release.rst``), from its final DEF and the project's checks
+named with each.
 
 Outline and pins
 ----------------
@@ -71,9 +72,9 @@ arrivals at the register clock pins
 =======================  ==================  ==================
 register clock pins      SS                  FF
 =======================  ==================  ==================
-``clk``, top             381.0 to 438.4 ps   206.2 to 241.9 ps
-``clk``, four views      397.5 to 456.6 ps   220.3 to 252.3 ps
-``hclk``                 169.4 to 174.8 ps   91.3 to 94.3 ps
+``clk``, top             366.6 to 456.2 ps   195.6 to 248.6 ps
+``clk``, four views      403.6 to 462.7 ps   222.9 to 254.9 ps
+``hclk``                 173.4 to 181.7 ps   92.4 to 98.4 ps
 =======================  ==================  ==================
 
 Register banks that hold their value by an enable are clock-gated at both
@@ -146,15 +147,16 @@ Flat timing of both levels on extracted parasitics passed all checks
 ================================  ===========  ==========
 worst slack                       SS           FF
 ================================  ===========  ==========
-setup, functional                 +36.6 ps     +317.8 ps
-hold, functional and shift        +9.7 ps      +2.8 ps
-setup, shift                      +5,741.1 ps  +6,326.6 ps
+setup, functional                 +36.6 ps     +323.0 ps
+hold, functional and shift        +33.2 ps     +8.7 ps
+setup, shift                      +5,672.7 ps  +6,310.6 ps
 ================================  ===========  ==========
 
-The worst setup path lies inside a view's FMA lane. The worst hold path
-runs from ``hwdata[17]`` into the AHB slave with the input at its 0 ps
-minimum, so the chip must hold its AHB inputs at least until the block's
-mean ``hclk`` arrival. Paths through the SRAMs rest on their typical-only
+The worst setup path lies inside a view's FMA lane. The worst hold path at
+FF runs from an output register of the merge to ``out_data[89]`` against
+the 0 ps minimum of the output budget. The AHB inputs have their 0 ps
+minimum too, so the chip must hold them at least until the block's mean
+``hclk`` arrival. Paths through the SRAMs rest on their typical-only
 timing views and are estimates.
 
 Power
@@ -169,21 +171,22 @@ The sign-off analysis feeds the straps through bumps with 16 um pads,
 in both directions (:doc:`specification`, section "Power").
 ``flow/bumps.py`` writes them from the final DEF, starting at (9.56, 16.0) um
 for VDD and (25.76, 32.2) um for VSS, with no pad across the outline. On the
-DEF of commit db49d45 this gives 56 VDD and 48 VSS bumps, on 8 straps of
+DEF of commit 7e711cf this gives 56 VDD and 48 VSS bumps, on 8 straps of
 each rail. The chip's bumps must follow this pattern, or the block's drop
 must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-The drop of the layouts of commit db49d45 has not been analysed yet. The
-requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
+The top's sign-off drop is 1.79% on VDD and 1.32% on VSS, with each view at
+its own full-load power at its M5 pins, and the view's own is 0.21% and
+0.17% (estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
 power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
 typical-only SRAM models).
 
 Standard-cell power at TT over the workload run
-(``build/checks/power/idle_power.log``) is 53.4 mW at full load and 6.7 mW
-at idle with the H-tree gate closed, 12.5% of full load. Both figures are
+(``build/checks/power/idle_power.log``) is 52.3 mW at full load and 5.7 mW
+at idle with the H-tree gate closed, 10.9% of full load. Both figures are
 estimates, because they rest on the SRAMs' typical-only models.
 
 Test
@@ -280,5 +283,7 @@ time of the west inputs, ``out_ready`` and the AHB inputs and the
 clock-to-output time of the east outputs. It does not compare the TT and FF
 models, hold requirements, the other outputs or the scan ports, does not
 time the shift mode, and runs no DRC or LVS, which remain the sign-off
-command's. No hand-off of the layouts of commit db49d45 has been made or
-read back yet.
+command's. On the release commit 7e711cf the hand-off held 54 files
+(369 MB), and the read-back passed all 52 of its checks: the worst
+difference between the SS model and flat timing was 0.9 ps, at the
+clock-to-output time of ``out_valid`` (``runs/release.rst``).

@@ -6,69 +6,83 @@ inset), computes outcodes against the clip planes and a guard band, culls by
 facing, and sends each surviving triangle to triangle setup in primitive
 order. It is built in the ASAP7 kit for 900 MHz at the SS corner, as four
 placed instances of one hardened partition, `ccp_view`, around the shared
-top logic, `ccp_top`, with 18 SRAMs.
+top logic, `ccp_top`, with 18 SRAMs. Register banks that hold their value by
+an enable are clock-gated at both levels.
 
 ![ccp_top after routing, the views shown by their abstracts](doc/images/ccp_top_route.png)
 
-Chiclayo-CCP is **signed off**. One `make signoff` run from a clean
-checkout of commit fd2a086, with an empty home folder and 8 threads, rebuilt
-both levels to GDS, gave SIGNOFF PASS for `ccp_view` (27 checks) and for
-`ccp_top` (29 checks), each with figures equal to those recorded in
-`runs/signoff.csv`, and passed all seven of the project's own checks, in 35
-minutes (`runs/top_signoff.rst`, "Release run"). The RTL is frozen at
-commit 6615250.
+**Release 1.0** is commit 7e711cf. One `make signoff` from a clean
+checkout of it, with `build/` empty, an empty home folder and 8 threads,
+rebuilt both levels to GDS and gave SIGNOFF PASS for `ccp_view` (28 checks)
+and `ccp_top` (29 checks), with figures equal to those in
+`runs/signoff.csv`, and all eight of the project's own checks passed.
+`signoff run --release` passed at both levels, and `make handoff` built the
+hand-off views, which `make check-handoff` read back (`runs/release.rst`).
+What is signed off is the assembled design, both levels, in modes `func`
+and `shift`. What stays open is listed below.
 
 ## Targets and results
 
-Each figure names the run that made it and the commit of the sources it ran
-on. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`; the
-sign-off command's figures are in `runs/signoff.csv`. Figures on paths
-through the SRAMs, and power and drop figures, rest on the SRAMs'
+Each figure names the run that made it. The runs are those of the release
+(`runs/release.rst`) on commit 7e711cf unless another commit is
+named. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
+and the sign-off command's figures are in `runs/signoff.csv`. Figures on
+paths through the SRAMs, and power and drop figures, rest on the SRAMs'
 typical-only views and are estimates.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| core clock at SS, view | 1.111 ns | setup +65.7 ps at SS, hold +7.9 ps at FF, extracted | view sign-off (`runs/view_signoff.rst`) | 20e61fb |
-| core clock at SS, top | 1.111 ns | setup +144.9 ps at SS, hold +11.7 ps at FF, extracted, views by their timing views | top sign-off (`runs/top_signoff.rst`) | 5d18bd1 |
-| flat timing across both levels | closed at SS and FF, both modes | setup +59.0 ps (SS, `func`, inside a view), hold +11.3 ps (FF) | `make check-flat-timing` | 5d18bd1 |
-| hold on top-to-view paths, 5% OCV | closed | into the views +36.9 ps, out of the views +37.9 ps at FF | `make check-flat-timing` | 5d18bd1 |
-| tap arrivals at SS | within 20 ps | spread 0.4 ps | `make check-clocks` | 5d18bd1 |
-| insertion delay, flat | at most 600 ps | 415.3 ps (late 444.0 ps) at SS | `make check-clocks` | 5d18bd1 |
-| core skew, flat over both levels | at most 100 ps | 36.7 ps at SS | `make check-clocks` | 5d18bd1 |
-| hold buffers | under 10% of cell area | 2.17% of the standard-cell area of both levels | `make check-cells` | 5d18bd1 |
-| SLVT share | at most 35% of cells | 2.10% of the cells of both levels | `make check-cells` | 5d18bd1 |
-| idle power | at most 15% of full load | 13.34% (9.54 of 71.55 mW at TT, standard cells, estimate) | `make check-idle-power` | 5d18bd1 |
-| static IR drop, view | 1% | 0.30% (2.10 mV, estimate) | view sign-off | 20e61fb |
-| static IR drop, top | 2% | 1.28% (8.95 mV), views at their own run's power (estimate) | top sign-off | 5d18bd1 |
-| scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` | 5d18bd1 |
-| four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` | 5d18bd1 |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (drc on windows drawn by the command: 36 of 140 in the view, 140 of 696 in the top) | sign-off `drc`, `lvs` | 20e61fb, 5d18bd1 |
-| triangle rate, workload | at most 9 cycles | 8.74 cycles per triangle | bench `+test=workload` | f9ecf00 |
-| rate, every triangle kept by all views | 16 cycles | 16.00 | bench `+test=all_views` | f9ecf00 |
-| cells, top logic | about 14,000 (limit 28,000) | 22,252 after synthesis | `make synth-top` | 6615250 |
-| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 33,038 after synthesis (41,304 at 3 lanes, e16a9e0) | `make synth-view` | 6615250 |
-| cells, whole design | about 118,000 | 154,404 after synthesis | `checks/cell_counts.tcl` | 6615250 |
-| view outline, starting utilization | 3:2 at 54% | 136.584 x 90.99 um, 54.0% | `view_operand_place` | cc54961 |
-| die, channels between views | at most 12 um | die 287.496 x 232.47 um, channels 10.008 um | `top_operand_place` | cc54961 |
-| view clock tree | skew at most 100 ps | skew 22.8 ps, latency 193.9 ps at SS (view alone) | view sign-off | 20e61fb |
-| coverage of lines and branches | 90% | top 99.87% and 99.83%, view 100% and 100% | sign-off `coverage` | 20e61fb, 5d18bd1 |
-| mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 19 of 20, view 30 of 30 and 17 of 20 | sign-off `mutants` | 20e61fb, 5d18bd1 |
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, view | 1.111 ns | setup +48.5 ps at SS, hold +10.2 ps at FF, extracted | view sign-off |
+| core clock at SS, top | 1.111 ns | setup +153.6 ps at SS, hold +9.7 ps at FF, extracted, views by their timing views | top sign-off |
+| flat timing across both levels | closed at SS and FF, both modes | setup +36.6 ps (SS, `func`, inside a view), hold +8.7 ps (FF) | `make check-flat-timing` |
+| hold on top-to-view paths, 5% OCV | closed | into the views +44.6 ps, out of the views +19.6 ps at FF | `make check-flat-timing` |
+| clock-gate enables | closed at SS and FF, both modes | setup +203.0 ps at SS, hold +32.1 ps at FF, 5,250 gates | `make check-flat-timing` |
+| tap arrivals at SS | within 20 ps | spread 0.3 ps | `make check-clocks` |
+| insertion delay, flat | at most 600 ps | 462.7 ps (late 493.4 ps) at SS | `make check-clocks` |
+| core skew, flat over both levels | at most 100 ps | 96.1 ps at SS | `make check-clocks` |
+| hold buffers | under 10% of cell area | 3.37% of the standard-cell area of both levels | `make check-cells` |
+| SLVT share | at most 35% of cells | 4.00% of the cells of both levels | `make check-cells` |
+| full scan and clock gating | every flop on a chain, banks gated | 33,135 flops on 20 chains, 89.4% of them behind a clock gate of their own, every gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
+| idle power | at most 15% of full load | 10.91% (5.71 of 52.33 mW at TT, standard cells, estimate) | `make check-idle-power` |
+| static IR drop, view | 1% | 0.21% (1.47 mV, estimate) | view sign-off |
+| static IR drop, top | 2% | 1.79% (12.5 mV), views at their own run's power (estimate) | top sign-off |
+| scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` |
+| four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` |
+| equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 152 of 20,657 register-paired points on random cycles (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (DRC on the windows the command draws: 36 of 126 in the view, 129 of 644 in the top) | sign-off `drc`, `lvs` |
+| triangle rate, workload | at most 9 cycles | 8.74 cycles per triangle, 17,960 cycles as the cycle model gives | bench `+test=workload` |
+| rate, every triangle kept by all views | 16 cycles | 16.00 | bench `+test=all_views` |
+| cells, top logic | about 14,000 (limit 28,000) | 15,528 after synthesis | `make synth-top` |
+| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,294 after synthesis | `make synth-view` |
+| cells, whole design | about 118,000 | 116,704 after synthesis | `checks/cell_counts.tcl` |
+| view outline, starting utilization | 3:2 at 54%, goal 12,470 um2 | 131.16 x 87.48 um (11,474 um2), 54.0% | view sign-off `goals` |
+| die, channels between views | at most 12 um, goal 67,020 um2 | 276.696 x 227.61 um (62,979 um2), channels 10.008 um | top sign-off `goals` |
+| view clock tree | skew at most 100 ps | port skew 16.3 ps, slew 30.8 ps at TT (view alone) | view sign-off `clocks` |
+| coverage of lines and branches | 90% | top 99.87% and 99.83%, view 100% and 100% | sign-off `coverage` |
+| mutants | 85% of 30, and 70% of 20 in control | top 28 of 30 and 20 of 20 (27 of 30 at `--release`, which does not count the probe run), view 30 of 30 and 19 of 20 | sign-off `mutants` |
 
-The cell counts are above the specification's estimates, the top by 59%
-(staging registers and their read-back) and the view by 27% (the
-scheduler's window of 9 triangles that the rate needs). No function was
-added or cut to move them (`doc/specification.rst`, "Size").
+The sign-off command's power and drop analyses take each SRAM at its own
+Liberty power plus the specification's figure (4.0 mW a 256x64 macro, 2.5 mW
+a 128x64 macro), so 6.55 mW and 7.48 mW a macro (estimates). The drops above
+therefore bound the specified case from above (`doc/specification.rst`,
+"Power"), and `signoff/pending` is empty.
+
+The design's cell count is 1% under the specification's estimate, the top
+11% above its share and the view 3% under its 26,000 (`doc/specification.rst`,
+"Size"). No function was added or cut to move them.
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, the four-state reset check on the RTL,
-synthesizes the view and takes it through global placement, proves the
-placed netlist equal to the RTL, runs the early sign-off of both levels in
-both modes, and checks the floorplan and scan rules. On a clean checkout
-with an empty home folder, `.ci/run` passed all ten steps in 13 minutes on
-8 threads at commit fd2a086.
+`mutants` checks at both levels, every unit testbench, the four-state reset
+check on the RTL, synthesizes the view and takes it through global
+placement, proves the placed netlist equal to the RTL, runs the early
+sign-off of both levels in both modes, and checks the floorplan and scan
+rules. On a clean checkout with an empty home folder, `.ci/run` passed all
+ten steps in 11 minutes on 8 threads at commit d93c647, before
+the unit testbenches joined it (`runs/release.rst` gives the run on the
+release commit).
 
 | command | what it does |
 |---|---|
@@ -82,13 +96,15 @@ with an empty home folder, `.ci/run` passed all ten steps in 13 minutes on
 | `make floorplan-check` | floorplan and scan rules of both placed levels |
 | `make bumps-check` | the committed bump list against the one written from the top's final DEF |
 | `make doc-images` | the pictures in `doc/images` |
-| `make unit-fma` | unit test of the FMA lane against the reference model |
+| `make units` | every unit testbench, in the simulator and in Verilator (`make unit-fma` and the others one by one) |
+| `make prove-fma` | the FMA lane synthesized alone, proved equal to its RTL |
+| `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/`, and their read-back |
 
 `build/` holds every result. It can be a link to a folder elsewhere, and it
 is rebuilt from the committed files. A stage is redone when the content of
 its inputs changes. On 8 threads synthesis and layout of both levels take
-about 3 minutes, a whole sign-off run about 16 minutes for the view and 24
-for the top, and `make checks` about 30 minutes.
+about 3 minutes, a whole sign-off run about 10 minutes for the view and 17
+for the top, and `make checks` about 10 minutes.
 
 ## Tools
 
@@ -117,27 +133,61 @@ no file of it is copied here.
 | `runs/` | run table and run records |
 | `tools/` | tool command lines, synthesis script, versions |
 
+## Hand-off
+
+`make handoff` builds the views that chip integration needs into
+`build/handoff/`, with a manifest of sizes and SHA-256 sums and the commit
+they come from: the assembled GDS of `ccp_top`, LEF abstracts of both levels
+(the top's blocks M1 to M8 and has its supply pins on M9), Liberty timing
+models at SS, TT and FF, each written in a session with that corner alone
+from an SDC without the driving cell, the routed netlists, parasitics per
+corner, the SDC of each mode, the reports of the own checks and both
+sign-off verdicts. It stops when a verdict's inputs have changed since the
+run. Nothing it writes is committed. `doc/integration.rst` describes the
+block and these files for the chip team.
+
+`make check-handoff` reads the hand-off back in fresh sessions. Every file
+must have the size and SHA-256 that the manifest gives. For each level the
+LEF abstract and the GDS must have the same outline and the same pin
+rectangles and labels, and the top's GDS must hold the view's layout once
+for each view instance. Each Liberty model must load, be the corner its
+name gives, and have the routed netlist's ports with their directions. The
+top's SS model, timed with the SDC's clocks, loads and 5% OCV, must give the
+setup time of every west, east and AHB input and the clock-to-output time
+of every east output within 5 ps of flat timing of the routed netlists with
+the handed-off parasitics. It compares no hold arcs, no TT or FF arcs, none
+of the view's arcs and no other paths, and runs no DRC or LVS on the GDS.
+`make check-handoff-bad-inputs` shows it failing on a renamed pin in the
+top's LEF, a renamed pin in its SS model and swapped SS and FF models.
+
 ## Open items
 
-- `signoff/pending` holds one row of the project's own, for the owner of
-  the limits: the sign-off command adds the limits' SRAM power
-  (`power.macro_mw`) to each macro's Liberty power, so the power and drop
-  figures take a 256x64 macro at 6.55 mW and a 128x64 macro at 7.48 mW,
-  where the requirements take 4 and 2.5 mW. Both levels pass with the
-  higher figures.
-- The view's hold slack at FF is 7.9 ps alone; flat over both levels the
-  worst hold is +11.3 ps.
-- The equivalence of the view with its RTL rests in part on random cycles:
-  173 of 20,657 compare points, all in the FMA lanes' product registers
-  (run at 20e61fb). The equivalence checks compare the levels with
-  `scan_en` at 0 and leave the scan outputs out.
-- Four mutants survive at the top. One changes a configuration address that
-  no beat carries, two hold the H-tree gate on, which changes only power,
-  and one changes no output in any run (`doc/verification.rst`,
-  "Mutants").
-- Synthesis infers no clock gates, because the inferred gates would not
-  take the test enable. The top's registers therefore run on the free clock
-  at idle. The idle-power check counts them, and the top's clock trees are
-  32% of the idle power.
+- The core skew over both levels is 96.1 ps at SS, within 4 ps of its
+  limit. The tree builder's estimate of the delay behind each clock gate is
+  coarse, and the top's registers arrive over 89.6 ps.
+- The top's drop is 1.79% of its 2%. The M8 straps were not set again for
+  the narrower die and pass 5.0 um (VDD) and 4.45 um (VSS) from the middle
+  of the view rows, where the analysis feeds the views' pins.
+- In the view's `rtl` check, 152 of 20,657 register-paired compare points,
+  all in the FMA lanes' product registers, rest on 20,000 random cycles.
+  The routed view is proved equal to its RTL at its outputs and SRAM pins
+  with registers free, and the lane alone is proved equal to its RTL
+  (`make prove-fma`), but no proof pairs these registers with the RTL's.
+  The equivalence checks compare the levels with `scan_en` at 0 and leave
+  the scan outputs out.
+- Two mutants survive at the top: the CULL address compare, which is
+  equivalent because no commit sends word 20, and `htree_on` stuck at 1,
+  which the extra bench run with probes catches but the sign-off command
+  does not count at `--release`. One survives in the view's control logic
+  (`view_idle`), equivalent (`doc/verification.rst`, "Mutants").
+- The top's free-running clock tree, which ends at the 886 gates and 633
+  ungated flops, is 69% of the idle power. The view's input registers and
+  the scheduler's select registers load in every cycle and have no gate.
+- DRC ran on the windows the command draws, LVS traced metal to the cells'
+  pins with no device extraction, and the SRAMs are checked by their LEF
+  pins only.
+- The sign-off command counts 2 cells fewer in the view's synthesized
+  netlist and 14 fewer in the top's than synthesis's own count, which the
+  table gives. The cause was not traced (`runs/release.rst`).
 - The SRAM models are typical only, so every SRAM path, the power and the
   drop are estimates.
