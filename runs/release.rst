@@ -96,6 +96,14 @@ Hand-off read-back
 The bad copies (``out_valid`` renamed in the top's LEF, renamed in its SS
 model, SS and FF models swapped) failed with 3, 4 and 7 checks.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 6380713, which adds only records
+and documents to the release commit, with an empty home folder, passed all
+eleven steps of ``make ci`` (the unit testbenches among them) in 582 s on 8
+threads.
+
 What was not run
 ----------------
 

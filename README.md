@@ -79,10 +79,8 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 check on the RTL, synthesizes the view and takes it through global
 placement, proves the placed netlist equal to the RTL, runs the early
 sign-off of both levels in both modes, and checks the floorplan and scan
-rules. On a clean checkout with an empty home folder, `.ci/run` passed all
-ten steps in 11 minutes on 8 threads at commit d93c647, before
-the unit testbenches joined it (`runs/release.rst` gives the run on the
-release commit).
+rules. On a clean checkout of commit 6380713 with an empty home folder,
+`.ci/run` passed all eleven steps in 10 minutes on 8 threads.
 
 | command | what it does |
 |---|---|
