@@ -4,6 +4,9 @@
 # Verilator's closing report aside, starts with its pass word.
 
 UNIT_BUILD ?= build/unit
+# UNIT_ROOT runs the benches on a patched copy of the sources, such as the
+# ECO's under build/eco/src/.
+UNIT_ROOT ?=
 UNIT_SEED  ?= 1
 UNIT_CELLS := $(addprefix -v ,$(CELL_MODELS))
 VERILATOR_UNIT := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style
@@ -14,19 +17,19 @@ UNIT_THREADS ?= 1
 
 FMA_BUILD   ?= $(UNIT_BUILD)/fma
 FMA_SEED    ?= $(UNIT_SEED)
-FMA_SOURCES := rtl/ccp_fma.sv tests/unit/ccp_fma_tb.sv
-FMA_VECTORS := tests/cases/fma_vectors.txt
+FMA_SOURCES := $(UNIT_ROOT)rtl/ccp_fma.sv $(UNIT_ROOT)tests/unit/ccp_fma_tb.sv
+FMA_VECTORS := $(UNIT_ROOT)tests/cases/fma_vectors.txt
 
 # sources of each bench
-AHB_SOURCES := rtl/ccp_pkg.sv rtl/ccp_clock_gate.sv rtl/ccp_sync.sv rtl/ccp_reset_bypass.sv rtl/ccp_reset_sync.sv \
-	rtl/ccp_ahb_slave.sv rtl/ccp_cfg_regs.sv rtl/ccp_cfg_seq.sv tests/unit/ccp_top_ahb_tb.sv
-ASSEMBLER_SOURCES := models/fakeram_256x64.sv rtl/ccp_pkg.sv rtl/ccp_sram_256x64.sv rtl/ccp_batch_buf.sv \
-	rtl/ccp_assembler.sv rtl/ccp_cfg_seq.sv tests/unit/ccp_top_assembler_tb.sv
-MERGE_SOURCES := models/fakeregfile_128x64.sv rtl/ccp_pkg.sv rtl/ccp_clock_gate.sv rtl/ccp_rf_128x64.sv \
-	rtl/ccp_merge_cursor.sv rtl/ccp_merge_output.sv rtl/ccp_merge.sv tests/unit/ccp_top_merge_tb.sv
-VIEW_SOURCES := models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_tb.sv
-RATE_SOURCES := models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_rate_tb.sv
-CLOCKS_SOURCES := $(MODELS) $(ccp_top_RTL) $(filter-out tb/ccp_top_tb.sv,$(BENCH_FILES)) tb/ccp_tb_probe.sv tb/ccp_top_tb.sv
+AHB_SOURCES := $(addprefix $(UNIT_ROOT),rtl/ccp_pkg.sv rtl/ccp_clock_gate.sv rtl/ccp_sync.sv rtl/ccp_reset_bypass.sv \
+	rtl/ccp_reset_sync.sv rtl/ccp_ahb_slave.sv rtl/ccp_cfg_regs.sv rtl/ccp_cfg_seq.sv tests/unit/ccp_top_ahb_tb.sv)
+ASSEMBLER_SOURCES := $(addprefix $(UNIT_ROOT),models/fakeram_256x64.sv rtl/ccp_pkg.sv rtl/ccp_sram_256x64.sv \
+	rtl/ccp_batch_buf.sv rtl/ccp_assembler.sv rtl/ccp_cfg_seq.sv tests/unit/ccp_top_assembler_tb.sv)
+MERGE_SOURCES := $(addprefix $(UNIT_ROOT),models/fakeregfile_128x64.sv rtl/ccp_pkg.sv rtl/ccp_clock_gate.sv \
+	rtl/ccp_rf_128x64.sv rtl/ccp_merge_cursor.sv rtl/ccp_merge_output.sv rtl/ccp_merge.sv tests/unit/ccp_top_merge_tb.sv)
+VIEW_SOURCES := $(addprefix $(UNIT_ROOT),models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_tb.sv)
+RATE_SOURCES := $(addprefix $(UNIT_ROOT),models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_rate_tb.sv)
+CLOCKS_SOURCES := $(addprefix $(UNIT_ROOT),$(MODELS) $(ccp_top_RTL) $(filter-out tb/ccp_top_tb.sv,$(BENCH_FILES)) tb/ccp_tb_probe.sv tb/ccp_top_tb.sv)
 
 # $(call unit_verdict,LOG,PASS WORD,LABEL)
 define unit_verdict
@@ -60,7 +63,7 @@ $(eval $(call unit_rules,merge,ccp_top_merge_tb,$(MERGE_SOURCES),,,UNIT PASS))
 $(eval $(call unit_rules,view,ccp_view_tb,$(VIEW_SOURCES),LANES=2,,UNIT PASS))
 $(eval $(call unit_rules,view3,ccp_view_tb,$(VIEW_SOURCES),LANES=3,,UNIT PASS))
 $(eval $(call unit_rules,rate,ccp_view_rate_tb,$(RATE_SOURCES),LANES=2,,UNIT PASS))
-$(eval $(call unit_rules,clocks,ccp_top_tb,$(CLOCKS_SOURCES),,+test=workload +probes +order +period_ns=$(BENCH_PERIOD_NS),BENCH PASS))
+$(eval $(call unit_rules,clocks,ccp_top_tb,$(CLOCKS_SOURCES),,+test=workload +probes +order +period_ns=$(BENCH_PERIOD_NS) $(if $(UNIT_ROOT),+cases=$(UNIT_ROOT)tests/cases/),BENCH PASS))
 
 # The view's rate against the cycle model, given the decisions that the RTL
 # made and the unit bench's latencies (doc/view.rst, "Rate").
@@ -70,7 +73,7 @@ unit-rate-model:
 	@poppy sim $(UNIT_CELLS) $(RATE_SOURCES) --top ccp_view_rate_tb -G LANES=2 --seed $(UNIT_SEED) \
 		+keeps=$(UNIT_BUILD)/rate/keeps.txt > $(UNIT_BUILD)/rate/keeps.log 2>&1; \
 	$(call unit_verdict,$(UNIT_BUILD)/rate/keeps.log,UNIT PASS,rate with its decisions in Poppy)
-	@python3 model/sched_model.py --lanes 2 --keeps $(UNIT_BUILD)/rate/keeps.txt --broadcast 2 --credit 2 --fill 0 \
+	@python3 $(UNIT_ROOT)model/sched_model.py --lanes 2 --keeps $(UNIT_BUILD)/rate/keeps.txt --broadcast 2 --credit 2 --fill 0 \
 		> $(UNIT_BUILD)/rate/model.log
 	@rtl=$$(sed -n 's/^UNIT PASS: ccp_view_rate_tb, lanes 2, \([0-9]*\) cycles$$/\1/p' $(UNIT_BUILD)/rate/keeps.log); \
 	model=$$(sed -n 's/^  \([0-9]*\) cycles, .*/\1/p' $(UNIT_BUILD)/rate/model.log); \
