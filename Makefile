@@ -97,6 +97,7 @@ bench: $(foreach run,$(BENCH_RUNS),build/signoff/bench/run$(run).pass)
 include tools/sim.mk tools/sim_unit.mk
 include checks/timing.mk checks/scan.mk checks/power.mk
 include flow/handoff.mk checks/handoff_readback.mk
+include flow/eco.mk
 
 # equivalence of the placed view
 build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_view_RTL) $(MACRO_LIBS) tools/strip_outputs.tcl FORCE

@@ -1,0 +1,143 @@
+# Release 1.1 is an ECO on the routed databases of release 1.0. The patches in
+# eco/ change a copy of the sources under build/eco/src, and the layout
+# scripts edit copies of 1.0's final databases under build/eco.
+
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES := rtl model tb tests models designs
+ECO_TREE_FILES := $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*')
+
+# patched sources
+# The design descriptions are rewritten to name the copy, and every bench run
+# reads its case files from the copy's tests/cases.
+$(ECO_DIR)/src.sig: $(ECO_TREE_FILES) $(ECO_PATCHES) FORCE
+	$(call signature,)
+
+ECO_DESIGN_EDIT := .files |= map($$root + .) | .bench.files |= map($$root + .) | .bench.data |= map($$root + .) \
+	| .bench.plusargs |= map(. + " " + $$cases) | .model = $$root + .model
+
+$(ECO_SOURCE)/applied: $(ECO_DIR)/src.sig
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	@cp -r $(ECO_TREES) $(ECO_SOURCE)/
+	@for patch_file in $(ECO_PATCHES); do \
+		patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch_file \
+			|| { echo "$$patch_file does not apply"; exit 1; }; \
+	done
+	@for level in $(LEVELS); do \
+		jq --arg root $(ECO_SOURCE)/ --arg cases "+cases=$(ECO_SOURCE)/tests/cases/" '$(ECO_DESIGN_EDIT)' \
+			$(ECO_SOURCE)/designs/$$level.json > $(ECO_SOURCE)/designs/$$level.json.new \
+			&& jq -e '.' $(ECO_SOURCE)/designs/$$level.json.new > /dev/null \
+			|| { echo "cannot rewrite designs/$$level.json"; exit 1; }; \
+		mv $(ECO_SOURCE)/designs/$$level.json.new $(ECO_SOURCE)/designs/$$level.json; \
+	done
+	@echo "$(words $(ECO_PATCHES)) patches applied to $(ECO_SOURCE)"
+	@cd $(ECO_SOURCE) && find . -type f -not -name applied | sort | xargs sha256sum > applied
+
+eco-source: $(ECO_SOURCE)/applied
+
+ECO_ccp_view_RTL = $(addprefix $(ECO_SOURCE)/,$(ccp_view_RTL))
+ECO_ccp_top_RTL = $(addprefix $(ECO_SOURCE)/,$(ccp_top_RTL))
+
+# synthesis of the patched RTL, the reference of the ECO's equivalence
+# checks and never placed
+define eco_synthesis_rules
+$(ECO_DIR)/$(1)/synth/inputs.sig: $(ECO_SOURCE)/applied constraints/$(1)_func.sdc tools/synth.tcl $$(SS_LIBS) $$(MACRO_LIBS) FORCE
+	$$(call signature,$$(TOOL_VERSIONS) $$($(1)_UNITS) $$($(1)_BOXES) $$($(1)_RESETS))
+
+$(ECO_DIR)/$(1)/synth/$(1).v: $(ECO_DIR)/$(1)/synth/inputs.sig
+	@printf '%s\n' $$(ECO_$(1)_RTL) > $$(@D)/sources.f
+	$$(call synthesize,$(1))
+	@grep -v '^#' $$(@D)/counts.txt | column -t -s '	'
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_synthesis_rules,$(level))))
+
+eco-synth: $(foreach level,$(LEVELS),$(ECO_DIR)/$(level)/synth/$(level).v)
+
+.PHONY: eco eco-source eco-synth
+
+# $(call eco_stage,LEVEL,SCRIPT,STAGE[,CORNER[,CORNERS]]) runs one ECO script
+# of a level on 1.0's final database of that level.
+define eco_stage
+@mkdir -p $(ECO_DIR)/$(1)
+DESIGN_NAME=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) START_DIR=build/$(1) SYNTH_NETLIST_FILES=$($(1)_NETLIST) \
+	SDC_FILE=constraints/$(1)_func.sdc NUM_CORES=$(THREADS) CORNER=$(or $(4),WC) CORNERS='$(5)' \
+	$(PNR) flow/$(2).tcl > $(ECO_DIR)/$(1)/$(3).log 2>&1 \
+	|| { tail -n 20 $(ECO_DIR)/$(1)/$(3).log; exit 1; }
+endef
+
+ECO_COMMON := flow/eco.tcl $(FLOW_COMMON)
+
+# view: new cells, routes of the touched nets, fill and extraction
+$(ECO_DIR)/ccp_view/6_final.sig: build/ccp_view/6_final.odb build/ccp_view/6_final.def constraints/ccp_view_func.sdc \
+  flow/eco_view.tcl $(ECO_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/ccp_view/6_final.odb $(ECO_DIR)/ccp_view/6_final.def $(ECO_DIR)/ccp_view/6_final.v $(ECO_DIR)/ccp_view/6_final.spef &: \
+  $(ECO_DIR)/ccp_view/6_final.sig
+	$(call eco_stage,ccp_view,eco_view,6_final,WC,$(REPAIR_CORNERS))
+	@grep '^eco:' $(ECO_DIR)/ccp_view/6_final.log
+
+# view abstract of the ECO, one corner a run
+$(ECO_DIR)/ccp_view/abstract.sig: $(ECO_DIR)/ccp_view/6_final.odb $(ECO_DIR)/ccp_view/6_final.spef \
+  constraints/ccp_view_func.sdc flow/abstract.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+ECO_VIEW_ABSTRACT := $(ECO_DIR)/ccp_view/ccp_view.lef $(foreach corner,SS TT FF,$(ECO_DIR)/ccp_view/ccp_view_$(corner).lib)
+
+$(ECO_DIR)/ccp_view/ccp_view_SS.lib $(ECO_DIR)/ccp_view/ccp_view.lef $(ECO_DIR)/ccp_view/ccp_view_SS.clock.tcl &: \
+  $(ECO_DIR)/ccp_view/abstract.sig
+	$(call eco_stage,ccp_view,abstract,7_abstract_SS,WC)
+
+$(ECO_DIR)/ccp_view/ccp_view_TT.lib: $(ECO_DIR)/ccp_view/abstract.sig
+	$(call eco_stage,ccp_view,abstract,7_abstract_TT,TC)
+
+$(ECO_DIR)/ccp_view/ccp_view_FF.lib: $(ECO_DIR)/ccp_view/abstract.sig
+	$(call eco_stage,ccp_view,abstract,7_abstract_FF,BC)
+
+# top: the same on 1.0's top, with the ECO view's abstract and timing views
+$(ECO_DIR)/ccp_top/6_final.sig: build/ccp_top/6_final.odb build/ccp_top/6_final.def constraints/ccp_top_func.sdc \
+  flow/eco_top.tcl $(ECO_COMMON) $(ECO_VIEW_ABSTRACT) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/ccp_top/6_final.odb $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_top/6_final.v $(ECO_DIR)/ccp_top/6_final.spef &: \
+  $(ECO_DIR)/ccp_top/6_final.sig
+	$(call eco_stage,ccp_top,eco_top,6_final,WC,$(REPAIR_CORNERS))
+	@grep '^eco:' $(ECO_DIR)/ccp_top/6_final.log
+
+# GDS, as for 1.0
+$(ECO_DIR)/ccp_view/6_final.gds: $(ECO_DIR)/ccp_view/6_final.def flow/merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+		-rd empty_cells="$(GDS_EMPTY_CELLS)" -r flow/merge_gds.py > $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
+	@grep '^gds:' $@.log
+
+$(ECO_DIR)/ccp_top/6_final.gds: $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_view/6_final.gds $(ECO_DIR)/ccp_view/ccp_view.lef flow/merge_gds.py
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_DIR)/ccp_view/ccp_view.lef" -rd cell_gds="$(CELL_GDS)" \
+		-rd block_gds=$(ECO_DIR)/ccp_view/6_final.gds -rd empty_cells="$(GDS_EMPTY_CELLS)" -r flow/merge_gds.py > $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
+	@grep '^gds:' $@.log
+
+eco-view: $(ECO_DIR)/ccp_view/6_final.def $(ECO_DIR)/ccp_view/6_final.gds $(ECO_VIEW_ABSTRACT)
+eco-top: $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_top/6_final.gds
+eco: eco-synth eco-view eco-top
+
+.PHONY: eco-view eco-top
+
+# unit benches on the patched sources
+eco-units: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory units UNIT_ROOT=$(ECO_SOURCE)/ UNIT_BUILD=$(ECO_DIR)/unit
+
+.PHONY: eco-units
+
+# equivalence of the ECO'd view with the patched RTL, as for 1.0's routed
+# view
+build/eq/ccp_view_eco/verdict.txt: $(ECO_SOURCE)/applied FORCE
+	@test -f $(ECO_DIR)/ccp_view/6_final.def || { echo "$(ECO_DIR)/ccp_view/6_final.def is missing"; exit 1; }
+	$(call prove_equal,ccp_view,$(ECO_DIR)/ccp_view/6_final.def,$(ECO_ccp_view_RTL))
+
+check-equivalence-eco: build/eq/ccp_view_eco/verdict.txt
+
+.PHONY: check-equivalence-eco
