@@ -55,8 +55,11 @@ order of its indices::
     d1 = fma(x1, c1, d0)
     d  = fma(x2, c2, d1)
 
-The triangle is front-facing when ``d > 0``, back-facing when ``d < 0``,
-and degenerate when ``d`` is a zero of either sign or a NaN.
+With CULL.CW at 0, the triangle is front-facing when ``d > 0`` and
+back-facing when ``d < 0``. With CULL.CW at 1 (release 1.1), which selects
+clockwise front faces, it is front-facing when ``d < 0`` and back-facing
+when ``d > 0``. Either way it is degenerate, and neither front- nor
+back-facing, when ``d`` is a zero of either sign or a NaN.
 
 Outcodes
 --------
@@ -93,4 +96,5 @@ any of these holds:
 * CULL.FRONT is 1 and the triangle is front-facing,
 * CULL.DEGENERATE is 1 and the triangle is degenerate.
 
-Otherwise the view keeps it.
+Otherwise the view keeps it. The facing in the first two rules and in the
+header flag BACK is the one that CULL.CW selects.

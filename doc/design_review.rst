@@ -285,3 +285,62 @@ for a change after the RTL freeze.
        ``make signoff`` from a clean checkout.
      - ``make signoff``, ``runs/release.rst``
      - see ``runs/release.rst``
+
+Review of the CULL.CW change
+----------------------------
+
+The change that release 1.1 makes by ECO (CULL bit 4, CW, at both levels)
+was read against the RTL of release 1.0 and the patch before any layout was
+changed. The cases follow a CW change through a commit, the view's facing
+logic and the header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - W1
+     - A commit flips CW while a triangle of the earlier batch still has its
+       determinant in the FMA pipeline. If the view took the new CW at once,
+       that triangle would be decided, and its BACK flag written, with the
+       other winding.
+     - none
+     - No change. A configuration beat leaves the view's queue only when the
+       view is idle (no table entry and no transform in flight), as 1.0
+       already needs for BACK and FRONT, so CW takes effect exactly at the
+       batch boundary.
+     - bench run ``commit`` with CW flipped between batches in traffic
+     - see the README, "Release 1.1"
+   * - W2
+     - The header flag BACK must show the facing that the triangle's own
+       configuration gives, also when CW changes before its header leaves.
+     - none
+     - No change. BACK is stored with the keep decision in the result
+       unit's flags when the determinant is decided, and the configuration
+       cannot change before every earlier header has left (W1).
+     - bench runs ``all_views`` and ``commit``, header flags compared
+     - see the README, "Release 1.1"
+   * - W3
+     - A determinant of -0, or a NaN with its sign bit set, under CW = 1
+       must stay degenerate and neither front- nor back-facing.
+     - none
+     - No change. The sign is XORed with CW only ahead of the two terms
+       that are already gated by the zero and NaN tests.
+     - view unit bench, degenerate cases with CW at 1
+     - see the README, "Release 1.1"
+   * - W4
+     - Software written for 1.0 that sets the unused bits of CULL (for
+       example by writing 0xFFFFFFF0 with its flags) now sets CW and culls
+       and flags the other winding. The AHB unit bench of 1.0 does exactly
+       this and fails on the patched RTL.
+     - minor
+     - None in the design, because bit 4 is the specified field. The
+       integration notes tell drivers to write CW explicitly, and the unit
+       bench expects bit 4 to read back.
+     - AHB unit bench, patched
+     - see the README, "Release 1.1"

@@ -116,7 +116,9 @@ bits     field       meaning
 31:0     PRIM        primitive ID
 33:32    VIEW        view of the three vertex beats that follow
 37:34    MASK        view mask of the primitive
-38       BACK        the view's determinant is negative
+38       BACK        the triangle is back-facing in the view: its
+                     determinant is negative, or positive when the
+                     view's CULL.CW is 1
 39       DEGENERATE  the view's determinant is zero or NaN
 40       CLIP        a vertex lies outside a guard or depth plane
 127:41   0
@@ -137,14 +139,16 @@ of registers at ``0x080 * v``.
 address        name     reset        contents
 =============  =======  ===========  ===========================================
 0x080*v+4*k    M        0            matrix word ``k = 4r + c``, FP32, k = 0..15
-0x080*v+0x40   CULL     0            bit 0 BACK, 1 FRONT, 2 DEGENERATE, 3 REJECT
+0x080*v+0x40   CULL     0            bit 0 BACK, 1 FRONT, 2 DEGENERATE, 3 REJECT,
+                                     4 CW (release 1.1)
 0x080*v+0x44   GUARD    0            bits 3:0 K, guard factor ``2**K``
 0x200          CTRL     0            bit 0 COMMIT, write 1 to commit, reads 0
 0x204          STATUS   0            read only, fields below
 =============  =======  ===========  ===========================================
 
-Unused bits of CULL and GUARD read as 0 and ignore writes. Other addresses
-read as 0 and ignore writes, with an OKAY response.
+Unused bits of CULL and GUARD read as 0 and ignore writes. Release 1.0
+has no CW, so bit 4 of CULL reads 0 and ignores writes there. Other
+addresses read as 0 and ignore writes, with an OKAY response.
 
 STATUS:
 

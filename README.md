@@ -42,7 +42,7 @@ typical-only views and are estimates.
 | core skew, flat over both levels | at most 100 ps | 96.1 ps at SS | `make check-clocks` |
 | hold buffers | under 10% of cell area | 3.37% of the standard-cell area of both levels | `make check-cells` |
 | SLVT share | at most 35% of cells | 4.00% of the cells of both levels | `make check-cells` |
-| full scan and clock gating | every flop on a chain, banks gated | 33,135 flops on 20 chains, 89.4% of them behind a clock gate of their own, every gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
+| full scan and clock gating | every flop on a chain, banks gated | 33,133 of 33,135 flops on 20 chains; the two first stages of the reset synchronizers stay off the chains by design (`doc/floorplan.rst`, "Scan"); 89.4% of the flops behind a clock gate of their own, every gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
 | idle power | at most 15% of full load | 10.91% (5.71 of 52.33 mW at TT, standard cells, estimate) | `make check-idle-power` |
 | static IR drop, view | 1% | 0.21% (1.47 mV, estimate) | view sign-off |
 | static IR drop, top | 2% | 1.79% (12.5 mV), views at their own run's power (estimate) | top sign-off |
@@ -173,11 +173,15 @@ top's LEF, a renamed pin in its SS model and swapped SS and FF models.
   (`make prove-fma`), but no proof pairs these registers with the RTL's.
   The equivalence checks compare the levels with `scan_en` at 0 and leave
   the scan outputs out.
-- Two mutants survive at the top: the CULL address compare, which is
-  equivalent because no commit sends word 20, and `htree_on` stuck at 1,
-  which the extra bench run with probes catches but the sign-off command
-  does not count at `--release`. One survives in the view's control logic
-  (`view_idle`), equivalent (`doc/verification.rst`, "Mutants").
+- Two mutants survive at the top in the run with the extra bench: the CULL
+  address compare in `u_view2.u_cfg`, which is equivalent because no commit
+  sends word 20, and the transform-done compare with the result tag's slot
+  bit (`result_tag[4]`) stuck at 0 in `u_view2.u_sched`, which is harmless
+  because slot 0 writes its transform only when all four of its rows are
+  done. `htree_on` stuck at 1 is a third survivor only at `--release`,
+  where the extra bench run with probes that catches it is not counted. One
+  survives in the view's control logic (`view_idle`), equivalent
+  (`doc/verification.rst`, "Mutants").
 - The top's free-running clock tree, which ends at the 886 gates and 633
   ungated flops, is 69% of the idle power. The view's input registers and
   the scheduler's select registers load in every cycle and have no gate.
