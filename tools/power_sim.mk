@@ -1,12 +1,12 @@
 # Gate-level runs of the workload for the idle power check. Included by
-# checks/power.mk, which sets POWER_DIR, POWER_RUN and POWER_THREADS.
+# checks/power.mk, which sets POWER_DIR, POWER_BENCH, POWER_RUN and POWER_THREADS.
 
 POWER_SIM = poppy sim -f $(POWER_DIR)/sources.f --top $(BENCH_TOP) --seed 1 --threads $(POWER_THREADS) -nospecify
 
 # $(call list_sources,CELLS) writes the file list of the runs, with the cell
 # models as a library.
 define list_sources
-@printf '%s\n' -v $(1) $(MODELS) $(POWER_VIEW_NETLIST) $(POWER_TOP_NETLIST) $(BENCH_FILES) > $@
+@printf '%s\n' -v $(1) $(MODELS) $(POWER_VIEW_NETLIST) $(POWER_TOP_NETLIST) $(POWER_BENCH) > $@
 endef
 
 # $(call simulate_gates,LOG) runs the workload to its end.
