@@ -94,10 +94,22 @@ build/signoff/bench/run%.pass: build/signoff/bench/inputs.sig
 
 bench: $(foreach run,$(BENCH_RUNS),build/signoff/bench/run$(run).pass)
 
+# layouts, sources and results of the own checks and the hand-off
+# The defaults are release 1.0's. The ECO's targets in checks/eco.mk point
+# them to its layouts and patched sources. An empty CHECK_CASES leaves the
+# testbench its own case folder.
+VIEW_DIR ?= build/ccp_view
+TOP_DIR ?= build/ccp_top
+CHECKS_DIR ?= build/checks
+CHECK_RTL ?= $(ccp_top_RTL)
+CHECK_VIEW_RTL ?= $(ccp_view_RTL)
+CHECK_BENCH ?= $(BENCH_FILES)
+CHECK_CASES ?=
+
 include tools/sim.mk tools/sim_unit.mk
 include checks/timing.mk checks/scan.mk checks/power.mk
 include flow/handoff.mk checks/handoff_readback.mk
-include flow/eco.mk
+include flow/eco.mk checks/eco.mk
 
 # equivalence of the placed view
 build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_view_RTL) $(MACRO_LIBS) tools/strip_outputs.tcl FORCE
@@ -109,8 +121,8 @@ build/eq/ccp_view/verdict.txt: build/eq/ccp_view/inputs.sig
 # equivalence of the routed view, an own check that reads the final layout
 # as it stands
 build/eq/ccp_view_final/verdict.txt: FORCE
-	@test -f build/ccp_view/6_final.def || { echo "build/ccp_view/6_final.def is missing"; exit 1; }
-	$(call prove_equal,ccp_view,build/ccp_view/6_final.def)
+	@test -f $(VIEW_DIR)/6_final.def || { echo "$(VIEW_DIR)/6_final.def is missing"; exit 1; }
+	$(call prove_equal,ccp_view,$(VIEW_DIR)/6_final.def,$(CHECK_VIEW_RTL))
 
 check-equivalence-final: build/eq/ccp_view_final/verdict.txt
 
@@ -119,7 +131,7 @@ include tools/fma_equivalence.mk
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function-view ci-function-top units ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
+CI_STEPS := ci-function-view ci-function-top ci-eco-view ci-eco-top units eco-units ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
 
 # Every step runs even after a failure, so that one run shows all that fails.
 ci:
@@ -170,29 +182,37 @@ build/ccp_top/bumps.toml: build/ccp_top/6_final.def flow/bumps.py
 bumps-check: build/ccp_top/bumps.toml
 	@cmp -s $< signoff/ccp_top.bumps.toml || { echo "signoff/ccp_top.bumps.toml differs from flow/bumps.py's output, $<"; exit 1; }
 
-# sign-off, view first, then the top, whose configuration reads the view's
-# report from build/signoff/run, then the own checks, which run even when a
-# level fails
-signoff: all bumps-check
+# sign-off of release 1.0 and of its ECO, each view first, then its top,
+# whose configuration reads the view's report from build/signoff/run, then
+# the own checks of both, which run even when a level fails
+signoff: all bumps-check eco
 	@status=0; \
 	$(SIGNOFF) signoff/ccp_view.toml --out build/signoff/run/ccp_view || status=1; \
 	$(SIGNOFF) signoff/ccp_top.toml --out build/signoff/run/ccp_top || status=1; \
+	$(SIGNOFF) signoff/ccp_view_eco.toml --out build/signoff/run/ccp_view_eco || status=1; \
+	$(SIGNOFF) signoff/ccp_top_eco.toml --out build/signoff/run/ccp_top_eco || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Every own check runs even after a failure, so that one run shows all that
 # fails.
 OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x check-idle-power check-equivalence-final
 
+# $(call run_checks,CHECKS[,SETTINGS])
+define run_checks
+@passed=0; failed=0; for check in $(1); do \
+	echo "== $$check"; \
+	if $(MAKE) --no-print-directory $$check $(2); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 checks: $(ccp_view_NETLIST) $(ccp_top_NETLIST)
 	tclsh checks/cell_counts.tcl
-	@passed=0; failed=0; for check in $(OWN_CHECKS); do \
-		echo "== $$check"; \
-		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_checks,$(OWN_CHECKS))
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff build/eq

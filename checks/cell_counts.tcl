@@ -1,14 +1,20 @@
-# usage: tclsh checks/cell_counts.tcl [BUILD_DIR]
-set build [lindex [concat $argv build] 0]
+# usage: tclsh checks/cell_counts.tcl [BUILD_DIR | VIEW_DIR TOP_DIR]
+if {[llength $argv] == 2} {
+    lassign $argv view_dir top_dir
+} else {
+    set build [lindex [concat $argv build] 0]
+    set view_dir $build/ccp_view
+    set top_dir $build/ccp_top
+}
 
 # The view is placed four times in the top.
-set levels {ccp_view 4 ccp_top 1}
+set levels [list ccp_view $view_dir 4 ccp_top $top_dir 1]
 
 set rows {}
 set all_cells 0
 set all_area 0.0
-foreach {level copies} $levels {
-    set path $build/$level/synth/counts.txt
+foreach {level folder copies} $levels {
+    set path $folder/synth/counts.txt
     if {![file exists $path]} {
         puts stderr "cell_counts: $path is missing; synthesize $level first"
         exit 1

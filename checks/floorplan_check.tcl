@@ -1,5 +1,6 @@
 # usage: openroad -exit checks/floorplan_check.tcl, with DESIGN_NAME,
-# RESULTS_DIR and DEF_FILE (and VIEW_LEF for ccp_top) in the environment
+# RESULTS_DIR and DEF_FILE (and VIEW_LEF for ccp_top, SCAN_DEF where the scan
+# stage's DEF is not in RESULTS_DIR) in the environment
 
 set check_dir [file dirname [file normalize [info script]]]
 source $check_dir/../flow/settings.tcl
@@ -186,7 +187,7 @@ if {$design eq "ccp_top"} {
 # as the scan stage wrote it, and the SRAMs, over the core (the spine at the
 # top). The placed figure counts all cells but the fillers.
 set start_names [dict create]
-set scan_def [open $results_dir/2_scan.def]
+set scan_def [open [env_or SCAN_DEF $results_dir/2_scan.def]]
 set in_components 0
 while {[gets $scan_def line] >= 0} {
   if {[string match "COMPONENTS *" $line]} {

@@ -1,8 +1,11 @@
 # read-back of the hand-off views
 
-HANDOFF_CHECK_DIR := build/checks/handoff
+HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff
 HANDOFF_CHECK_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 PYTHON_EXE ?= python3
+# A hand-off of a later release names the earlier one's folder here, and
+# each level's LEF must then keep that release's outline and pins.
+HANDOFF_REFERENCE ?=
 HANDOFF_STEPS := abstract:ccp_view abstract:ccp_top \
 	$(foreach level,ccp_view ccp_top,$(foreach corner,SS TT FF,views:$(level):$(corner))) flat model
 
@@ -13,7 +16,7 @@ HANDOFF_STEPS := abstract:ccp_view abstract:ccp_top \
 # fails.
 define handoff_readback
 ( mkdir -p $(2); rm -f $(2)/*.log $(2)/*.tsv; \
-	$(PYTHON_EXE) checks/handoff_readback.py $(1) $(PLATFORM_DIR)/KLayout/asap7.lyt > $(2)/layout.log 2>&1 \
+	$(PYTHON_EXE) checks/handoff_readback.py $(1) $(PLATFORM_DIR)/KLayout/asap7.lyt $(HANDOFF_REFERENCE) > $(2)/layout.log 2>&1 \
 		|| echo "exit status $$?" >> $(2)/layout.log; \
 	for step in $(HANDOFF_STEPS); do \
 		set -- $$(echo $$step | tr : ' '); \
@@ -44,10 +47,12 @@ check-handoff:
 
 # checks on broken hand-offs
 # Each copy links to the hand-off but for one file: the top's LEF with the
-# pin out_valid renamed, the top's SS model with that pin renamed, and the
-# top's SS and FF models swapped. The read-back must fail each with the
-# verdicts named.
+# pin out_valid renamed, the top's SS model with that pin renamed, the top's
+# SS and FF models swapped, and, with a reference release, the view's LEF
+# with the first pin rectangle moved by 0.048 um. The read-back must fail
+# each with the verdicts named.
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad_inputs
+HANDOFF_PIN_MOVE := awk '/^ *PIN / { pin = 1 } pin && !moved && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; moved = 1 } { print }'
 
 # $(call plant_fault,NAME,FILE,COMMAND) replaces the link to FILE in the
 # copy NAME with the output of COMMAND, which reads the original on its
@@ -80,8 +85,10 @@ check-handoff-bad-inputs:
 	@$(call plant_fault,corners,ccp_top/ccp_top_SS.lib,cat $(HANDOFF_DIR)/ccp_top/ccp_top_FF.lib) \
 		&& rm $(HANDOFF_BAD_DIR)/corners/handoff/ccp_top/ccp_top_FF.lib \
 		&& cp $(HANDOFF_DIR)/ccp_top/ccp_top_SS.lib $(HANDOFF_BAD_DIR)/corners/handoff/ccp_top/ccp_top_FF.lib
+	$(if $(HANDOFF_REFERENCE),@$(call plant_fault,pin_moved,ccp_view/ccp_view.lef,$(HANDOFF_PIN_MOVE)))
 	@failures=0; \
 	$(call expect_readback_failure,lef_pin,manifest|ccp_top.pin_labels|ccp_top.abstract.pins); \
 	$(call expect_readback_failure,lib_pin,manifest|ccp_top.SS.pins|ccp_top.abstract.pins|model.east_clock_to_output); \
 	$(call expect_readback_failure,corners,manifest|ccp_top.SS.corner|ccp_top.FF.corner|model.west_setup|model.east_clock_to_output); \
+	$(if $(HANDOFF_REFERENCE),$(call expect_readback_failure,pin_moved,manifest|ccp_view.pin_shapes|ccp_view.reference_abstract);) \
 	test $$failures -eq 0

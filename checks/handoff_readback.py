@@ -1,4 +1,4 @@
-# usage: make check-handoff, or python3 checks/handoff_readback.py HANDOFF_DIR LAYER_MAP.lyt
+# usage: make check-handoff, or python3 checks/handoff_readback.py HANDOFF_DIR LAYER_MAP.lyt [REFERENCE_HANDOFF_DIR]
 
 import hashlib
 import os
@@ -8,6 +8,7 @@ import sys
 import klayout.db as db
 
 handoff_dir, tech_file = sys.argv[1:3]
+reference_dir = sys.argv[3] if len(sys.argv) > 3 else None
 passed = 0
 failed = 0
 
@@ -178,6 +179,42 @@ def layout_against_abstract(level, gds_path, lef_path):
     return layout, macro
 
 
+def abstract_against_reference(level, lef_path, reference_path):
+    """The LEF of one level has the outline and the pins of the reference release."""
+    for path in (lef_path, reference_path):
+        if not os.path.isfile(path):
+            rule(f"{level}.reference_abstract", False, f"{path} is missing")
+            return
+    macro = read_lef(lef_path)
+    reference = read_lef(reference_path)
+    differences = [f"{key} {macro[key]} for {reference[key]}" for key in ("name", "size", "origin")
+                   if macro[key] != reference[key]]
+    added = set(macro["pins"]) - set(reference["pins"])
+    removed = set(reference["pins"]) - set(macro["pins"])
+    turned = []
+    moved = []
+    for name in sorted(set(macro["pins"]) & set(reference["pins"])):
+        pin = macro["pins"][name]
+        old = reference["pins"][name]
+        if (pin["direction"], pin["use"]) != (old["direction"], old["use"]):
+            turned.append(f"{name} {pin['direction']} {pin['use']} for {old['direction']} {old['use']}")
+        if sorted(pin["shapes"]) != sorted(old["shapes"]):
+            moved.append(name)
+    if added:
+        differences.append(f"{len(added)} pins added{first_few(added)}")
+    if removed:
+        differences.append(f"{len(removed)} pins removed{first_few(removed)}")
+    if turned:
+        differences.append(f"{len(turned)} directions or uses changed{first_few(turned)}")
+    if moved:
+        differences.append(f"{len(moved)} pins with other layers or rectangles{first_few(moved)}")
+    shapes = sum(len(pin["shapes"]) for pin in macro["pins"].values())
+    width, height = macro["size"] or (0, 0)
+    rule(f"{level}.reference_abstract", not differences and macro["size"] is not None,
+         f"SIZE {width} BY {height}, {len(macro['pins'])} pins and {shapes} pin rectangles against {reference_path}"
+         + (f": {'; '.join(differences)}" if differences else ", the same"))
+
+
 # manifest
 # Every file that the manifest lists has its size and digest, and the folder
 # holds no other.
@@ -208,6 +245,11 @@ else:
 
 # view
 view = layout_against_abstract("ccp_view", f"{handoff_dir}/ccp_view/ccp_view.gds", f"{handoff_dir}/ccp_view/ccp_view.lef")
+
+# Each level's LEF must keep the outline and pins of the reference release.
+if reference_dir:
+    for level in ("ccp_view", "ccp_top"):
+        abstract_against_reference(level, f"{handoff_dir}/{level}/{level}.lef", f"{reference_dir}/{level}/{level}.lef")
 
 # top
 top_result = layout_against_abstract("ccp_top", f"{handoff_dir}/ccp_top/ccp_top.gds", f"{handoff_dir}/ccp_top/ccp_top.lef")

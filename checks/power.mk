@@ -1,14 +1,15 @@
-# Included by the Makefile after BENCH_TOP, BENCH_FILES, BENCH_PERIOD_NS,
-# CELL_MODELS, MODELS and PNR are set.
+# Included by the Makefile after BENCH_TOP, BENCH_PERIOD_NS, CELL_MODELS,
+# MODELS, PNR and the folders and sources of the checks are set.
 
-POWER_DIR ?= build/checks/power
-POWER_TOP_NETLIST ?= build/ccp_top/6_final.v
-POWER_TOP_SPEF ?= build/ccp_top/6_final.spef
-POWER_VIEW_NETLIST ?= build/ccp_view/6_final.v
-POWER_VIEW_SPEF ?= build/ccp_view/6_final.spef
+POWER_DIR ?= $(CHECKS_DIR)/power
+POWER_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+POWER_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+POWER_VIEW_NETLIST ?= $(VIEW_DIR)/6_final.v
+POWER_VIEW_SPEF ?= $(VIEW_DIR)/6_final.spef
 POWER_IDEAL_CLOCKS ?= 0
 POWER_THREADS ?= 3
-POWER_RUN := +test=workload
+POWER_BENCH := $(CHECK_BENCH)
+POWER_RUN := +test=workload $(if $(CHECK_CASES),+cases=$(CHECK_CASES))
 
 include tools/power_sim.mk
 
@@ -35,7 +36,7 @@ endef
 $(POWER_DIR)/netlists.sig: FORCE
 	$(call power_signature,$(POWER_VIEW_NETLIST) $(POWER_TOP_NETLIST))
 
-$(POWER_DIR)/sources.f: $(POWER_DIR)/cells.v $(MODELS) $(BENCH_FILES) $(POWER_DIR)/netlists.sig
+$(POWER_DIR)/sources.f: $(POWER_DIR)/cells.v $(MODELS) $(POWER_BENCH) $(POWER_DIR)/netlists.sig
 	$(call list_sources,$<)
 
 # workload on the netlists
@@ -53,7 +54,7 @@ $(POWER_DIR)/idle.saif: $(POWER_DIR)/workload.log
 	$(call record_activity,$@,$(call window_ps,idle_start_ns),$(call window_ps,idle_end_ns))
 
 # power at TT
-POWER_CHECK = DESIGN_NAME=ccp_top RESULTS_DIR=build/ccp_top POWER_DIR=$(POWER_DIR) \
+POWER_CHECK = DESIGN_NAME=ccp_top RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) POWER_DIR=$(POWER_DIR) \
 	POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_TOP_SPEF=$(POWER_TOP_SPEF) \
 	POWER_VIEW_NETLIST=$(POWER_VIEW_NETLIST) POWER_VIEW_SPEF=$(POWER_VIEW_SPEF) \
 	POWER_IDEAL_CLOCKS=$(POWER_IDEAL_CLOCKS) $(PNR) checks/idle_power.tcl
@@ -67,13 +68,13 @@ check-idle-power: $(POWER_DIR)/busy.saif $(POWER_DIR)/idle.saif
 
 # Until the routed top exists, the placed top stands in, with placement
 # estimates for its wires and ideal clocks.
-POWER_PLACED_DIR := build/checks/power/placed
+POWER_PLACED_DIR := $(CHECKS_DIR)/power/placed
 
 $(POWER_PLACED_DIR)/placed.sig: FORCE
-	$(call power_signature,build/ccp_top/4_place.odb checks/idle_power_placed.tcl)
+	$(call power_signature,$(TOP_DIR)/4_place.odb checks/idle_power_placed.tcl)
 
 $(POWER_PLACED_DIR)/ccp_top_placed.v $(POWER_PLACED_DIR)/ccp_top_placed.spef &: $(POWER_PLACED_DIR)/placed.sig
-	@DESIGN_NAME=ccp_top RESULTS_DIR=build/ccp_top CORNER=TC POWER_DIR=$(@D) \
+	@DESIGN_NAME=ccp_top RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) CORNER=TC POWER_DIR=$(@D) \
 	  $(PNR) checks/idle_power_placed.tcl > $(@D)/placed.log 2>&1 || { tail -n 20 $(@D)/placed.log; exit 1; }
 
 check-idle-power-placed: $(POWER_PLACED_DIR)/ccp_top_placed.v $(POWER_PLACED_DIR)/ccp_top_placed.spef

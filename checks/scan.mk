@@ -3,14 +3,14 @@
 
 include tools/checks_sim.mk
 
-SCAN_DIR := build/checks/scan
-SCAN_VIEW_NETLIST ?= build/ccp_view/6_final.v
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_VIEW_NETLIST ?= $(VIEW_DIR)/6_final.v
 # Before the top is routed, the checks can take a netlist written from one of
 # its earlier stages, for example SCAN_TOP_NETLIST=build/checks/scan/ccp_top_4_place.v.
-SCAN_TOP_NETLIST ?= build/ccp_top/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
 SCAN_LEVELS ?= view top
 RESET_LEVELS ?= rtl netlist
-RESET_RTL ?= $(ccp_top_RTL)
+RESET_RTL ?= $(CHECK_RTL)
 SCAN_RUN_DIR ?= $(SCAN_DIR)
 SCAN_SEED ?= 1
 CHECK_SIM_THREADS ?= 3
@@ -37,9 +37,9 @@ $(SCAN_CELL_COPIES) &: $(CELL_MODELS)
 # The database is not a prerequisite, so that no check reaches into the
 # layout's own rules. The netlist is written again at every run instead.
 $(SCAN_DIR)/ccp_top_%.v: checks/scan_netlist.tcl FORCE
-	@test -f build/ccp_top/$*.odb || { echo "FAIL top_database: build/ccp_top/$*.odb is missing"; exit 1; }
+	@test -f $(TOP_DIR)/$*.odb || { echo "FAIL top_database: $(TOP_DIR)/$*.odb is missing"; exit 1; }
 	@mkdir -p $(@D)
-	@ODB_FILE=build/ccp_top/$*.odb NETLIST_FILE=$@ PHYSICAL_CELLS='$(PHYSICAL_CELLS)' $(PNR) checks/scan_netlist.tcl > $@.log 2>&1 \
+	@ODB_FILE=$(TOP_DIR)/$*.odb NETLIST_FILE=$@ PHYSICAL_CELLS='$(PHYSICAL_CELLS)' $(PNR) checks/scan_netlist.tcl > $@.log 2>&1 \
 		|| { tail -n 20 $@.log; exit 1; }
 
 # netlists that this fragment makes itself
@@ -107,6 +107,7 @@ check-reset-x: $(SCAN_CELL_COPIES) $(SCAN_MADE)
 # Each run below must fail. The netlists are altered by checks/scan_fault.py,
 # and the RTL of the batch buffer loads an unknown value into pos_ready.
 SCAN_BAD := $(SCAN_DIR)/bad
+SCAN_BATCH_BUF = $(filter %/ccp_batch_buf.sv,$(RESET_RTL))
 
 # $(call scan_expect_failure,FAULT,TARGET AND SETTINGS,LOG,PATTERN) runs a check on a
 # broken copy, which passes only if the check fails with a line that matches.
@@ -125,11 +126,11 @@ check-scan-faults: $(SCAN_CELL_COPIES) $(SCAN_MADE)
 	@python3 checks/scan_fault.py scan_input_cut --netlist $(SCAN_VIEW_NETLIST) --top ccp_view $(SCAN_LEF_OPTIONS) --out $(SCAN_BAD)/view_scan_input_cut.v
 	@python3 checks/scan_fault.py reset_removed --port pos_ready --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_VIEW_NETLIST) \
 		--top ccp_top $(SCAN_LEF_OPTIONS) --out $(SCAN_BAD)/top_reset_removed.v
-	@sed "s/pos_ready <= core_up && occupancy_next < 2'd2;/pos_ready <= 1'bx;/" rtl/ccp_batch_buf.sv > $(SCAN_BAD)/ccp_batch_buf.sv
-	@! cmp -s rtl/ccp_batch_buf.sv $(SCAN_BAD)/ccp_batch_buf.sv || { echo "the pos_ready line of rtl/ccp_batch_buf.sv was not found"; exit 1; }
+	@sed "s/pos_ready <= core_up && occupancy_next < 2'd2;/pos_ready <= 1'bx;/" $(SCAN_BATCH_BUF) > $(SCAN_BAD)/ccp_batch_buf.sv
+	@! cmp -s $(SCAN_BATCH_BUF) $(SCAN_BAD)/ccp_batch_buf.sv || { echo "the pos_ready line of $(SCAN_BATCH_BUF) was not found"; exit 1; }
 	@status=0; \
 	$(call scan_expect_failure,scan_enable_low,check-scan SCAN_LEVELS=view SCAN_VIEW_NETLIST=$(SCAN_BAD)/view_scan_enable_low.v,check_scan.log,^FAIL chain_2:); \
 	$(call scan_expect_failure,scan_input_cut,check-scan SCAN_LEVELS=view SCAN_VIEW_NETLIST=$(SCAN_BAD)/view_scan_input_cut.v,check_scan.log,^FAIL scan_shift:); \
 	$(call scan_expect_failure,reset_removed,check-reset-x RESET_LEVELS=netlist SCAN_TOP_NETLIST=$(SCAN_BAD)/top_reset_removed.v,check_reset_x.log,^FAIL pos_ready:); \
-	$(call scan_expect_failure,forced_x,check-reset-x RESET_LEVELS=rtl RESET_RTL="$(patsubst rtl/ccp_batch_buf.sv,$(SCAN_BAD)/ccp_batch_buf.sv,$(RESET_RTL))",check_reset_x.log,^FAIL pos_ready:); \
+	$(call scan_expect_failure,forced_x,check-reset-x RESET_LEVELS=rtl RESET_RTL="$(patsubst $(SCAN_BATCH_BUF),$(SCAN_BAD)/ccp_batch_buf.sv,$(RESET_RTL))",check_reset_x.log,^FAIL pos_ready:); \
 	exit $$status

@@ -1,20 +1,20 @@
 # flat timing, clock arrivals and cell mix of the whole design
 
-TIMING_DIR := build/checks/timing
+TIMING_DIR := $(CHECKS_DIR)/timing
 TIMING_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
 # Until the top is routed, TIMING_TOP_STAGE=4_place times it from its placed
 # database, with parasitics estimated from the placement.
 TIMING_TOP_STAGE ?= 6_final
 ifeq ($(TIMING_TOP_STAGE),6_final)
-TIMING_TOP_NETLIST := build/ccp_top/6_final.v
-TIMING_TOP_SPEF := build/ccp_top/6_final.spef
+TIMING_TOP_NETLIST := $(TOP_DIR)/6_final.v
+TIMING_TOP_SPEF := $(TOP_DIR)/6_final.spef
 else
 TIMING_TOP_NETLIST := $(TIMING_DIR)/ccp_top_$(TIMING_TOP_STAGE).v
 TIMING_TOP_SPEF := $(TIMING_DIR)/ccp_top_$(TIMING_TOP_STAGE).spef
 endif
-TIMING_TOP_DEF := build/ccp_top/$(TIMING_TOP_STAGE).def
-TIMING_VIEW := build/ccp_view/6_final
+TIMING_TOP_DEF := $(TOP_DIR)/$(TIMING_TOP_STAGE).def
+TIMING_VIEW := $(VIEW_DIR)/6_final
 
 # $(call timing_inputs,TOP_NETLIST,TOP_SPEF,VIEW_SPEF)
 timing_inputs = TOP_NETLIST=$(1) TOP_SPEF=$(2) VIEW_NETLIST=$(TIMING_VIEW).v VIEW_SPEF=$(3)
@@ -25,7 +25,7 @@ TIMING_TOP_FILES := $(if $(filter-out 6_final,$(TIMING_TOP_STAGE)),$(TIMING_TOP_
 # flat design in the router and prints its figures and verdicts, or the end of
 # the log where the check did not finish.
 define flat_check
-( NUM_CORES=$(TIMING_THREADS) CORNER=$(2) REPORT_DIR=$(TIMING_DIR) $(4) $(5) \
+( RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) NUM_CORES=$(TIMING_THREADS) CORNER=$(2) REPORT_DIR=$(TIMING_DIR) $(4) $(5) \
 	$(PNR) checks/$(1).tcl > $(3) 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL|(SS|FF)[ _]|[0-9]+ passed)' $(3); \
 	grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(3) || tail -n 20 $(3); \
@@ -61,11 +61,11 @@ check-cells:
 # its later stages are built from it. Both files are written on every call.
 $(TIMING_DIR)/ccp_top_%.v $(TIMING_DIR)/ccp_top_%.spef: FORCE
 	@mkdir -p $(@D)
-	@test -f build/ccp_top/$*.odb || { echo "build/ccp_top/$*.odb is missing"; exit 1; }
-	@printf '%s\n' 'source flow/load.tcl' 'read_db build/ccp_top/$*.odb' 'source $$SET_RC_TCL' \
+	@test -f $(TOP_DIR)/$*.odb || { echo "$(TOP_DIR)/$*.odb is missing"; exit 1; }
+	@printf '%s\n' 'source flow/load.tcl' 'read_db $(TOP_DIR)/$*.odb' 'source $$SET_RC_TCL' \
 		'estimate_parasitics -placement -spef_file $(TIMING_DIR)/ccp_top_$*.spef' \
 		'write_verilog -remove_cells {$(PHYSICAL_CELLS)} $(TIMING_DIR)/ccp_top_$*.v' > $(TIMING_DIR)/ccp_top_$*.tcl
-	DESIGN_NAME=ccp_top RESULTS_DIR=build/ccp_top NUM_CORES=$(TIMING_THREADS) \
+	DESIGN_NAME=ccp_top RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) NUM_CORES=$(TIMING_THREADS) \
 		$(PNR) $(TIMING_DIR)/ccp_top_$*.tcl > $(TIMING_DIR)/ccp_top_$*.log 2>&1 \
 		|| { tail -n 20 $(TIMING_DIR)/ccp_top_$*.log; exit 1; }
 

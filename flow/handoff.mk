@@ -1,11 +1,16 @@
 # Included by the Makefile after the layout stages and the own checks, whose
-# outputs the hand-off copies.
+# outputs the hand-off copies. It reads the layouts in VIEW_DIR and TOP_DIR.
 
-HANDOFF_DIR := build/handoff
+# The sign-off verdicts are those of the configurations named in
+# HANDOFF_SIGNOFF. A release name, where given, heads source.txt.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SIGNOFF ?= $(LEVELS)
+HANDOFF_RELEASE ?=
 HANDOFF_SESSIONS := $(HANDOFF_DIR)/sessions
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 corner_of = $(patsubst SS,WC,$(patsubst TT,TC,$(patsubst FF,BC,$(1))))
+level_dir = $(if $(filter ccp_view,$(1)),$(VIEW_DIR),$(TOP_DIR))
 
 .PHONY: handoff
 
@@ -31,24 +36,24 @@ HANDOFF_FILES += $(1)
 endef
 
 # partition
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view.lef,build/ccp_view/ccp_view.lef))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view.gds,build/ccp_view/6_final.gds))
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view.v,build/ccp_view/6_final.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view.lef,$(VIEW_DIR)/ccp_view.lef))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view.gds,$(VIEW_DIR)/6_final.gds))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view.v,$(VIEW_DIR)/6_final.v))
 $(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view_$(corner).lib,build/ccp_view/ccp_view_$(corner).lib)))
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_view/ccp_view_$(corner).lib,$(VIEW_DIR)/ccp_view_$(corner).lib)))
 
 # The kit has one set of extraction rules for every corner, so each corner's
 # parasitics are the final extraction's.
 $(foreach level,ccp_view ccp_top,$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef,build/$(level)/6_final.spef))))
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef,$(call level_dir,$(level))/6_final.spef))))
 
 # top
-$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_top/ccp_top.v,build/ccp_top/6_final.v))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_top/ccp_top.v,$(TOP_DIR)/6_final.v))
 $(foreach mode,$(HANDOFF_MODES),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/ccp_top/ccp_top_$(mode).sdc,constraints/ccp_top_$(mode).sdc)))
 
 # The top's GDS must hold the views' layout, which the merge reports.
-$(HANDOFF_DIR)/ccp_top/ccp_top.gds: build/ccp_top/6_final.gds
+$(HANDOFF_DIR)/ccp_top/ccp_top.gds: $(TOP_DIR)/6_final.gds
 	@grep -q '^gds: [1-9][0-9]* instances of ccp_view take their layout from' $<.log \
 		|| { echo "$<.log does not show the views' layout merged into $<"; exit 1; }
 	@mkdir -p $(@D)
@@ -57,13 +62,14 @@ HANDOFF_FILES += $(HANDOFF_DIR)/ccp_top/ccp_top.gds
 
 # Liberty models of the top, one corner a session, and its abstract with the
 # SS model
-HANDOFF_TOP_INPUTS := build/ccp_top/6_final.odb build/ccp_top/6_final.spef constraints/ccp_top_func.sdc \
-	flow/handoff_abstract.tcl $(FLOW_COMMON) $(VIEW_ABSTRACT)
+HANDOFF_VIEW_ABSTRACT := $(VIEW_DIR)/ccp_view.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/ccp_view_$(corner).lib)
+HANDOFF_TOP_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef constraints/ccp_top_func.sdc \
+	flow/handoff_abstract.tcl $(FLOW_COMMON) $(HANDOFF_VIEW_ABSTRACT)
 
 # $(call handoff_model,CORNER)
 define handoff_model
 @mkdir -p $(HANDOFF_SESSIONS)
-DESIGN_NAME=ccp_top RESULTS_DIR=build/ccp_top SDC_FILE=constraints/ccp_top_func.sdc NUM_CORES=$(THREADS) \
+DESIGN_NAME=ccp_top RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) SDC_FILE=constraints/ccp_top_func.sdc NUM_CORES=$(THREADS) \
 	CORNER=$(call corner_of,$(1)) HANDOFF_DIR=$(HANDOFF_DIR)/ccp_top HANDOFF_SESSION_DIR=$(HANDOFF_SESSIONS) \
 	$(PNR) flow/handoff_abstract.tcl > $(HANDOFF_SESSIONS)/ccp_top_$(1).log 2>&1 \
 	|| { tail -n 20 $(HANDOFF_SESSIONS)/ccp_top_$(1).log; exit 1; }
@@ -89,7 +95,7 @@ HANDOFF_SESSION_FILES := $(HANDOFF_SESSIONS)/ccp_top_bloated.lef \
 # after make signoff, which runs them, they are only copied. A check that
 # fails stops the hand-off, now and later: its reports are kept for reading,
 # and its log, which ends with the count of failures, is not copied.
-HANDOFF_LAYOUTS := build/ccp_top/6_final.v build/ccp_top/6_final.spef build/ccp_view/6_final.v build/ccp_view/6_final.spef
+HANDOFF_LAYOUTS := $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(VIEW_DIR)/6_final.v $(VIEW_DIR)/6_final.spef
 FLAT_TIMING_REPORTS := $(foreach corner,SS FF,$(TIMING_DIR)/flat_timing_$(corner).log \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach kind,setup hold top_to_view_hold view_to_top_hold,$(TIMING_DIR)/flat_$(corner)_$(mode)_$(kind).rpt)))
 CLOCK_REPORTS := $(TIMING_DIR)/clock_arrivals_SS.log $(TIMING_DIR)/clock_arrivals_SS_clk.rpt $(TIMING_DIR)/clock_arrivals_SS_hclk.rpt
@@ -122,7 +128,7 @@ $(HANDOFF_DIR)/reports/signoff/%.txt $(HANDOFF_DIR)/reports/signoff/%.json &: bu
 	@tclsh flow/handoff_verdict.tcl $< $(HANDOFF_DIR)/reports/signoff/$*.txt
 	cp $< $(HANDOFF_DIR)/reports/signoff/$*.json
 
-HANDOFF_VERDICTS := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/reports/signoff/$(level).txt $(HANDOFF_DIR)/reports/signoff/$(level).json)
+HANDOFF_VERDICTS := $(foreach config,$(HANDOFF_SIGNOFF),$(HANDOFF_DIR)/reports/signoff/$(config).txt $(HANDOFF_DIR)/reports/signoff/$(config).json)
 
 # source and manifest
 # The old manifest goes first, so that a hand-off that stops half way leaves
@@ -136,7 +142,7 @@ handoff-begin:
 	@rm -f $(HANDOFF_DIR)/manifest.tsv
 
 $(HANDOFF_DIR)/manifest.tsv: handoff-begin $(HANDOFF_FILES) FORCE
-	@{ echo "commit $$(git rev-parse HEAD)"; \
+	@{ $(if $(HANDOFF_RELEASE),echo "release $(HANDOFF_RELEASE)";) echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git --no-optional-locks status --porcelain); \
 	  if [ -z "$$changes" ]; then echo "tree clean"; else echo "tree modified"; echo "$$changes"; fi; } > $(HANDOFF_DIR)/source.txt
 	@find $(HANDOFF_DIR) -type f | sort > $@.found
@@ -150,7 +156,7 @@ $(HANDOFF_DIR)/manifest.tsv: handoff-begin $(HANDOFF_FILES) FORCE
 	  done; } > $@.new
 	@rm -f $@.found $@.listed
 	@mv $@.new $@
-	@head -n 2 $(HANDOFF_DIR)/source.txt
+	@head -n $(if $(HANDOFF_RELEASE),3,2) $(HANDOFF_DIR)/source.txt
 	@echo "$@: $$(($$(wc -l < $@) - 1)) files"
 
 handoff: $(HANDOFF_DIR)/manifest.tsv

@@ -1,0 +1,52 @@
+# Own checks and hand-off of release 1.1. Included by the Makefile after
+# flow/eco.mk. Each target runs release 1.0's target with the folders and
+# sources of the ECO. ECO_VIEW_DIR and ECO_TOP_DIR can name another copy laid
+# out as build/eco is.
+
+ECO_VIEW_DIR ?= $(ECO_DIR)/ccp_view
+ECO_TOP_DIR ?= $(ECO_DIR)/ccp_top
+ECO_CHECKS_DIR ?= build/checks/eco
+ECO_HANDOFF_DIR ?= build/handoff-1.1
+ECO_RELEASE ?= 1.1
+ECO_SIGNOFF ?= ccp_view_eco ccp_top_eco
+ECO_HANDOFF_REFERENCE ?= build/handoff
+
+ECO_CHECK_SETTINGS = VIEW_DIR=$(ECO_VIEW_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	CHECK_RTL='$(ECO_ccp_top_RTL)' CHECK_VIEW_RTL='$(ECO_ccp_view_RTL)' \
+	CHECK_BENCH='$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))' CHECK_CASES=$(ECO_SOURCE)/tests/cases/
+ECO_HANDOFF_SETTINGS = $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_RELEASE=$(ECO_RELEASE) \
+	HANDOFF_SIGNOFF='$(ECO_SIGNOFF)' HANDOFF_REFERENCE=$(ECO_HANDOFF_REFERENCE)
+
+# The ECO has no placed DEFs, so its floorplan rules are checked on the final
+# ones, and the equivalence of its view is proved against the patched RTL.
+ECO_OWN_CHECKS = $(patsubst floorplan-check,floorplan-check-final,$(OWN_CHECKS:check-equivalence-final=check-equivalence-eco))
+
+# The ECO's equivalence reads the view of the layout folder that the checks
+# read, which is build/eco unless ECO_VIEW_DIR names a copy.
+build/eq/ccp_view_eco/verdict.txt: private ECO_DIR := $(patsubst %/ccp_view,%,$(ECO_VIEW_DIR))
+
+.PHONY: floorplan-check-final eco-checks eco-handoff eco-check-handoff eco-check-handoff-bad-inputs
+
+# floorplan and scan rules on the final DEFs
+# A final DEF keeps no record of the scan insertion, so the starting
+# utilization is taken from release 1.0's scan stage, which the ECO keeps.
+floorplan-check-final:
+	@status=0; \
+	DESIGN_NAME=ccp_view RESULTS_DIR=$(VIEW_DIR) SCAN_DEF=build/ccp_view/2_scan.def DEF_FILE=$(VIEW_DIR)/6_final.def \
+		$(OPENROAD) -exit checks/floorplan_check.tcl || status=1; \
+	DESIGN_NAME=ccp_top RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) SCAN_DEF=build/ccp_top/2_scan.def \
+		DEF_FILE=$(TOP_DIR)/6_final.def VIEW_LEF=$(VIEW_DIR)/ccp_view.lef $(OPENROAD) -exit checks/floorplan_check.tcl || status=1; \
+	exit $$status
+
+eco-checks: $(ECO_SOURCE)/applied
+	tclsh checks/cell_counts.tcl $(ECO_VIEW_DIR) $(ECO_TOP_DIR)
+	$(call run_checks,$(ECO_OWN_CHECKS),$(ECO_CHECK_SETTINGS))
+
+eco-handoff: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-check-handoff:
+	@$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-check-handoff-bad-inputs:
+	@$(MAKE) --no-print-directory check-handoff-bad-inputs $(ECO_HANDOFF_SETTINGS)
