@@ -141,3 +141,9 @@ build/eq/ccp_view_eco/verdict.txt: $(ECO_SOURCE)/applied FORCE
 check-equivalence-eco: build/eq/ccp_view_eco/verdict.txt
 
 .PHONY: check-equivalence-eco
+
+# function checks of the patched RTL in CI, as for 1.0's
+ECO_CI_CHECKS := lock,design,bench,mutants
+
+ci-eco-%: $(ECO_SOURCE)/applied
+	$(SIGNOFF) signoff/ccp_$*_eco.toml --only $(ECO_CI_CHECKS) --out build/signoff/ci/ccp_$*_eco
