@@ -147,3 +147,16 @@ ECO_CI_CHECKS := lock,design,bench,mutants
 
 ci-eco-%: $(ECO_SOURCE)/applied
 	$(SIGNOFF) signoff/ccp_$*_eco.toml --only $(ECO_CI_CHECKS) --out build/signoff/ci/ccp_$*_eco
+
+# The patched case files must be what the patched generator writes.
+eco-cases-check: $(ECO_SOURCE)/applied
+	@rm -rf $(ECO_DIR)/cases && mkdir -p $(ECO_DIR)/cases
+	@python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_DIR)/cases > $(ECO_DIR)/cases.log 2>&1 \
+		|| { tail -n 20 $(ECO_DIR)/cases.log; exit 1; }
+	@for file in $(ECO_DIR)/cases/*.hex; do \
+		cmp -s $$file $(ECO_SOURCE)/tests/cases/$$(basename $$file) \
+			|| { echo "$$(basename $$file) differs from the patched generator's output"; exit 1; }; \
+	done
+	@echo "$$(ls $(ECO_DIR)/cases/*.hex | wc -l) case files equal the patched generator's output"
+
+.PHONY: eco-cases-check
