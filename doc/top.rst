@@ -149,17 +149,19 @@ Staging registers and STATUS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 64 matrix words and the CULL and GUARD registers of the four views are
-registers in ``ccp_cfg_regs``, cleared by the core reset. One word
-multiplexer serves both the configuration beats, which get the word of all
-four views at one address, and AHB reads. Its select is a register loaded
-a cycle ahead, because it fans out to every staging bit. A configuration
-beat entering the pipeline has priority, and an access waits for a cycle
-without one. For a read, the word of the addressed view, or STATUS, is
-registered behind the word level of the multiplexer in the cycle of the
-access, the other three views are cleared, and the read data is the OR of
-the four words in the next cycle, when ``acknowledge`` rises. STATUS.BUSY
-is the OR of the batch buffer, the assembler, the sending sequencer, the
-views' ``busy`` and the merge.
+registers in ``ccp_cfg_regs``, cleared by the core reset. CULL holds bits
+3:0 in release 1.0 and bits 4:0 in release 1.1, where bit 4 is CW, and the
+configuration beat of CULL carries the same bits. One word multiplexer
+serves both the configuration beats, which get the word of all four views at
+one address, and AHB reads. Its select is a register loaded a cycle ahead,
+because it fans out to every staging bit. A configuration beat entering the
+pipeline has priority, and an access waits for a cycle without one. For a
+read, the word of the addressed view, or STATUS, is registered behind the
+word level of the multiplexer in the cycle of the access, the other three
+views are cleared, and the read data is the OR of the four words in the next
+cycle, when ``acknowledge`` rises. STATUS.BUSY is the OR of the batch
+buffer, the assembler, the sending sequencer, the views' ``busy`` and the
+merge.
 
 Sequencer
 ~~~~~~~~~
@@ -311,6 +313,9 @@ ccp_clock_reset          40         6.3
 top level glue           14         0.7
 total                22,102     6,795.6  5,967 registers
 ===================  ======  ==========  ==================================
+
+The table is that of release 1.0. Release 1.1 adds the four CW bits to the
+staging registers.
 
 The estimate of the layout meets the 1.111 ns clock with 1 ps to spare.
 With ideal clocks and wires by fanout alone, before any buffering, the

@@ -122,6 +122,7 @@ case            triangles  beats   discards  new vertices  views keeping
 ``slot_reuse``  18         288     0         2.00          4.00
 ``errors``      52         624     11        1.81          3.00
 ``isolated``    18         144     0         2.00          2.00
+``winding``     424        4,276   0         0.52          2.52
 ==============  =========  ======  ========  ============  ==============
 
 The workload is eight tori of 16 by 8 vertices, one 128-position batch each,
@@ -131,6 +132,17 @@ rejected and degenerate triangles. Each torus is closed, so about half of its
 triangles face away from a view, and the insets reject those outside their
 narrower frustum. Its triangles come ring by ring, so a triangle brings
 exactly half a new vertex on average.
+
+The winding case exists in release 1.1 only. Its first four batches are one
+closed torus of 8 rings and 6 sides (96 triangles), so that every batch
+holds both windings in every view. Before each batch a commit rotates four
+CULL settings over the views: CW, CW with BACK, CW with FRONT and REJECT,
+and BACK with DEGENERATE. Each view therefore meets each setting once,
+rejected triangles under CW included. In the last four batches every view's
+matrix gives ``x'`` = -0, so the determinants of their 10 triangles are +0,
+-0 or NaN, and the settings CW with BACK, CW with FRONT, BACK and FRONT
+rotate in the same way. These 40 triangles must be kept as degenerate in
+every view, and none may carry the BACK flag.
 
 Runs
 ----
@@ -162,8 +174,10 @@ model's count. A run that checked no beat fails.
      - Flat grids, front-facing and inside every view's frustum, so that all
        four views keep every triangle. Fails when
        ``all_views_cycles_per_triangle`` is above its goal, or when the
-       cycle count differs from ``all_views.cycles.hex``.
-     - R7
+       cycle count differs from ``all_views.cycles.hex``. In release 1.1
+       the run then plays the winding case outside the rate figures and
+       checks 10,996 beats in all.
+     - R7, W2
      - ``all_views_cycles_per_triangle``, ``all_views_cycles``
    * - ``backpressure``
      - Six random batches with 30% valid gaps on both input links and
@@ -180,8 +194,11 @@ model's count. A run that checked no beat fails.
        first index. Four commits that flip CULL (back faces culled or kept)
        and GUARD between batches whose boundary triangles are back-facing,
        have a vertex at x = 3w and are written while the earlier batch is
-       held open.
-     - R2, R3, R9, R10
+       held open. In release 1.1 the refused CULL write sets CW, and four
+       more commits in the same way flip CW alone, with back faces culled
+       in views 0 and 2 and front faces in views 1 and 3, and with views 0
+       and 1 on the other winding from views 2 and 3.
+     - R2, R3, R9, R10, W1, W2
      -
    * - ``core_reset``
      - A core reset in the middle of a four-beat group, with reads and
@@ -196,7 +213,9 @@ model's count. A run that checked no beat fails.
        response, the word must then read 0, because the write either took
        effect before the reset, which cleared it, or had no effect. Then a
        new configuration. After every reset the model starts from cleared
-       registers and primitive ID 0.
+       registers and primitive ID 0. In release 1.1 the configuration ahead
+       of the reset under backpressure sets CW, and after that reset CULL
+       must read 0 in every view.
      - R11, S4
      - ``core_reset_position_cycles``, ``core_reset_index_cycles``
    * - ``ahb_reset``
@@ -211,8 +230,11 @@ model's count. A run that checked no beat fails.
    * - ``errors``
      - ERROR on byte, halfword and doubleword transfers, unused addresses
        reading 0, unused CULL and GUARD bits, IDLE, BUSY and SEQ transfers.
-       Then the errors case: indices at or above the count and with bits
-       above 6 set, incomplete last triangles, batches with no valid
+       In release 1.1 CULL is written with 0xFFFFFFFF, 0xFFFFFFE0 and 0x15
+       in views 0 and 2 and with their complements in views 1 and 3, and
+       all four views are read back after each write, so bit 4 must hold CW
+       and bits 31:5 must read 0. Then the errors case: indices at or above
+       the count and with bits above 6 set, incomplete last triangles, batches with no valid
        triangle followed by normal batches and a commit, a one-position
        batch, a 128-position batch closed by count followed by the batch
        its 129th position opens, NaN, infinite and denormal positions and
@@ -244,6 +266,9 @@ model's count. A run that checked no beat fails.
        128 closed by count), random out-of-range indices and incomplete
        tails, random configurations committed between batches, random gaps
        and backpressure, STATUS reads and idle periods. Seeds 1, 2 and 3.
+       In release 1.1 every random configuration, here and in ``commit``
+       and ``ahb_reset``, also draws CW, and bits 3:0 take the values that
+       release 1.0 draws.
      - R5, R10
      -
 
@@ -293,6 +318,15 @@ written again by ``python3 model/gen_cases.py``, the cycle counts by
 ``python3 tests/cases/gen_cycles.py`` and the isolated case by
 ``python3 tests/cases/gen_isolated.py``. Each must be run again and its
 output committed with any change to the cases or the models.
+
+In release 1.1 the bench reads the case files, the cycle counts and the FMA
+vectors from the folder given by ``+cases=DIR/`` (``tests/cases/`` when it is
+not given). The bench of release 1.0 reads ``tests/cases/`` directly. ``make
+eco-source`` appends ``+cases=`` with the patched copy's folder to every run
+of its design descriptions, so the sign-off reports name the runs of the
+ECO with it (``test=workload,cases=...``). A patched bench run from the
+project root without ``+cases=`` reads the case files of release 1.0, which
+lack the winding case, and ``all_views`` then fails.
 
 Mutants
 -------
@@ -366,17 +400,27 @@ saw 2,090 transforms of slot 0, 1,339 of them with a row finished first by
 slot 1, and no failure. It fails on a copy of the RTL in which row 3 of
 slot 0 waits one cycle longer between its operations.
 
-Measured with ``signoff run CONFIG --only mutants`` on the RTL of d93c647
-with this bench. The top's second row adds the extra bench of the clock
-probes:
+Measured with ``signoff run CONFIG --only mutants``, for release 1.0 on the
+RTL of d93c647 and for release 1.1 (``ccp_top_eco``, ``ccp_view_eco``) on the
+patched RTL of commit 537fc4c, each with its own bench. The rows marked
+extra bench also run the extra bench of the clock probes:
 
-=====================  ====================  =====  =====================  =====
-level                  over all modules      bar    in control logic       bar
-=====================  ====================  =====  =====================  =====
-ccp_top, bench         27 of 30              26     20 of 20               14
-ccp_top, extra bench   28 of 30              26     20 of 20               14
-ccp_view               30 of 30              26     19 of 20               14
-=====================  ====================  =====  =====================  =====
+==========================  ====================  =====  =====================  =====
+level                       over all modules      bar    in control logic       bar
+==========================  ====================  =====  =====================  =====
+ccp_top, bench              27 of 30              26     20 of 20               14
+ccp_top, extra bench        28 of 30              26     20 of 20               14
+ccp_view                    30 of 30              26     19 of 20               14
+ccp_top_eco, bench          27 of 30              26     20 of 20               14
+ccp_top_eco, extra bench    28 of 30              26     20 of 20               14
+ccp_view_eco                30 of 30              26     19 of 20               14
+==========================  ====================  =====  =====================  =====
+
+The survivors of release 1.1 are the three of release 1.0 that are answered
+below as equivalent: the transform-done compare and the CULL address compare
+in ``ccp_top``, and ``view_idle`` in ``ccp_view``. In release 1.1 the CULL
+address compare selects the register that holds CW, and its answer is
+unchanged.
 
 The survivors of the earlier draws and their answers:
 
@@ -424,6 +468,39 @@ The survivors of the earlier draws and their answers:
        slot's store write, so the window is never empty while a slot is
        busy and a configuration beat is at the queue head.
 
+The view's score depends on the draw. With seed 2 in place of the configured
+seed, the mutant check of ``ccp_view`` catches 24 of 30 mutants, below the
+bar of 26, and 18 of 20 in the control logic. It does so at release 1.0
+(``ccp_view.toml``) and at release 1.1 (``ccp_view_eco.toml``) alike, with
+the same survivors, none of them in the CW logic, so this is a weakness of
+the bench that release 1.0 already had. Seed 3 catches 29 of 30 at release
+1.1, and the configured seed 30 of 30. The survivors of seed 2, which
+remain unanswered, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - place
+     - change
+   * - ``u_pick.own`` in ``rtl/ccp_view_sched_pick.sv``
+     - in the tree of ``ready_count``, the term that pairs two single ready
+       operations stuck at 0
+   * - ``c_infinite`` of ``g_lane[0].u_fma`` in ``rtl/ccp_fma.sv``
+     - ``in_c[13]`` stuck at 0 in the mantissa's zero test
+   * - ``busy`` in ``rtl/ccp_view.sv``
+     - stuck at 0
+   * - ``transform_soon`` in ``rtl/ccp_view_sched.sv``
+     - ``new_slot`` stuck at 1 in ``new_slot == slot[0]``
+   * - ``partial_result`` in ``rtl/ccp_view_sched.sv``
+     - bit 4 of a flight tag stuck at 0 in the partial-result tag compare
+   * - ``compute_issued`` in ``rtl/ccp_view_sched.sv``
+     - its reset term ``!rst_n`` stuck at 0
+   * - ``read_valid`` in ``rtl/ccp_view_store.sv`` (control)
+     - stuck at 0
+   * - ``transform_next`` in ``rtl/ccp_view_sched.sv`` (control)
+     - bit 2 of the register stuck at 1
+
 Unit testbenches
 ----------------
 
@@ -455,7 +532,11 @@ jobs took 94 s.
      - The AHB slave, the configuration registers and the sequencer: word
        and other sizes, commits with a batch open and closed, the 18 beats
        in order under stalls, AHB resets at many phases of both clocks and
-       core resets in mid-transfer.
+       core resets in mid-transfer. In release 1.1 CULL keeps five bits. CW
+       is written in views 1 and 3 with the unused bits set, a CULL write
+       of CW refused while a commit is pending changes nothing, CW is
+       flipped and read back in every view ahead of a commit whose beats are
+       checked, and CULL reads 0 in every view after a core reset.
      - 20 s
    * - ``ccp_top_assembler_tb.sv``
      - ``unit-assembler``
@@ -473,7 +554,8 @@ jobs took 94 s.
    * - ``ccp_view_tb.sv``
      - ``unit-view``, ``unit-view3``
      - The view at two and three lanes against the arithmetic specification
-       (:doc:`view`, "Verification").
+       (:doc:`view`, "Verification"), in release 1.1 with CW in both
+       windings and on zero and NaN determinants.
      - 35 s each
    * - ``ccp_view_rate_tb.sv``
      - ``unit-rate``, ``unit-rate-model``
@@ -492,7 +574,205 @@ both simulators on a vector file with one result changed, ``unit-clocks`` in
 both on the copy of the RTL with the late enable and in the simulator on the
 copy with the slow row, and ``unit-rate-model`` on a copy whose step counter
 of slot 0 row 2 has bit 2 set at the adder input, which took 18,100 cycles.
-The other targets were not run on a bad input.
+The other targets were not run on a bad input in release 1.0. In release 1.1
+``unit-view`` and ``unit-ahb`` were seen to fail on the broken variants of
+the CW logic (Release 1.1).
+
+Release 1.1
+-----------
+
+Release 1.1 adds CULL.CW (:doc:`interface`, "Configuration registers", and
+:doc:`arithmetic`, "Determinant" and "Cull decision") to release 1.0 by an
+ECO. The bench, the models and the case files of release 1.0 have no CW.
+This section and every part of this document marked release 1.1 hold for
+release 1.1 only. The sources of release 1.1 are those of release 1.0 with
+four patches applied:
+
+=====================  ==========================================================
+patch                  changes
+=====================  ==========================================================
+``eco/rtl.patch``      CULL of five bits in ``ccp_cfg_regs``, ``ccp_view_cfg``
+                       and ``ccp_view``, ``CULL_CW`` in ``ccp_pkg``, and in
+                       ``ccp_view_cull`` the sign of the determinant XORed with
+                       CW ahead of the front and back terms
+``eco/model.patch``    CULL of five bits and the facing that CW selects in
+                       ``model/ccp_model.py``, the winding case in
+                       ``model/gen_cases.py``, CULL of five bits in
+                       ``tests/cases/gen_cycles.py``
+``eco/tb.patch``       ``+cases=DIR/``, one function for the bits that CULL and
+                       GUARD keep, CULL of five bits in the configuration
+                       helpers and the random configurations, CW in the bench's
+                       cull decision, the new checks of ``all_views``,
+                       ``commit``, ``core_reset`` and ``errors``
+``eco/tests.patch``    ``winding.hex`` and ``winding.expected.hex``, CULL of
+                       five bits in ``ccp_top_ahb_tb.sv``, the CW batches of
+                       ``ccp_view_tb.sv``
+=====================  ==========================================================
+
+The patched generators write every case file, cycle count and isolated case
+of release 1.0 byte for byte, so the two winding files are the only new
+case files. The CW tests are placed inside the twelve runs of release 1.0,
+because the sign-off allows no more than twelve, and the run lists of the
+design descriptions are not patched.
+
+``make eco-source`` copies ``rtl``, ``model``, ``tb``, ``tests``, ``models``
+and ``designs`` to ``build/eco/src`` and applies the patches in name order
+with ``patch -p1``, stopping at the first one that does not apply. It then
+rewrites the copied design descriptions, so that their files, bench files,
+bench data and model name the copy and every bench run carries
+``+cases=build/eco/src/tests/cases/``. The copy is made again when a file of
+these folders or a patch changes, and ``build/eco/src/applied`` holds the
+checksum of every file in it. The other targets of the ECO start from it:
+
+==========================  =====================================================
+make target                 what it runs
+==========================  =====================================================
+``eco-units``               ``make units`` on the copy, built in
+                            ``build/eco/unit``
+``eco-cases-check``         the patched ``gen_cases.py`` into ``build/eco/cases``,
+                            failing unless every file equals the copy's
+                            ``tests/cases`` (13 files equal)
+``ci-eco-view``,            the sign-off checks ``lock``, ``design``, ``bench``
+``ci-eco-top``              and ``mutants`` with ``signoff/ccp_view_eco.toml`` and
+                            ``signoff/ccp_top_eco.toml``
+``check-equivalence-eco``   the ECO's routed view against the patched RTL, as
+                            ``check-equivalence-final`` does for release 1.0
+``eco-checks``              the checks of the layout on the ECO's databases with
+                            the patched RTL, bench and case files
+==========================  =====================================================
+
+``make ci`` runs ``ci-eco-view``, ``ci-eco-top``, ``eco-units`` and
+``eco-cases-check`` as steps. The two sign-off configurations of the ECO read
+the copy's design descriptions and models and the ECO's netlists and
+databases under ``build/eco``. They freeze the ports, pins, outline,
+placement and clock tree of release 1.0's routed DEF at each level. The
+top's extra bench runs the patched files with ``+cases=``.
+
+Each case of the change is tested by the top-level bench and by a unit
+bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - case
+     - top-level bench
+     - unit bench
+   * - both windings in one batch, in every view
+     - ``all_views`` (winding case)
+     - view
+   * - CW with FRONT and with BACK culling, rejected triangles, determinants
+       of +0, -0 and NaN (W3)
+     - ``all_views`` (winding case)
+     - view
+   * - header flag BACK
+     - every beat of every run compared
+     - view
+   * - CW changed by a commit between batches in traffic (W1, W2)
+     - ``commit``, and the random configurations of ``commit``,
+       ``ahb_reset`` and ``random``
+     - view, AHB
+   * - CW read back, bits 31:5 ignored, a write refused while a commit is
+       pending (W4)
+     - ``errors``, ``commit``
+     - AHB
+   * - CW cleared by a core reset
+     - ``core_reset``
+     - AHB
+
+Measured on the patched RTL of commit 537fc4c, with release 1.0 on its
+unchanged sources for comparison:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - check
+     - release 1.0
+     - release 1.1
+   * - bench, ``signoff run CONFIG --only design,bench``
+     - 12 of 12 pass, 35 s
+     - 12 of 12 pass, 25 s
+   * - bench in the simulator in four states
+     -
+     - 12 of 12 pass
+   * - unit benches in both simulators, four jobs (``make units``,
+       ``make eco-units``)
+     - all pass, 95 s
+     - all pass, 58 s
+   * - line coverage, ``ccp_top``
+     -
+     - 99.871% (1,554 of 1,556)
+   * - branch coverage, ``ccp_top``
+     -
+     - 99.831% (590 of 591)
+   * - line coverage, ``ccp_view``
+     -
+     - 100% (856 of 856)
+   * - branch coverage, ``ccp_view``
+     -
+     - 100% (276 of 276)
+   * - mutant check time, ``ccp_top_eco``
+     -
+     - 8 min
+   * - mutant check time, ``ccp_view_eco``
+     -
+     - 1 min 48 s
+
+The coverage and the four-state runs of release 1.0 were not measured for
+this comparison. The two lines that the top's bench does not reach are lines
+324 and 325 of ``rtl/ccp_merge.sv``, and the branch is the one at line 324.
+The figures of release 1.0 (Figures) are unchanged, with 17,960 cycles for
+the workload at 8.74 cycles per triangle and 6,842 cycles for
+``all_views``. With the winding case ``all_views`` takes 0.30 s instead of
+0.15 s, and ``commit`` takes 0.31 s instead of 0.22 s. Every run of release
+1.1 takes 0.07 s to 0.45 s. The mutant scores stand in the table of
+Mutants.
+
+No drawn mutant of either level changed the CW logic itself. The new tests
+were therefore judged on copies of the patched RTL that were broken on
+purpose, none of which was kept in ``eco/``. These runs failed on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - broken variant
+     - top-level runs that fail
+     - unit benches
+   * - the view ignores CW
+     - ``all_views`` (at beat 6,720, the first of the winding case),
+       ``commit``, ``ahb_reset``, ``random`` (seeds 1 to 3)
+     - view fails (141 beats), AHB passes
+   * - the staging CULL keeps four bits
+     - ``errors`` (read of 0x040 expected 0x1F, got 0x0F), ``commit``,
+       ``all_views``, ``ahb_reset``, ``random``
+     - AHB fails
+   * - the read-back drops bit 4, the beats carry it
+     - ``errors``, ``commit``
+     - AHB fails, view passes
+   * - bit 5 of CULL reads as CW
+     - ``errors`` (0x3F read), ``commit``
+     - AHB fails
+   * - the BACK flag ignores CW, the decision takes it
+     - ``all_views``, ``commit``, ``ahb_reset``, ``random``
+     - view fails (66 beats)
+   * - a +0 determinant taken as back-facing under CW
+     - ``all_views`` alone, in the zero part of the winding case
+     - view fails (257 beats)
+   * - the staging CW survives a core reset
+     - ``core_reset`` alone (read of 0x040 gives 0x10)
+     - AHB fails
+   * - the view's CW lags one commit behind
+     - ``all_views``, ``commit``, ``ahb_reset``, ``random``
+     - view fails
+   * - the lagging CW, with the bench's random configurations held at
+       CW = 0
+     - ``commit`` at batch 9, the first batch of its CW loop
+     - not run
+
+The last row shows that the CW loop of ``commit`` catches a lagging CW by
+itself. The correct RTL passes with the same restriction.
 
 Equivalence
 -----------
@@ -664,6 +944,11 @@ Limits
   not driven to its saturation at 0xFFFF.
 * The response to a write to STATUS is not judged, because the
   specification does not give it. STATUS must be unchanged by it.
+* The reset of CW in a view (release 1.1) is not visible at the ports.
+  After a core reset the view's matrix is zero, so every triangle is
+  degenerate, neither front- nor back-facing, until the first commit, and
+  CW changes nothing. The reset of the staging CW is checked by
+  ``core_reset``.
 * A guard value that overflows to an infinity cannot be told from one that
   becomes a NaN at the ports, because the CLIP flag is set by the depth
   planes whenever ``w'`` is negative.

@@ -67,7 +67,10 @@ configuration                  the window is empty and no transform slot is busy
 =============================  ==================================================
 
 A configuration beat therefore waits until every earlier triangle has sent
-its header, and the 18 beats of a commit then follow at one per cycle.
+its header, and the 18 beats of a commit then follow at one per cycle. A
+change of CULL, CW of release 1.1 included, thus takes effect exactly at the
+batch boundary, and every header carries the facing of its own batch's
+configuration.
 
 Each vertex of a triangle that is still being transformed is recorded in the
 task's wait bits, one per transform slot: a new vertex waits for its own
@@ -225,6 +228,13 @@ The guard value ``g * w'`` is formed by adding GUARD to the exponent of
 cycle from the sign of ``d``, the collected outcodes and CULL. Each lane can
 decide one triangle in a cycle.
 
+In release 1.1 the sign of ``d`` is XORed with CULL.CW (bit 4) before it
+reaches the front and back terms. These terms are gated by the zero and NaN
+tests, so a degenerate triangle stays neither front- nor back-facing under
+either winding. The back term drives both the BACK cull and the header flag
+BACK, which the result unit stores with the keep decision. ``u_cfg`` holds
+five CULL bits in release 1.1 and four in release 1.0.
+
 Retirement
 ----------
 
@@ -344,3 +354,13 @@ arithmetic specification and checks them in order, together with the
 credits, the number of beats after ``res_stop`` rises, ``busy`` and known
 control outputs after reset. It runs in Verilator and in the project's
 simulator (``tools/README.rst``) at two and three lanes.
+
+In release 1.1 the bench takes CW into its decision and sends eight more
+configurations, each followed at once by a batch without waiting for the
+view to drain. Four batches of a 4 by 5 grid with some quads flipped, so
+that each holds both windings, run with CULL at 0x19 (CW, BACK and REJECT),
+0x12 (CW and FRONT), 0x10 (CW alone) and 0x01 (BACK alone). Four batches of
+a 4 by 4 grid repeat these settings under a matrix that gives ``x'`` = -0 for
+every position, so that every determinant is +0, -0 or NaN and every
+triangle must stay degenerate. Every header, the BACK flag included, is
+compared exactly.
