@@ -18,7 +18,7 @@ poppy sim -f $(@D)/sources.f --top $(BENCH_TOP) --seed 1 --threads $(THREADS) \
 	|| { tail -n 20 $@.messages $@.log; exit 1; }
 endef
 
-# $(call prove_equal,LEVEL,DEF[,RTL]) proves a placed level equal to its RTL. It
+# $(call prove_equal,LEVEL,DEF[,RTL[,HINTS]]) proves a placed level equal to its RTL. It
 # runs in the real folder under build/ with every input one folder below it,
 # because the checker refuses paths through links and inputs in its own
 # folder. The scan outputs come off both sides and scan_en is held at 0, since
@@ -34,7 +34,7 @@ define prove_equal
 @gatesyn ref --top $(1) $(addprefix --lib ,$(MACRO_LIBS)) --remove-port scan_out --unit-per-file \
 	--findings $(@D)/in/reference.findings -o $(@D)/in/reference.v $(or $(3),$($(1)_RTL)) > $(@D)/reference.log 2>&1 \
 	|| { cat $(@D)/reference.log; exit 1; }
-@cp -r build/$(1)/synth/hints $(@D)/in/hints
+@cp -r $(or $(4),build/$(1)/synth/hints) $(@D)/in/hints
 @{ echo 'input_paths:'; \
   echo "  - ['in/reference.v']"; \
   echo "  - ['in/netlist.v']"; \
