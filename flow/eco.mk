@@ -133,10 +133,13 @@ eco-units: $(ECO_SOURCE)/applied
 .PHONY: eco-units
 
 # equivalence of the ECO'd view with the patched RTL, as for 1.0's routed
-# view
-build/eq/ccp_view_eco/verdict.txt: $(ECO_SOURCE)/applied FORCE
+# view. The hints come from the patched RTL's synthesis, because 1.0's
+# describe another reference and left the proof undecided.
+ECO_VIEW_HINTS := $(ECO_DIR)/ccp_view/synth/hints
+
+build/eq/ccp_view_eco/verdict.txt: $(ECO_SOURCE)/applied $(ECO_DIR)/ccp_view/synth/ccp_view.v FORCE
 	@test -f $(ECO_DIR)/ccp_view/6_final.def || { echo "$(ECO_DIR)/ccp_view/6_final.def is missing"; exit 1; }
-	$(call prove_equal,ccp_view,$(ECO_DIR)/ccp_view/6_final.def,$(ECO_ccp_view_RTL))
+	$(call prove_equal,ccp_view,$(ECO_DIR)/ccp_view/6_final.def,$(ECO_ccp_view_RTL),$(ECO_VIEW_HINTS))
 
 check-equivalence-eco: build/eq/ccp_view_eco/verdict.txt
 
