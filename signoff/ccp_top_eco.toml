@@ -95,3 +95,32 @@ reason = "an AHB-Lite slave of aligned word registers that ignores burst and pro
 [frozen]
 start = "build/ccp_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cfg_regs.cull_cw[0]$_SDFFE_PP0P_", "u_cfg_regs.cull_cw[1]$_SDFFE_PP0P_", "u_cfg_regs.cull_cw[2]$_SDFFE_PP0P_", "u_cfg_regs.cull_cw[3]$_SDFFE_PP0P_"]
+reason = "each view's CW register is a new sink of the clock gate of that view's CULL bits, whose buffers and other sinks stay as they were"
+
+# The change needs one register for each view and, for each view, one gate
+# that joins the CW term (CULL word selected and CW set) to the tree of bit
+# 4 of the view's configuration word at its root, so 8 cells. The data is
+# bit 4 of the command data behind the CULL banks' reset, which the matrix
+# registers' bit 4 already have, the select is the one that bit 3's CULL
+# term uses, and no cell is replaced.
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 28 nets have pins that the change moves (8 new and 20 of 1.0); the router
+# may touch a few neighbours, which the run record lists.
+[[goal]]
+figure = "nets_rerouted"

@@ -62,3 +62,31 @@ reason = "the view's clock gates are opened by scan_en and it has no reset bypas
 [frozen]
 start = "build/ccp_view/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cfg.cull[4]$_SDFFE_PP0P_"]
+reason = "the CW register is a new sink of the clock gate of the CULL bits (u_cfg.clockgate$_97), whose buffers and other sinks stay as they were"
+
+# The change needs one register and, in each lane, one XOR with CW at each
+# of the two pins of the cull unit that take the determinant's sign (one in
+# each polarity), so 5 cells. Its data is bit 4 of the configuration data
+# behind the CULL bank's reset, which the matrix registers' bit 4 already
+# have on one net, and no cell is replaced.
+[[goal]]
+figure = "cells_added"
+max = 5
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# 13 nets have pins that the change moves (5 new and 8 of 1.0); the router
+# may touch a few neighbours, which the run record lists.
+[[goal]]
+figure = "nets_rerouted"
