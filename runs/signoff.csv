@@ -23,6 +23,30 @@ ccp_top,setup_slack_ns,0.153581
 ccp_top,synth_cells,15514
 ccp_top,timed_endpoints,35658
 ccp_top,wire_length_um,270699
+ccp_top_eco,bench_all_views_cycles,6842
+ccp_top_eco,bench_all_views_cycles_per_triangle,16
+ccp_top_eco,bench_busy_end_ns,21988.4
+ccp_top_eco,bench_busy_start_ns,2034.8
+ccp_top_eco,bench_checked_beats,15864
+ccp_top_eco,bench_core_reset_index_cycles,9
+ccp_top_eco,bench_core_reset_position_cycles,6
+ccp_top_eco,bench_cycles,17960
+ccp_top_eco,bench_cycles_per_triangle,8.74
+ccp_top_eco,bench_idle_end_ns,25210.6
+ccp_top_eco,bench_idle_start_ns,22210.6
+ccp_top_eco,cell_area_um2,4696.36
+ccp_top_eco,core_area_um2,13163.9
+ccp_top_eco,die_area_um2,62978.8
+ccp_top_eco,excepted_endpoints,20396
+ccp_top_eco,exceptions,15
+ccp_top_eco,hold_slack_ns,0.009679
+ccp_top_eco,max_delays_ns,11.111
+ccp_top_eco,period_ns,1.111
+ccp_top_eco,power_mw,164.002
+ccp_top_eco,setup_slack_ns,0.153581
+ccp_top_eco,synth_cells,15523
+ccp_top_eco,timed_endpoints,35678
+ccp_top_eco,wire_length_um,270791
 ccp_view,bench_all_views_cycles,6842
 ccp_view,bench_all_views_cycles_per_triangle,16
 ccp_view,bench_busy_end_ns,21988.4
@@ -46,3 +70,26 @@ ccp_view,setup_slack_ns,0.048528
 ccp_view,synth_cells,25292
 ccp_view,timed_endpoints,37793
 ccp_view,wire_length_um,194798
+ccp_view_eco,bench_all_views_cycles,6842
+ccp_view_eco,bench_all_views_cycles_per_triangle,16
+ccp_view_eco,bench_busy_end_ns,21988.4
+ccp_view_eco,bench_busy_start_ns,2034.8
+ccp_view_eco,bench_checked_beats,15864
+ccp_view_eco,bench_core_reset_index_cycles,9
+ccp_view_eco,bench_core_reset_position_cycles,6
+ccp_view_eco,bench_cycles,17960
+ccp_view_eco,bench_cycles_per_triangle,8.74
+ccp_view_eco,bench_idle_end_ns,25210.6
+ccp_view_eco,bench_idle_start_ns,22210.6
+ccp_view_eco,cell_area_um2,4928.14
+ccp_view_eco,core_area_um2,11164.5
+ccp_view_eco,die_area_um2,11473.9
+ccp_view_eco,excepted_endpoints,0
+ccp_view_eco,exceptions,3
+ccp_view_eco,hold_slack_ns,0.010161
+ccp_view_eco,period_ns,1.111
+ccp_view_eco,power_mw,20.8201
+ccp_view_eco,setup_slack_ns,0.048528
+ccp_view_eco,synth_cells,25303
+ccp_view_eco,timed_endpoints,37798
+ccp_view_eco,wire_length_um,194905
