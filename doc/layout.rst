@@ -310,3 +310,68 @@ the README's table.
 
    ``ccp_top`` after routing and fill, with the views drawn by their
    abstracts.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 adds CULL.CW (:doc:`interface`, "Configuration registers") by
+an ECO on the final databases of release 1.0, which ``make`` still builds
+as before. Nothing is synthesized or placed again. ``flow/eco_view.tcl``
+and ``flow/eco_top.tcl`` make the edits of each level, and the steps they
+share are in ``flow/eco.tcl``. Make runs them from ``flow/eco.mk`` into
+``build/eco/<level>`` (``make eco``).
+
+=============  =========================  ========================  =================
+stage          script                     database or views         make target
+=============  =========================  ========================  =================
+view ECO       ``flow/eco_view.tcl``      ``6_final.odb``           ``eco-view``
+timing views   ``flow/abstract.tcl``      ``ccp_view.lef``,         ``eco-view``
+                                          ``ccp_view_*.lib``
+top ECO        ``flow/eco_top.tcl``       ``6_final.odb``           ``eco-top``
+GDS            ``flow/merge_gds.py``      ``6_final.gds``           ``eco-view``,
+                                                                    ``eco-top``
+=============  =========================  ========================  =================
+
+Each script reads 1.0's ``6_final.odb`` of its level, removes the fill,
+locks every cell and opens an incremental global route. The new cells are
+set at their targets, and the legalizer moves only them to free sites.
+The start cells get their placement status back, and the incremental
+router routes the nets whose pins changed, from what is left of their
+wires. Destroying those wires first made the router lay the long nets anew
+and disturb 80 untouched neighbours in the view, against 2 this way. Fill,
+the database, DEF, netlist, SPEF and the timing reports follow as in the
+final stage. The top's ECO reads the ECO'd view's abstract and timing
+views, whose outline and pins equal 1.0's.
+
+Every new register is a scan flip-flop on the gated clock of the bank that
+it joins, with the clock gate's other sinks, so the tree is not rebuilt.
+It is spliced into its neighbour's chain right after the neighbour, which
+keeps the chain's hold buffers on the link that had them. Its scan enable
+is the neighbour's, or the nearest scan-enable net with room where the
+neighbour's already drives the tree's limit of 24 loads. Its data net
+exists in 1.0: bit 4 of the configuration data behind the reset term of
+the CULL bank, which the matrix registers' bit 4 already take.
+
+================================  ===========  ==========================================
+cell                              type         function and place
+================================  ===========  ==========================================
+``u_cfg.cull[4]``                 ``SDFHx1``   CW of the active CULL copy, beside
+                                               ``cull[3]`` on ``u_cfg.clockgate$_97``
+``u_cull.back_sign_0_gate``,      ``XNOR2x1``  sign XOR CW at the four pins of the cull
+``u_cull.back_sign_0_n_gate``,                 unit that take a lane's determinant sign,
+``u_cull.back_sign_1_gate``,                   one in each polarity, each beside its
+``u_cull.back_sign_1_n_gate``                  load; the scheduler's loads of the sign
+                                               keep it unchanged
+``u_cfg_regs.cull_cw[v]``         ``SDFHx1``   staging CW of view ``v``, beside that
+                                               view's ``cull`` bits on their clock gate
+``u_cfg_regs.beat_cw_v_gate``     ``OA21x2``   joins the CW term (CULL word selected,
+                                               CW set) to bit 4 of view ``v``'s
+                                               configuration word at the root of its
+                                               AND tree, which the read-back shares
+================================  ===========  ==========================================
+
+Because the flip-flops keep the inverted value (QN), each XNOR takes the
+inverted CW, which gives the load its own net XOR CW in either polarity.
+The top's CW bits are a register of their own in the RTL, so the CULL
+bits of 1.0 keep their names and the equivalence checks pair them. The run
+and its figures are in ``runs/eco_cw.rst``.
