@@ -58,6 +58,32 @@ CW set) to bit 4 of the view's configuration word at the root of its AND
 tree, which the beats and the read-back share. The select is the net that
 bit 3's CULL term uses.
 
+Each new cell is set at its target and moved by the legalizer to the
+nearest free sites. The stages' logs (``build/eco/<level>/6_final.log``)
+give the reason with each place, shortened here:
+
+::
+
+  view  u_cfg.cull[4]               (81.000, 14.310)   next to u_cfg.cull[3], on their gate u_cfg.clockgate$_97
+        u_cull.back_sign_0_gate     (82.458, 41.310)   beside its load u_cull._0751_/A
+        u_cull.back_sign_0_n_gate   (81.864, 40.230)   beside its load u_cull._0753_/B1
+        u_cull.back_sign_1_gate     (82.188, 42.390)   beside its load u_cull._0698_/B
+        u_cull.back_sign_1_n_gate   (82.674, 40.770)   beside its load u_cull._0700_/B1
+  top   u_cfg_regs.cull_cw[0]       (59.616, 105.030)  next to u_cfg_regs.cull[3], on u_cfg_regs.clockgate$_388
+        u_cfg_regs.beat_cw_0_gate   (64.206, 99.090)   beside u_cfg_regs._4268_/B, root of bit 4 of view 0's word
+        u_cfg_regs.cull_cw[1]       (55.782, 95.580)   next to u_cfg_regs.cull[7], on u_cfg_regs.clockgate$_389
+        u_cfg_regs.beat_cw_1_gate   (53.838, 102.870)  beside u_cfg_regs._4565_/B, root of bit 4 of view 1's word
+        u_cfg_regs.cull_cw[2]       (50.490, 91.800)   next to u_cfg_regs.cull[11], on u_cfg_regs.clockgate$_387
+        u_cfg_regs.beat_cw_2_gate   (49.950, 93.690)   beside u_cfg_regs._4857_/A, root of bit 4 of view 2's word
+        u_cfg_regs.cull_cw[3]       (65.880, 113.400)  next to u_cfg_regs.cull[15], on u_cfg_regs.clockgate$_115
+        u_cfg_regs.beat_cw_3_gate   (64.692, 109.080)  beside u_cfg_regs._5153_/B, root of bit 4 of view 3's word
+
+The XNOR gates stand at their loads, so each sign net keeps its route to
+the cull unit, and the CW net, one net from ``u_cfg.cull[4]`` to all four
+gates, is the only long new wire. The new cells take 1.06 um2 in the view and
+1.87 um2 at the top, which leaves the placed utilization at 57.1% and
+64.0%.
+
 Each new register stands beside bit 3 of its bank on that bank's clock
 gate, and is spliced into the scan chain right after it. The routed
 figures of sign-off ``frozen`` (7 of 7 items at both levels, the new

@@ -44,3 +44,5 @@ top_gated_fifo_edge,ccp_top,6_final,138.1,0.0,3.0,0,0,8350.0,63.4,clock_gating.r
 top_gated_small_gates,ccp_top,6_final,135.8,0.0,10.4,0,0,8425.8,64.0,clock_gating.rst
 release_view,ccp_view,6_final,36.6,0.0,11.1,0,0,6378.4,57.1,release.rst
 release_top,ccp_top,6_final,135.8,0.0,10.4,0,0,8425.8,64.0,release.rst
+eco_cw_view,ccp_view,eco,36.7,0.0,11.1,0,0,6379.5,57.1,eco_cw.rst
+eco_cw_top,ccp_top,eco,135.8,0.0,10.4,0,0,8427.7,64.0,eco_cw.rst
