@@ -11,6 +11,38 @@ middle of the south edge. Ports and registers are specified in
 7e711cf (``runs/release.rst``), from its final DEF and the project's checks
 named with each.
 
+Release 1.1
+-----------
+
+Release 1.1 adds CULL.CW, which lets the driver choose clockwise front
+faces per view and per draw (:doc:`interface`, "Configuration registers",
+and :doc:`arithmetic`, "Cull decision"). It was made as an ECO on the
+layouts of release 1.0, so the outline, the pins, the floorplan, the power
+grid and every placed cell of 1.0 stay, and the ports, clocks, constraints
+and timing budgets are unchanged. Only the function of two fields changes:
+
+* CULL bit 4 reads back what was written and resets to 0. In 1.0 it read 0
+  and ignored writes. Software that writes ones to the unused CULL bits (for
+  example 0xFFFFFFF0 with its flags) must now clear bit 4 unless it wants
+  clockwise front faces.
+* The header flag BACK follows the facing that CW selects, as the CULL.BACK
+  and CULL.FRONT decisions do. With CW at 0 it is as in 1.0.
+
+The hand-off of release 1.1 (``make eco-handoff``, into
+``build/handoff-1.1/``) holds the same 54 files as 1.0's. The LEF
+abstracts of both levels are 1.0's byte for byte, so the chip's floorplan
+and routing to the block need no change, and ``make eco-check-handoff``
+checks that their outlines and pins equal those of 1.0's hand-off. The
+GDS, the routed netlists, the parasitics and the timing models differ. The
+view holds 5 more cells and the top 8. Where the models' tables could be
+compared value by value (the SS models of both levels and the view's TT
+and FF models), their values moved by at most 0.43 ps, and some tables of
+the top's TT and FF models have other index points. The block's power and
+timing figures below are those of 1.0 within their last digit
+(``runs/eco_cw.rst``). The read-back of 1.1 on commit 82ce9be passed all
+54 of its checks, the worst difference between the SS model and flat
+timing again 0.9 ps at ``out_valid``.
+
 Outline and pins
 ----------------
 

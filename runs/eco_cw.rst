@@ -186,3 +186,35 @@ Not checked
 No gate-level simulation of the ECO'd netlists with CW set was run beyond
 the sign-off command's own. The kit's LEF has no antenna rules, so the
 antenna check of the ECO's routes finds nothing by construction.
+
+Release run
+-----------
+
+One ``make signoff`` from a clean checkout of commit 82ce9be, with
+``build/`` empty, an empty home folder, the lock folder beside the
+checkout and 8 threads, rebuilt release 1.0 and its ECO and ran the
+sign-off command on all four configurations and the own checks on both
+designs, in 63 minutes:
+
+::
+
+  SIGNOFF PASS ccp_view: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ccp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ccp_view_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS ccp_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  == check-equivalence-final ... 8 passed, 0 failed    (1.0)
+  == check-equivalence-eco ... 8 passed, 0 failed      (1.1)
+
+Every figure equalled ``runs/signoff.csv`` (``record`` passed at all four).
+In the same checkout, ``make handoff`` and ``make check-handoff`` gave 54
+files and 52 of 52 checks for 1.0, and ``make eco-handoff`` and
+``make eco-check-handoff`` 54 files and 54 of 54 checks for 1.1, with both
+LEF abstracts equal to 1.0's and the worst difference between the top's SS
+model and flat timing 0.9 ps at ``out_valid``.
+``make eco-check-handoff-bad-inputs`` failed, as it must, on a renamed pin
+in the top's LEF (4 checks), a renamed pin in its SS model (4), swapped SS
+and FF models (7) and a moved pin shape in the view's LEF (4).
+
+``.ci/run`` on a clean checkout of commit d5fdb24 with an empty home
+folder passed all 15 steps in 19 minutes on 8 threads, almost all of it beside a
+whole sign-off run of ``ccp_top_eco`` on the same machine.

@@ -21,6 +21,38 @@ hand-off views, which `make check-handoff` read back (`runs/release.rst`).
 What is signed off is the assembled design, both levels, in modes `func`
 and `shift`. What stays open is listed below.
 
+**Release 1.1** is release 1.0 with CULL.CW, front-face winding per view,
+made as an ECO on 1.0's routed databases of both levels: 5 cells added to
+the view and 8 to the top, none removed, moved or resized, outlines, pins
+and placement unchanged (`runs/eco_cw.rst`). One `make signoff` from a
+clean checkout of commit 82ce9be, with `build/` empty, an empty home
+folder, the lock folder beside the checkout and 8 threads, rebuilt 1.0 and
+its ECO in 63 minutes and gave SIGNOFF PASS for 1.0's `ccp_view` (29
+checks) and `ccp_top` (30), and for the ECO's `ccp_view_eco` (30) and
+`ccp_top_eco` (31), lock, `frozen` and goals included, with every figure
+equal to `runs/signoff.csv`. The own checks passed 8 of 8 on 1.0's
+layouts and 8 of 8 on the ECO's. `make eco-handoff` built the 1.1 views,
+which `make eco-check-handoff` read back (54 of 54, the LEF abstracts of
+both levels equal to 1.0's). What is signed off is release 1.1, both
+levels, in modes `func` and `shift`, and release 1.0 still rebuilds and
+signs off as before. What stays open is listed below.
+
+The 1.1 figures below are those of that run on commit 82ce9be, and the 1.0
+figures those of the release run.
+
+| figure, release 1.1 | specification or goal | 1.0 | 1.1 | run |
+|---|---|---|---|---|
+| cells added by the ECO | no more than the change needs: 5 (view), 8 (top) | | 5 and 8, none removed, moved or resized | sign-off `frozen`, `goals` |
+| nets rerouted | recorded | | 15 (13 with changed pins), 38 (28) | sign-off `frozen` |
+| setup at SS, view and top | 1.111 ns | +48.5 and +153.6 ps | +48.5 and +153.6 ps | ECO sign-off |
+| hold at FF, view and top | closed | +10.2 and +9.7 ps | +10.2 and +9.7 ps | ECO sign-off |
+| flat setup at SS and hold at FF | closed | +36.6 and +8.7 ps | +36.7 and +8.5 ps | `make eco-checks` |
+| core skew over both levels | at most 100 ps | 96.1 ps | 96.2 ps | `make eco-checks` |
+| idle power (estimate) | at most 15% of full load | 10.91% | 10.91% (5.709 of 52.337 mW) | `make eco-checks` |
+| flops on the scan chains | every flop but the synchronizers' first stages | 33,133 | 33,141 | `make eco-checks` |
+| equivalence of the routed view with the patched RTL | proved | | EQUIVALENT, registers free | `make check-equivalence-eco` |
+| mutants on the patched RTL | 85% of 30, 70% of 20 in control | | top 28 of 30 and 20 of 20, view 30 of 30 and 19 of 20 | ECO sign-off `mutants` |
+
 ## Targets and results
 
 Each figure names the run that made it. The runs are those of the release
@@ -75,17 +107,21 @@ The design's cell count is 1% under the specification's estimate, the top
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, every unit testbench, the four-state reset
-check on the RTL, synthesizes the view and takes it through global
-placement, proves the placed netlist equal to the RTL, runs the early
-sign-off of both levels in both modes, and checks the floorplan and scan
-rules. On a clean checkout of commit 6380713 with an empty home folder,
-`.ci/run` passed all eleven steps in 10 minutes on 8 threads.
+`mutants` checks at both levels, and `lock`, `design`, `bench` and
+`mutants` of the ECO's configurations on the patched RTL, every unit
+testbench on 1.0's and on the patched sources, the check that the patched
+case files are the patched generator's, the four-state reset check on the
+RTL, synthesizes the view and takes it through global placement, proves
+the placed netlist equal to the RTL, runs the early sign-off of both levels
+in both modes, and checks the floorplan and scan rules. On a clean checkout
+of commit d5fdb24 with an empty home folder, `.ci/run` passed all fifteen
+steps in 19 minutes on 8 threads, almost all of it beside a whole
+sign-off run of the top on the same machine.
 
 | command | what it does |
 |---|---|
 | `make` | synthesis and layout of both levels to GDS, with the view's abstract and timing views |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command on the view and then the top, and then `make checks` |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, and the ECO on it, runs the sign-off command on the view and the top of 1.0 and of the ECO, and then `make checks` and `make eco-checks` |
 | `make checks` | the own checks of both levels together (`doc/verification.rst`, "Checks of the layout") |
 | `make bench` | every run of the top-level testbench in the simulator |
 | `make synth-view`, `make synth-top` | synthesis of one level, with cell counts per unit in `build/<level>/synth/counts.txt` |
@@ -97,6 +133,10 @@ rules. On a clean checkout of commit 6380713 with an empty home folder,
 | `make units` | every unit testbench, in the simulator and in Verilator (`make unit-fma` and the others one by one) |
 | `make prove-fma` | the FMA lane synthesized alone, proved equal to its RTL |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/`, and their read-back |
+| `make eco` | the ECO of release 1.1 on 1.0's final databases, into `build/eco/` (`make eco-source` and `make eco-synth` alone give the patched sources and their synthesis) |
+| `make eco-checks` | the own checks on the ECO'd layouts |
+| `make eco-units`, `make eco-cases-check` | the unit testbenches on the patched sources, and the patched case files against the patched generator |
+| `make eco-handoff`, `make eco-check-handoff` | the hand-off views of release 1.1 in `build/handoff-1.1/`, and their read-back against 1.0's abstracts |
 
 `build/` holds every result. It can be a link to a folder elsewhere, and it
 is rebuilt from the committed files. A stage is redone when the content of
@@ -126,7 +166,8 @@ no file of it is copied here.
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `flow/` | layout scripts, one per stage, `dimensions.tcl`, `settings.tcl` and the bump writer |
 | `checks/` | the project's own checks |
-| `signoff/`, `designs/` | sign-off configurations, the specification's limits, bumps, pending items |
+| `signoff/`, `designs/` | sign-off configurations (1.0's and the ECO's), the specification's limits, bumps, pending items |
+| `eco/` | the patches of release 1.1 to RTL, model, bench, cases and unit benches |
 | `doc/` | specification, interface, arithmetic, floorplan, layout, design review, verification |
 | `runs/` | run table and run records |
 | `tools/` | tool command lines, synthesis script, versions |
@@ -158,6 +199,14 @@ of the view's arcs and no other paths, and runs no DRC or LVS on the GDS.
 `make check-handoff-bad-inputs` shows it failing on a renamed pin in the
 top's LEF, a renamed pin in its SS model and swapped SS and FF models.
 
+`make eco-handoff` builds the same files for release 1.1 from the ECO's
+layouts into `build/handoff-1.1/`, with the ECO configurations' verdicts.
+`make eco-check-handoff` reads them back as above and also requires each
+level's LEF to equal that of 1.0's hand-off in `build/handoff/` in outline,
+pin names, directions, layers and shapes, and
+`make eco-check-handoff-bad-inputs` adds a view LEF with one pin shape
+moved to the three bad inputs.
+
 ## Open items
 
 - The core skew over both levels is 96.1 ps at SS, within 4 ps of its
@@ -166,7 +215,8 @@ top's LEF, a renamed pin in its SS model and swapped SS and FF models.
 - The top's drop is 1.79% of its 2%. The M8 straps were not set again for
   the narrower die and pass 5.0 um (VDD) and 4.45 um (VSS) from the middle
   of the view rows, where the analysis feeds the views' pins.
-- In the view's `rtl` check, 152 of 20,657 register-paired compare points,
+- In the view's `rtl` check, 152 of 20,657 register-paired compare points
+  (148 of 20,660 in the ECO'd view),
   all in the FMA lanes' product registers, rest on 20,000 random cycles.
   The routed view is proved equal to its RTL at its outputs and SRAM pins
   with registers free, and the lane alone is proved equal to its RTL
@@ -190,6 +240,16 @@ top's LEF, a renamed pin in its SS model and swapped SS and FF models.
   pins only.
 - The sign-off command counts 2 cells fewer in the view's synthesized
   netlist and 14 fewer in the top's than synthesis's own count, which the
-  table gives. The cause was not traced (`runs/release.rst`).
+  table gives, because it leaves out the instances of configured macros
+  (the view's two SRAMs, and the top's four views, two SRAMs and eight
+  register files; `runs/eco_cw.rst`).
+- In release 1.1 the surviving mutants are those of 1.0, and no drawn
+  mutant touches the CW logic, which the deliberately broken variants in
+  `doc/verification.rst` ("Release 1.1") show the tests to catch. The
+  view's mutant draw with seed 2 leaves 24 of 30 caught, below the bar,
+  at both releases, with the same survivors.
+- The ECO's router also rerouted 2 nets of the view and 10 of the top
+  whose pins did not change, three of them clock leaf nets of the top. The
+  new registers' clock arrivals lie within 0.4 ps of their banks'.
 - The SRAM models are typical only, so every SRAM path, the power and the
   drop are estimates.
