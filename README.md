@@ -21,8 +21,8 @@ hand-off views, which `make check-handoff` read back (`runs/release.rst`).
 What is signed off is the assembled design, both levels, in modes `func`
 and `shift`. What stays open is listed below.
 
-**Release 1.1** is release 1.0 with CULL.CW, front-face winding per view,
-made as an ECO on 1.0's routed databases of both levels: 5 cells added to
+**Release 1.1** is commit 82ce9be: release 1.0 with CULL.CW, front-face
+winding per view, made as an ECO on 1.0's routed databases of both levels: 5 cells added to
 the view and 8 to the top, none removed, moved or resized, outlines, pins
 and placement unchanged (`runs/eco_cw.rst`). One `make signoff` from a
 clean checkout of commit 82ce9be, with `build/` empty, an empty home
