@@ -142,7 +142,8 @@ sign-off run of the top on the same machine.
 is rebuilt from the committed files. A stage is redone when the content of
 its inputs changes. On 8 threads synthesis and layout of both levels take
 about 3 minutes, a whole sign-off run about 10 minutes for the view and 17
-for the top, and `make checks` about 10 minutes.
+for the top, `make checks` about 10 minutes, the ECO about a minute, and
+`make signoff` of both releases about an hour.
 
 ## Tools
 
