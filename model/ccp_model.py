@@ -20,6 +20,7 @@ CULL_BACK = 1 << 0
 CULL_FRONT = 1 << 1
 CULL_DEGENERATE = 1 << 2
 CULL_REJECT = 1 << 3
+CULL_CW = 1 << 4
 
 OKAY = "OKAY"
 ERROR = "ERROR"
@@ -79,11 +80,11 @@ class Decision:
 
 def decide(config, v0, v1, v2):
     """Cull decision and header flags of one triangle in one view."""
-    cull = config[ADDR_CULL] & 0xF
+    cull = config[ADDR_CULL] & 0x1F
     guard_k = config[ADDR_GUARD] & 0xF
     d = determinant(v0, v1, v2)
     degenerate = is_nan(d) or is_zero(d)
-    back = not degenerate and bool(d >> 31)
+    back = not degenerate and bool(d >> 31) != bool(cull & CULL_CW)
     front = not degenerate and not back
     codes = [outcode(v, guard_k) for v in (v0, v1, v2)]
     rejected = (codes[0] & codes[1] & codes[2] & 0x3F) != 0
@@ -125,7 +126,9 @@ class Pipe:
         if is_ctrl and data & 1:
             self.commit_pending = True
         elif is_staging:
-            if word == ADDR_CULL or word == ADDR_GUARD:
+            if word == ADDR_CULL:
+                data &= 0x1F
+            elif word == ADDR_GUARD:
                 data &= 0xF
             self.staging[view][word] = data & 0xFFFFFFFF
         return OKAY

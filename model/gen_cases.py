@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fp32
 from ccp_model import (Pipe, pack_vector, transform, determinant, VIEWS,
-                       CULL_BACK, CULL_FRONT, CULL_DEGENERATE, CULL_REJECT)
+                       CULL_BACK, CULL_FRONT, CULL_DEGENERATE, CULL_REJECT, CULL_CW)
 
 OP_END = 0
 OP_CONFIG = 1
@@ -375,6 +375,46 @@ def signed_zero_triangles():
     return positions, indices
 
 
+def winding():
+    case = Case("winding")
+    views = headset_views()
+
+    # a closed torus, so that every batch holds both windings in every view
+    facings = [CULL_CW, CULL_CW | CULL_BACK, CULL_CW | CULL_FRONT | CULL_REJECT, CULL_BACK | CULL_DEGENERATE]
+    positions, indices = torus((1.8, -0.3, -4.5), 1.4, 0.3, 0.7, 0.4, rings=8, sides=6)
+    for turn in range(VIEWS):
+        case.configure(config(views, facings[turn:] + facings[:turn], [2] * VIEWS))
+        case.batch(positions, indices)
+
+    # determinants of +0, -0 and NaN, which stay degenerate and never back-facing
+    facings = [CULL_CW | CULL_BACK, CULL_CW | CULL_FRONT, CULL_BACK, CULL_FRONT]
+    positions, indices = zero_triangles()
+    for turn in range(VIEWS):
+        case.configure(config([zero_x()] * VIEWS, facings[turn:] + facings[:turn], [1] * VIEWS))
+        case.batch(positions, indices)
+    return case
+
+
+def zero_x():
+    """x' = -0 for a position without negative coordinates, so every determinant is a zero or NaN."""
+    rows = [[fp32.NEG_ZERO] * 4, [0, word(1.0), 0, word(-1.0)], [0, 0, word(1.0), 0], [0, 0, word(-1.0), word(1.0)]]
+    return [value for row in rows for value in row]
+
+
+def zero_triangles():
+    positions = [
+        position(1.0, 1.0, 3.0, 3.0),
+        position(0.0, 2.0, 1.0, 0.0),
+        position(0.0, 1.0, 0.0, 3.0),
+        position(2.0, 0.5, 1.0, 1.0),
+        position(0.5, 3.0, 2.0, 1.0),
+        position(1.0, 0.0, 0.5, 2.0),
+        pack_vector(word(1.0), fp32.QNAN, word(1.0), word(1.0)),
+    ]
+    indices = [0, 1, 2, 0, 1, 3, 0, 1, 5, 0, 2, 1, 1, 2, 0, 0, 4, 2, 1, 2, 3, 0, 1, 6, 2, 6, 5, 4, 0, 5]
+    return positions, indices
+
+
 def fma_vectors(count=4096):
     rng = random.Random(3)
     specials = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00800000, 0x80800000,
@@ -417,7 +457,7 @@ def main():
     FOLDER = os.path.normpath(arguments.out)
     os.makedirs(FOLDER, exist_ok=True)
     fma_vectors()
-    for build in (workload, all_views, order, slot_reuse, errors):
+    for build in (workload, all_views, order, slot_reuse, errors, winding):
         build().write(FOLDER)
 
 

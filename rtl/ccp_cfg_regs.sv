@@ -28,6 +28,9 @@ module ccp_cfg_regs
 
   logic [3:0][15:0][31:0] matrix;
   logic [3:0][3:0]        cull;
+  // CW stands apart from the other CULL bits, which keeps their register
+  // names as release 1.0 had them for the ECO on its layout.
+  logic [3:0]             cull_cw;
   logic [3:0][3:0]        guard;
 
   logic        request_sync;
@@ -175,10 +178,12 @@ module ccp_cfg_regs
     for (int v = 0; v < 4; v++) begin
       if (!rst_n) begin
         cull[v] <= '0;
+        cull_cw[v] <= 1'b0;
         guard[v] <= '0;
       end else if (write_now && view == 2'(v)) begin
         if (is_cull) begin
           cull[v] <= command_wdata[3:0];
+          cull_cw[v] <= command_wdata[CULL_CW];
         end
         if (is_guard) begin
           guard[v] <= command_wdata[3:0];
@@ -236,7 +241,7 @@ module ccp_cfg_regs
       if (!word_select[4]) begin
         beat_words[32*v +: 32] = matrix[v][word_select[3:0]];
       end else if (word_select == 5'(CFG_ADDR_CULL)) begin
-        beat_words[32*v +: 32] = {28'd0, cull[v]};
+        beat_words[32*v +: 32] = {27'd0, cull_cw[v], cull[v]};
       end else if (word_select == 5'(CFG_ADDR_GUARD)) begin
         beat_words[32*v +: 32] = {28'd0, guard[v]};
       end else begin

@@ -15,6 +15,7 @@ package ccp_pkg;
   localparam int CULL_FRONT      = 1;
   localparam int CULL_DEGENERATE = 2;
   localparam int CULL_REJECT     = 3;
+  localparam int CULL_CW         = 4;
 
   // view result header bits
   localparam int RES_KEEP       = 8;

@@ -49,7 +49,7 @@ module ccp_view
   logic                              pop;
   logic                              config_write;
   logic [15:0][31:0]                 matrix;
-  logic [3:0]                        cull;
+  logic [4:0]                        cull;
   logic [3:0]                        guard;
 
   logic                              alloc;

@@ -9,7 +9,7 @@ module ccp_view_cfg
   input  logic [31:0]      data,
 
   output logic [15:0][31:0] matrix,
-  output logic [3:0]        cull,
+  output logic [4:0]        cull,
   output logic [3:0]        guard
 );
 
@@ -29,7 +29,7 @@ module ccp_view_cfg
       guard <= '0;
     end else if (write) begin
       if (address == 8'(CFG_ADDR_CULL)) begin
-        cull <= data[3:0];
+        cull <= data[4:0];
       end
       if (address == 8'(CFG_ADDR_GUARD)) begin
         guard <= data[3:0];

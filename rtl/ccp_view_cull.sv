@@ -10,7 +10,7 @@ module ccp_view_cull
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic [3:0]            cull,
+  input  logic [4:0]            cull,
   input  logic [3:0]            guard,
 
   input  logic                  read_cull,
@@ -135,12 +135,14 @@ module ccp_view_cull
       logic [31:0] value;
       logic        zero;
       logic        nan;
+      logic        back_sign;
       logic        front;
       logic        rejected;
       value = final_value[lane];
       zero = value[30:0] == '0;
       nan = nan_of(value);
-      front = !value[31] && !zero && !nan;
+      back_sign = value[31] ^ cull[CULL_CW];
+      front = !back_sign && !zero && !nan;
       rejected = 1'b0;
       decide_clip[lane] = 1'b0;
       for (int entry = 0; entry < WINDOW; entry++) begin
@@ -152,7 +154,7 @@ module ccp_view_cull
       decide[lane] = final_valid[lane];
       decide_entry[lane] = final_entry[lane];
       decide_degenerate[lane] = zero || nan;
-      decide_back[lane] = value[31] && !zero && !nan;
+      decide_back[lane] = back_sign && !zero && !nan;
       decide_keep[lane] = !((cull[CULL_REJECT] && rejected)
                          || (cull[CULL_BACK] && decide_back[lane])
                          || (cull[CULL_FRONT] && front)

@@ -131,7 +131,8 @@ package ccp_tb_env;
   int          bus_response;
   int          address_waits;
 
-  // case files
+  // case files, in the folder given by +cases=
+  string       case_folder;
   logic [31:0] case_words[CASE_WORDS];
   logic [31:0] expected_words[CASE_WORDS];
   logic [31:0] vector_words[VECTOR_WORDS];
@@ -244,6 +245,13 @@ package ccp_tb_env;
       end
     endfunction
 
+    // CULL keeps bits 4:0 and GUARD bits 3:0
+    static function logic [31:0] register_word(input int word, input logic [31:0] data);
+      if (word == WORD_CULL) return {27'd0, data[4:0]};
+      if (word == WORD_GUARD) return {28'd0, data[3:0]};
+      return data;
+    endfunction
+
     static function void model_register_write(input logic [11:0] address, input logic [31:0] data);
       int view;
       int word;
@@ -254,7 +262,7 @@ package ccp_tb_env;
           for (int number = 0; number < VIEWS; number++) active[number] = staging[number];
         end
       end else if (view < VIEWS && address[1:0] == 0 && word < CONFIG_WORDS) begin
-        staging[view][32*word +: 32] = (word >= WORD_CULL) ? {28'd0, data[3:0]} : data;
+        staging[view][32*word +: 32] = register_word(word, data);
       end
     endfunction
 
@@ -446,7 +454,7 @@ package ccp_tb_env;
     endfunction
 
     static function view_config_t projection(input logic [31:0] zoom, input logic [31:0] shift,
-                                             input logic [3:0] cull, input logic [3:0] guard);
+                                             input logic [4:0] cull, input logic [3:0] guard);
       view_config_t config_words;
       config_words = '0;
       config_words[32*0 +: 32] = zoom;
@@ -455,7 +463,7 @@ package ccp_tb_env;
       config_words[32*10 +: 32] = DEPTH_A;
       config_words[32*11 +: 32] = DEPTH_B;
       config_words[32*14 +: 32] = 32'hBF80_0000;
-      config_words[32*WORD_CULL +: 32] = {28'd0, cull};
+      config_words[32*WORD_CULL +: 32] = {27'd0, cull};
       config_words[32*WORD_GUARD +: 32] = {28'd0, guard};
       return config_words;
     endfunction
@@ -463,7 +471,7 @@ package ccp_tb_env;
     static function view_config_t random_view_config();
       view_config_t config_words;
       config_words = projection(scaled(random_range(1000, 4000)), scaled(random_range(-200, 200)),
-                                4'(random_below(16)), 4'(random_below(16)));
+                                5'(random_below(32)), 4'(random_below(16)));
       if (random_below(4) == 0) begin
         for (int word = 0; word < 16; word++) begin
           if (random_below(3) == 0) config_words[32*word +: 32] = scaled(random_range(-3000, 3000));
@@ -477,7 +485,7 @@ package ccp_tb_env;
       for (int view = 0; view < VIEWS; view++) views[view] = random_view_config();
     endtask
 
-    static task headset_config(input logic [3:0] cull, input logic [3:0] guard, output view_config_t views[VIEWS]);
+    static task headset_config(input logic [4:0] cull, input logic [3:0] guard, output view_config_t views[VIEWS]);
       views[0] = projection(32'h3FC0_0000, 32'h3D44_9BA6, cull, guard);
       views[1] = projection(32'h3FC0_0000, 32'hBD44_9BA6, cull, guard);
       views[2] = projection(32'h4080_0000, 32'h3E03_126F, cull, guard);
@@ -534,7 +542,7 @@ package ccp_tb_env;
               for (int word = 0; word < CONFIG_WORDS; word++) begin
                 logic [31:0] value;
                 value = case_words[at + 1 + view * CONFIG_WORDS + word];
-                views[view][32*word +: 32] = word >= WORD_CULL ? {28'd0, value[3:0]} : value;
+                views[view][32*word +: 32] = register_word(word, value);
               end
             end
             at += 1 + VIEWS * CONFIG_WORDS;
@@ -609,8 +617,8 @@ package ccp_tb_env;
     static task play_case(input string name);
       view_config_t views[VIEWS];
       int at;
-      $readmemh({"tests/cases/", name, ".hex"}, case_words);
-      $readmemh({"tests/cases/", name, ".expected.hex"}, expected_words);
+      $readmemh({case_folder, name, ".hex"}, case_words);
+      $readmemh({case_folder, name, ".expected.hex"}, expected_words);
       check_case_model(name);
 
       at = 0;
@@ -645,9 +653,9 @@ package ccp_tb_env;
 
     static task check_fma_vectors();
       int count;
-      $readmemh("tests/cases/fma_vectors.hex", vector_words);
+      $readmemh({case_folder, "fma_vectors.hex"}, vector_words);
       count = int'(vector_words[0]);
-      if (count <= 0 || 1 + 4 * count > VECTOR_WORDS) fail("tests/cases/fma_vectors.hex is missing or too long");
+      if (count <= 0 || 1 + 4 * count > VECTOR_WORDS) fail({case_folder, "fma_vectors.hex is missing or too long"});
       for (int number = 0; number < count; number++) begin
         logic [31:0] a;
         logic [31:0] b;
@@ -695,14 +703,14 @@ package ccp_tb_env;
       longint measured[4];
       string labels[4];
       for (int number = 0; number < 4; number++) cycle_words[number] = 'x;
-      $readmemh({"tests/cases/", name, ".cycles.hex"}, cycle_words);
+      $readmemh({case_folder, name, ".cycles.hex"}, cycle_words);
       rate_span(first, last);
       if (first < 0 || last <= first) fail($sformatf("too few primitives to compare %s with the cycle model", name));
       measured = '{checked_beats, cycles, measured_cycle[last] - measured_cycle[first],
                    measured_prim[last] - measured_prim[first]};
       labels = '{"beats", "cycles", "rate cycles", "rate primitives"};
       for (int number = 0; number < 4; number++) begin
-        if ($isunknown(cycle_words[number])) fail($sformatf("tests/cases/%s.cycles.hex is missing or short", name));
+        if ($isunknown(cycle_words[number])) fail($sformatf("%s%s.cycles.hex is missing or short", case_folder, name));
         if (measured[number] != longint'(cycle_words[number])) begin
           fail($sformatf("%s: %s %0d, the cycle model gives %0d", name, labels[number], measured[number],
                          cycle_words[number]));

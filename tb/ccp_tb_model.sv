@@ -91,7 +91,7 @@ package ccp_tb_model;
                                        input logic [127:0] v1, input logic [127:0] v2);
     /* verilator no_inline_task */
     decision_t result;
-    logic [3:0] cull;
+    logic [4:0] cull;
     logic [31:0] d;
     logic [9:0] code0;
     logic [9:0] code1;
@@ -100,12 +100,12 @@ package ccp_tb_model;
     bit rejected;
     int guard_k;
 
-    cull = config_words[32*WORD_CULL +: 4];
+    cull = config_words[32*WORD_CULL +: 5];
     guard_k = int'(config_words[32*WORD_GUARD +: 4]);
     d = determinant(v0, v1, v2);
     result.degenerate = is_nan(d) || is_zero(d);
-    result.back = !result.degenerate && d[31];
-    front = !result.degenerate && !d[31];
+    result.back = !result.degenerate && (d[31] != cull[4]);
+    front = !result.degenerate && (d[31] == cull[4]);
     code0 = outcode(v0, guard_k);
     code1 = outcode(v1, guard_k);
     code2 = outcode(v2, guard_k);

@@ -490,6 +490,8 @@ module ccp_top_tb;
     $display("FIGURE all_views_cycles %0d", last_beat_cycle - first_index_cycle);
     bench::report_rate("all_views_cycles_per_triangle", 16.0);
     bench::check_cycle_model("all_views", last_beat_cycle - first_index_cycle);
+    measure = 1'b0;
+    bench::play_case("winding");
   endtask
 
   task automatic run_backpressure();
@@ -545,7 +547,7 @@ module ccp_top_tb;
     bench::read_status(status);
     if (status[1:0] !== 2'b11) bench::fail($sformatf("STATUS with a batch open and a commit written is %h", status));
     bench::write_expect(12'h08C, 32'h1234_5678, ERROR);
-    bench::write_expect(12'h0C0, 32'h0000_0003, ERROR);
+    bench::write_expect(12'h0C0, 32'h0000_0013, ERROR);
     bench::write_expect(ADDR_CTRL, 32'd1, ERROR);
     bench::read_register(12'h08C, OKAY, data, response);
     bench::read_register(12'h0C0, OKAY, data, response);
@@ -576,6 +578,20 @@ module ccp_top_tb;
         views[view][32*15 +: 32] = ONE;
         views[view][32*WORD_CULL +: 32] = flip[0] ? 32'd0 : 32'd9;
         views[view][32*WORD_GUARD +: 32] = flip[0] ? 32'(view) : 32'(1 + view / 2);
+      end
+      bench::boundary_batch();
+      bench::push_batch(1'b0, 1'b1);
+      bench::wait_batches_opened();
+      bench::wait_commit_applied();
+      bench::load_config(views);
+      bench::write_expect(ADDR_CTRL, 32'd1, OKAY);
+      hold_release = batches_pushed;
+    end
+
+    // flip CW alone, with back faces culled in views 0 and 2 and front faces in views 1 and 3
+    for (int flip = 0; flip < 4; flip++) begin
+      for (int view = 0; view < VIEWS; view++) begin
+        views[view][32*WORD_CULL +: 32] = (view % 2 == 0 ? 32'h01 : 32'h02) | ((flip + view / 2) % 2 == 0 ? 32'h10 : 32'h00);
       end
       bench::boundary_batch();
       bench::push_batch(1'b0, 1'b1);
@@ -661,7 +677,7 @@ module ccp_top_tb;
     bench::wait_drained(100000);
 
     // configure again, then a reset at a random point with random backpressure
-    bench::headset_config(4'b1101, 4'd2, views);
+    bench::headset_config(5'b11101, 4'd2, views);
     bench::configure(views);
     ready_low_percent = 10;
     index_gap_percent = 10;
@@ -676,6 +692,15 @@ module ccp_top_tb;
     bench::random_batch(20, 20, 0);
     bench::push_batch(1'b0, 1'b0);
     core_reset_release(clk_low_ps / 2);
+
+    // the reset clears CW with the rest of every staging CULL word
+    for (int view = 0; view < VIEWS; view++) begin
+      response = ERROR;
+      for (int attempt = 0; attempt < 20 && response != OKAY; attempt++) begin
+        bench::read_register(12'(32'h80 * view + 32'h40), ANY, data, response);
+      end
+      if (response != OKAY) bench::fail($sformatf("no read of CULL in view %0d accepted after the core reset", view));
+    end
 
     // resets asserted and released at several phases of clk, with the cleared configuration
     for (int phase = 0; phase < 4; phase++) begin
@@ -854,7 +879,10 @@ module ccp_top_tb;
   task automatic run_errors();
     logic [31:0] data;
     logic [31:0] unused;
+    logic [31:0] cull_writes[3];
     int response;
+
+    cull_writes = '{32'hFFFF_FFFF, 32'hFFFF_FFE0, 32'h0000_0015};
 
     // bus errors and unused addresses
     bench::write_expect(12'h040, 32'h5, OKAY);
@@ -884,6 +912,14 @@ module ccp_top_tb;
     bench::read_register(12'hFFC, OKAY, data, response);
     bench::write_expect(12'h044, 32'hFFFF_FFFF, OKAY);
     bench::read_register(12'h044, OKAY, data, response);
+
+    // CW at bit 4 of CULL in every view, bits 31:5 unused
+    foreach (cull_writes[number]) begin
+      for (int view = 0; view < VIEWS; view++) begin
+        bench::write_expect(12'(32'h80 * view + 32'h40), view % 2 == 0 ? cull_writes[number] : ~cull_writes[number], OKAY);
+      end
+      for (int view = 0; view < VIEWS; view++) bench::read_register(12'(32'h80 * view + 32'h40), OKAY, data, response);
+    end
     bench::read_register(ADDR_CTRL, OKAY, data, response);
     bench::play_case("errors");
   endtask
@@ -926,6 +962,8 @@ module ccp_top_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    case_folder = "tests/cases/";
+    void'($value$plusargs("cases=%s", case_folder));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (random_state == 0) random_state = 32'h1;
     for (int number = 0; number < test_name.len(); number++) begin

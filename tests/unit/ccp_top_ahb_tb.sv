@@ -131,7 +131,7 @@ module ccp_top_ahb_tb;
 
   // expected staging values
   logic [31:0] expect_matrix [4][16];
-  logic [3:0]  expect_cull [4];
+  logic [4:0]  expect_cull [4];
   logic [3:0]  expect_guard [4];
   int          errors = 0;
   int          beats_seen = 0;
@@ -141,7 +141,7 @@ module ccp_top_ahb_tb;
     if (word < 16) begin
       return expect_matrix[view][word];
     end else if (word == CFG_ADDR_CULL) begin
-      return {28'd0, expect_cull[view]};
+      return {27'd0, expect_cull[view]};
     end else if (word == CFG_ADDR_GUARD) begin
       return {28'd0, expect_guard[view]};
     end
@@ -255,14 +255,14 @@ module ccp_top_ahb_tb;
     rst_n = 1'b1;
     wait_core_up();
 
-    // staging registers, CULL and GUARD keep four bits
+    // staging registers, CULL keeps five bits with CW in views 1 and 3, GUARD four
     for (int v = 0; v < 4; v++) begin
       for (int k = 0; k < 16; k++) begin
         expect_matrix[v][k] = 32'h3f80_0000 + 32'(v * 256 + k);
         write_word(matrix_address(v, k), expect_matrix[v][k], 1'b0);
       end
-      expect_cull[v] = 4'(v + 9);
-      write_word(matrix_address(v, CFG_ADDR_CULL), 32'hffff_fff0 | 32'(v + 9), 1'b0);
+      expect_cull[v] = {v[0], 4'(v + 9)};
+      write_word(matrix_address(v, CFG_ADDR_CULL), 32'hffff_ffe0 | 32'(expect_cull[v]), 1'b0);
       expect_guard[v] = 4'(v + 2);
       write_word(matrix_address(v, CFG_ADDR_GUARD), 32'h1234_5670 | 32'(v + 2), 1'b0);
     end
@@ -292,7 +292,8 @@ module ccp_top_ahb_tb;
     write_word(ADDR_CTRL, 32'd1, 1'b0);
     read_word(ADDR_STATUS, 32'h00a5_0002, 1'b0);
     write_word(matrix_address(1, 3), 32'h0bad_0bad, 1'b1);
-    write_word(matrix_address(2, CFG_ADDR_CULL), 32'd0, 1'b1);
+    write_word(matrix_address(2, CFG_ADDR_CULL), 32'h0000_0010, 1'b1);
+    read_word(matrix_address(2, CFG_ADDR_CULL), {27'd0, expect_cull[2]}, 1'b0);
     write_word(ADDR_CTRL, 32'd1, 1'b1);
     write_word(12'h300, 32'd1, 1'b0);
     read_word(matrix_address(1, 3), expect_matrix[1][3], 1'b0);
@@ -325,7 +326,14 @@ module ccp_top_ahb_tb;
     end
     read_word(ADDR_STATUS, 32'h00a5_0000, 1'b0);
 
-    // a commit with no batch open goes at once
+    // CW flipped in every view, then a commit with no batch open, which goes at once
+    for (int v = 0; v < 4; v++) begin
+      expect_cull[v][4] = !expect_cull[v][4];
+      write_word(matrix_address(v, CFG_ADDR_CULL), 32'h8000_0060 | 32'(expect_cull[v]), 1'b0);
+    end
+    for (int v = 0; v < 4; v++) begin
+      read_word(matrix_address(v, CFG_ADDR_CULL), {27'd0, expect_cull[v]}, 1'b0);
+    end
     write_word(ADDR_CTRL, 32'd1, 1'b0);
     while (commit_pending) begin
       @(posedge clk);
@@ -387,6 +395,9 @@ module ccp_top_ahb_tb;
       clear_expected();
       wait_core_up();
       read_word(matrix_address(0, 7), 32'd0, 1'b0);
+    end
+    for (int v = 0; v < 4; v++) begin
+      read_word(matrix_address(v, CFG_ADDR_CULL), 32'd0, 1'b0);
     end
 
     // transfers during a core reset are refused

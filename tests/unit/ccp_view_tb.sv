@@ -231,7 +231,7 @@ module ccp_view_tb;
   // configurations and stimulus
 
   logic [31:0]  matrix [16];
-  logic [3:0]   cull;
+  logic [4:0]   cull;
   logic [3:0]   guard;
   logic [127:0] stored [256];
 
@@ -326,7 +326,7 @@ module ccp_view_tb;
         matrix[address] = words[address];
       end
     end
-    cull = words[CFG_ADDR_CULL][3:0];
+    cull = words[CFG_ADDR_CULL][4:0];
     guard = words[CFG_ADDR_GUARD][3:0];
   endtask
 
@@ -395,8 +395,8 @@ module ccp_view_tb;
     run(words, determinant_steps);
     d = words[13];
     degenerate = d[30:0] == 0 || is_nan(d);
-    back = !degenerate && d[31];
-    front = !degenerate && !d[31];
+    back = !degenerate && (d[31] != cull[CULL_CW]);
+    front = !degenerate && (d[31] == cull[CULL_CW]);
     keep = !((cull[CULL_REJECT] && all_outside[5:0] != 0)
           || (cull[CULL_BACK] && back)
           || (cull[CULL_FRONT] && front)
@@ -455,8 +455,10 @@ module ccp_view_tb;
   task automatic build_stimulus();
     logic [31:0]  words [18];
     logic [127:0] positions [];
+    logic [31:0]  facings [4];
     int           state;
     state = SEED;
+    facings = '{32'h0000_0019, 32'h0000_0012, 32'h0000_0010, 32'h0000_0001};
     build_transform();
     build_determinant();
 
@@ -524,6 +526,42 @@ module ccp_view_tb;
     positions[5] = place(2.0, 0.5, 1.0, 1.0);
     positions[6] = place(0.0, -0.25, 0.0, 1.0);
     send_batch(1, 4, 5, 1'b0, positions);
+
+    // CW with back faces culled, with front faces culled, alone and cleared, one batch after the other
+    words = '{default: 32'h0};
+    words[0] = to_float(1.0);
+    words[5] = to_float(1.0);
+    words[10] = to_float(0.5);
+    words[11] = to_float(0.5);
+    words[14] = to_float(1.0);
+    words[CFG_ADDR_GUARD] = 32'h0000_0001;
+    foreach (facings[number]) begin
+      words[CFG_ADDR_CULL] = facings[number];
+      send_config(words);
+      send_batch(number % 2, 4, 5, 1'b0, positions);
+    end
+
+    // x' = -0 for positions without negative coordinates, so that every determinant is +0, -0 or NaN
+    words = '{default: 32'h0};
+    words[0] = NEGATIVE_ZERO;
+    words[1] = NEGATIVE_ZERO;
+    words[2] = NEGATIVE_ZERO;
+    words[3] = NEGATIVE_ZERO;
+    words[5] = to_float(1.0);
+    words[7] = to_float(-1.0);
+    words[10] = to_float(1.0);
+    words[14] = to_float(-1.0);
+    words[15] = to_float(1.0);
+    for (int vertex = 0; vertex < 128; vertex++) begin
+      positions[vertex] = place(real'(vertex % 4) * 0.5, real'((vertex / 4) % 5) * 0.75, real'((vertex * 3) % 4),
+                                real'((vertex * 3) % 4));
+    end
+    positions[7] = {32'h3f800000, 32'h3f800000, 32'h7fc00000, 32'h3f800000};
+    foreach (facings[number]) begin
+      words[CFG_ADDR_CULL] = facings[number];
+      send_config(words);
+      send_batch(number % 2, 4, 4, 1'b0, positions);
+    end
   endtask
 
   // broadcast driver with credits
