@@ -95,9 +95,8 @@ build/signoff/bench/run%.pass: build/signoff/bench/inputs.sig
 bench: $(foreach run,$(BENCH_RUNS),build/signoff/bench/run$(run).pass)
 
 # layouts, sources and results of the own checks and the hand-off
-# The defaults are release 1.0's. The ECO's targets in checks/eco.mk point
-# them to its layouts and patched sources. An empty CHECK_CASES leaves the
-# testbench its own case folder.
+# Another copy of the layouts and sources can be checked by setting these. An
+# empty CHECK_CASES leaves the testbench its own case folder.
 VIEW_DIR ?= build/ccp_view
 TOP_DIR ?= build/ccp_top
 CHECKS_DIR ?= build/checks
@@ -109,7 +108,6 @@ CHECK_CASES ?=
 include tools/sim.mk tools/sim_unit.mk
 include checks/timing.mk checks/scan.mk checks/power.mk
 include flow/handoff.mk checks/handoff_readback.mk
-include flow/eco.mk checks/eco.mk
 
 # equivalence of the placed view
 build/eq/ccp_view/inputs.sig: $(ccp_view_PLACED_DEF) $(ccp_view_NETLIST) $(ccp_view_RTL) $(MACRO_LIBS) tools/strip_outputs.tcl FORCE
@@ -131,7 +129,7 @@ include tools/fma_equivalence.mk
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function-view ci-function-top ci-eco-view ci-eco-top units eco-units eco-cases-check ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
+CI_STEPS := ci-function-view ci-function-top units ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
 
 # Every step runs even after a failure, so that one run shows all that fails.
 ci:
@@ -182,17 +180,14 @@ build/ccp_top/bumps.toml: build/ccp_top/6_final.def flow/bumps.py
 bumps-check: build/ccp_top/bumps.toml
 	@cmp -s $< signoff/ccp_top.bumps.toml || { echo "signoff/ccp_top.bumps.toml differs from flow/bumps.py's output, $<"; exit 1; }
 
-# sign-off of release 1.0 and of its ECO, each view first, then its top,
-# whose configuration reads the view's report from build/signoff/run, then
-# the own checks of both, which run even when a level fails
-signoff: all bumps-check eco
+# sign-off, the view first, then the top, whose configuration reads the
+# view's report from build/signoff/run, then the own checks, which run even
+# when a level fails
+signoff: all bumps-check
 	@status=0; \
 	$(SIGNOFF) signoff/ccp_view.toml --out build/signoff/run/ccp_view || status=1; \
 	$(SIGNOFF) signoff/ccp_top.toml --out build/signoff/run/ccp_top || status=1; \
-	$(SIGNOFF) signoff/ccp_view_eco.toml --out build/signoff/run/ccp_view_eco || status=1; \
-	$(SIGNOFF) signoff/ccp_top_eco.toml --out build/signoff/run/ccp_top_eco || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Every own check runs even after a failure, so that one run shows all that
