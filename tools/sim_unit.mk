@@ -4,8 +4,7 @@
 # Verilator's closing report aside, starts with its pass word.
 
 UNIT_BUILD ?= build/unit
-# UNIT_ROOT runs the benches on a patched copy of the sources, such as the
-# ECO's under build/eco/src/.
+# UNIT_ROOT runs the benches on another copy of the sources.
 UNIT_ROOT ?=
 UNIT_SEED  ?= 1
 UNIT_CELLS := $(addprefix -v ,$(CELL_MODELS))
