@@ -31,6 +31,12 @@ Every link on the west and east edges is sampled on the rising edge of
 ready are 1. A valid signal, once asserted, stays asserted with its data
 unchanged until the transfer takes place.
 
+At idle the top stops its own clocks (:doc:`top`, "Branch gates"). A
+``pos_valid`` or ``idx_valid`` that rises then finds ready at 0 for one
+cycle, so the first beat is taken one ``clk`` cycle later than on a running
+core. The top is idle 4 cycles after the last batch has left, the views
+have gone idle and no configuration access or commit is pending.
+
 ``rst_n`` is released through a synchronizer and two further register
 stages, so the core leaves reset four to five ``clk`` edges after ``rst_n``
 rises. ``pos_ready``, ``idx_ready``

@@ -5,13 +5,15 @@ Top level
 and the configuration registers, the batch buffer, the primitive assembler
 with the broadcast pipeline, the merge with the view FIFOs, and the clock
 and reset logic. Its ports and registers are specified in :doc:`interface`.
-All units but the AHB slave run on the free-running ``clk``. The four views
-run on the gated H-tree clock.
+The AHB slave runs on ``hclk``. The other units run on ``clk``, each behind
+a branch gate that closes when no batch is in flight. The four views run on
+the gated H-tree clock.
 
 =================  =================  ==============================================
 instance           module             function
 =================  =================  ==============================================
-``u_clock_reset``  ccp_clock_reset    reset synchronizer, H-tree gate and its enable
+``u_clock_reset``  ccp_clock_reset    reset synchronizer, H-tree and branch gate
+                                      enables, H-tree gate
 ``u_ahb_slave``    ccp_ahb_slave      AHB-Lite slave in ``hclk``, handshake
 ``u_cfg_regs``     ccp_cfg_regs       core side of the handshake, staging
                                       registers, CTRL, STATUS
@@ -68,6 +70,57 @@ it on until the views have taken it. A view drives ``bc_credit`` and
 ``res_valid`` only while ``busy`` is 1, so the gate never stops a view
 output in the middle of a pulse. The gate cell's test enable is
 ``test_mode``, which opens it in scan mode.
+
+Branch gates
+~~~~~~~~~~~~
+
+The top's own units are clocked through five gates, each at the start of its
+unit's branch of the tree:
+
+=================================  ===========================================
+gate                               registers behind it
+=================================  ===========================================
+``u_batch_gate``                   batch buffer
+``u_assembler_gate``               assembler
+``u_merge_gate``                   merge
+``u_sequencer_gate``               configuration sequencer
+``u_cfg_regs/u_staging_gate``      staging registers and read words of the
+                                   configuration registers
+=================================  ===========================================
+
+The gates share one enable, ``branch_on``, a register in ``u_clock_reset``.
+It is set during the core reset and whenever one of these holds in the cycle
+before:
+
+* one of the conditions that keep ``htree_on`` set,
+* ``pos_valid`` or ``idx_valid`` is 1,
+* the configuration registers hold an access, from the synchronized
+  ``request`` until ``acknowledge`` has fallen again,
+* a commit is pending or configuration beats are being sent.
+
+``branch_on`` falls after 4 consecutive cycles in which none holds. The
+gates are also open in every cycle of the core reset, so every register
+behind them takes the reset, and ``scan_en`` opens them in shift. Their
+enable changes only on a clock edge, so a gate never cuts a clock pulse.
+
+These registers stay on the free-running clock, because they decide to wake
+the branches or must see an event while the branches sleep: the reset
+synchronizer, ``core_up``, the registered view ``busy`` bits, ``htree_on``,
+``branch_on`` and their idle counters, the synchronizers of ``request`` and
+``reset_seen``, the configuration registers that take and answer a command
+(the command registers and their gate, ``execute``, ``respond``,
+``acknowledge``, ``error``, ``reset_flag``, the read data and its gate), and
+the AHB slave in ``hclk``.
+
+While ``branch_on`` is 0, ``pos_ready`` and ``idx_ready`` are 0. A valid
+that rises while the branches sleep sets ``branch_on`` at the next edge, so
+the first beat is taken one cycle later than with the branches running
+(wake-up latency of one ``clk`` cycle, ready 0 in the first cycle of valid).
+A beat in the cycle in which ``branch_on`` falls is not possible, because a
+valid keeps it set. An AHB access costs no extra cycle: the staging
+registers are written, and a commit is taken, two or more cycles after the
+synchronized request, when ``branch_on`` is already 1. The merge holds no
+result and ``out_valid`` is 0 while the branches sleep.
 
 Configuration path
 ------------------
