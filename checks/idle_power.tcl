@@ -19,6 +19,9 @@ set sdc_file [env_or SDC_FILE $check_dir/../constraints/ccp_top_func.sdc]
 set views {u_view0 u_view1 u_view2 u_view3}
 set gate_name u_clock_reset.u_htree_gate.u_cell
 set ratio_limit 15.0
+# goals of release 1.2, beside the specification's limit
+set idle_goal_mw 3.40
+set busy_goal_mw 52.34
 set clock_slew_limit 150.0
 
 set passed 0
@@ -157,7 +160,8 @@ figure top_clock_tree_cells [llength $top_tree_cells] cells
 # The file names nets. Each net's toggles and high time are given to every
 # leaf pin on it. Ports of the SRAMs are left out with the SRAMs' power.
 proc annotate {path} {
-  global watched
+  global watched net_toggles
+  set net_toggles [dict create]
   set channel [open $path]
   set scopes {}
   set leaf_depth -1
@@ -207,6 +211,7 @@ proc annotate {path} {
       continue
     }
     incr matched
+    dict set net_toggles [get_full_name $net] $count
     set leaf [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"]
     if {[llength $leaf] > 0} {
       set duty [expr {$low + $high > 0 ? double($high) / ($low + $high) : 0.0}]
@@ -258,6 +263,115 @@ proc mw {watts} {
   return [format %.3f [expr {$watts * 1e3}]]
 }
 
+# The top's unit of a cell is the first part of its name. Clock and repair
+# buffers carry no unit.
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z_]+[0-9]*)[./]} $name -> unit]} {
+    return $unit
+  }
+  return other
+}
+
+# Registers and gates that a clock buffer reaches, through buffers and gates.
+proc clock_sinks {cell} {
+  set sinks {}
+  set nets [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set sink [get_cells -of_objects $pin]
+      if {[get_property $sink is_hierarchical]} {
+        lappend sinks [get_full_name $sink]
+        continue
+      }
+      set master [get_property [get_lib_cells -of_objects $sink] name]
+      if {[is_buffer $sink] || [string match ICG* $master]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $sink -filter "direction == output"]]
+      }
+      if {![is_buffer $sink]} {
+        lappend sinks [get_full_name $sink]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Idle power of the top's standard cells by unit, of its clock buffers by the branch
+# that they feed, and the registers that still take clock edges, by unit.
+# The clock buffers are those of the free trees and of every tree behind a
+# gate of the top. A buffer whose sinks lie in more than one unit belongs to
+# the trunk.
+proc idle_breakdown {} {
+  global views net_toggles top_tree_cells htree_cells gate_name
+  set clock_buffers $top_tree_cells
+  foreach gate [get_cells -quiet *] {
+    if {[get_property $gate is_hierarchical] || [get_full_name $gate] eq $gate_name} {
+      continue
+    }
+    if {[string match ICG* [get_property [get_lib_cells -of_objects $gate] name]]} {
+      lappend clock_buffers {*}[buffer_tree [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+    }
+  }
+  set skipped [dict create]
+  foreach cell [concat $clock_buffers $htree_cells] {
+    dict set skipped [get_full_name $cell] 1
+  }
+
+  set groups [dict create]
+  foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical] || [dict exists $skipped [get_full_name $cell]]} {
+      continue
+    }
+    if {[regexp {^fake} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    dict lappend groups [unit_of [get_full_name $cell]] $cell
+  }
+  foreach view $views {
+    set cells {}
+    foreach cell [get_cells $view/*] {
+      if {![get_property $cell is_hierarchical] && ![regexp {^fake} [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend cells $cell
+      }
+    }
+    dict set groups $view $cells
+  }
+  foreach unit [lsort [dict keys $groups]] {
+    figure idle_unit_${unit}_uw [format %.2f [expr {[power_of [dict get $groups $unit]] * 1e6}]] uW
+  }
+
+  set branches [dict create]
+  foreach cell $clock_buffers {
+    set units [lsort -unique [lmap sink [clock_sinks $cell] {unit_of $sink}]]
+    set branch [expr {[llength $units] == 1 ? [lindex $units 0] : "trunk"}]
+    dict lappend branches $branch $cell
+  }
+  foreach branch [lsort [dict keys $branches]] {
+    set cells [dict get $branches $branch]
+    figure idle_tree_${branch}_uw [format %.2f [expr {[power_of $cells] * 1e6}]] "uW, [llength $cells] buffers"
+  }
+
+  set clocked [dict create]
+  set total [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $views [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    set unit [unit_of $name]
+    dict incr total $unit
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $net_toggles $net] && [dict get $net_toggles $net] > 0} {
+      dict incr clocked $unit
+    }
+  }
+  foreach unit [lsort [dict keys $total]] {
+    set count [expr {[dict exists $clocked $unit] ? [dict get $clocked $unit] : 0}]
+    figure idle_clocked_registers_$unit $count "of [dict get $total $unit]"
+  }
+}
+
 set watched [list clk hclk $view_clock {*}[lmap view $views {string cat $view /clk}]]
 set all_pins [llength [get_pins -hierarchical -quiet * -filter "is_hierarchical == 0"]]
 set power [dict create]
@@ -301,6 +415,7 @@ foreach mode {busy idle} {
   if {$mode eq "idle"} {
     set htree [power_of $htree_cells]
     set top_tree [power_of $top_tree_cells]
+    idle_breakdown
   }
 }
 
@@ -318,6 +433,8 @@ figure top_clock_tree_idle_uw [format %.2f [expr {$top_tree * 1e6}]] uW
 figure top_clock_tree_idle_share_pct [format %.2f [expr {100.0 * $top_tree / $idle}]] %
 rule idle_ratio [expr {$ratio <= $ratio_limit}] \
   "idle [mw $idle] mW is [format %.2f $ratio]% of busy [mw $busy] mW, at most $ratio_limit%"
+rule idle_goal [expr {$idle * 1e3 <= $idle_goal_mw}] "idle [mw $idle] mW, at most $idle_goal_mw mW"
+rule busy_goal [expr {$busy * 1e3 <= $busy_goal_mw}] "busy [mw $busy] mW, at most $busy_goal_mw mW"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
