@@ -84,8 +84,9 @@ gate                               registers behind it
 ``u_assembler_gate``               assembler
 ``u_merge_gate``                   merge
 ``u_sequencer_gate``               configuration sequencer
-``u_cfg_regs/u_staging_gate``      staging registers and read words of the
-                                   configuration registers
+``u_cfg_regs/u_staging_gate``      staging registers, word select, command
+                                   select and read words of the configuration
+                                   registers
 =================================  ===========================================
 
 The gates share one enable, ``branch_on``, a register in ``u_clock_reset``.
@@ -95,8 +96,10 @@ before:
 * one of the conditions that keep ``htree_on`` set,
 * ``pos_valid`` or ``idx_valid`` is 1,
 * the configuration registers hold an access, from the synchronized
-  ``request`` until ``acknowledge`` has fallen again,
-* a commit is pending or configuration beats are being sent.
+  ``request`` until ``acknowledge`` has fallen again, also while an access
+  whose request an AHB reset has cut is still being performed,
+* a commit is pending or configuration beats are being sent,
+* the merge holds a result or a beat for the output link.
 
 ``branch_on`` falls after 4 consecutive cycles in which none holds. The
 gates are also open in every cycle of the core reset, so every register

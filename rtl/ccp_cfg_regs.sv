@@ -4,11 +4,13 @@ module ccp_cfg_regs
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         branch_enable,
   input  logic         request,
   input  logic [9:0]   hold_address,
   input  logic         hold_write,
   input  logic [31:0]  hold_wdata,
   output logic         acknowledge,
+  output logic         access,
   output logic         error,
   output logic [31:0]  read_data,
   output logic         reset_flag,
@@ -45,6 +47,7 @@ module ccp_cfg_regs
   logic        command_clk;
   logic        take_read_data;
   logic        read_data_clk;
+  logic        staging_clk;
 
   logic        view_block;
   logic [1:0]  view;
@@ -107,6 +110,11 @@ module ccp_cfg_regs
     end
   end
 
+  // An access keeps the branch clocks running from the synchronized request
+  // until the acknowledge has fallen. execute and respond cover an access
+  // whose request an AHB reset has cut.
+  assign access = request_sync || execute || respond || acknowledge;
+
   // command, taken from the held AHB registers once the request is stable
   // The held words come from hclk under a bound on the data path, which keeps
   // synthesis from gating this bank, so it has a clock gate of its own.
@@ -138,10 +146,19 @@ module ccp_cfg_regs
   assign refused = command_stale
                    || (command_write && commit_pending && (is_matrix || is_cull || is_guard || is_ctrl));
 
+  // The staging bank, the word select and the read words stop with the
+  // branches, which every access and configuration beat keeps running.
+  ccp_clock_gate u_staging_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .test_mode (scan_en),
+    .gated_clk (staging_clk)
+  );
+
   // The word multiplexer serves the configuration beats first and AHB
   // accesses in the cycles between them. Its select is a register, loaded a
   // cycle ahead, because it fans out to every staging bit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staging_clk) begin
     if (beat_next) begin
       word_select <= beat_next_address;
     end else begin
@@ -149,7 +166,7 @@ module ccp_cfg_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staging_clk) begin
     if (!rst_n) begin
       select_command <= 1'b0;
     end else begin
@@ -162,7 +179,7 @@ module ccp_cfg_regs
   assign commit = rst_n && write_now && is_ctrl && command_wdata[0];
 
   // staging registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staging_clk) begin
     for (int v = 0; v < 4; v++) begin
       for (int k = 0; k < 16; k++) begin
         if (!rst_n) begin
@@ -174,7 +191,7 @@ module ccp_cfg_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staging_clk) begin
     for (int v = 0; v < 4; v++) begin
       if (!rst_n) begin
         cull[v] <= '0;
@@ -199,7 +216,7 @@ module ccp_cfg_regs
   // of the multiplexer, which splits the path from the select through all
   // staging bits. Only the addressed view keeps its word, so the view level
   // is an OR. STATUS is taken in the cycle of the access.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staging_clk) begin
     for (int v = 0; v < 4; v++) begin
       read_words[v] <= '0;
       if ((is_matrix || is_cull || is_guard) && view == 2'(v)) begin

@@ -42,6 +42,12 @@ module ccp_top
   logic view_clk;
   logic views_busy;
   logic core_demand;
+  logic branch_on;
+  logic branch_enable;
+  logic batch_clk;
+  logic assembler_clk;
+  logic merge_clk;
+  logic sequencer_clk;
 
   // AHB handshake
   logic        request;
@@ -49,6 +55,7 @@ module ccp_top
   logic        hold_write;
   logic [31:0] hold_wdata;
   logic        acknowledge;
+  logic        config_access;
   logic        core_error;
   logic [31:0] core_rdata;
   logic        reset_flag;
@@ -66,6 +73,8 @@ module ccp_top
   logic         status_busy;
 
   // batches
+  logic            position_ready;
+  logic            index_ready;
   logic            read_enable;
   logic [7:0]      read_address;
   logic [127:0]    read_data;
@@ -102,17 +111,57 @@ module ccp_top
   assign status_busy = batch_busy || assembler_busy || config_valid || views_busy || merge_busy;
 
   ccp_clock_reset u_clock_reset (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .core_demand (core_demand),
-    .view_busy   (view_busy),
-    .core_rst_n  (core_rst_n),
-    .core_up     (core_up),
-    .htree_on    (htree_on),
-    .views_busy  (views_busy),
-    .view_clk    (view_clk)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .core_demand   (core_demand),
+    .view_busy     (view_busy),
+    .pos_valid     (pos_valid),
+    .idx_valid     (idx_valid),
+    .config_access (config_access),
+    .merge_busy    (merge_busy),
+    .core_rst_n    (core_rst_n),
+    .core_up       (core_up),
+    .htree_on      (htree_on),
+    .branch_on     (branch_on),
+    .branch_enable (branch_enable),
+    .views_busy    (views_busy),
+    .view_clk      (view_clk)
   );
+
+  // branch gates
+  ccp_clock_gate u_batch_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .test_mode (scan_en),
+    .gated_clk (batch_clk)
+  );
+
+  ccp_clock_gate u_assembler_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .test_mode (scan_en),
+    .gated_clk (assembler_clk)
+  );
+
+  ccp_clock_gate u_merge_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .test_mode (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  ccp_clock_gate u_sequencer_gate (
+    .clk       (clk),
+    .enable    (branch_enable),
+    .test_mode (scan_en),
+    .gated_clk (sequencer_clk)
+  );
+
+  // The units' ready registers hold their value while the branches sleep,
+  // so the ports mask them with branch_on.
+  assign pos_ready = position_ready && branch_on;
+  assign idx_ready = index_ready && branch_on;
 
   ccp_ahb_slave u_ahb_slave (
     .hclk         (hclk),
@@ -142,11 +191,13 @@ module ccp_top
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .branch_enable     (branch_enable),
     .request           (request),
     .hold_address      (hold_address),
     .hold_write        (hold_write),
     .hold_wdata        (hold_wdata),
     .acknowledge       (acknowledge),
+    .access            (config_access),
     .error             (core_error),
     .read_data         (core_rdata),
     .reset_flag        (reset_flag),
@@ -162,7 +213,7 @@ module ccp_top
   );
 
   ccp_cfg_seq u_cfg_seq (
-    .clk            (clk),
+    .clk            (sequencer_clk),
     .rst_n          (core_rst_n),
     .commit         (commit),
     .batch_open     (batch_open),
@@ -174,11 +225,11 @@ module ccp_top
   );
 
   ccp_batch_buf u_batch_buf (
-    .clk          (clk),
+    .clk          (batch_clk),
     .rst_n        (core_rst_n),
     .core_up      (core_up),
     .pos_valid    (pos_valid),
-    .pos_ready    (pos_ready),
+    .pos_ready    (position_ready),
     .pos_data     (pos_data),
     .pos_last     (pos_last),
     .read_enable  (read_enable),
@@ -193,12 +244,12 @@ module ccp_top
   );
 
   ccp_assembler u_assembler (
-    .clk                 (clk),
+    .clk                 (assembler_clk),
     .rst_n               (core_rst_n),
     .core_up             (core_up),
     .htree_on            (htree_on),
     .idx_valid           (idx_valid),
-    .idx_ready           (idx_ready),
+    .idx_ready           (index_ready),
     .idx_data            (idx_data),
     .idx_last            (idx_last),
     .slot_closed         (slot_closed),
@@ -309,7 +360,7 @@ module ccp_top
   );
 
   ccp_merge u_merge (
-    .clk        (clk),
+    .clk        (merge_clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .res_valid  (res_valid),
