@@ -344,3 +344,107 @@ logic and the header.
        bench expects bit 4 to read back.
      - AHB unit bench, patched
      - see the README, "Release 1.1"
+
+Review of the branch gates
+--------------------------
+
+The branch gates of release 1.2 (:doc:`top`, "Branch gates") were read in
+the RTL before any layout was built, following each signal that crosses
+between a gated branch and the free clock through the cases below. The
+cases are run by the gating testbench (``tests/unit/ccp_top_gating_tb.sv``,
+``make unit-gating``), outside the locked sign-off testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - G1
+     - A position or index beat arrives while the branches sleep. The
+       units' ready registers hold 1, so without a mask the source would
+       see a transfer that no unit takes.
+     - major
+     - ``pos_ready`` and ``idx_ready`` are the units' ready ANDed with
+       ``branch_on``. The valid wakes the branches at the next edge, and
+       the beat is taken one cycle later (wake-up latency).
+     - gating testbench, beat after idle, ready low for exactly one cycle
+     - see the README, "Release 1.2"
+   * - G2
+     - A beat arrives in the cycle in which the gates close. If the enable
+       fell on the same edge that sees the valid, the unit would miss the
+       beat.
+     - none
+     - No change. The enable is a register set by any valid in the cycle
+       before, and the port's ready is 0 in every cycle in which it is 0.
+     - gating testbench, valid swept over the cycles around the closing
+       edge
+     - see the README, "Release 1.2"
+   * - G3
+     - An AHB write or read at idle. The staging bank and the read words
+       sleep, while the command registers, ``execute``, ``respond`` and
+       ``acknowledge`` run on the free clock.
+     - none
+     - No change. The synchronized request wakes the branches at least one
+       edge before the access is performed, so the write, the read words
+       and the command select take their edges. The access costs no extra
+       wait state.
+     - gating testbench, write and read back at idle, STATUS read
+     - see the README, "Release 1.2"
+   * - G4
+     - A commit at idle. ``commit`` is a one-cycle pulse from the free
+       configuration registers into the gated sequencer.
+     - major
+     - The access term wakes the branches before the perform cycle in which
+       the pulse is raised, so the sequencer takes it, and ``execute``
+       clears on the same edge, so it is taken once.
+     - gating testbench, CTRL written at idle, next batch with the new
+       configuration
+     - see the README, "Release 1.2"
+   * - G5
+     - A core reset at idle. The gated registers have synchronous resets,
+       and ``branch_on`` takes the reset one edge late.
+     - major
+     - The gate enable is ``branch_on`` OR the active core reset, so every
+       cycle of the reset reaches every gated register.
+     - gating testbench, ``rst_n`` pulsed at idle at several phases;
+       four-state reset check
+     - see the README, "Release 1.2"
+   * - G6
+     - Results wait on ``out_ready`` after the views, slots and batches are
+       idle. With the H-tree's demand alone the merge's clock stops with
+       results inside, and the output link stalls.
+     - major
+     - ``merge_busy`` is a wake term of ``branch_on``. Found when the
+       sign-off bench's ``backpressure`` run failed at beat 3773 without it.
+     - bench run ``backpressure``; gating testbench
+     - see the README, "Release 1.2"
+   * - G7
+     - A view's ``bc_credit`` or ``res_valid`` pulse while the assembler's
+       or the merge's clock is stopped would be lost.
+     - none
+     - No change. Every H-tree demand also wakes the branches, so they run
+       whenever the views run, and a view drives these pulses only while
+       ``busy``. The RTL asserts ``htree_on`` implies ``branch_on``.
+     - assertion ``branch_covers_htree`` in every bench run
+     - see the README, "Release 1.2"
+   * - G8
+     - Back-to-back batches with no idle cycle must not close the gates or
+       lose a cycle of throughput.
+     - none
+     - No change. A batch in flight is a wake term, so the enable stays 1.
+     - gating testbench, back-to-back batches; bench figures 8.74 and
+       16.00 cycles per triangle
+     - see the README, "Release 1.2"
+   * - G9
+     - Scan shift with every gate's enable low. A gate that stayed closed
+       would break the chains through its branch.
+     - major
+     - Every branch gate's test enable is ``scan_en``.
+     - gating testbench, ``scan_en`` with the branches asleep; scan shift
+       check on the final netlists
+     - see the README, "Release 1.2"
