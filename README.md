@@ -53,6 +53,18 @@ figures those of the release run.
 | equivalence of the routed view with the patched RTL | proved | | EQUIVALENT, registers free | `make check-equivalence-eco` |
 | mutants on the patched RTL | 85% of 30, 70% of 20 in control | | top 28 of 30 and 20 of 20, view 30 of 30 and 19 of 20 | ECO sign-off `mutants` |
 
+**Release 1.2 is in progress and not signed off.** The head holds release
+1.1's sources folded in (commit 2378fe7; `signoff lock` passes) and the
+top's branch gates (619faa7). A build of the head (2983c2e) gave idle
+power 0.492 mW (goal 3.40 mW) and core skew 84.6 ps (goal 90 ps), but full
+load 54.27 mW against the 52.34 mW goal, and the top's sign-off fails
+`clocks` on clock slew at TT (81.9 ps on 22 pins, limit 60 ps); the view
+passes (`runs/power_recovery.rst`). The ECO flow of 1.1 left the head:
+release 1.0 is rebuilt by `make signoff` at commit 7e711cf and 1.1 at
+82ce9be. Their lock checks now fail on 5 of 27 locked files (the three
+changed `tb/` files and the winding case files), because the lock holds
+1.1's testbench, which neither commit has in `tb/`.
+
 ## Targets and results
 
 Each figure names the run that made it. The runs are those of the release
