@@ -448,3 +448,20 @@ cases are run by the gating testbench (``tests/unit/ccp_top_gating_tb.sv``,
      - gating testbench, ``scan_en`` with the branches asleep; scan shift
        check on the final netlists
      - see the README, "Release 1.2"
+   * - G10
+     - The staging gate narrowed to accesses, pending commits and
+       configuration beats, after the first layout of the gates drew 54 to
+       55 mW at full load against 52.34 mW. Its branch, 2,218 registers
+       behind 392 fine gates, was clocked through every batch, though its
+       registers change only by an access, a beat or the core reset. Closed
+       too early, the last configuration beat would lose its word select:
+       the sequencer leaves its pending state on the edge that takes the
+       last beat, and the word select is loaded in the cycle after it.
+     - major
+     - The staging gate's enable is the branch enable ANDed with an
+       access, a pending commit, ``beat_next`` or the core reset.
+       ``beat_next`` keeps it open for the last beat's word select.
+     - gating testbench, edge by edge against this enable, every
+       configuration beat's word at the views; seven mutants of the enable
+       (``make gating-mutants``)
+     - see the README, "Release 1.2"

@@ -89,9 +89,9 @@ gate                               registers behind it
                                    registers
 =================================  ===========================================
 
-The gates share one enable, ``branch_on``, a register in ``u_clock_reset``.
-It is set during the core reset and whenever one of these holds in the cycle
-before:
+The gates share one enable, ``branch_on``, a register in ``u_clock_reset``;
+the staging gate takes a narrower one, below. ``branch_on`` is set during
+the core reset and whenever one of these holds in the cycle before:
 
 * one of the conditions that keep ``htree_on`` set,
 * ``pos_valid`` or ``idx_valid`` is 1,
@@ -105,6 +105,15 @@ before:
 gates are also open in every cycle of the core reset, so every register
 behind them takes the reset, and ``scan_en`` opens them in shift. Their
 enable changes only on a clock edge, so a gate never cuts a clock pulse.
+
+The staging registers change only by an access, a configuration beat or the
+core reset, so ``u_cfg_regs/u_staging_gate`` passes an edge only while the
+branches run and one of these holds: an access (as above), a pending commit,
+``beat_next`` (a configuration beat's word select is loaded; this covers the
+last beat, which comes in the cycle after the sequencer has left its pending
+state), or the core reset. Through a batch with no access or commit the
+staging branch sleeps. Its enable comes from registers, and the gate latches
+it while the clock is low, so it too never cuts a pulse.
 
 These registers stay on the free-running clock, because they decide to wake
 the branches or must see an event while the branches sleep: the reset

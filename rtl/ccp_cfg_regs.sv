@@ -147,10 +147,17 @@ module ccp_cfg_regs
                    || (command_write && commit_pending && (is_matrix || is_cull || is_guard || is_ctrl));
 
   // The staging bank, the word select and the read words stop with the
-  // branches, which every access and configuration beat keeps running.
+  // branches, which every access and configuration beat keeps running, and
+  // also while the branches run a batch with no access, no pending commit and
+  // no configuration beat: they change only by an access, a beat or the core
+  // reset. beat_next covers the last beat, whose word select is loaded in the
+  // cycle after the sequencer has left its pending state.
+  logic staging_enable;
+  assign staging_enable = branch_enable && (access || commit_pending || beat_next || !rst_n);
+
   ccp_clock_gate u_staging_gate (
     .clk       (clk),
-    .enable    (branch_enable),
+    .enable    (staging_enable),
     .test_mode (scan_en),
     .gated_clk (staging_clk)
   );
