@@ -29,6 +29,8 @@ MERGE_SOURCES := $(addprefix $(UNIT_ROOT),models/fakeregfile_128x64.sv rtl/ccp_p
 VIEW_SOURCES := $(addprefix $(UNIT_ROOT),models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_tb.sv)
 RATE_SOURCES := $(addprefix $(UNIT_ROOT),models/fakeram_256x64.sv $(ccp_view_RTL) tests/unit/ccp_view_rate_tb.sv)
 CLOCKS_SOURCES := $(addprefix $(UNIT_ROOT),$(MODELS) $(ccp_top_RTL) $(filter-out tb/ccp_top_tb.sv,$(BENCH_FILES)) tb/ccp_tb_probe.sv tb/ccp_top_tb.sv)
+GATING_SOURCES := $(addprefix $(UNIT_ROOT),$(MODELS) $(ccp_top_RTL) $(filter-out tb/ccp_top_tb.sv,$(BENCH_FILES)) \
+	tests/unit/ccp_top_gating_tb.sv)
 
 # $(call unit_verdict,LOG,PASS WORD,LABEL)
 define unit_verdict
@@ -64,6 +66,42 @@ $(eval $(call unit_rules,view3,ccp_view_tb,$(VIEW_SOURCES),LANES=3,,UNIT PASS))
 $(eval $(call unit_rules,rate,ccp_view_rate_tb,$(RATE_SOURCES),LANES=2,,UNIT PASS))
 $(eval $(call unit_rules,clocks,ccp_top_tb,$(CLOCKS_SOURCES),,+test=workload +probes +order +period_ns=$(BENCH_PERIOD_NS) $(if $(UNIT_ROOT),+cases=$(UNIT_ROOT)tests/cases/),BENCH PASS))
 
+# Branch gates of the top. Each simulator run is pinned to UNIT_THREADS,
+# because gating-mutants runs several side by side. The simulator's exit
+# status counts too, so that a failed assertion of the RTL fails the run.
+GATING_BUILD ?= $(UNIT_BUILD)/gating
+GATING_PLUSARGS := +period_ns=$(BENCH_PERIOD_NS) $(if $(UNIT_ROOT),+cases=$(UNIT_ROOT)tests/cases/)
+
+.PHONY: unit-gating unit-gating-poppy unit-gating-verilator gating-mutants
+
+unit-gating: unit-gating-poppy unit-gating-verilator
+
+unit-gating-poppy:
+	@mkdir -p $(GATING_BUILD)
+	@poppy sim $(UNIT_CELLS) $(GATING_SOURCES) --top ccp_top_gating_tb --seed $(UNIT_SEED) --threads $(UNIT_THREADS) \
+		$(GATING_PLUSARGS) > $(GATING_BUILD)/poppy.log 2>&1; status=$$?; \
+	$(call unit_verdict,$(GATING_BUILD)/poppy.log,BENCH PASS,gating in Poppy); \
+	grep '^UNIT PASS' $(GATING_BUILD)/poppy.log; \
+	test $$status -eq 0 || { echo "gating in Poppy exited with $$status"; exit 1; }
+
+unit-gating-verilator:
+	@mkdir -p $(GATING_BUILD)
+	@$(VERILATOR_UNIT) -j $(UNIT_THREADS) --top-module ccp_top_gating_tb -Mdir $(GATING_BUILD)/verilator \
+		$(UNIT_CELLS) $(GATING_SOURCES) > $(GATING_BUILD)/verilator_build.log 2>&1 \
+		|| { tail -n 20 $(GATING_BUILD)/verilator_build.log; exit 1; }
+	@$(GATING_BUILD)/verilator/Vccp_top_gating_tb +verilator+seed+$(UNIT_SEED) $(GATING_PLUSARGS) \
+		> $(GATING_BUILD)/verilator.log 2>&1; status=$$?; \
+	$(call unit_verdict,$(GATING_BUILD)/verilator.log,BENCH PASS,gating in Verilator); \
+	grep '^UNIT PASS' $(GATING_BUILD)/verilator.log; \
+	test $$status -eq 0 || { echo "gating in Verilator exited with $$status"; exit 1; }
+
+# Mutants of the gating logic, each run in the simulator on its own copy of
+# the sources. Fails when one survives.
+GATING_MUTANTS_DIR ?= build/gating_mutants
+
+gating-mutants:
+	python3 tests/unit/gating_mutants.py --work $(GATING_MUTANTS_DIR) --jobs $(UNIT_JOBS) --target unit-gating-poppy
+
 # The view's rate against the cycle model, given the decisions that the RTL
 # made and the unit bench's latencies (doc/view.rst, "Rate").
 .PHONY: unit-rate-model
@@ -98,4 +136,5 @@ unit-fma-verilator:
 synth-fma:
 	tools/fma_synth.sh $(FMA_BUILD)/synth
 
-UNIT_TARGETS := unit-fma unit-ahb unit-assembler unit-merge unit-view unit-view3 unit-rate unit-rate-model unit-clocks
+UNIT_TARGETS := unit-fma unit-ahb unit-assembler unit-merge unit-view unit-view3 unit-rate unit-rate-model unit-clocks \
+	unit-gating
