@@ -32,23 +32,100 @@ foreach pin $sram_clocks {
 set_dont_use [get_lib_cells {*/ICGx4* */ICGx5* */ICGx6* */ICGx8* */ICG*_SL}]
 
 # The tree builder builds only on the nets that it is given, and a listed net
-# behind a clock gate becomes a tree of its own that the core tree does not
-# balance against. The nets of the large gates, which need buffers, are built
-# first. The core tree is then built with every gate as a sink and allows for
-# the delay behind each gate. Gates of 12 registers or fewer drive them
-# directly.
-set gated_nets {}
+# behind a clock gate becomes a tree of its own. The builder allows for the
+# delay behind a gate only where that gate's own tree already stands, so the
+# trees are built from the leaves up: first the nets of the fine gates that
+# stand behind a branch gate, then the branch gates' nets, and last the core
+# tree with every gate as a sink. Built in one call, as in release 1.1, the
+# branch trees reached their fine gates up to 88 ps before the registers
+# behind them (CTS-0927), and the top's registers spread over 85 ps.
+#
+# A gate's net gets a tree when it has more than 12 registers, or when it
+# stands behind a branch gate and its pins span more than GATED_NET_SPAN um
+# (half the perimeter of their box). A gate of six registers behind the
+# assembler's gate that drove them 110 um apart gave 135 ps of slew at SS
+# (82 ps at TT, where the limit is 60 ps). The gates on the free clock and on
+# hclk keep their registers close, as in release 1.1; a buffer behind the
+# AHB slave's gates made hclk's own skew miss hold at the hwdata inputs.
+#
+# Each net is built in a call of its own. Built together, the nets of one
+# call are balanced against each other, and the small ones were padded with
+# delay buffers to the latency of the largest (the configuration branch took
+# 236 buffers for 530 pins). The branch trees may take 60 ps of skew of
+# their own and 60 ps of slew at SS: the core tree balances whole branches,
+# and 60 ps at SS is about 40 ps at TT, against a limit of 60 ps.
+set GATED_NET_SPAN 30.0
+set GATED_TREE_MAX_SLEW 60
+set GATED_TREE_MAX_SKEW 60
+proc gate_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr depth
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $depth
+}
+proc net_span {net} {
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    if {$x0 eq ""} {
+      lassign [list $x $x $y $y] x0 x1 y0 y1
+    } else {
+      set x0 [expr {min($x0, $x)}]
+      set x1 [expr {max($x1, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set y1 [expr {max($y1, $y)}]
+    }
+  }
+  return [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}]
+}
+set gated_levels [dict create]
+set by_count 0
+set by_span 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL" && [$net getITermCount] > 13} {
-      lappend gated_nets [$net getName]
+    if {$net eq "NULL"} {
+      continue
     }
+    set depth [gate_depth $inst]
+    if {[$net getITermCount] > 13} {
+      incr by_count
+    } elseif {$depth > 0 && [net_span $net] > $GATED_NET_SPAN} {
+      incr by_span
+    } else {
+      continue
+    }
+    dict lappend gated_levels $depth [$net getName]
   }
 }
-puts "cts: [llength $gated_nets] nets behind clock gates with more than 12 registers"
-if {[llength $gated_nets]} {
-  clock_tree_synthesis {*}$CTS_ARGS -clk_nets $gated_nets
+puts "cts: $by_count nets behind clock gates with more than 12 registers, $by_span more that span over $GATED_NET_SPAN um"
+foreach depth [lsort -integer -decreasing [dict keys $gated_levels]] {
+  set nets [dict get $gated_levels $depth]
+  puts "cts: [llength $nets] gated nets [expr {$depth + 1}] gates below the clock pin"
+  foreach net $nets {
+    clock_tree_synthesis {*}$CTS_ARGS -max_slew $GATED_TREE_MAX_SLEW -max_skew $GATED_TREE_MAX_SKEW -clk_nets [list $net]
+  }
 }
 
 clock_tree_synthesis {*}$CTS_ARGS -clk_nets $HTREE_CLOCK_NETS

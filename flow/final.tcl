@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $results_dir/6_route.odb
+read_db $results_dir/6_eco.odb
 set block [ord::get_db_block]
 
 # fill

@@ -40,15 +40,22 @@ proc report_htree_arrivals {stage} {
 
 set core_pins [core_register_pins]
 set tap_mean [mean_arrival [get_pins {u_view*/clk}]]
-set target [expr {$tap_mean + $view_clock_arrival_mean}]
+# The placement estimate reads the top's deep branch trees later, against
+# the H-tree, than extraction does: on the routed top of the first build of
+# the narrowed staging gate (runs/power_recovery.rst, attempt 3) the taps
+# came 34.2 ps and the top's registers 59.8 ps earlier than estimated. The
+# target takes the difference.
+set target [expr {$tap_mean + $view_clock_arrival_mean + $BALANCE_ROUTED_CORRECTION}]
 set core_mean [mean_arrival $core_pins]
-puts [format "balance: taps at %.1f ps, view registers %.1f ps behind them, so %.1f ps; top's %d registers at %.1f ps" \
-  $tap_mean $view_clock_arrival_mean $target [llength $core_pins] $core_mean]
+puts [format "balance: taps at %.1f ps, view registers %.1f ps behind them, %.1f ps for extraction, so %.1f ps; top's %d registers at %.1f ps" \
+  $tap_mean $view_clock_arrival_mean $BALANCE_ROUTED_CORRECTION $target [llength $core_pins] $core_mean]
 
 set core_root [$block findInst clk_core_root]
 set balance_width [[[ord::get_db] findMaster $BALANCE_BUFFER] getWidth]
 set added 0
+set last_early [expr {$target - $core_mean}]
 while {$target - $core_mean > $BALANCE_TOLERANCE} {
+  set last_early [expr {$target - $core_mean}]
   if {$added == $BALANCE_MAX_BUFFERS} {
     error "the top's registers are still [format %.1f [expr {$target - $core_mean}]] ps early after $added delay buffers"
   }
@@ -69,6 +76,38 @@ while {$target - $core_mean > $BALANCE_TOLERANCE} {
   estimate_parasitics -placement
   set core_mean [mean_arrival $core_pins]
   puts [format "balance: %d delay buffers, top's registers at %.1f ps" $added $core_mean]
+}
+# A delay buffer is a step of 24 to 29 ps. The last one is tried in each
+# flavour of BALANCE_LAST_BUFFERS and taken out, and what leaves the top's
+# registers nearest the target stays.
+if {$added > 0} {
+  set last [$block findInst clk_balance_[expr {$added - 1}]]
+  set choices {}
+  foreach master_name $BALANCE_LAST_BUFFERS {
+    $last swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set mean [mean_arrival $core_pins]
+    lappend choices [list [expr {abs($mean - $target)}] $master_name $mean]
+  }
+  lappend choices [list $last_early none [expr {$target - $last_early}]]
+  lassign [lindex [lsort -real -index 0 $choices] 0] miss master_name mean
+  if {$master_name eq "none"} {
+    incr added -1
+    set net [[$last findITerm Y] getNet]
+    set feed [[$last findITerm A] getNet]
+    [$core_root findITerm A] disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $net
+    [$core_root findITerm A] connect $feed
+    set htree_cells [lrange $htree_cells 0 end-1]
+    set htree_nets [lrange $htree_nets 0 end-1]
+  } else {
+    $last swapMaster [[ord::get_db] findMaster $master_name]
+  }
+  estimate_parasitics -placement
+  set core_mean [mean_arrival $core_pins]
+  puts [format "balance: last delay buffer %s, top's registers at %.1f ps, %.1f ps from the target" \
+    $master_name $core_mean [expr {$core_mean - $target}]]
 }
 if {$core_mean - $target > $BALANCE_TOLERANCE} {
   puts [format "balance: warning: the top's registers are %.1f ps late after the last delay buffer" [expr {$core_mean - $target}]]

@@ -125,6 +125,8 @@ set HTREE_GATE   u_clock_reset.u_htree_gate.u_cell
 set HTREE_BUFFER BUFx12_ASAP7_75t_L
 set HTREE_BAR_BUFFER_OFFSET 21.87
 set BALANCE_BUFFER BUFx2_ASAP7_75t_R
+set BALANCE_LAST_BUFFERS {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set BALANCE_ROUTED_CORRECTION 25.6
 set BALANCE_TOLERANCE 8
 set BALANCE_MAX_BUFFERS 24
 
@@ -136,6 +138,9 @@ set SETUP_SLACK_MARGIN [dict get {ccp_view 10 ccp_top 40} $design]
 # The hold margin is kept inside the block because flat timing across the
 # levels reads hold a few picoseconds worse than the block alone.
 set HOLD_SLACK_MARGIN  12
+# hold repair on the routed and extracted database (flow/route_eco.tcl)
+set ECO_HOLD_TARGET_PS 3
+set ECO_HOLD_MARGIN_PS 6
 # The count of hold buffers is bounded by a share of the cells. The top's
 # cells fell by a third with the clock gates while its SRAM inputs and west
 # inputs, all behind gates, kept their hold paths, so it gets twice the share.

@@ -87,7 +87,14 @@ build/ccp_view/6_route.odb: build/ccp_view/6_route.sig
 	@grep '^route:' build/ccp_view/6_route.log
 
 # fill, final database and timing on extracted wires
-build/ccp_view/6_final.sig: build/ccp_view/6_route.odb constraints/ccp_view_func.sdc flow/final.tcl $(FLOW_COMMON) FORCE
+build/ccp_view/6_eco.sig: build/ccp_view/6_route.odb constraints/ccp_view_func.sdc flow/route_eco.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_view/6_eco.odb: build/ccp_view/6_eco.sig
+	$(call layout_stage,ccp_view,route_eco,6_eco,WC,$(REPAIR_CORNERS))
+	@grep '^eco:' build/ccp_view/6_eco.log
+
+build/ccp_view/6_final.sig: build/ccp_view/6_eco.odb constraints/ccp_view_func.sdc flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS))
 
 build/ccp_view/6_final.odb build/ccp_view/6_final.def build/ccp_view/6_final.spef &: build/ccp_view/6_final.sig
@@ -112,7 +119,14 @@ build/ccp_top/6_route.odb: build/ccp_top/6_route.sig
 	$(call layout_stage,ccp_top,route,6_route,WC,$(REPAIR_CORNERS))
 	@grep '^route:' build/ccp_top/6_route.log
 
-build/ccp_top/6_final.sig: build/ccp_top/6_route.odb constraints/ccp_top_func.sdc flow/final.tcl $(FLOW_COMMON) FORCE
+build/ccp_top/6_eco.sig: build/ccp_top/6_route.odb constraints/ccp_top_func.sdc flow/route_eco.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_top/6_eco.odb: build/ccp_top/6_eco.sig
+	$(call layout_stage,ccp_top,route_eco,6_eco,WC,$(REPAIR_CORNERS))
+	@grep '^eco:' build/ccp_top/6_eco.log
+
+build/ccp_top/6_final.sig: build/ccp_top/6_eco.odb constraints/ccp_top_func.sdc flow/final.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS))
 
 build/ccp_top/6_final.odb build/ccp_top/6_final.def build/ccp_top/6_final.spef &: build/ccp_top/6_final.sig
