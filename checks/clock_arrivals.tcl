@@ -184,7 +184,7 @@ foreach clock {clk hclk} {
 
   foreach {group times} $groups {
     if {[llength $times]} {
-      puts "$lib_corner $clock $group: [llength $times] pins, [ps [tcl::mathfunc::min {*}$times]] to [ps [tcl::mathfunc::max {*}$times]] ps, spread [ps [spread $times]] ps"
+      puts "$lib_corner $clock $group: [llength $times] pins, [ps [tcl::mathfunc::min {*}$times]] to [ps [tcl::mathfunc::max {*}$times]] ps, spread [ps [spread $times]] ps, mean [ps [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]] ps"
     } elseif {$clock eq "clk"} {
       rule $lib_corner.$clock.$group 0 "no clk register pins"
     }

@@ -297,12 +297,13 @@ proc clock_sinks {cell} {
   return $sinks
 }
 
-# Idle power of the top's standard cells by unit, of its clock buffers by the branch
-# that they feed, and the registers that still take clock edges, by unit.
+# Power of the top's standard cells by unit, of its clock buffers by the branch
+# that they feed, and the registers that take clock edges, by unit, for the
+# idle window and, to trace full load, the busy window.
 # The clock buffers are those of the free trees and of every tree behind a
 # gate of the top. A buffer whose sinks lie in more than one unit belongs to
 # the trunk.
-proc idle_breakdown {} {
+proc breakdown {mode} {
   global views net_toggles top_tree_cells htree_cells gate_name
   set clock_buffers $top_tree_cells
   foreach gate [get_cells -quiet *] {
@@ -338,7 +339,7 @@ proc idle_breakdown {} {
     dict set groups $view $cells
   }
   foreach unit [lsort [dict keys $groups]] {
-    figure idle_unit_${unit}_uw [format %.2f [expr {[power_of [dict get $groups $unit]] * 1e6}]] uW
+    figure ${mode}_unit_${unit}_uw [format %.2f [expr {[power_of [dict get $groups $unit]] * 1e6}]] uW
   }
 
   set branches [dict create]
@@ -349,7 +350,7 @@ proc idle_breakdown {} {
   }
   foreach branch [lsort [dict keys $branches]] {
     set cells [dict get $branches $branch]
-    figure idle_tree_${branch}_uw [format %.2f [expr {[power_of $cells] * 1e6}]] "uW, [llength $cells] buffers"
+    figure ${mode}_tree_${branch}_uw [format %.2f [expr {[power_of $cells] * 1e6}]] "uW, [llength $cells] buffers"
   }
 
   set clocked [dict create]
@@ -368,7 +369,7 @@ proc idle_breakdown {} {
   }
   foreach unit [lsort [dict keys $total]] {
     set count [expr {[dict exists $clocked $unit] ? [dict get $clocked $unit] : 0}]
-    figure idle_clocked_registers_$unit $count "of [dict get $total $unit]"
+    figure ${mode}_clocked_registers_$unit $count "of [dict get $total $unit]"
   }
 }
 
@@ -415,8 +416,8 @@ foreach mode {busy idle} {
   if {$mode eq "idle"} {
     set htree [power_of $htree_cells]
     set top_tree [power_of $top_tree_cells]
-    idle_breakdown
   }
+  breakdown $mode
 }
 
 # result
