@@ -41,12 +41,13 @@ set_dont_use [get_lib_cells {*/ICGx4* */ICGx5* */ICGx6* */ICGx8* */ICG*_SL}]
 # behind them (CTS-0927), and the top's registers spread over 85 ps.
 #
 # A gate's net gets a tree when it has more than 12 registers, or when it
-# stands behind a branch gate and its pins span more than GATED_NET_SPAN um
-# (half the perimeter of their box). A gate of six registers behind the
-# assembler's gate that drove them 110 um apart gave 135 ps of slew at SS
-# (82 ps at TT, where the limit is 60 ps). The gates on the free clock and on
-# hclk keep their registers close, as in release 1.1; a buffer behind the
-# AHB slave's gates made hclk's own skew miss hold at the hwdata inputs.
+# is on clk and its pins span more than GATED_NET_SPAN um (half the
+# perimeter of their box). A gate of six registers behind the assembler's
+# gate that drove them 110 um apart gave 135 ps of slew at SS (82 ps at TT,
+# where the limit is 60 ps), and the sequencer's branch gate, left without a
+# tree, 71 ps at TT. The AHB slave's gates on hclk keep their registers
+# close, as in release 1.1; a buffer behind them made hclk's own skew miss
+# hold at the hwdata inputs.
 #
 # Each net is built in a call of its own. Built together, the nets of one
 # call are balanced against each other, and the small ones were padded with
@@ -57,10 +58,14 @@ set_dont_use [get_lib_cells {*/ICGx4* */ICGx5* */ICGx6* */ICGx8* */ICG*_SL}]
 set GATED_NET_SPAN 30.0
 set GATED_TREE_MAX_SLEW 60
 set GATED_TREE_MAX_SKEW 60
+# gate_depth gives the number of gates above a gate, and sets gate_root to
+# the net at the clock's port that it reaches.
 proc gate_depth {inst} {
+  global gate_root
   set depth 0
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
+    set gate_root [$net getName]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -111,7 +116,7 @@ foreach inst [$block getInsts] {
     set depth [gate_depth $inst]
     if {[$net getITermCount] > 13} {
       incr by_count
-    } elseif {$depth > 0 && [net_span $net] > $GATED_NET_SPAN} {
+    } elseif {$gate_root ne "hclk" && [net_span $net] > $GATED_NET_SPAN} {
       incr by_span
     } else {
       continue
