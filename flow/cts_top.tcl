@@ -201,6 +201,56 @@ foreach pin $sram_clocks {
   puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
 }
 
+# The tree builder sizes the trees' buffers from SLVT up to BUFx24 when the
+# core tree is built, whatever list it is given: in one build 85 buffers of
+# BUFx16f and BUFx24 drove six gates each, and two of them side by side at
+# the east end of the spine made the top's worst drop (1.92% on VDD,
+# against 1.79% in release 1.1). Once the trees stand, every clock buffer is
+# taken to LVT, none above BUFx12f, and the leaves of few pins to BUFx6f,
+# ahead of the balance. Only the builder's buffers (clkbuf_*) change: the
+# H-tree's cells keep BUFx12 in LVT, and so do the leaves that drive an
+# SRAM's clock pin.
+set CLOCK_LEAF_SMALL_FANOUT 8
+set clock_swaps [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match clkbuf_* [$inst getName]] || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(SL|L|R)$} $master -> size flavour]} {
+    continue
+  }
+  if {$flavour ne "SL" && $size <= 6} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  # A leaf that drives CLOCK_LEAF_SMALL_FANOUT pins or fewer, none of them
+  # a buffer, takes BUFx6f.
+  set leaf_pins 0
+  set leaf 1
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      incr leaf_pins
+      set load_master [[$load getInst] getMaster]
+      if {[string match BUF* [$load_master getName]] || [$load_master isBlock]} {
+        set leaf 0
+      }
+    }
+  }
+  if {$leaf && $leaf_pins <= $CLOCK_LEAF_SMALL_FANOUT && $size > 6} {
+    set target BUFx6f_ASAP7_75t_L
+  } elseif {$size > 12} {
+    set target BUFx12f_ASAP7_75t_L
+  } else {
+    set target [string map {_SL _L} $master]
+  }
+  if {$target ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    dict incr clock_swaps "$master>$target"
+  }
+}
+puts "cts: clock buffers swapped: [dict get $clock_swaps]"
+
 # balance
 estimate_parasitics -placement
 source $flow_dir/htree_balance.tcl
@@ -227,6 +277,7 @@ set tree_whs [worst_slack -min]
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+
 detailed_placement
 check_placement
 global_connect
