@@ -1,7 +1,7 @@
 Layout after placement
 ======================
 
-Both levels are taken from their placed databases to GDS in three stages,
+Both levels are taken from their placed databases to GDS in four stages,
 each with its own script and database. The view is finished first, and the
 timing views that the top is placed and timed with are written from its
 final database.
@@ -11,6 +11,7 @@ stage          script                   database or views         make target
 =============  =======================  ========================  =================
 clock tree     ``flow/cts.tcl``         ``5_cts.odb``             ``cts-view``
 routing        ``flow/route.tcl``       ``6_route.odb``           ``route-view``
+routed hold    ``flow/route_eco.tcl``   ``6_eco.odb``             ``final-view``
 finishing      ``flow/final.tcl``       ``6_final.odb``           ``final-view``
 GDS            ``flow/merge_gds.py``    ``6_final.gds``           ``final-view``
 timing views   ``flow/abstract.tcl``    ``ccp_view.lef``,         ``abstract-view``
@@ -19,6 +20,15 @@ timing views   ``flow/abstract.tcl``    ``ccp_view.lef``,         ``abstract-vie
 
 The stages after placement load the SS and FF libraries into one session,
 so that every repair sees setup at SS and hold at FF together.
+
+The repairs of the routing stage run on global routes, and detailed routing
+then moves hold slack by up to about 12 ps. The routed-hold stage
+(``flow/route_eco.tcl``, release 1.2) extracts the routed database and,
+where hold at either corner is below 3 ps, repairs hold on the extracted
+wires with a margin of 6 ps, places only the new buffers (every other cell
+is locked while they are placed), removes the wires of the nets at them and
+routes again. A database without such a miss passes through unchanged; the
+view's did in every build of release 1.2, and the top's took 177 buffers.
 
 Clock tree of the view
 ----------------------
@@ -180,6 +190,7 @@ clock trees    ``flow/cts_top.tcl``,       ``5_cts.odb``         ``cts-top``
                ``flow/htree.tcl``,
                ``flow/htree_balance.tcl``
 routing        ``flow/route.tcl``          ``6_route.odb``       ``route-top``
+routed hold    ``flow/route_eco.tcl``      ``6_eco.odb``         ``final-top``
 finishing      ``flow/final.tcl``          ``6_final.odb``       ``final-top``
 GDS            ``flow/merge_gds.py``       ``6_final.gds``       ``final-top``
 =============  ==========================  ====================  ===============
@@ -203,16 +214,31 @@ it builds nothing above the taps, and the views' own trees start below
 them.
 
 The builder builds only on the nets that it is given, and a listed net
-behind a clock gate becomes a tree of its own, which the core tree is not
-balanced against. The nets behind the six gates of more than 12 registers
-(the merge's four gates of its result words, 128 flops each, and the two of
-the configuration command and read words, 44 and 32 flops) are therefore
-built first, with 33 buffers. The core tree is then built on ``clk_core``
-with every gate as a sink, and allows for the delay behind each gate
-(191 buffers, skew 27.3 ps as built). The smaller gates drive their
-registers directly. With every gated net listed, the gated branches were
-not balanced, and with none listed, the large gates drove 128 flops with
-165 ps of slew.
+behind a clock gate becomes a tree of its own. It allows for the delay
+behind a gate only where that gate's tree already stands, and it balances
+the nets of one run against each other. From release 1.2 the top's units
+sit behind branch gates (:doc:`top`, "Branch gates"), so the trees are
+built from the leaves up, each net in a run of its own:
+
+1. the nets of the fine gates behind a branch gate (76 nets),
+2. the nets of the branch gates and the other gates on the free clock
+   (7 nets),
+3. ``clk_core`` and ``hclk``, with every gate as a sink.
+
+A gate's net is built when it has more than 12 registers or, on ``clk``,
+when its pins span more than 30 um (half the perimeter of their box); the
+other gates drive their registers directly. The AHB slave's gates on
+``hclk`` are left without trees, because a buffer behind them spread
+hclk's registers by 12 ps and missed hold at the ``hwdata`` inputs. The
+branch trees may take 60 ps of skew and aim at 60 ps of slew at SS; the
+core tree is bounded at 30 ps. Built in one run, the branch nets were
+padded to each other's latency (652 tree buffers, 7.1 mW at full load);
+built with the fine nets in the same run as the branch nets, the branch
+trees reached the fine gates up to 88 ps before the registers behind them.
+The record of these builds is ``runs/power_recovery.rst``. With none of the
+small gates' nets built, a gate that drove six registers 110 um apart gave
+82 ps of slew at TT (limit 60 ps). The builder picks SLVT ``BUFx12f`` and
+``BUFx16f`` for the branch trees whatever buffer list it is given.
 
 The SRAM clock pins of the top (two batch SRAMs and the 16 clock pins of the
 eight result FIFOs) are taken off ``clk_core`` for the build and then hung on
@@ -225,20 +251,28 @@ Balance
 
 The views' registers are clocked at the tap arrival plus the view's own
 mean insertion delay, which the view's SS abstract run writes to
-``ccp_view_SS.clock.tcl`` (221.2 ps from its pin). Delay buffers
-(``BUFx2``, RVT) are inserted one at a time ahead of ``clk_core_root`` until
-the mean arrival at the top's registers lies within 8 ps of that sum, or
-the last buffer has passed it. The core branch leaves the H-tree's branch
-only at the center, so both share the path from the pin.
+``ccp_view_SS.clock.tcl`` (219.9 ps from its pin in release 1.2). The
+placement estimate reads the top's deep branch trees later, against the
+H-tree, than extraction does: on one routed build the taps came 34.2 ps and
+the top's registers 59.8 ps earlier than estimated, so the target adds the
+difference, 25.6 ps (``BALANCE_ROUTED_CORRECTION`` in
+``flow/settings.tcl``). Delay buffers (``BUFx2``, RVT) are inserted one at a
+time ahead of ``clk_core_root`` until the mean arrival at the top's
+registers lies within 8 ps of the target. The last one is then tried in
+RVT, LVT and SLVT, or taken out, and the choice nearest the target stays.
+The core branch leaves the H-tree's branch only at the center, so both
+share the path from the pin.
 
 =======================================  =================
-figure (SS, placement estimates)         value
+figure (SS, release 1.2)                 value
 =======================================  =================
-tap arrivals, four views                 229.3 to 229.5 ps
-planned arrival at the views' registers  451.3 ps
-top's registers, mean, before balance    377.9 ps
-delay buffers                            3
-top's registers, mean, after balance     454.8 ps
+tap arrivals, four views, estimated      230.3 ps
+target, estimated                        475.7 ps
+top's registers, mean, before balance    391.9 ps
+delay buffers                            3, all RVT
+top's registers, mean, after balance     468.8 ps
+top's registers, mean, extracted         407.4 ps
+views' registers, mean, extracted        408.4 to 409.3 ps
 =======================================  =================
 
 Result FIFO placement
@@ -285,25 +319,28 @@ runs that set this grid are in ``runs/top_power.rst``.
 Results of the top
 ~~~~~~~~~~~~~~~~~~
 
-The figures come from the layout that the flow of commit 425b0e5 made.
+The figures come from the layout of release 1.2 that the flow of commit
+5fb1733 made (release 1.0's, commit 425b0e5, in brackets).
 
 =======================================  ======================
-figure (flow of 425b0e5)                 ``6_final``
+figure                                   ``6_final``
 =======================================  ======================
-cells of the top, without taps and fill  28,558
-hold buffers                             310.7 um2, 3.7% of the
-                                         top's cell area
-SLVT share of the top's cells            2.3%
-utilization of the spine                 64.0%
-setup slack, SS, extracted               +135.8 ps
-hold slack, FF, extracted                +10.4 ps
-detailed route violations                0
-signal wire                              271,094 um
+cells of the top, without taps and fill  30,003 (28,558)
+hold buffers                             429.9 um2, 5.0% of the
+                                         area of the top's cells
+                                         and SRAMs (310.7 um2,
+                                         3.7%)
+SLVT share of the top's cells            3.7% (2.3%)
+utilization of the spine                 65.4% (64.0%)
+setup slack, SS, extracted               +160.7 ps (+135.8 ps)
+hold slack, FF, extracted                +9.6 ps (+10.4 ps)
+detailed route violations                0 (0)
+signal wire                              274,617 um (271,094 um)
 =======================================  ======================
 
-The repair on global routes inserts 5,079 buffers on 4,683 nets, 315 of
-them long wires, which no limit asks for and which were not analysed
-further. Flat timing and the other checks of both levels together are in
+In release 1.0 the repair on global routes inserted 5,079 buffers on 4,683
+nets, 315 of them long wires, which no limit asks for and which were not
+analysed further; release 1.2 was not counted so. Flat timing and the other checks of both levels together are in
 the README's table.
 
 .. figure:: images/ccp_top_route.png
@@ -313,6 +350,9 @@ the README's table.
 
 ECO of release 1.1
 ------------------
+
+The scripts of this section are those of commit 82ce9be, where release 1.1
+is rebuilt; the head no longer holds them.
 
 Release 1.1 adds CULL.CW (:doc:`interface`, "Configuration registers") by
 an ECO on the final databases of release 1.0, which ``make`` still builds

@@ -271,17 +271,41 @@ times them, and the project's flat timing check leaves ``scan_en`` free in
 shift mode.
 
 In the view the tree builder balances the gated branches against the
-free-running ones. At the top the nets behind the six gates of more than 12
-registers are built first, and the core tree is then built with each gate
-as a sink, allowing for the delay behind it.
+free-running ones. At the top the branch gates of release 1.2 (below) stand
+at the start of their units' branches. The trees are built from the leaves
+up, each net in a run of its own: first the nets of the fine gates behind a
+branch gate that have more than 12 registers or whose registers lie more
+than 30 um apart, then the branch gates' nets, and last the core tree with
+every gate as a sink, allowing for the delay behind it (:doc:`layout`).
 
-===================================  ==========
-quantity                             limit
-===================================  ==========
+Branch gates and idle
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the top's own units are clocked through branch gates
+(:doc:`top`, "Branch gates"). The design is idle when no batch is in
+flight, no link beat is offered, no configuration command or commit is
+pending, the merge holds no result and the views report idle. Four cycles
+after it becomes idle the branch gates close, and with the H-tree gate the
+views' clock stops too; only the reset synchronizer, the registers that
+decide to wake, the configuration registers that take and answer a command,
+and the AHB slave (``hclk``) stay clocked. A link valid, an AHB command, a
+commit or a core reset opens the gates again.
+
+Wake-up latency: a ``pos_valid`` or ``idx_valid`` that rises while the
+branches sleep is taken one ``clk`` cycle later than with the branches
+running. ``pos_ready`` and ``idx_ready`` are 0 in that first cycle, so no
+beat is lost and none is taken twice (:doc:`interface`). An AHB access
+costs no extra wait state. The staging registers of the configuration
+sleep also through a batch, except while an access, a commit or a
+configuration beat is in progress.
+
+===================================  ==========  ====================
+quantity                             limit       goal of release 1.2
+===================================  ==========  ====================
 tap arrivals at SS, spread           20 ps
 insertion delay, flat                600 ps
-core skew, flat over both levels     100 ps
-===================================  ==========
+core skew, flat over both levels     100 ps      90 ps
+===================================  ==========  ====================
 
 The top's registers are balanced to the views' registers. The gate stops the
 H-tree's own power at idle. Its registered enable is held on during a core
@@ -300,7 +324,10 @@ Power
 
 Standard cells use RVT and LVT, and SLVT on at most 35% of the cells. The
 idle power (standard cells, no batch in flight, H-tree included) is at most
-15% of the full-load power. The static IR drop limit of 3% per rail is
+15% of the full-load power. Release 1.2 adds two goals, measured by the same
+check with its workload, window and method unchanged: idle power at most
+3.40 mW, and full load no higher than release 1.1's 52.34 mW (an idle share
+of at most 6.5%). The check fails above either goal or the 15%. The static IR drop limit of 3% per rail is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
 The requirements take each 256x64 macro at 4 mW and each 128x64 macro at
 2.5 mW. The sign-off command adds these figures to each macro's own Liberty

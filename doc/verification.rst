@@ -414,7 +414,18 @@ ccp_view                    30 of 30              26     19 of 20               
 ccp_top_eco, bench          27 of 30              26     20 of 20               14
 ccp_top_eco, extra bench    28 of 30              26     20 of 20               14
 ccp_view_eco                30 of 30              26     19 of 20               14
+ccp_top, 1.2, extra bench   28 of 30              26     19 of 20               14
+ccp_view, 1.2               30 of 30              26     19 of 20               14
 ==========================  ====================  =====  =====================  =====
+
+The rows marked 1.2 are those of the whole sign-off runs of release 1.2
+(commit 43338a2). Release 1.2's draw at the top has a new control survivor,
+bit 0 of ``branch_idle_count`` stuck at 1 in ``ccp_clock_reset``. It only
+keeps the branch gates open, which changes power and no output, and the
+locked bench does not watch the gates' clocks. The gating testbench kills
+it (``count_bit0_stuck_1`` in ``make gating-mutants``), but that bench
+probes the gates inside the design and cannot run in the sign-off's mutants
+check, which builds the benches on the flattened RTL.
 
 The survivors of release 1.1 are the three of release 1.0 that are answered
 below as equivalent: the transform-done compare and the CULL address compare
@@ -568,13 +579,35 @@ jobs took 94 s.
      - The extra bench's run with ``+order``: the view clocks around the
        workload's idle window, and the transform order in all four views.
      - 52 s
+   * - ``ccp_top_gating_tb.sv``
+     - ``unit-gating``
+     - The top's branch gates (release 1.2): every branch clock and the
+       view clock edge by edge against the enables of :doc:`top`, "Branch
+       gates"; a beat after idle with ready 0 for one cycle; a valid swept
+       over the cycles around the closing edge; output held while the
+       merge waits; AHB writes and reads and a STATUS read at idle; a
+       commit at idle and the next batch with its configuration, every
+       beat's word checked at the views; core resets at idle at several
+       phases; back-to-back batches; ``scan_en`` with every enable low.
+       13,292 output beats are checked against the reference model. It ends
+       with ``UNIT PASS`` and then ``BENCH PASS``.
+     - 29 s
 
 The verdict of the targets was seen to fail on bad inputs: ``unit-fma`` in
 both simulators on a vector file with one result changed, ``unit-clocks`` in
 both on the copy of the RTL with the late enable and in the simulator on the
 copy with the slow row, and ``unit-rate-model`` on a copy whose step counter
 of slot 0 row 2 has bit 2 set at the adder input, which took 18,100 cycles.
-The other targets were not run on a bad input in release 1.0. In release 1.1
+The other targets were not run on a bad input in release 1.0.
+``make gating-mutants`` runs 29 single mutants of the gating logic
+(``tests/unit/gating_mutants.py``: wake terms, idle count and threshold,
+reset of ``branch_on``, each gate's enable and test enable, the ready mask,
+the staging gate's enable terms) through ``unit-gating`` in the simulator;
+all 29 were killed at commit a90c952 in 6 s, among them bit 0 of
+``branch_idle_count`` stuck at 1, which survives the sign-off's mutants
+check (power only: the branches never sleep). The gating bench cannot run
+in the sign-off's mutants check, which builds the benches on the RTL as
+Yosys flattens it, where its probes of the gates' clocks do not exist. In release 1.1
 ``unit-view`` and ``unit-ahb`` were seen to fail on the broken variants of
 the CW logic (Release 1.1).
 

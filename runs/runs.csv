@@ -46,3 +46,5 @@ release_view,ccp_view,6_final,36.6,0.0,11.1,0,0,6378.4,57.1,release.rst
 release_top,ccp_top,6_final,135.8,0.0,10.4,0,0,8425.8,64.0,release.rst
 eco_cw_view,ccp_view,eco,36.7,0.0,11.1,0,0,6379.5,57.1,eco_cw.rst
 eco_cw_top,ccp_top,eco,135.8,0.0,10.4,0,0,8427.7,64.0,eco_cw.rst
+gating_attempt4_view,ccp_view,6_final,34.2,0.0,10.7,0,0,6374.2,57.1,power_recovery.rst
+gating_attempt4_top,ccp_top,6_final,141.8,0.0,10.5,0,0,8604.3,65.4,power_recovery.rst

@@ -10,19 +10,19 @@ ccp_top,bench_cycles,17960
 ccp_top,bench_cycles_per_triangle,8.74
 ccp_top,bench_idle_end_ns,25210.6
 ccp_top,bench_idle_start_ns,22210.6
-ccp_top,cell_area_um2,4694.5
+ccp_top,cell_area_um2,4872.91
 ccp_top,core_area_um2,13163.9
 ccp_top,die_area_um2,62978.8
-ccp_top,excepted_endpoints,20380
+ccp_top,excepted_endpoints,20436
 ccp_top,exceptions,15
-ccp_top,hold_slack_ns,0.009679
+ccp_top,hold_slack_ns,0.009065
 ccp_top,max_delays_ns,11.111
 ccp_top,period_ns,1.111
-ccp_top,power_mw,163.996
-ccp_top,setup_slack_ns,0.153581
-ccp_top,synth_cells,15514
-ccp_top,timed_endpoints,35658
-ccp_top,wire_length_um,270699
+ccp_top,power_mw,155.591
+ccp_top,setup_slack_ns,0.150177
+ccp_top,synth_cells,15584
+ccp_top,timed_endpoints,35716
+ccp_top,wire_length_um,274323
 ccp_top_eco,bench_all_views_cycles,6842
 ccp_top_eco,bench_all_views_cycles_per_triangle,16
 ccp_top_eco,bench_busy_end_ns,21988.4
@@ -58,18 +58,18 @@ ccp_view,bench_cycles,17960
 ccp_view,bench_cycles_per_triangle,8.74
 ccp_view,bench_idle_end_ns,25210.6
 ccp_view,bench_idle_start_ns,22210.6
-ccp_view,cell_area_um2,4927.08
+ccp_view,cell_area_um2,4922.86
 ccp_view,core_area_um2,11164.5
 ccp_view,die_area_um2,11473.9
 ccp_view,excepted_endpoints,0
 ccp_view,exceptions,3
-ccp_view,hold_slack_ns,0.010161
+ccp_view,hold_slack_ns,0.010165
 ccp_view,period_ns,1.111
-ccp_view,power_mw,20.8188
-ccp_view,setup_slack_ns,0.048528
-ccp_view,synth_cells,25292
-ccp_view,timed_endpoints,37793
-ccp_view,wire_length_um,194798
+ccp_view,power_mw,20.8634
+ccp_view,setup_slack_ns,0.039031
+ccp_view,synth_cells,25303
+ccp_view,timed_endpoints,37798
+ccp_view,wire_length_um,200868
 ccp_view_eco,bench_all_views_cycles,6842
 ccp_view_eco,bench_all_views_cycles_per_triangle,16
 ccp_view_eco,bench_busy_end_ns,21988.4
