@@ -7,9 +7,11 @@ GPU places two blocks, one per geometry front end. Positions and indices
 enter on the west edge, triangles leave on the east edge toward triangle
 setup, and the clock, the AHB-Lite bus and the test ports enter at the
 middle of the south edge. Ports and registers are specified in
-:doc:`interface`. The figures below come from the release run on commit
-7e711cf (``runs/release.rst``), from its final DEF and the project's checks
-named with each.
+:doc:`interface`. The clock arrivals, gates, drop and power below are those
+of release 1.2 (commit fcd1729, ``runs/power_recovery.rst``); the
+other figures come from the release run on commit 7e711cf
+(``runs/release.rst``), from its final DEF and the project's checks named
+with each.
 
 Release 1.1
 -----------
@@ -42,6 +44,37 @@ timing figures below are those of 1.0 within their last digit
 (``runs/eco_cw.rst``). The read-back of 1.1 on commit 82ce9be passed all
 54 of its checks, the worst difference between the SS model and flat
 timing again 0.9 ps at ``out_valid``.
+
+Release 1.2
+-----------
+
+Release 1.2 stops the top's own clocks at idle (:doc:`top`, "Branch
+gates"). Function, ports, registers, outline and pins are those of release
+1.1, and the constraints and timing budgets are unchanged. For the chip
+team two things change:
+
+* Wake-up at the links. While the block is idle, ``pos_ready`` and
+  ``idx_ready`` are 0. A ``pos_valid`` or ``idx_valid`` that rises then is
+  taken one ``clk`` cycle later than on a running block: ready stays 0 in
+  the first cycle of valid and rises in the next. Sources that already wait
+  for ready need no change; none may assume ready at 1 after idle. The
+  block is idle 4 cycles after no batch is in flight, no beat is offered,
+  no configuration access or commit is pending, the merge holds no result
+  and the views are idle. AHB accesses take no extra wait state, and the
+  output link is not affected. Throughput is unchanged (8.74 and 16.00
+  cycles per triangle).
+* Power. Idle power falls from 5.7 to 0.40 mW and full load from 52.3 to
+  50.8 mW (TT, standard cells, estimates).
+
+The hand-off of release 1.2 (``make handoff``) holds the same files as
+1.1's. The LEF abstracts of both levels equal 1.1's in outline, pin names,
+directions, layers and shapes, which ``make check-handoff`` checks against
+the frames of 1.1's abstracts in ``flow/reference/release-1.1/``, so the
+chip's floorplan and routing to the block need no change. Everything else
+differs, because both levels were built again from synthesis: the GDS, the
+routed netlists, the parasitics, the Liberty timing models of both levels
+at SS, TT and FF, the reports of the checks and the verdicts. The SDC files
+are 1.1's. The top's clock arrivals and drop below are those of 1.2.
 
 Outline and pins
 ----------------
@@ -104,14 +137,16 @@ arrivals at the register clock pins
 =======================  ==================  ==================
 register clock pins      SS                  FF
 =======================  ==================  ==================
-``clk``, top             366.6 to 456.2 ps   195.6 to 248.6 ps
-``clk``, four views      403.6 to 462.7 ps   222.9 to 254.9 ps
-``hclk``                 173.4 to 181.7 ps   92.4 to 98.4 ps
+``clk``, top             376.4 to 434.9 ps   210.7 to 252.8 ps
+``clk``, four views      400.4 to 438.3 ps   224.6 to 258.0 ps
+``hclk``                 158.0 to 162.7 ps   81.7 to 85.2 ps
 =======================  ==================  ==================
 
 Register banks that hold their value by an enable are clock-gated at both
-levels (:doc:`specification`, section "Clock tree"). The top has 885 such
-gates and each view 1,091, which together clock 89.4% of all flops
+levels (:doc:`specification`, section "Clock tree"). In release 1.2 the top
+has 891 gates, among them five branch gates at the start of its units'
+branches (:doc:`top`, "Branch gates"), and each view 1,091; 99.5% of the
+top's flops and 91.3% of all flops are behind a gate
 (``build/checks/timing/cell_mix.log``). Every register clock gate takes
 ``scan_en`` as its test enable. The H-tree gate, which stops the views'
 clock after 4 idle cycles, takes ``test_mode``, so the views' clocks run
@@ -209,16 +244,17 @@ must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-The top's sign-off drop is 1.79% on VDD and 1.32% on VSS, with each view at
-its own full-load power at its M5 pins, and the view's own is 0.21% and
-0.17% (estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
+In release 1.2 the top's sign-off drop is 1.84% on VDD and 1.21% on VSS,
+with each view at its own full-load power at its M5 pins, and the view's
+own is 0.16% and 0.17% (estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
 power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
 typical-only SRAM models).
 
 Standard-cell power at TT over the workload run
-(``build/checks/power/idle_power.log``) is 52.3 mW at full load and 5.7 mW
-at idle with the H-tree gate closed, 10.9% of full load. Both figures are
+(``build/checks/power/idle_power.log``) is, in release 1.2, 51.3 mW at full
+load and 0.43 mW at idle with the branch gates and the H-tree gate closed,
+0.84% of full load (release 1.1: 52.3 and 5.7 mW, 10.9%). The figures are
 estimates, because they rest on the SRAMs' typical-only models.
 
 Test

@@ -204,3 +204,17 @@ What limits the figures
 - Core skew rests on a measured correction of the placement estimate
   (25.6 ps), taken from one build; a change of the top's trees that moves
   it by more than about 15 ps would show at ``make check-clocks``.
+
+Release run
+-----------
+
+On a clean checkout of commit fcd1729, with ``build/`` empty, an empty home
+folder, the lock folder beside the checkout and 8 threads, ``make signoff``
+took 38 minutes. It rebuilt both levels with the figures of attempt 5
+(the same logs, to the last digit), and gave SIGNOFF PASS for ``ccp_view``
+(29 checks) and ``ccp_top`` (30 checks), whose ``record`` checks found
+every figure equal to ``runs/signoff.csv`` (25 and 26 figures). The own
+checks passed 8 of 8: idle 0.397 mW and full load 50.847 mW, core skew
+71.1 ps. ``make handoff`` and ``make check-handoff`` on that checkout
+passed 54 of 54, with both LEF abstracts equal to release 1.1's frames in
+outline and pins.

@@ -53,57 +53,84 @@ figures those of the release run.
 | equivalence of the routed view with the patched RTL | proved | | EQUIVALENT, registers free | `make check-equivalence-eco` |
 | mutants on the patched RTL | 85% of 30, 70% of 20 in control | | top 28 of 30 and 20 of 20, view 30 of 30 and 19 of 20 | ECO sign-off `mutants` |
 
-**Release 1.2 is in progress and not signed off.** The head holds release
-1.1's sources folded in (commit 2378fe7; `signoff lock` passes) and the
-top's branch gates (619faa7). A build of the head (2983c2e) gave idle
-power 0.492 mW (goal 3.40 mW) and core skew 84.6 ps (goal 90 ps), but full
-load 54.27 mW against the 52.34 mW goal, and the top's sign-off fails
-`clocks` on clock slew at TT (81.9 ps on 22 pins, limit 60 ps); the view
-passes (`runs/power_recovery.rst`). The ECO flow of 1.1 left the head:
-release 1.0 is rebuilt by `make signoff` at commit 7e711cf and 1.1 at
+**Release 1.2** is commit fcd1729: power recovery at idle. The top's
+own units sit behind five branch gates that close four cycles after the
+design has gone idle (`doc/top.rst`, "Branch gates"), and both levels are
+built again from synthesis with clock trees built from the leaves up
+(`doc/layout.rst`). The sources are release 1.1's folded in (commit
+2378fe7), so `tb/` and `tests/cases/` equal the locked testbench and
+`signoff lock` passes. One `make signoff` from a
+clean checkout of commit fcd1729, with `build/` empty, an empty home
+folder, the lock folder beside the checkout and 8 threads, rebuilt both
+levels to GDS in 38 minutes and gave SIGNOFF PASS for `ccp_view` (29
+checks) and `ccp_top` (30), lock and goals included, with every figure
+equal to `runs/signoff.csv`, and all eight own checks passed (idle power,
+full-load and skew goals among them). `make handoff` built the 1.2 views
+from it, which `make check-handoff` read back (54 of 54, the LEF abstracts
+of both levels equal to 1.1's in outline and pins). What is signed off is release
+1.2, both levels, in modes `func` and `shift`. Its goals and what stays
+open are below; each attempt is in `runs/power_recovery.rst`.
+
+| figure, release 1.2 | specification or goal | 1.1 | 1.2 | run |
+|---|---|---|---|---|
+| idle power (estimate) | at most 3.40 mW (goal), 15% of full load | 5.709 mW, 10.91% | 0.397 mW, 0.78% | `make check-idle-power` |
+| full-load power (estimate) | no higher than 1.1's 52.34 mW (goal) | 52.337 mW | 50.847 mW | `make check-idle-power` |
+| top's clock buffers at idle | | 3.94 mW | 0.15 mW | `make check-idle-power` |
+| core skew over both levels, SS | at most 90 ps (goal), 100 ps | 96.2 ps | 71.1 ps | `make check-clocks` |
+| tap spread, insertion delay, SS | 20 ps, 600 ps | 0.3 ps, 462.7 ps | 0.6 ps, 438.3 ps | `make check-clocks` |
+| wake-up latency at the links | in the specification | | one `clk` cycle, ready 0 | gating testbench |
+| throughput, workload and all views | 9 and 16 cycles, within 1% of 1.1 | 8.74, 16.00 | 8.74, 16.00 | bench |
+| flat setup at SS and hold at FF | closed | +36.7 and +8.5 ps | +34.2 and +10.4 ps | `make check-flat-timing` |
+| static drop, view and top | no higher than 1.1's | 0.21%, 1.79% (1.67% by sign-off 1.6d on 1.1's rebuilt layout) | 0.17%, 1.84% (missed at the top) | sign-off `ir` |
+| outlines, view's LEF | 1.1's | 131.16 x 87.48 um | equal in outline and pins | `make check-handoff` |
+
+The head no longer holds the ECO flow of release 1.1. Release 1.0 is
+rebuilt by `make signoff` at commit 7e711cf and release 1.1 at commit
 82ce9be. Their lock checks now fail on 5 of 27 locked files (the three
 changed `tb/` files and the winding case files), because the lock holds
 1.1's testbench, which neither commit has in `tb/`.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are those of the release
-(`runs/release.rst`) on commit 7e711cf unless another commit is
-named. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
+Each figure names the run that made it. The runs are those of release 1.2
+on commit fcd1729 (`runs/power_recovery.rst`) unless another commit
+is named. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
 and the sign-off command's figures are in `runs/signoff.csv`. Figures on
 paths through the SRAMs, and power and drop figures, rest on the SRAMs'
 typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, view | 1.111 ns | setup +48.5 ps at SS, hold +10.2 ps at FF, extracted | view sign-off |
-| core clock at SS, top | 1.111 ns | setup +153.6 ps at SS, hold +9.7 ps at FF, extracted, views by their timing views | top sign-off |
-| flat timing across both levels | closed at SS and FF, both modes | setup +36.6 ps (SS, `func`, inside a view), hold +8.7 ps (FF) | `make check-flat-timing` |
-| hold on top-to-view paths, 5% OCV | closed | into the views +44.6 ps, out of the views +19.6 ps at FF | `make check-flat-timing` |
-| clock-gate enables | closed at SS and FF, both modes | setup +203.0 ps at SS, hold +32.1 ps at FF, 5,250 gates | `make check-flat-timing` |
-| tap arrivals at SS | within 20 ps | spread 0.3 ps | `make check-clocks` |
-| insertion delay, flat | at most 600 ps | 462.7 ps (late 493.4 ps) at SS | `make check-clocks` |
-| core skew, flat over both levels | at most 100 ps | 96.1 ps at SS | `make check-clocks` |
-| hold buffers | under 10% of cell area | 3.37% of the standard-cell area of both levels | `make check-cells` |
-| SLVT share | at most 35% of cells | 4.00% of the cells of both levels | `make check-cells` |
-| full scan and clock gating | every flop on a chain, banks gated | 33,133 of 33,135 flops on 20 chains; the two first stages of the reset synchronizers stay off the chains by design (`doc/floorplan.rst`, "Scan"); 89.4% of the flops behind a clock gate of their own, every gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
-| idle power | at most 15% of full load | 10.91% (5.71 of 52.33 mW at TT, standard cells, estimate) | `make check-idle-power` |
-| static IR drop, view | 1% | 0.21% (1.47 mV, estimate) | view sign-off |
-| static IR drop, top | 2% | 1.79% (12.5 mV), views at their own run's power (estimate) | top sign-off |
+| core clock at SS, view | 1.111 ns | setup +39.0 ps at SS, hold +10.2 ps at FF, extracted | view sign-off |
+| core clock at SS, top | 1.111 ns | setup +150.2 ps at SS, hold +9.1 ps at FF, extracted, views by their timing views | top sign-off |
+| flat timing across both levels | closed at SS and FF, both modes | setup +34.2 ps (SS, `func`, inside a view), hold +10.4 ps (FF) | `make check-flat-timing` |
+| hold on top-to-view paths, 5% OCV | closed | into the views +47.5 ps, out of the views +46.6 ps at FF | `make check-flat-timing` |
+| clock-gate enables | closed at SS and FF, both modes | setup +109.0 ps at SS, hold +31.4 ps at FF, 5,256 gates | `make check-flat-timing` |
+| tap arrivals at SS | within 20 ps | spread 0.6 ps | `make check-clocks` |
+| insertion delay, flat | at most 600 ps | 438.3 ps (late 479.6 ps) at SS | `make check-clocks` |
+| core skew, flat over both levels | at most 100 ps, goal 90 ps | 71.1 ps at SS: top 367.2 to 438.3 ps, views 393.8 to 431.2 ps | `make check-clocks` |
+| hold buffers | under 10% of cell area | 3.97% of the standard-cell area of both levels (top alone 9.45%) | `make check-cells` |
+| SLVT share | at most 35% of cells | 4.05% of the cells of both levels | `make check-cells` |
+| full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,147 flops on 20 chains; the two first stages of the reset synchronizers stay off the chains by design (`doc/floorplan.rst`, "Scan"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
+| idle power | at most 15% of full load, goal 3.40 mW | 0.397 mW, 0.78% of 50.847 mW at TT, standard cells (estimate) | `make check-idle-power` |
+| full-load power | goal: no higher than 1.1's 52.34 mW | 50.847 mW (estimate) | `make check-idle-power` |
+| static IR drop, view | 1% | 0.17% (1.20 mV on VSS, estimate) | view sign-off |
+| static IR drop, top | 2% | 1.84% (12.9 mV on VDD), views at their own run's power (estimate) | top sign-off |
 | scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` |
 | four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` |
-| equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 152 of 20,657 register-paired points on random cycles (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
-| DRC, LVS | no class of error beyond a stock block's | both levels pass (DRC on the windows the command draws: 36 of 126 in the view, 129 of 644 in the top) | sign-off `drc`, `lvs` |
+| equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 183 of 6,793 registers' next states on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both levels pass (DRC on the windows the command draws) | sign-off `drc`, `lvs` |
 | triangle rate, workload | at most 9 cycles | 8.74 cycles per triangle, 17,960 cycles as the cycle model gives | bench `+test=workload` |
 | rate, every triangle kept by all views | 16 cycles | 16.00 | bench `+test=all_views` |
-| cells, top logic | about 14,000 (limit 28,000) | 15,528 after synthesis | `make synth-top` |
-| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,294 after synthesis | `make synth-view` |
-| cells, whole design | about 118,000 | 116,704 after synthesis | `checks/cell_counts.tcl` |
+| cells, top logic | about 14,000 (limit 28,000) | 15,598 after synthesis | `make synth-top` |
+| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,305 after synthesis | `make synth-view` |
+| cells, whole design | about 118,000 | 116,818 after synthesis | `checks/cell_counts.tcl` |
 | view outline, starting utilization | 3:2 at 54%, goal 12,470 um2 | 131.16 x 87.48 um (11,474 um2), 54.0% | view sign-off `goals` |
 | die, channels between views | at most 12 um, goal 67,020 um2 | 276.696 x 227.61 um (62,979 um2), channels 10.008 um | top sign-off `goals` |
-| view clock tree | skew at most 100 ps | port skew 16.3 ps, slew 30.8 ps at TT (view alone) | view sign-off `clocks` |
-| coverage of lines and branches | 90% | top 99.87% and 99.83%, view 100% and 100% | sign-off `coverage` |
-| mutants | 85% of 30, and 70% of 20 in control | top 28 of 30 and 20 of 20 (27 of 30 at `--release`, which does not count the probe run), view 30 of 30 and 19 of 20 | sign-off `mutants` |
+| view clock tree | skew at most 100 ps | port skew 5.9 ps, slew 30.8 ps at TT (view alone) | view sign-off `clocks` |
+| top clock tree | slew 60 ps at TT | slew 39.3 ps at TT | top sign-off `clocks` |
+| coverage of lines and branches | 90% | top 99.9% and 99.8%, view 100% and 100% | sign-off `coverage` |
+| mutants | 85% of 30, and 70% of 20 in control | top 28 of 30 and 19 of 20, view 30 of 30 and 19 of 20 | sign-off `mutants` |
 
 The sign-off command's power and drop analyses take each SRAM at its own
 Liberty power plus the specification's figure (4.0 mW a 256x64 macro, 2.5 mW
@@ -119,21 +146,19 @@ The design's cell count is 1% under the specification's estimate, the top
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, and `lock`, `design`, `bench` and
-`mutants` of the ECO's configurations on the patched RTL, every unit
-testbench on 1.0's and on the patched sources, the check that the patched
-case files are the patched generator's, the four-state reset check on the
-RTL, synthesizes the view and takes it through global placement, proves
-the placed netlist equal to the RTL, runs the early sign-off of both levels
-in both modes, and checks the floorplan and scan rules. On a clean checkout
-of commit d5fdb24 with an empty home folder, `.ci/run` passed all fifteen
-steps in 19 minutes on 8 threads, almost all of it beside a whole
-sign-off run of the top on the same machine.
+`mutants` checks at both levels, every unit testbench (the branch gates'
+among them), the four-state reset check on the RTL, synthesizes the view
+and takes it through global placement, proves the placed netlist equal to
+the RTL, runs the early sign-off of both levels in both modes, and checks
+the floorplan and scan rules. On a clean checkout of commit 43338a2 with an
+empty home folder, `make ci` passed all 11 steps in 16 minutes on 4
+threads, beside a whole sign-off run of the top on the same machine;
+`.ci/run` gives it 8.
 
 | command | what it does |
 |---|---|
 | `make` | synthesis and layout of both levels to GDS, with the view's abstract and timing views |
-| `make signoff` | rebuilds every level from a clean checkout to GDS, and the ECO on it, runs the sign-off command on the view and the top of 1.0 and of the ECO, and then `make checks` and `make eco-checks` |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the view and the top, and then `make checks` |
 | `make checks` | the own checks of both levels together (`doc/verification.rst`, "Checks of the layout") |
 | `make bench` | every run of the top-level testbench in the simulator |
 | `make synth-view`, `make synth-top` | synthesis of one level, with cell counts per unit in `build/<level>/synth/counts.txt` |
@@ -142,20 +167,16 @@ sign-off run of the top on the same machine.
 | `make floorplan-check` | floorplan and scan rules of both placed levels |
 | `make bumps-check` | the committed bump list against the one written from the top's final DEF |
 | `make doc-images` | the pictures in `doc/images` |
-| `make units` | every unit testbench, in the simulator and in Verilator (`make unit-fma` and the others one by one) |
+| `make units` | every unit testbench, in the simulator and in Verilator (`make unit-fma`, `make unit-gating` and the others one by one) |
+| `make gating-mutants` | 29 mutants of the branch gates' logic through the gating testbench |
 | `make prove-fma` | the FMA lane synthesized alone, proved equal to its RTL |
 | `make handoff`, `make check-handoff` | the hand-off views in `build/handoff/`, and their read-back |
-| `make eco` | the ECO of release 1.1 on 1.0's final databases, into `build/eco/` (`make eco-source` and `make eco-synth` alone give the patched sources and their synthesis) |
-| `make eco-checks` | the own checks on the ECO'd layouts |
-| `make eco-units`, `make eco-cases-check` | the unit testbenches on the patched sources, and the patched case files against the patched generator |
-| `make eco-handoff`, `make eco-check-handoff` | the hand-off views of release 1.1 in `build/handoff-1.1/`, and their read-back against 1.0's abstracts |
 
 `build/` holds every result. It can be a link to a folder elsewhere, and it
 is rebuilt from the committed files. A stage is redone when the content of
 its inputs changes. On 8 threads synthesis and layout of both levels take
-about 3 minutes, a whole sign-off run about 10 minutes for the view and 17
-for the top, `make checks` about 10 minutes, the ECO about a minute, and
-`make signoff` of both releases about an hour.
+about 10 minutes, a whole sign-off run about 11 minutes for the view and
+17 for the top, and `make checks` about 10 minutes.
 
 ## Tools
 
@@ -177,10 +198,9 @@ no file of it is copied here.
 | `model/` | reference model, FP32 arithmetic, the scheduler's cycle model |
 | `tb/`, `tests/` | top-level testbench, unit benches, case files |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
-| `flow/` | layout scripts, one per stage, `dimensions.tcl`, `settings.tcl` and the bump writer |
+| `flow/` | layout scripts, one per stage, `dimensions.tcl`, `settings.tcl`, the bump writer, and the LEF frames of release 1.1 in `flow/reference/` |
 | `checks/` | the project's own checks |
-| `signoff/`, `designs/` | sign-off configurations (1.0's and the ECO's), the specification's limits, bumps, pending items |
-| `eco/` | the patches of release 1.1 to RTL, model, bench, cases and unit benches |
+| `signoff/`, `designs/` | sign-off configurations, the specification's limits, bumps, pending items |
 | `doc/` | specification, interface, arithmetic, floorplan, layout, design review, verification |
 | `runs/` | run table and run records |
 | `tools/` | tool command lines, synthesis script, versions |
@@ -212,57 +232,58 @@ of the view's arcs and no other paths, and runs no DRC or LVS on the GDS.
 `make check-handoff-bad-inputs` shows it failing on a renamed pin in the
 top's LEF, a renamed pin in its SS model and swapped SS and FF models.
 
-`make eco-handoff` builds the same files for release 1.1 from the ECO's
-layouts into `build/handoff-1.1/`, with the ECO configurations' verdicts.
-`make eco-check-handoff` reads them back as above and also requires each
-level's LEF to equal that of 1.0's hand-off in `build/handoff/` in outline,
-pin names, directions, layers and shapes, and
-`make eco-check-handoff-bad-inputs` adds a view LEF with one pin shape
-moved to the three bad inputs.
+`make check-handoff` also requires each level's LEF abstract to equal
+release 1.1's in outline, pin names, directions, layers and shapes. Release
+1.1's abstracts are kept as frames in `flow/reference/release-1.1/`,
+written by `flow/lef_frame.py` from 1.1's hand-off; a frame holds the
+outline and the pins, without the obstructions.
+`make check-handoff-bad-inputs` adds a view LEF with one pin shape moved to
+the three bad inputs.
 
 ## Open items
 
-- The core skew over both levels is 96.1 ps at SS, within 4 ps of its
-  limit. The tree builder's estimate of the delay behind each clock gate is
-  coarse, and the top's registers arrive over 89.6 ps.
-- The top's drop is 1.79% of its 2%. The M8 straps were not set again for
-  the narrower die and pass 5.0 um (VDD) and 4.45 um (VSS) from the middle
-  of the view rows, where the analysis feeds the views' pins.
-- In the view's `rtl` check, 152 of 20,657 register-paired compare points
-  (148 of 20,660 in the ECO'd view),
-  all in the FMA lanes' product registers, rest on 20,000 random cycles.
-  The routed view is proved equal to its RTL at its outputs and SRAM pins
-  with registers free, and the lane alone is proved equal to its RTL
-  (`make prove-fma`), but no proof pairs these registers with the RTL's.
-  The equivalence checks compare the levels with `scan_en` at 0 and leave
-  the scan outputs out.
-- Two mutants survive at the top in the run with the extra bench: the CULL
-  address compare in `u_view2.u_cfg`, which is equivalent because no commit
-  sends word 20, and the transform-done compare with the result tag's slot
-  bit (`result_tag[4]`) stuck at 0 in `u_view2.u_sched`, which is harmless
-  because slot 0 writes its transform only when all four of its rows are
-  done. `htree_on` stuck at 1 is a third survivor only at `--release`,
-  where the extra bench run with probes that catches it is not counted. One
-  survives in the view's control logic (`view_idle`), equivalent
+- The top's static drop is 1.84% of its 2% (12.9 mV on VDD), above release
+  1.1's 1.79% (1.67% when sign-off 1.6d reads 1.1's rebuilt layout), so
+  the "drop no higher than 1.1's" target of release 1.2 is missed. The
+  worst point lies at the east end of the spine on the center row, beside
+  a leaf buffer of the merge's branch tree, where 1.1's worst point was too;
+  the branch trees put more clock buffers there. Taking the trees' buffers
+  from SLVT BUFx16f and BUFx24 to LVT and to sizes by load lowered it from
+  1.92% to 1.84% (`runs/power_recovery.rst`). The M8 straps were not set
+  again for the narrower die.
+- Full load is 50.85 mW against the goal of 52.34 mW. The branch trees of
+  the merge, assembler and batch buffer draw more at full load than their
+  share of 1.1's shared tree, and the tree builder picks its buffers
+  itself; they are resized after the build.
+- The core skew (71.1 ps) rests on a correction of 25.6 ps for the placement
+  estimate of the top's trees, taken from one build (`doc/layout.rst`,
+  "Balance").
+- The top's hold buffers are 9.45% of the top's own standard-cell area
+  (3.97% over both levels, the specification's measure), up from 6.62% in
+  1.1, because the gated registers sit one stage deeper.
+- In the view's `rtl` check, 183 of 6,793 registers' next states, all in the
+  FMA lanes' product registers, rest on random cycles. The routed view is
+  proved equal to its RTL at its outputs and SRAM pins with registers free,
+  and the lane alone is proved equal to its RTL (`make prove-fma`), but no
+  proof pairs these registers with the RTL's. The equivalence checks
+  compare the levels with `scan_en` at 0 and leave the scan outputs out.
+- Three mutants survive at the top: the CULL address compare in
+  `u_view0.u_cfg`, equivalent because no commit sends word 20; the
+  transform-done compare with `result_tag[4]` stuck at 0 in
+  `u_view2.u_sched`, harmless because slot 0 writes its transform only when
+  all four of its rows are done; and bit 0 of `branch_idle_count` stuck at
+  1, which only keeps the branches awake (power). The gating testbench
+  kills the last (`make gating-mutants`), but it reaches into the design's
+  gates and cannot run as an extra bench of the sign-off's mutants check.
+  One survives in the view's control logic (`view_idle`), equivalent
   (`doc/verification.rst`, "Mutants").
-- The top's free-running clock tree, which ends at the 886 gates and 633
-  ungated flops, is 69% of the idle power. The view's input registers and
-  the scheduler's select registers load in every cycle and have no gate.
+- The view's input registers and the scheduler's select registers load in
+  every cycle and have no gate.
 - DRC ran on the windows the command draws, LVS traced metal to the cells'
   pins with no device extraction, and the SRAMs are checked by their LEF
   pins only.
-- The sign-off command counts 2 cells fewer in the view's synthesized
-  netlist and 14 fewer in the top's than synthesis's own count, which the
-  table gives, because it leaves out the instances of configured macros
-  (the view's two SRAMs, and the top's four views, two SRAMs and eight
-  register files; `runs/eco_cw.rst`).
-- In release 1.1 the surviving mutants are those of 1.0, and no drawn
-  mutant touches the CW logic, which the deliberately broken variants in
-  `doc/verification.rst` ("Release 1.1") show the tests to catch. The
-  view's mutant draw with seed 2 leaves 24 of 30 caught, below the bar,
-  at both releases, with the same survivors.
-- The ECO's router also rerouted 2 nets of the view and 10 of the top
-  whose pins did not change, three of them clock leaf nets of the top. The
-  new registers' clock arrivals lie within 0.4 ps of their banks'.
+- The sign-off command counts 14 cells fewer in the top's synthesized
+  netlist than synthesis's own count, which the table gives, because it
+  leaves out the instances of configured macros.
 - The SRAM models are typical only, so every SRAM path, the power and the
   drop are estimates.
