@@ -45,13 +45,32 @@ def main():
     if die is None:
         sys.exit("bumps: no DIEAREA")
     die_width = int(die.group(3)) / 1000
-    first_x = straps(def_text, "VDD")[0][0]
+    rails = {net: straps(def_text, net) for net in ("VDD", "VSS")}
+
+    def columns(start, net):
+        offset = 0 if net == "VDD" else BUMP_PITCH / 2
+        return [column for column in rails[net]
+                if column[0] > start + offset - 0.01
+                and abs((column[0] - start - offset + 0.005) % BUMP_PITCH - 0.005) < 0.01
+                and column[0] <= die_width - PAD / 2]
+
+    # The array starts with a VDD column at the strap that centres it on the
+    # die most nearly. Starting at the first strap left 24 um of the east end
+    # beyond the last column, and the worst drop of both rails stood there.
+    def off_centre(start):
+        chosen = columns(start, "VDD") + columns(start, "VSS")
+        if not chosen:
+            return die_width
+        middle = (min(c[0] for c in chosen) + max(c[0] for c in chosen)) / 2
+        return abs(middle - die_width / 2)
+
+    starts = [column[0] for column in rails["VDD"]
+              if PAD / 2 <= column[0] < PAD / 2 + BUMP_PITCH]
+    if not starts:
+        sys.exit("bumps: no VDD strap near the west edge")
+    first_x = min(starts, key=off_centre)
     for net in ("VDD", "VSS"):
-        columns = straps(def_text, net)
-        start = first_x + (0 if net == "VDD" else BUMP_PITCH / 2)
-        chosen = [column for column in columns
-                  if abs((column[0] - start + 0.005) % BUMP_PITCH - 0.005) < 0.01
-                  and PAD / 2 <= column[0] <= die_width - PAD / 2]
+        chosen = columns(first_x, net)
         if len(chosen) < 2:
             sys.exit(f"bumps: the {net} straps do not fall every {BUMP_PITCH} um")
         points = []
@@ -63,7 +82,7 @@ def main():
                     points.append((x, y + offset))
                 y += BUMP_PITCH
         rows = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
-        print(f"# {len(points) // POINTS} bumps on {len(chosen)} of {len(columns)} straps")
+        print(f"# {len(points) // POINTS} bumps on {len(chosen)} of {len(rails[net])} straps")
         print(f"sources.{net} = [{rows}]")
 
 
