@@ -65,6 +65,10 @@ team two things change:
   cycles per triangle).
 * Power. Idle power falls from 5.7 to 0.40 mW and full load from 52.3 to
   50.8 mW (TT, standard cells, estimates).
+* Bumps. The bump array that the drop analysis assumes starts one strap
+  pitch further east, at x = 20.36 um for VDD and 36.56 um for VSS, so
+  that it is centred on the outline ("Power" below). The straps are those
+  of release 1.1.
 
 The hand-off of release 1.2 (``make handoff``) holds the same files as
 1.1's. The LEF abstracts of both levels equal 1.1's in outline, pin names,
@@ -236,16 +240,20 @@ wide, 10.8 um apart on each rail and nearly as long as the outline is high:
 The sign-off analysis feeds the straps through bumps with 16 um pads,
 32.4 um apart on each rail, each VSS bump half a pitch from the VDD bumps
 in both directions (:doc:`specification`, section "Power").
-``flow/bumps.py`` writes them from the final DEF, starting at (9.56, 16.0) um
-for VDD and (25.76, 32.2) um for VSS, with no pad across the outline. On the
-DEF of commit 7e711cf this gives 56 VDD and 48 VSS bumps, on 8 straps of
-each rail. The chip's bumps must follow this pattern, or the block's drop
+``flow/bumps.py`` writes them from the final DEF, starting at (20.36, 16.0)
+um for VDD and (36.56, 32.2) um for VSS, with no pad across the outline.
+The first VDD column is the strap that centres the array on the outline
+most nearly: its columns span 20.36 to 263.36 um of the 276.696 um. This
+gives 56 VDD and 48 VSS bumps, on 8 straps of each rail. Releases 1.0 and
+1.1 were analysed with the array one strap pitch further west, starting at
+9.56 um, which left the east end of the spine 24 um beyond the last column.
+The chip's bumps must follow this pattern, or the block's drop
 must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-In release 1.2 the top's sign-off drop is 1.84% on VDD and 1.21% on VSS,
-with each view at its own full-load power at its M5 pins, and the view's
+In release 1.2 the top's sign-off drop is 1.36% on VDD and 1.29% on VSS
+(1.84% and 1.21% with the array of release 1.1), with each view at its own full-load power at its M5 pins, and the view's
 own is 0.16% and 0.17% (estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
 power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the

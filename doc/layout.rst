@@ -310,11 +310,15 @@ SRAMs' straps, with at most 6 rows of cuts, because M6 may be at most
 pass within 4.1 um of the middle of both view rows, where the drop analysis
 feeds the views' pins, in the floorplan before the clock gates. In the
 present floorplan the VDD straps pass 5.0 um from the middle of the south
-row and the VSS straps 4.45 um from that of the north row. No drop
-analysis of this layout is recorded. The M9 straps are the top's supply
-pins, and the bumps that feed them are written by ``flow/bumps.py`` into
-``signoff/ccp_top.bumps.toml`` (``make bumps-check`` compares the two). The
-runs that set this grid are in ``runs/top_power.rst``.
+row and the VSS straps 4.45 um from that of the north row. The M9 straps
+are the top's supply pins, and the bumps that feed them are written by
+``flow/bumps.py`` into ``signoff/ccp_top.bumps.toml`` (``make bumps-check``
+compares the two). The bump array starts with a VDD column at the strap
+that centres it on the die most nearly (20.36 um). Started at the first
+strap (9.56 um), as up to release 1.1, it left the east end of the spine,
+where the merge draws most, 24 um beyond the last column, and the top's
+worst drop stood there. The runs that set this grid are in
+``runs/top_power.rst`` and ``runs/power_recovery.rst``.
 
 Results of the top
 ~~~~~~~~~~~~~~~~~~

@@ -343,8 +343,9 @@ every 10.8 um a rail, with via stacks down to the views' M5 pins, to its
 own M5 straps and rails, and to four M5 straps a rail over each SRAM. The
 top's supply pins are its M9 straps. The package is assumed to feed them
 through bumps with 16 um pads, 32.4 um apart on each rail, with the VSS
-bumps half a pitch from the VDD bumps in both directions, as
-``flow/bumps.py`` writes them for the sign-off command.
+bumps half a pitch from the VDD bumps in both directions and the array
+centred on the die as nearly as the straps allow, as ``flow/bumps.py``
+writes them for the sign-off command.
 
 Both SRAM models have only a typical view, so every timing figure that
 involves an SRAM is an estimate and carries a 10% derate.

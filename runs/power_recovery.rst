@@ -93,8 +93,38 @@ Attempt 5 (drop), commit 43338a2: the layout of release 1.2.
   fell to 1.84% (12.9 mV), still above 1.1's: the worst point stays at the
   same place, which is also where release 1.1's worst point lies (1.67% and
   11.7 mV at ``clkbuf_leaf_120_clk_core``, 270.6 um, 113.7 um, by sign-off
-  1.6d on 1.1's rebuilt layout). Full load fell to 50.847 mW, core skew
-  rose to 71.1 ps. Results in the tables below.
+  1.6d on 1.1's rebuilt layout, with the views at their Liberty power
+  only). Full load fell to 50.847 mW, core skew rose to 71.1 ps. Results
+  in the tables below.
+
+Attempt 6 (drop), commit b149960: the bump array of release 1.2.
+  The drop map of attempt 5 rose steadily along the spine, from 1 mV at
+  its west end to 13 mV at its east end on VDD, and from 2 to 8.5 mV on
+  VSS. The bump array started at the first VDD strap (9.56 um), so its
+  last VDD column stood at 236.36 um and its last VSS column at 252.56 um,
+  40 and 24 um short of the east edge, where the merge's FIFOs and output
+  stage draw most. ``flow/bumps.py`` now starts the array with a VDD column
+  at the strap that centres it on the die most nearly (20.36 um), which
+  leaves 29.5 um beyond the last VDD column and 13.3 um beyond the last
+  VSS column. The layout is that of attempt 5, unchanged. Two arrays were
+  analysed with the sign-off command's ``power`` and ``ir`` checks on it:
+
+  ==================================  ===========  ===========
+  first column                        VDD drop     VSS drop
+  ==================================  ===========  ===========
+  VDD at 9.56 um (release 1.1)        1.84%        1.21%
+  VDD at 20.36 um (release 1.2)       1.36%        1.29%
+  VSS at 14.96 um (nearest centre)    1.24%        1.65%
+  ==================================  ===========  ===========
+
+  The VSS-first array is centred more nearly (1.9 against 3.5 um) but
+  leaves 35 um of the east end beyond its last VSS column, so VDD leads.
+  The top's worst drop is 1.36% (9.5 mV) at the east end of the spine.
+  Release 1.1's ECO layout, rebuilt from commit 3bcd02e and analysed the
+  same way with the views at their own run's 20.82 mW, gives 1.79% with
+  its own array and 1.38% (VSS 1.22%) with this one. The 1.67% of attempt
+  5 had left the views at their Liberty power, because the view's report
+  then came from a partial run.
 
 Idle and full-load power
 ------------------------
@@ -182,12 +212,15 @@ top hold buffers                       3,938 (310.7 um2)    5,609 (460.6 um2)
 hold buffers, both levels              3.37% of cell area   3.97%
 SLVT share, both levels                4.00%                4.05%
 top utilization, final                 64.0%                65.4%
-top drop, VDD (sign-off 1.6d)          1.67%                1.84%
+top drop, 1.1's bump array             1.79% (VSS 1.32%)    1.84% (VSS 1.21%)
+top drop, 1.2's bump array             1.38% (VSS 1.22%)    1.36% (VSS 1.29%)
 =====================================  ===================  ===================
 
 The flat figures come from ``make check-flat-timing`` and the cells from
 ``make check-cells``, for 1.1 run on its ECO layouts with the checks of
-commit 5c5ff07; the utilizations from the final logs. The top's hold buffers doubled:
+commit 5c5ff07; the utilizations from the final logs; the drops from the
+sign-off command's ``power`` and ``ir`` checks (1.6d) with the views at
+their own run's power, the 1.2 figures of the release run. The top's hold buffers doubled:
 the branch gates put the gated registers behind one more stage and longer
 trees, and hold between the free and the gated registers and the views is
 repaired with buffers. They stay under the 10% bar.
@@ -197,10 +230,10 @@ What limits the figures
 
 - Full load has 1.5 mW of margin. The per-branch trees cost 1.8 mW more
   than 1.1's shared tree.
-- The top's drop (1.84%) misses 1.1's (1.79% at its release, 1.67% by the
-  present sign-off command). Its worst point, at the east end of the spine
-  on the center row, is 1.1's worst point too, so the grid there limits
-  it; the branch trees' leaves add current near it.
+- The top's drop (1.36%) rests on the assumed bump array. Its worst
+  point stays at the east end of the spine on the center row, beside a
+  leaf buffer of the merge's branch tree, 29.5 um beyond the last VDD
+  column.
 - Core skew rests on a measured correction of the placement estimate
   (25.6 ps), taken from one build; a change of the top's trees that moves
   it by more than about 15 ps would show at ``make check-clocks``.
@@ -208,13 +241,17 @@ What limits the figures
 Release run
 -----------
 
-On a clean checkout of commit fcd1729, with ``build/`` empty, an empty home
+On a clean checkout of commit b149960, with ``build/`` empty, an empty home
 folder, the lock folder beside the checkout and 8 threads, ``make signoff``
-took 38 minutes. It rebuilt both levels with the figures of attempt 5
+took 37 minutes. It rebuilt both levels with the figures of attempt 5
 (the same logs, to the last digit), and gave SIGNOFF PASS for ``ccp_view``
 (29 checks) and ``ccp_top`` (30 checks), whose ``record`` checks found
-every figure equal to ``runs/signoff.csv`` (25 and 26 figures). The own
-checks passed 8 of 8: idle 0.397 mW and full load 50.847 mW, core skew
-71.1 ps. ``make handoff`` and ``make check-handoff`` on that checkout
-passed 54 of 54, with both LEF abstracts equal to release 1.1's frames in
-outline and pins.
+every figure equal to ``runs/signoff.csv`` (25 and 26 figures). The top's
+drop was 1.36% on VDD and 1.29% on VSS. The own checks passed 8 of 8: idle
+0.397 mW and full load 50.847 mW, core skew 71.1 ps. ``make handoff`` and
+``make check-handoff`` on that checkout passed 54 of 54, with both LEF
+abstracts equal to release 1.1's frames in outline and pins.
+
+The first clean run, on commit fcd1729 with release 1.1's bump array, took
+38 minutes and gave the same verdicts and figures, with a top drop of
+1.84% on VDD and 1.21% on VSS.
