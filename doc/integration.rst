@@ -8,7 +8,7 @@ enter on the west edge, triangles leave on the east edge toward triangle
 setup, and the clock, the AHB-Lite bus and the test ports enter at the
 middle of the south edge. Ports and registers are specified in
 :doc:`interface`. The clock arrivals, gates, drop and power below are those
-of release 1.2 (commit fcd1729, ``runs/power_recovery.rst``); the
+of release 1.2 (commit b149960, ``runs/power_recovery.rst``); the
 other figures come from the release run on commit 7e711cf
 (``runs/release.rst``), from its final DEF and the project's checks named
 with each.
