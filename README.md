@@ -153,10 +153,8 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 among them), the four-state reset check on the RTL, synthesizes the view
 and takes it through global placement, proves the placed netlist equal to
 the RTL, runs the early sign-off of both levels in both modes, and checks
-the floorplan and scan rules. On a clean checkout of commit 43338a2 with an
-empty home folder, `make ci` passed all 11 steps in 16 minutes on 4
-threads, beside a whole sign-off run of the top on the same machine;
-`.ci/run` gives it 8.
+the floorplan and scan rules. `.ci/run` on a clean checkout of commit
+51cfe91 with an empty home folder passed all 11 steps in 11 minutes.
 
 | command | what it does |
 |---|---|
