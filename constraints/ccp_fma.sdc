@@ -1,10 +1,10 @@
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # The port budgets are measured from the clock at the scheduler's registers,
 # so they refer to a virtual clock without the tree's latency.
-create_clock -name clk_registers -period 1111
+create_clock -name clk_registers -period 1000
 set_clock_uncertainty -setup 35 [get_clocks clk_registers]
 set_clock_uncertainty -hold 10 [get_clocks clk_registers]
 

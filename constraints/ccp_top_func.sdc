@@ -1,4 +1,4 @@
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -27,9 +27,9 @@ set fabric [at_mean_arrival hclk]
 # handshake pass two-flop synchronizers, and the address, data and response
 # that they qualify are held, so each crossing is bounded to one core period
 # and has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # rst_n is asserted asynchronously at the synchronizer's first stages, so
@@ -40,7 +40,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # know the registers' final names, leaves this bound out and so times rst_n
 # as a plain core input.
 set_input_delay {*}$core 0 [get_ports rst_n]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] \
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] \
     -to [get_cells {u_clock_reset.u_reset_sync.release_stage*}]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -71,9 +71,9 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 set core_scan_in [get_ports -filter "direction == input" $core_chains]
 set core_scan_out [get_ports -filter "direction == output" $core_chains]
-set_input_delay {*}$core -max 334 $core_scan_in
+set_input_delay {*}$core -max 300 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 334 $core_scan_out
+set_output_delay {*}$core -max 300 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max 750 [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
@@ -81,7 +81,7 @@ set_output_delay {*}$fabric -max 750 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 334 $scan_controls
+set_input_delay {*}$core -max 300 $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls
 
 # test_mode reaches only core logic (the reset bypass and the H-tree gate).

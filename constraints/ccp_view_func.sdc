@@ -1,4 +1,4 @@
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -22,20 +22,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every view input is registered behind its pin and every view output comes
-# from a register. Of the 1076 ps left after uncertainty, the top keeps 700 ps
-# for its center register, the route of up to 40 um and its skew against the
-# view, and the view keeps 376 ps for its pin-to-register wiring.
+# from a register. Of the 965 ps left after uncertainty, the top keeps 630 ps
+# (63% of the period) for its center register, the route of up to 40 um and
+# its skew against the view, and the view keeps 335 ps for its pin-to-register
+# wiring.
 set from_top [get_ports {bc_valid bc_position[*] bc_index[*] bc_prim[*] bc_kind[*] res_stop rst_n}]
-set_input_delay {*}$outside -max 700 $from_top
+set_input_delay {*}$outside -max 630 $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
 set to_top [get_ports {bc_credit res_valid res_data[*] busy}]
-set_output_delay {*}$outside -max 700 $to_top
+set_output_delay {*}$outside -max 630 $to_top
 set_output_delay {*}$outside -min 0 $to_top
 
 # scan
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -max 334 $scan_inputs
+set_input_delay {*}$outside -max 300 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 334 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -90,3 +90,8 @@ reason = "held by the core until the request falls, and taken by the slave only 
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
 reason = "an AHB-Lite slave of aligned word registers that ignores burst and protection: haddr[1:0] are zero on every accepted transfer, htrans[0] only tells NONSEQ from SEQ and IDLE from BUSY, which the slave treats alike"
+
+# speed grade 2.0, clk at 1.000 ns at SS
+[[goal]]
+figure = "period_ns"
+max = 1.0

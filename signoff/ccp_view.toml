@@ -15,7 +15,7 @@ name = "shift"
 sdc = ["constraints/ccp_view_shift.sdc"]
 
 # The top keeps 63% of the period on every link to the view, which leaves the
-# view 1111 - 35 - 700 = 376 ps from its pins to its port registers.
+# view 1000 - 35 - 630 = 335 ps from its pins to its port registers.
 [[timing.port]]
 name = ["bc_*", "res_*", "rst_n", "busy"]
 input_pct = [0.0, 63.0]
@@ -57,3 +57,8 @@ reason = "the scan flip-flops are swapped in after the floorplan and chained aft
 what = "unread_input"
 names = ["test_mode"]
 reason = "the view's clock gates are opened by scan_en and it has no reset bypass; the top's H-tree gate and reset synchronizer take test_mode"
+
+# speed grade 2.0, clk at 1.000 ns at SS
+[[goal]]
+figure = "period_ns"
+max = 1.0
