@@ -40,9 +40,9 @@ set regfile_width   8.36
 set regfile_height  33.6
 
 # ccp_view outline
-# Cell area after scan insertion, from the final synthesis of the view with
-# its clock gates (25,294 cells, 6,792 of them flops, 1,091 gates).
-set view_cell_area  4622.1
+# Cell area after scan insertion, from the synthesis of the view for the
+# 1.000 ns clock (25,542 cells, 6,793 of them flops, 1,091 gates).
+set view_cell_area  4645.2
 set view_util       0.54
 set view_aspect     1.5
 set view_margin_south 1.08
@@ -143,12 +143,12 @@ set channel_width  [nm [expr {[snap_near 10.0 $m5_pitch] + $m5_pitch / 2}]]
 
 # The spine holds the batch SRAMs with their halos, and the top's logic at
 # the spine utilization. Cell area after scan insertion, from the final
-# synthesis of the top with its clock gates (15,528 cells, 5,967 of them
-# flops, 886 gates).
+# synthesis of the top for the 1.000 ns clock (15,601 cells, 5,975 of them
+# flops, 892 gates).
 # The layout adds about 60% to that area (hold and edge buffers, the tree),
 # so the logic is placed at 50%. At 60% the gated top's spine was no taller
 # than the SRAMs' and detailed routing left 796 violations around the FIFOs.
-set top_cell_area  3193.6
+set top_cell_area  3201.5
 set spine_util     0.50
 set spine_sram_fit [expr {$sram_height + 2 * $macro_halo}]
 set top_width      [nm [expr {2 * $top_margin_x + [snap_up [expr {2 * $view_width + $channel_width}] $site_width]}]]
