@@ -74,7 +74,7 @@ rule cell_lefs [expr {[dict size $sizes] > 0}] "[dict size $sizes] cell sizes fr
 set levels {}
 foreach level {ccp_view ccp_top} {
   set path [dict get $defs $level]
-  set tally [dict create cells 0 area 0.0 slvt 0 hold 0 hold_area 0.0 hold_masters {} \
+  set tally [dict create cells 0 area 0.0 slvt 0 lvt 0 hold 0 hold_area 0.0 hold_masters {} \
     hold_names {} other_hold {} srams 0 views 0 physical 0 unknown {}]
   if {[catch {open $path} channel]} {
     rule $level.def 0 "cannot read $path"
@@ -113,6 +113,8 @@ foreach level {ccp_view ccp_top} {
       dict set tally area [expr {[dict get $tally area] + $area}]
       if {[string match *_SL $master]} {
         dict incr tally slvt
+      } elseif {[string match *_L $master]} {
+        dict incr tally lvt
       }
       if {[string match $hold_prefix* $name]} {
         if {![string match BUF* $master]} {
@@ -141,8 +143,8 @@ foreach level {ccp_view ccp_top} {
   dict set levels $level $tally
 
   dict with tally {
-    puts [format "%s: %d cells, %.1f um2, %d SLVT (%.1f%%), %d SRAMs, %d fill and tap cells" \
-      $level $cells $area $slvt [percent $slvt $cells] $srams $physical]
+    puts [format "%s: %d cells, %.1f um2, %d LVT (%.1f%%), %d SLVT (%.1f%%), %d SRAMs, %d fill and tap cells" \
+      $level $cells $area $lvt [percent $lvt $cells] $slvt [percent $slvt $cells] $srams $physical]
     if {$hold} {
       set masters [lmap {master count} [lsort -stride 2 $hold_masters] {string cat $master " " $count}]
       puts [format "%s: %d hold buffers named %s, %.1f um2 (%.2f%%), masters %s" $level $hold \
@@ -340,7 +342,7 @@ set top [dict get $levels ccp_top]
 set view [dict get $levels ccp_view]
 rule views [expr {[dict get $top views] == 4}] "[dict get $top views] instances of ccp_view in the top"
 set copies 4
-foreach figure {cells area slvt hold hold_area} {
+foreach figure {cells area lvt slvt hold hold_area} {
   set whole($figure) [expr {[dict get $top $figure] + $copies * [dict get $view $figure]}]
 }
 puts [format "design: %d cells, %.1f um2 of standard cells, the top and four views" $whole(cells) $whole(area)]
@@ -348,7 +350,16 @@ puts [format "design: %d cells, %.1f um2 of standard cells, the top and four vie
 set hold_share [percent $whole(hold_area) $whole(area)]
 rule hold_area [expr {$hold_share < 10}] \
   [format "%d hold buffers, %.1f um2, %.2f%% of the standard-cell area, under 10%%" $whole(hold) $whole(hold_area) $hold_share]
+# goal of the 2.0 speed grade: the same limit for each level alone
+foreach level {ccp_view ccp_top} {
+  set level_share [percent [dict get $levels $level hold_area] [dict get $levels $level area]]
+  rule $level.hold_area [expr {$level_share < 10}] \
+    [format "%.1f um2 of hold buffers, %.2f%% of the level's own standard-cell area, under 10%%" \
+      [dict get $levels $level hold_area] $level_share]
+}
 set slvt_share [percent $whole(slvt) $whole(cells)]
+puts [format "design: %d LVT cells (%.2f%%), %d SLVT cells (%.2f%%)" $whole(lvt) [percent $whole(lvt) $whole(cells)] \
+  $whole(slvt) $slvt_share]
 rule slvt_share [expr {$slvt_share <= 35}] \
   [format "%d SLVT cells, %.2f%% of the cells, at most 35%%" $whole(slvt) $slvt_share]
 

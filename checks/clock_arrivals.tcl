@@ -197,7 +197,7 @@ foreach clock {clk hclk} {
     rule $lib_corner.$clock.insertion [expr {$insertion <= 600}] \
       "insertion delay [ps $insertion] ps (late [ps $late_insertion] ps), at most 600 ps"
     rule $lib_corner.$clock.skew [expr {$skew <= 100}] "core skew over both levels [ps $skew] ps, at most 100 ps"
-    # goal of release 1.2, beside the specification's limit
+    # goal of releases 1.2 and 2.0, beside the specification's limit
     rule $lib_corner.$clock.skew_goal [expr {$skew <= 90}] "core skew over both levels [ps $skew] ps, goal at most 90 ps"
   } else {
     puts "$lib_corner $clock insertion delay: [ps $insertion] ps (late [ps $late_insertion] ps)"

@@ -19,9 +19,11 @@ set sdc_file [env_or SDC_FILE $check_dir/../constraints/ccp_top_func.sdc]
 set views {u_view0 u_view1 u_view2 u_view3}
 set gate_name u_clock_reset.u_htree_gate.u_cell
 set ratio_limit 15.0
-# goals of release 1.2, beside the specification's limit
+# goals of the 2.0 speed grade at 1.000 ns, beside the specification's limit:
+# idle as release 1.2, and full load 1.2's 50.847 mW scaled to 1.0 GHz with
+# 5% for repairs and upsizing
 set idle_goal_mw 3.40
-set busy_goal_mw 52.34
+set busy_goal_mw 59.3
 set clock_slew_limit 150.0
 
 set passed 0
