@@ -48,6 +48,20 @@ puts $clock_out [format "set view_clock_arrival_mean %.2f" [expr {$arrival_sum /
 puts $clock_out [format "set view_clock_arrival_min %.2f" [tcl::mathfunc::min {*}$arrivals]]
 puts $clock_out [format "set view_clock_arrival_max %.2f" [tcl::mathfunc::max {*}$arrivals]]
 puts $clock_out "set view_clock_registers [llength $arrivals]"
+
+# The flops' and SRAMs' clock pins alone, midway between early and late as
+# the flat skew check takes them, for the balance on the routed top.
+set register_arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  lappend register_arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+set register_sum 0.0
+foreach arrival $register_arrivals {
+  set register_sum [expr {$register_sum + $arrival}]
+}
+puts $clock_out [format "set view_register_arrival_mean %.2f" [expr {$register_sum / [llength $register_arrivals]}]]
+puts $clock_out [format "set view_register_arrival_min %.2f" [tcl::mathfunc::min {*}$register_arrivals]]
+puts $clock_out [format "set view_register_arrival_max %.2f" [tcl::mathfunc::max {*}$register_arrivals]]
 close $clock_out
 
 # One corner a session, so that each view has its own corner's delays.

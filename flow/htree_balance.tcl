@@ -40,15 +40,14 @@ proc report_htree_arrivals {stage} {
 
 set core_pins [core_register_pins]
 set tap_mean [mean_arrival [get_pins {u_view*/clk}]]
-# The placement estimate reads the top's deep branch trees later, against
-# the H-tree, than extraction does: on the routed top of the first build of
-# the narrowed staging gate (runs/power_recovery.rst, attempt 3) the taps
-# came 34.2 ps and the top's registers 59.8 ps earlier than estimated. The
-# target takes the difference.
-set target [expr {$tap_mean + $view_clock_arrival_mean + $BALANCE_ROUTED_CORRECTION}]
+# Placement estimates read the top's deep branch trees later, against the
+# H-tree, than extraction does. The routed top is balanced again on its
+# extracted wires (flow/balance_routed.tcl), so this balance takes the
+# estimate as it stands.
+set target [expr {$tap_mean + $view_clock_arrival_mean}]
 set core_mean [mean_arrival $core_pins]
-puts [format "balance: taps at %.1f ps, view registers %.1f ps behind them, %.1f ps for extraction, so %.1f ps; top's %d registers at %.1f ps" \
-  $tap_mean $view_clock_arrival_mean $BALANCE_ROUTED_CORRECTION $target [llength $core_pins] $core_mean]
+puts [format "balance: taps at %.1f ps, view registers %.1f ps behind them, so %.1f ps; top's %d registers at %.1f ps" \
+  $tap_mean $view_clock_arrival_mean $target [llength $core_pins] $core_mean]
 
 set core_root [$block findInst clk_core_root]
 set balance_width [[[ord::get_db] findMaster $BALANCE_BUFFER] getWidth]

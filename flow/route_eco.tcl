@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] load.tcl]
 # nets whose pins changed. A routed database without such a miss passes
 # through unchanged.
 
-read_db $results_dir/6_route.odb
+# The top comes from its balance on the routed wires.
+read_db $results_dir/[dict get {ccp_view 6_route ccp_top 6_balance} $design].odb
 set block [ord::get_db_block]
 source $SET_RC_TCL
 set_dont_use $DONT_USE_CELLS

@@ -119,7 +119,16 @@ build/ccp_top/6_route.odb: build/ccp_top/6_route.sig
 	$(call layout_stage,ccp_top,route,6_route,WC,$(REPAIR_CORNERS))
 	@grep '^route:' build/ccp_top/6_route.log
 
-build/ccp_top/6_eco.sig: build/ccp_top/6_route.odb constraints/ccp_top_func.sdc flow/route_eco.tcl $(FLOW_COMMON) FORCE
+# the top's registers balanced again against the views on the routed wires
+build/ccp_top/6_balance.sig: build/ccp_top/6_route.odb constraints/ccp_top_func.sdc flow/balance_routed.tcl \
+  build/ccp_view/ccp_view_SS.clock.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+build/ccp_top/6_balance.odb: build/ccp_top/6_balance.sig
+	$(call layout_stage,ccp_top,balance_routed,6_balance)
+	@grep '^balance:' build/ccp_top/6_balance.log | grep -v trying
+
+build/ccp_top/6_eco.sig: build/ccp_top/6_balance.odb constraints/ccp_top_func.sdc flow/route_eco.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS))
 
 build/ccp_top/6_eco.odb: build/ccp_top/6_eco.sig
