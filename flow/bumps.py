@@ -15,6 +15,7 @@ BUMP_PITCH = 32.4
 PAD = 16.0
 POINTS = 5
 FIRST_ROW = {"VDD": 16.0, "VSS": 16.0 + BUMP_PITCH / 2}
+FIRST_VDD_X = 20.36
 
 
 def straps(def_text, net):
@@ -54,21 +55,14 @@ def main():
                 and abs((column[0] - start - offset + 0.005) % BUMP_PITCH - 0.005) < 0.01
                 and column[0] <= die_width - PAD / 2]
 
-    # The array starts with a VDD column at the strap that centres it on the
-    # die most nearly. Starting at the first strap left 24 um of the east end
+    # The array is release 1.2's, which the chip's bumps follow: its first
+    # VDD column stands on the strap at FIRST_VDD_X, which centred it on
+    # 1.2's die. Starting at the first strap had left 24 um of the east end
     # beyond the last column, and the worst drop of both rails stood there.
-    def off_centre(start):
-        chosen = columns(start, "VDD") + columns(start, "VSS")
-        if not chosen:
-            return die_width
-        middle = (min(c[0] for c in chosen) + max(c[0] for c in chosen)) / 2
-        return abs(middle - die_width / 2)
-
-    starts = [column[0] for column in rails["VDD"]
-              if PAD / 2 <= column[0] < PAD / 2 + BUMP_PITCH]
+    starts = [column[0] for column in rails["VDD"] if abs(column[0] - FIRST_VDD_X) < 0.01]
     if not starts:
-        sys.exit("bumps: no VDD strap near the west edge")
-    first_x = min(starts, key=off_centre)
+        sys.exit(f"bumps: no VDD strap at {FIRST_VDD_X} um")
+    first_x = starts[0]
     for net in ("VDD", "VSS"):
         chosen = columns(first_x, net)
         if len(chosen) < 2:
