@@ -34,3 +34,24 @@ bench-run:
 	poppy sim -f build/tb/run/sources.f --top $(BENCH_TOP) --seed 1 --threads $(THREADS) \
 	  $(RUN) +period_ns=$(BENCH_PERIOD_NS) | tee build/tb/run/run.log
 	@tail -n 1 build/tb/run/run.log | grep -qx 'BENCH PASS'
+
+# Every run at a core period a little off 1.000 ns. Against hclk's 2.500 ns
+# the edges of the two clocks repeat every 5 ns at 1.000 ns, so the AHB
+# crossings meet few phases; at 0.997 ns they walk across the whole period.
+BENCH_OFFSET_PERIOD_NS ?= 0.997
+BENCH_OFFSET_DIR := build/tb/offset_period
+
+.PHONY: bench-offset-period
+
+bench-offset-period:
+	@mkdir -p $(BENCH_OFFSET_DIR)
+	@printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(MODELS) $(ccp_top_RTL) $(BENCH_FILES) > $(BENCH_OFFSET_DIR)/sources.f
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_OFFSET_DIR)/run$$run.log; \
+	  poppy sim -f $(BENCH_OFFSET_DIR)/sources.f --top $(BENCH_TOP) --seed 1 --threads $(THREADS) \
+	    $$(jq -r ".bench.plusargs[$$run]" designs/ccp_top.json) +period_ns=$(BENCH_OFFSET_PERIOD_NS) > $$log 2>&1; \
+	  if tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "run $$run at $(BENCH_OFFSET_PERIOD_NS) ns: pass"; \
+	  else echo "run $$run at $(BENCH_OFFSET_PERIOD_NS) ns: FAIL, see $$log"; status=1; fi; \
+	done; \
+	exit $$status
