@@ -129,7 +129,7 @@ include tools/fma_equivalence.mk
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function-view ci-function-top units ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
+CI_STEPS := ci-function-view ci-function-top bench-offset-period units ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
 
 # Every step runs even after a failure, so that one run shows all that fails.
 ci:
