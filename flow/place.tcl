@@ -20,8 +20,10 @@ global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED -skip_routabil
 source $flow_dir/scan_stitch.tcl
 
 # port buffers
-# A switching input that reaches logic ahead of any register gets a buffer
-# behind its pin, as sign-off asks of every port.
+# A switching input that reaches a cell other than a buffer gets a buffer
+# behind its pin, as sign-off asks of every port. An input that went to a
+# register alone was left to the hold repair, which gave one of the AHB
+# data inputs of the 2.0 top no buffer.
 set buffered {}
 foreach port [all_inputs -no_clocks] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
@@ -30,8 +32,7 @@ foreach port [all_inputs -no_clocks] {
   }
   set logic 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set logic 1
     }
   }
