@@ -4,9 +4,10 @@ HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff
 HANDOFF_CHECK_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 PYTHON_EXE ?= python3
 # Each level's LEF must keep the outline and pins of the abstracts in this
-# folder, which hold release 1.1's frames (flow/lef_frame.py). An empty
-# value drops the comparison.
-HANDOFF_REFERENCE ?= flow/reference/release-1.1
+# folder, which hold release 2.0's frames (flow/lef_frame.py). Release 1.1's
+# frames, which releases 1.0 to 1.2 kept, are in flow/reference/release-1.1.
+# An empty value drops the comparison.
+HANDOFF_REFERENCE ?= flow/reference/release-2.0
 HANDOFF_STEPS := abstract:ccp_view abstract:ccp_top \
 	$(foreach level,ccp_view ccp_top,$(foreach corner,SS TT FF,views:$(level):$(corner))) flat model
 
