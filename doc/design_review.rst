@@ -465,3 +465,108 @@ cases are run by the gating testbench (``tests/unit/ccp_top_gating_tb.sv``,
        configuration beat's word at the views; seven mutants of the enable
        (``make gating-mutants``)
      - see the README, "Release 1.2"
+
+Review of speed grade 2.0
+-------------------------
+
+The 2.0 speed grade (:doc:`specification`, "Speed grade 2.0") was read
+by a reviewer new to the design, with the requirements, the specification
+and the change: the constraints at 1.000 ns, the decision to keep the RTL,
+the balance of the clock on the routed top and the outlines derived from
+the new netlists. Row V0 is the decision itself. The results are those of
+the 2.0 builds in ``runs/speed_grade.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - V0
+     - A fifth lane stage to split the lane paths that missed 1.000 ns on
+       release 1.2's layout (stage 1, -76.8 ps). Every dependent operation
+       then waits a cycle more, and the workload takes 18,865 cycles,
+       9.18 a triangle, above the goal of 8.91 and the limit of 9, and
+       unequal to the locked cycle files that the testbench compares.
+     - serious
+     - No stage. The RTL stays release 1.2's, and both levels are
+       synthesized and laid out for 1.000 ns.
+     - cycle model with lane latency 4 and 5; view and top built for
+       1.000 ns; testbench at 1.000 ns
+     - 8.74 cycles a triangle, 17,960 cycles; view +31.8 ps, top +39.5 ps
+       at SS (build 4)
+   * - V1
+     - The routed balance edits the chain before the router's incremental
+       window opens, so the router would not see the new net, and an
+       unrouted net shows no DRC violation.
+     - serious
+     - The window opens before each edit, and the stage fails when a net
+       of the change has no wire after detailed routing.
+     - balance stage on builds 3 and 4, flat skew check on the routed top
+     - 2 nets routed, 0 violations; skew 70.5 and 75.3 ps
+   * - V2
+     - The balance adds a buffer while the centres are 13 ps apart, but a
+       buffer is a step of 24 to 29 ps, so it can swing between adding
+       and removing one and stop without a database.
+     - major
+     - A change is made only while the centres are more than 15 ps apart,
+       half the longest step, so each change brings them nearer.
+     - balance stage on builds 3 and 4
+     - one buffer each, centres -38.8 to -11.9 ps and -25.4 to +1.5 ps
+   * - V3
+     - The balance moves the top's registers after the tree stage's hold
+       repair. View-to-top paths lose hold, and the setup of top-to-view
+       paths falls by the same step.
+     - major
+     - The routed hold repair runs after the balance, and flat timing is
+       read on the final layouts of both levels in both modes.
+     - ``make check-flat-timing``, ``make check-cells`` on build 4
+     - view-to-top hold +18.8 ps at FF, setup +31.8 ps; top hold buffers
+       9.44% of the top's area
+   * - V4
+     - The balance judges the views' range from the view's abstract run,
+       whose clock pin has an ideal edge, where the flat design has the
+       slew of the H-tree leg.
+     - minor
+     - None. The views' range lies inside the top's either way, so the skew
+       is the top's own spread.
+     - flat skew check against the balance stage's log
+     - views 400.6 to 438.9 ps flat, 394.9 to 433.0 ps in the stage
+       (build 4)
+   * - V5
+     - The outlines derived from the new netlists differ from release
+       1.2's, so the LEF frames that the hand-off check holds the block to
+       (release 1.1's) fail, and every pin moves.
+     - serious
+     - The outlines are derived from the 2.0 netlists as specified. The
+       check holds the hand-off to the frames of release 2.0, and
+       :doc:`integration` lists the differences for the chip team.
+     - ``make check-handoff``
+     - see the README, "Release 2.0"
+   * - V6
+     - On the wider die the bump writer's centring rule starts the array
+       at the strap at 9.56 um with a ninth VDD column, so the committed
+       array and the drop figures no longer hold.
+     - major
+     - The array keeps release 1.2's first VDD column, 20.36 um.
+     - ``make bumps-check``, sign-off ``ir`` of the top
+     - the committed array is written again unchanged
+   * - V7
+     - The documents and run records still give 1.111 ns, the fixed
+       balance correction and the 1.2 outline.
+     - minor
+     - Documents and records updated for 2.0.
+     - reading
+     - see the README, "Release 2.0"
+   * - V8
+     - At 1.000 ns the edges of ``clk`` and ``hclk`` (2.5 ns) repeat every
+       5 ns, so the AHB crossings of the testbench meet few phases.
+     - minor
+     - ``make bench-offset-period`` runs the twelve runs at 0.997 ns, in
+       CI.
+     - ``make bench-offset-period``
+     - 12 of 12 pass

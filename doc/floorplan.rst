@@ -37,16 +37,16 @@ over the core area.
 ====================================  ====================================
 quantity                              value
 ====================================  ====================================
-cells of the final synthesis          25,294, of them 6,792 flops and
+cells of the synthesis for 1.000 ns   25,542, of them 6,793 flops and
                                       1,091 clock gates
-cell area after scan insertion        4,622.1 um2
+cell area after scan insertion        4,645.2 um2
 SRAMs (2 x 16.72 x 42.0)              1,404.5 um2
-core area at 54%                      11,160 um2
+core area at 54%                      11,203 um2
 core margins                          1.08 um south, 0.54 um elsewhere
-outline before snapping               131.142 x 87.428 um
-outline                               131.160 x 87.480 um (324 rows)
-core                                  130.032 x 85.860 um (318 rows)
-utilization of the snapped core       54.0%
+outline before snapping               131.390 x 87.593 um
+outline                               131.400 x 87.480 um (324 rows)
+core                                  130.302 x 85.860 um (318 rows)
+utilization of the snapped core       54.1%
 ====================================  ====================================
 
 The floorplan script prints the cell area of the netlist that it reads, with
@@ -115,12 +115,12 @@ two rows of views around the spine:
 ===============  =====================================================
 dimension        value
 ===============  =====================================================
-width            2 x 2.16 + 2 x 131.16 + 10.008 = 276.648 um, and
-                 276.696 um with the core rounded up to whole sites
+width            2 x 2.16 + 2 x 131.40 + 10.008 = 277.128 um, which
+                 is whole sites
 height           2 x 2.16 + 2 x 87.48 + 48.33 = 227.610 um
 spine            48.33 um (179 rows), 89.640 to 137.970 um
-channels         10.008 um wide (133.320 to 143.328 um), 87.48 um long
-centre           138.324, 113.805
+channels         10.008 um wide (133.560 to 143.568 um), 87.48 um long
+centre           138.564, 113.805
 ===============  =====================================================
 
 The sums of the first estimate (2 x 82 + 48 um and 2 x 122 + 12 um, finding
@@ -130,13 +130,15 @@ grid, so the die is computed from the snapped view outline instead.
 The margins of 2.16 um are on the row, site and M5 grids, so the west views
 start on an M5 track. The channel width is an odd number of half M5
 pitches, which puts the east views on the grid too. The core is rounded up
-to whole sites, so its east end lies 0.048 um east of the east views. The
+to whole sites, which at release 2.0's width leaves it flush with the east
+views (release 1.2's, 276.696 um, ended 0.048 um east of them). The
 spine must hold the batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um)
-and the top's logic. The final synthesis of the top has 3,193.6 um2 of cells
-after scan insertion (15,528 cells, 5,967 of them flops, 886 clock gates).
+and the top's logic. The synthesis of the top for 1.000 ns has 3,201.5 um2
+of cells after scan insertion (15,601 cells, 5,975 of them flops, 892 clock
+gates).
 The layout adds about 60% to that area in hold and edge buffers and the
 clock tree, so the logic is placed at 50% utilization. Beside the SRAMs and
-FIFOs with their halos it then needs 48.10 um, so the logic sets the spine
+FIFOs with their halos it then needs 48.09 um, so the logic sets the spine
 at 48.33 um. At 60% the spine of the gated top was no taller than the SRAMs
 need, and detailed routing left 796 violations around the FIFOs. With all
 macros the spine starts at 52.0% utilization. The core of the top is the
@@ -207,7 +209,7 @@ south    M7      ``clk`` at the centre, ``test_mode``, ``scan_en`` and
 =======  ======  =========================================================
 
 All south pins lie within the mouth of the south channel: the AHB pins from
-133.836 to 142.860 um, the M7 pins from 135.376 to 141.008 um.
+134.076 to 143.100 um, the M7 pins from 135.632 to 141.264 um.
 
 Power grid
 ----------

@@ -18,7 +18,7 @@ Clocks and resets
 =========  =====  ============================================================
 port       dir    use
 =========  =====  ============================================================
-clk        in     core clock, 1.111 ns (900 MHz)
+clk        in     core clock, 1.000 ns (1.0 GHz, release 2.0)
 rst_n      in     core reset, active low, asserted asynchronously
 hclk       in     AHB-Lite clock, 2.5 ns (400 MHz), asynchronous to ``clk``
 hresetn    in     AHB-Lite reset, active low, synchronous to ``hclk``

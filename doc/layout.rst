@@ -190,6 +190,7 @@ clock trees    ``flow/cts_top.tcl``,       ``5_cts.odb``         ``cts-top``
                ``flow/htree.tcl``,
                ``flow/htree_balance.tcl``
 routing        ``flow/route.tcl``          ``6_route.odb``       ``route-top``
+routed balance ``flow/balance_routed.tcl`` ``6_balance.odb``     ``final-top``
 routed hold    ``flow/route_eco.tcl``      ``6_eco.odb``         ``final-top``
 finishing      ``flow/final.tcl``          ``6_final.odb``       ``final-top``
 GDS            ``flow/merge_gds.py``       ``6_final.gds``       ``final-top``
@@ -250,30 +251,53 @@ Balance
 ~~~~~~~
 
 The views' registers are clocked at the tap arrival plus the view's own
-mean insertion delay, which the view's SS abstract run writes to
-``ccp_view_SS.clock.tcl`` (219.9 ps from its pin in release 1.2). The
-placement estimate reads the top's deep branch trees later, against the
-H-tree, than extraction does: on one routed build the taps came 34.2 ps and
-the top's registers 59.8 ps earlier than estimated, so the target adds the
-difference, 25.6 ps (``BALANCE_ROUTED_CORRECTION`` in
-``flow/settings.tcl``). Delay buffers (``BUFx2``, RVT) are inserted one at a
-time ahead of ``clk_core_root`` until the mean arrival at the top's
-registers lies within 8 ps of the target. The last one is then tried in
-RVT, LVT and SLVT, or taken out, and the choice nearest the target stays.
-The core branch leaves the H-tree's branch only at the center, so both
-share the path from the pin.
+insertion delay, which the view's SS abstract run writes to
+``ccp_view_SS.clock.tcl``: the mean over every clocked cell for the tree
+stage, and the range and mean over the flops' and SRAMs' clock pins, midway
+between early and late as the flat skew check takes them, for the routed
+balance. The top's registers are balanced to them twice.
 
-=======================================  =================
-figure (SS, release 1.2)                 value
-=======================================  =================
-tap arrivals, four views, estimated      230.3 ps
-target, estimated                        475.7 ps
-top's registers, mean, before balance    391.9 ps
-delay buffers                            3, all RVT
-top's registers, mean, after balance     468.8 ps
-top's registers, mean, extracted         407.4 ps
-views' registers, mean, extracted        408.4 to 409.3 ps
-=======================================  =================
+When the trees are built, delay buffers (``BUFx2``, RVT) are inserted one
+at a time ahead of ``clk_core_root`` until the mean arrival at the top's
+registers, on placement estimates, lies within 8 ps of the tap arrival plus
+the view's mean. The last one is then tried in RVT, LVT and SLVT, or taken
+out, and the choice nearest the target stays. The core branch leaves the
+H-tree's branch only at the center, so both share the path from the pin.
+
+The placement estimate reads the top's deep branch trees later, against the
+H-tree, than extraction does, by an amount that changes with the trees.
+Release 1.2 added a fixed 25.6 ps for it, measured on one earlier build.
+From release 2.0 the routed top is balanced again on its own extracted
+wires at SS (``flow/balance_routed.tcl``). Core skew is the width of the
+union of the two ranges, so the stage centres the range of the top's
+register arrivals on the views' range. While the centres are more than
+15 ps apart, half the longest step of a delay buffer, it adds a delay
+buffer to the chain or takes the last one out, places only that buffer,
+routes only the nets at the change and extracts again. Every change then
+brings the centres nearer, so the chain cannot swing back and forth. Last,
+each buffer of the chain takes the flavour (RVT, LVT or SLVT) that brings
+the centres nearest, which keeps its footprint and its routes. The routed
+hold repair runs after the balance.
+
+=========================================  =================
+figure (SS, release 2.0 build)             value
+=========================================  =================
+taps, estimated and extracted              190.7 and 193.4 ps
+views' registers, extracted                395.5 to 433.6 ps
+top's registers, estimated                 360.6 to 437.9 ps
+top's registers, extracted                 351.5 to 426.8 ps
+centres, estimated and extracted           -12.5 and -25.4 ps
+delay buffers added on the routed top      1, RVT
+top's registers after the balance          377.8 to 453.1 ps
+centres after the balance                  +1.5 ps
+=========================================  =================
+
+Extraction moved the top's range 12.9 ps early against the views' range.
+The flat check reads the views' registers about 5.7 ps later than the stage
+does (400.6 to 438.9 ps), because the view's abstract run times its clock
+pin with an ideal edge where the flat design has the slew of the H-tree
+leg. The views' range still lies inside the top's, so the skew is the top's
+own spread, 75.3 ps (``runs/speed_grade.rst``, build 4).
 
 Result FIFO placement
 ~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,10 @@ and sends the triangles that survive in at least one view to triangle setup,
 in primitive order. The GPU has two such pipes.
 
 The design is built in the ASAP7 kit and signed off at the SS corner
-(0.63 V, 100 C) at 900 MHz. It has two levels:
+(0.63 V, 100 C). The requirements set the core clock at 900 MHz, at which
+releases 1.0 to 1.2 were signed off. Release 2.0 is a faster speed grade,
+signed off with the core clock at 1.0 GHz (see "Speed grade 2.0" below). It
+has two levels:
 
 ==========  ========================================  =================
 level       contents                                  SRAMs
@@ -47,7 +50,7 @@ Clocks, resets and modes
 ======  ===========  =========  ===========================================
 clock   port         period     domain
 ======  ===========  =========  ===========================================
-clk     clk          1.111 ns   top core logic and the four views
+clk     clk          1.000 ns   top core logic and the four views
 hclk    hclk         2.5 ns     AHB-Lite slave, asynchronous to ``clk``
 ======  ===========  =========  ===========================================
 
@@ -299,15 +302,18 @@ costs no extra wait state. The staging registers of the configuration
 sleep also through a batch, except while an access, a commit or a
 configuration beat is in progress.
 
-===================================  ==========  ====================
-quantity                             limit       goal of release 1.2
-===================================  ==========  ====================
+===================================  ==========  =========================
+quantity                             limit       goal of releases 1.2, 2.0
+===================================  ==========  =========================
 tap arrivals at SS, spread           20 ps
 insertion delay, flat                600 ps
 core skew, flat over both levels     100 ps      90 ps
-===================================  ==========  ====================
+===================================  ==========  =========================
 
-The top's registers are balanced to the views' registers. The gate stops the
+The top's registers are balanced to the views' registers, first on
+placement estimates when the trees are built and then on the extracted
+wires of the routed top, where the range of the top's register arrivals is
+centred on the views' range (:doc:`layout`, "Balance"). The gate stops the
 H-tree's own power at idle. Its registered enable is held on during a core
 reset and for 4 cycles after it, while a batch is filling or open, while the
 sequencer or the broadcast pipeline holds a beat, while a credit counter is
@@ -324,10 +330,13 @@ Power
 
 Standard cells use RVT and LVT, and SLVT on at most 35% of the cells. The
 idle power (standard cells, no batch in flight, H-tree included) is at most
-15% of the full-load power. Release 1.2 adds two goals, measured by the same
-check with its workload, window and method unchanged: idle power at most
-3.40 mW, and full load no higher than release 1.1's 52.34 mW (an idle share
-of at most 6.5%). The check fails above either goal or the 15%. The static IR drop limit of 3% per rail is
+15% of the full-load power. Release 1.2 added two goals, measured by the
+same check with its workload, window and method unchanged: idle power at
+most 3.40 mW, and full load no higher than release 1.1's 52.34 mW. At
+1.0 GHz release 2.0 keeps the idle goal and takes a full-load goal of
+59.3 mW, which is 1.2's 50.847 mW scaled by 1.111 to the faster clock with
+5% for the repairs and upsizing that the faster clock needs. The check
+fails above either goal or the 15%. The static IR drop limit of 3% per rail is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
 The requirements take each 256x64 macro at 4 mW and each 128x64 macro at
 2.5 mW. The sign-off command adds these figures to each macro's own Liberty
@@ -349,6 +358,33 @@ writes them for the sign-off command.
 
 Both SRAM models have only a typical view, so every timing figure that
 involves an SRAM is an estimate and carries a 10% derate.
+
+Speed grade 2.0
+---------------
+
+Release 2.0 runs ``clk`` at 1.000 ns at SS. ``hclk`` (2.5 ns), the scan
+clock (10 ns) and the uncertainties stay as above, and so do the delays
+outside the block, which are set by the GPU around it: 450 ps on the west
+links, 550 ps on the east link and 1.1 ns on the AHB-Lite bus.
+
+The links between the top and a view keep their shares of the period. Of
+the 965 ps left after the setup uncertainty, the top keeps 63% of the
+period (630 ps) for its centre register, the route of up to 40 um and its
+skew against the view, and the view keeps 335 ps from its pins to its port
+registers (376 ps at 1.111 ns). The scan ports take 30% of the period
+(300 ps) in ``func``. The AHB crossings and the release of ``rst_n`` are
+bounded to one core period (1.000 ns).
+
+The RTL is release 1.2's, so every latency at the ports and every cycle
+count are unchanged: 8.74 cycles per triangle on the workload, which is
+8.74 ns a triangle against 9.71 ns at 900 MHz, and 16 cycles for a triangle
+kept by all views. A shared position still reaches the four views within 4
+cycles of its buffer read, and the merge still picks the next surviving view
+and issues its beat in one cycle. A fifth lane stage was weighed against the
+paths that missed 1.000 ns and rejected, because the scheduler's cycle model
+gives 9.18 cycles per triangle with one more cycle of lane latency
+(:doc:`design_review`, row V0). Both levels are synthesized and laid out
+for 1.000 ns instead, which closes those paths (``runs/speed_grade.rst``).
 
 Sign-off
 --------
@@ -413,6 +449,8 @@ cost about two cells a bit (a QN-only flip-flop and an inverter), and the
 read-back adds a 72-word multiplexer. The scheduler's window of 9
 triangles, which the rate needs, is 8% above its estimate. The sequencer is
 smaller than planned because the staging registers' read-back serves it.
-No function was added or removed to move these counts. Both levels stay
+Synthesized for 1.000 ns (release 2.0), the top has 15,601 cells and a
+view 25,542, 117,769 in all, 1% more than at 1.111 ns, with the same
+registers and clock gates. No function was added or removed to move these counts. Both levels stay
 inside the sign-off command's limits (28,000 and 52,000 cells, with
 synthesis allowed 1.5 times that).

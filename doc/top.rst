@@ -382,7 +382,9 @@ total                22,102     6,795.6  5,967 registers
 The table is that of release 1.0. Release 1.1 adds the four CW bits to the
 staging registers.
 
-The estimate of the layout meets the 1.111 ns clock with 1 ps to spare.
+The estimate of the layout met the 1.111 ns clock with 1 ps to spare. Synthesized for
+the 1.000 ns clock of release 2.0, the top's estimate misses it by 5 ps,
+which the layout's repairs close.
 With ideal clocks and wires by fanout alone, before any buffering, the
 worst slack is -79 ps, on the enable of the index skid behind
 ``idx_valid`` (450 ps input delay), whose fanout of 50 and 48 is left to

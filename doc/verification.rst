@@ -55,7 +55,10 @@ Every input of the design changes 100 ps after the rising edge of its clock,
 and every output is sampled at the falling edge, so no register of the
 design, behind a clock gate or not, can see an input change at the edge that
 the bench drives it on. ``clk`` takes ``+period_ns`` (1.111 ns when it is
-not given) and ``hclk`` runs at 2.5 ns with an adjustable phase.
+not given, 1.000 ns in the sign-off runs of release 2.0) and ``hclk`` runs
+at 2.5 ns with an adjustable phase. Because the edges of the two clocks
+repeat every 5 ns at 1.000 ns, ``make bench-offset-period`` runs the twelve
+runs again at 0.997 ns, where the AHB crossings meet every phase.
 
 The drivers keep a valid signal and its data unchanged until the transfer.
 The monitor fails a run on any of these:
@@ -903,13 +906,14 @@ README's table with their run and commit.
      - 20 ps, 600 ps, 100 ps
    * - ``check-cells``
      - ``cell_mix.tcl``
-     - Hold-buffer area as a share of the standard-cell area, and the share
-       of SLVT cells, over both final DEFs with each view counted four times.
+     - Hold-buffer area as a share of the standard-cell area, over both
+       final DEFs with each view counted four times and for each level alone
+       (release 2.0), and the shares of LVT and SLVT cells.
        The share of flops behind a clock gate of their own, per level and
        per unit, and that every register clock gate's test enable comes
        from ``scan_en`` through buffers and the H-tree gate's from
        ``test_mode``
-     - under 10%, at most 35%, every gate
+     - under 10% for both and for each, SLVT at most 35%, every gate
    * - ``check-scan``
      - ``scan_shift.py``, ``scan_shift_tb.sv``
      - Traces every chain of the view and of the top (the views' 16 chains
@@ -928,7 +932,8 @@ README's table with their run and commit.
      - Power at TT of the final netlists with parasitics, from the
        workload's busy and idle windows recorded in a gate-level run,
        clock trees and the H-tree included
-     - idle at most 15% of busy
+     - idle at most 15% of busy, idle at most 3.40 mW and busy at most
+       59.3 mW (goals of release 2.0)
    * - ``check-equivalence-final``
      - ``tools/tools.mk``
      - The routed view's netlist against its RTL with the equivalence
@@ -956,6 +961,9 @@ make target                    bad inputs
                                an RTL register forced to an unknown value
 ``check-idle-power-faults``    a missing window record, an idle record in which
                                a view's clock toggles
+``check-cells``                ``HOLD_PREFIX='*'``, which counts every cell as a
+                               hold buffer: the share over both levels and that
+                               of each level fail (release 2.0)
 ``check-equivalence-final``    seen to fail on the first routed gated view, whose
                                SRAM clock pin had been hung behind a register
                                bank's gate (NOT-EQUIVALENT at

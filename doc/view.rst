@@ -331,7 +331,9 @@ total              33,038
 
 The slacks are those of paths ending in the unit, timed with the extra 5%
 late derate that synthesis adds for the layout. By the synthesis estimate of
-the layout the view meets 1.111 ns with 1 ps to spare. The lanes' figure is
+the layout the view met 1.111 ns with 1 ps to spare, and synthesized for
+the 1.000 ns clock of release 2.0 it misses that clock by 0 ps, which the
+layout's repairs close. The lanes' figure is
 a path between their own stages, which is the lane's own budget, and the
 first lane stage behind the operand registers has -56 ps. The paths into the
 operand registers have +235 ps or more, and those into the select registers
