@@ -48,3 +48,13 @@ eco_cw_view,ccp_view,eco,36.7,0.0,11.1,0,0,6379.5,57.1,eco_cw.rst
 eco_cw_top,ccp_top,eco,135.8,0.0,10.4,0,0,8427.7,64.0,eco_cw.rst
 gating_attempt4_view,ccp_view,6_final,34.2,0.0,10.7,0,0,6374.2,57.1,power_recovery.rst
 gating_attempt4_top,ccp_top,6_final,141.8,0.0,10.5,0,0,8604.3,65.4,power_recovery.rst
+speed_12_at_1000_view,ccp_view,6_final,-76.8,-4375.4,,,,,,speed_grade.rst
+speed_build1_view,ccp_view,6_final,33.6,0.0,10.0,0,0,6426.6,57.6,speed_grade.rst
+speed_build1_top,ccp_top,6_final,54.2,0.0,5.7,0,0,8672.7,65.9,speed_grade.rst
+speed_build2_view,ccp_view,4_place,38.5,0.0,,0,,6214.5,55.5,speed_grade.rst
+speed_build2_view,ccp_view,6_final,32.8,0.0,8.6,0,0,6423.6,57.4,speed_grade.rst
+speed_build2_top,ccp_top,6_final,54.0,0.0,7.3,0,0,8612.2,65.3,speed_grade.rst
+speed_build3_top,ccp_top,6_final,49.8,0.0,7.3,0,0,8613.3,65.3,speed_grade.rst
+speed_build4_view,ccp_view,4_place,55.3,0.0,,0,,6227.9,55.7,speed_grade.rst
+speed_build4_view,ccp_view,6_final,31.8,0.0,8.7,0,0,6407.7,57.3,speed_grade.rst
+speed_build4_top,ccp_top,6_final,39.5,0.0,5.7,0,0,8645.1,65.6,speed_grade.rst
