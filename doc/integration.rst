@@ -7,11 +7,9 @@ GPU places two blocks, one per geometry front end. Positions and indices
 enter on the west edge, triangles leave on the east edge toward triangle
 setup, and the clock, the AHB-Lite bus and the test ports enter at the
 middle of the south edge. Ports and registers are specified in
-:doc:`interface`. The clock arrivals, gates, drop and power below are those
-of release 1.2 (commit b149960, ``runs/power_recovery.rst``); the
-other figures come from the release run on commit 7e711cf
-(``runs/release.rst``), from its final DEF and the project's checks named
-with each.
+:doc:`interface`. The outline, pins, clock arrivals, budgets, timing,
+drop and power below are those of release 2.0 (``runs/speed_grade.rst``),
+from its final DEF and the project's checks named with each.
 
 Release 1.1
 -----------
@@ -80,22 +78,52 @@ routed netlists, the parasitics, the Liberty timing models of both levels
 at SS, TT and FF, the reports of the checks and the verdicts. The SDC files
 are 1.1's. The top's clock arrivals and drop below are those of 1.2.
 
+Release 2.0
+-----------
+
+Release 2.0 is a faster speed grade: ``clk`` runs at 1.000 ns (1.0 GHz) at
+SS, where releases 1.0 to 1.2 ran at 1.111 ns. Function, ports, registers,
+cycle counts and every latency at the ports are release 1.2's, and so are
+``hclk``, the scan clock and the budgets outside the block on the west,
+east and AHB links. For the chip team these change:
+
+* Clock. The chip must deliver ``clk`` at 1.000 ns with the block's setup
+  uncertainty of 35 ps. The scan ports' budgets on ``clk`` in ``func`` are
+  30% of the period, 300 ps instead of 334 ps. The crossings and the
+  ``rst_n`` bound inside the block are one core period.
+* Outline and pins. Both levels were synthesized again for 1.000 ns, and
+  the outlines are derived from the new netlists at the same 54% and 3:2.
+  The view is 0.24 um wider (131.40 x 87.48 um), so the die is 0.432 um
+  wider (277.128 x 227.610 um) and its centre 0.24 um further east. The
+  west and east pins keep their positions, the south pins move east with
+  the centre (the M5 pins by 0.240 um, the M7 pins, ``clk`` among them, by
+  0.256 um, the next track of their grid), and every pin keeps its edge,
+  layer and order. The tables below give the new positions.
+* Power. Full load rises from 50.8 to 56.8 mW at TT and idle from 0.40 to
+  0.49 mW (estimates). The bump array is release 1.2's.
+
+The hand-off of release 2.0 (``make handoff``) holds the same files as
+1.2's, and every one differs, the SDC files included (the period). Its LEF
+abstracts are checked against the frames of release 2.0 in
+``flow/reference/release-2.0/``; those of release 1.1 stay in
+``flow/reference/release-1.1/`` as the record of 1.0 to 1.2.
+
 Outline and pins
 ----------------
 
 All sizes and pin positions are derived in ``flow/dimensions.tcl``, and the
 final DEF holds exactly those numbers. The width is 2 x 2.16 um of margin,
-two views of 131.16 um and a 10.008 um channel, rounded up to whole sites
-of the core. The height is 2 x 2.16 um of margin, two views of 87.48 um and
+two views of 131.40 um and a 10.008 um channel, which is whole sites of
+the core. The height is 2 x 2.16 um of margin, two views of 87.48 um and
 the 48.33 um spine.
 
 ====================  ==================================================
 quantity              value
 ====================  ==================================================
-outline               276.696 x 227.610 um, origin at the lower-left
+outline               277.128 x 227.610 um, origin at the lower-left
 spine                 y from 89.64 to 137.97 um (179 rows)
-north, south channel  x from 133.32 to 143.328 um
-centre                138.324, 113.805 um
+north, south channel  x from 133.56 to 143.568 um
+centre                138.564, 113.805 um
 ====================  ==================================================
 
 The 436 signal pins lie on three edges, each 0.288 um long from the edge
@@ -114,11 +142,11 @@ east    M4     0.096 um  ``out_valid``, ``out_ready``, ``out_data[127:0]``,
 south   M5     0.096 um  ``hresetn``, ``hsel``, ``haddr``, ``htrans``,
                          ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
                          ``hwdata``, ``hready``, ``hclk``, ``hreadyout``,
-                         ``hrdata``, ``hresp`` (95 pins, x 133.836 to
-                         142.860 um)
+                         ``hrdata``, ``hresp`` (95 pins, x 134.076 to
+                         143.100 um)
 south   M7     0.128 um  ``test_mode``, ``scan_en``, ``scan_in[19:0]``,
-                         ``clk`` at x 138.320 um, ``scan_out[19:0]``
-                         (43 pins, x 135.376 to 141.008 um)
+                         ``clk`` at x 138.576 um, ``scan_out[19:0]``
+                         (43 pins, x 135.632 to 141.264 um)
 ======  =====  ========  ====================================================
 
 Every pin sits on every second track of its layer (M4 and M5 tracks at
@@ -131,7 +159,7 @@ carry the supply straps.
 Clocks and resets
 -----------------
 
-``clk`` (1.111 ns, 900 MHz) clocks the top logic and, through the H-tree
+``clk`` (1.000 ns, 1.0 GHz) clocks the top logic and, through the H-tree
 gate, the four views. ``hclk`` (2.5 ns, 400 MHz) clocks the AHB-Lite slave
 and is asynchronous to ``clk``. In scan mode both pins carry the 10 ns
 (100 MHz) scan clock. Each pin drives the block's own tree, with these
@@ -141,13 +169,13 @@ arrivals at the register clock pins
 =======================  ==================  ==================
 register clock pins      SS                  FF
 =======================  ==================  ==================
-``clk``, top             376.4 to 434.9 ps   210.7 to 252.8 ps
-``clk``, four views      400.4 to 438.3 ps   224.6 to 258.0 ps
-``hclk``                 158.0 to 162.7 ps   81.7 to 85.2 ps
+``clk``, top             377.8 to 453.1 ps   212.7 to 264.9 ps
+``clk``, four views      400.6 to 438.9 ps   223.7 to 248.7 ps
+``hclk``                 177.0 to 188.0 ps   93.7 to 104.7 ps
 =======================  ==================  ==================
 
 Register banks that hold their value by an enable are clock-gated at both
-levels (:doc:`specification`, section "Clock tree"). In release 1.2 the top
+levels (:doc:`specification`, section "Clock tree"). From release 1.2 the top
 has 891 gates, among them five branch gates at the start of its units'
 branches (:doc:`top`, "Branch gates"), and each view 1,091; 99.5% of the
 top's flops and 91.3% of all flops are behind a gate
@@ -195,8 +223,8 @@ ports                                  clock  max     min
 ``pos_*``, ``idx_*``, in and out       clk    450 ps  0 ps
 ``out_*``, in and out                  clk    550 ps  0 ps
 AHB inputs, ``hresetn`` and outputs    hclk   1.1 ns  0 ps
-``scan_in[18:0]``, ``scan_out[18:0]``  clk    334 ps  0 ps
-``scan_en``, ``test_mode``             clk    334 ps  0 ps
+``scan_in[18:0]``, ``scan_out[18:0]``  clk    300 ps  0 ps
+``scan_en``, ``test_mode``             clk    300 ps  0 ps
 ``scan_in[19]``, ``scan_out[19]``      hclk   750 ps  0 ps
 ``scan_en``                            hclk   750 ps  0 ps
 =====================================  =====  ======  =====
@@ -218,14 +246,14 @@ Flat timing of both levels on extracted parasitics passed all checks
 ================================  ===========  ==========
 worst slack                       SS           FF
 ================================  ===========  ==========
-setup, functional                 +36.6 ps     +323.0 ps
-hold, functional and shift        +33.2 ps     +8.7 ps
-setup, shift                      +5,672.7 ps  +6,310.6 ps
+setup, functional                 +31.8 ps     +235.9 ps
+hold, functional and shift        +23.0 ps     +6.3 ps
+setup, shift                      +5,568.2 ps  +6,224.2 ps
 ================================  ===========  ==========
 
 The worst setup path lies inside a view's FMA lane. The worst hold path at
-FF runs from an output register of the merge to ``out_data[89]`` against
-the 0 ps minimum of the output budget. The AHB inputs have their 0 ps
+FF runs from ``scan_in[19]`` to the AHB slave's held address against the
+0 ps minimum of the input budget. The AHB inputs have their 0 ps
 minimum too, so the chip must hold them at least until the block's mean
 ``hclk`` arrival. Paths through the SRAMs rest on their typical-only
 timing views and are estimates.
@@ -242,9 +270,10 @@ The sign-off analysis feeds the straps through bumps with 16 um pads,
 in both directions (:doc:`specification`, section "Power").
 ``flow/bumps.py`` writes them from the final DEF, starting at (20.36, 16.0)
 um for VDD and (36.56, 32.2) um for VSS, with no pad across the outline.
-The first VDD column is the strap that centres the array on the outline
-most nearly: its columns span 20.36 to 263.36 um of the 276.696 um. This
-gives 56 VDD and 48 VSS bumps, on 8 straps of each rail. Releases 1.0 and
+The first VDD column is release 1.2's, which centred the array on 1.2's
+outline, and release 2.0 keeps it: its columns span 20.36 to 263.36 um of
+the 277.128 um. This gives 56 VDD and 48 VSS bumps, on 8 straps of each
+rail. Releases 1.0 and
 1.1 were analysed with the array one strap pitch further west, starting at
 9.56 um, which left the east end of the spine 24 um beyond the last column.
 The chip's bumps must follow this pattern, or the block's drop
@@ -252,17 +281,21 @@ must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-In release 1.2 the top's sign-off drop is 1.36% on VDD and 1.29% on VSS
-(1.84% and 1.21% with the array of release 1.1), with each view at its own full-load power at its M5 pins, and the view's
-own is 0.16% and 0.17% (estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
+In release 2.0 the top's sign-off drop is 1.67% on VDD and 1.31% on VSS,
+with each view at its own full-load power at its M5 pins, and the view's
+own is 0.20% and 0.23% (estimates). The worst point is at the east end of
+the spine, as in release 1.2, whose figures at 900 MHz were 1.36% and 1.29%
+in the top and 0.16% and 0.17% in the view; the top's power rose from
+155.6 to 164.1 mW at the faster clock. The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
 power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
 typical-only SRAM models).
 
 Standard-cell power at TT over the workload run
-(``build/checks/power/idle_power.log``) is, in release 1.2, 51.3 mW at full
-load and 0.43 mW at idle with the branch gates and the H-tree gate closed,
-0.84% of full load (release 1.1: 52.3 and 5.7 mW, 10.9%). The figures are
+(``build/checks/power/idle_power.log``) is, in release 2.0 at 1.0 GHz,
+56.8 mW at full load and 0.49 mW at idle with the branch gates and the
+H-tree gate closed, 0.86% of full load (release 1.2 at 900 MHz: 50.8 and
+0.40 mW; release 1.1: 52.3 and 5.7 mW, 10.9%). The figures are
 estimates, because they rest on the SRAMs' typical-only models.
 
 Test
@@ -280,9 +313,11 @@ mismatch):
 chains     flops                        clock   length  polarity
 =========  ===========================  ======  ======  ===============
 0 to 15    chain c of ``u_view<v>``     clk     1,698   non-inverting
-           on port 4v + c
-16         top                          clk     1,954   non-inverting
-17, 18     top                          clk     1,955   inverting
+           on port 4v + c, c = 0 to 2
+           chain 3 of ``u_view<v>``     clk     1,699   inverting
+           on port 4v + 3
+16, 17     top                          clk     1,957   inverting
+18         top                          clk     1,958   non-inverting
 19         top, ``hclk`` registers      hclk    101     inverting
 =========  ===========================  ======  ======  ===============
 

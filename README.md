@@ -4,9 +4,10 @@ Chiclayo-CCP is the multiview clip-and-cull pipe of a headset GPU. It
 transforms every triangle for four views (two eyes, each with a foveal
 inset), computes outcodes against the clip planes and a guard band, culls by
 facing, and sends each surviving triangle to triangle setup in primitive
-order. It is built in the ASAP7 kit for 900 MHz at the SS corner, as four
-placed instances of one hardened partition, `ccp_view`, around the shared
-top logic, `ccp_top`, with 18 SRAMs. Register banks that hold their value by
+order. It is built in the ASAP7 kit for the SS corner, as four placed
+instances of one hardened partition, `ccp_view`, around the shared top
+logic, `ccp_top`, with 18 SRAMs. Releases 1.0 to 1.2 run at the
+specification's 900 MHz, release 2.0 at 1.0 GHz. Register banks that hold their value by
 an enable are clock-gated at both levels.
 
 ![ccp_top after routing, the views shown by their abstracts](doc/images/ccp_top_route.png)
@@ -93,45 +94,82 @@ rebuilt by `make signoff` at commit 7e711cf and release 1.1 at commit
 changed `tb/` files and the winding case files), because the lock holds
 1.1's testbench, which neither commit has in `tb/`.
 
+**Release 2.0** is the faster speed grade, with the core clock at
+1.000 ns (1.0 GHz) at SS. The RTL is release 1.2's, so every latency at the
+ports and every cycle count is unchanged, and `tb/` and `tests/cases/`
+equal the locked testbench. Both levels are synthesized and laid out again
+for 1.000 ns, their outlines derived from the new netlists, and the top's
+registers are balanced against the views' on the routed wires by a stage of
+its own instead of a fixed correction (`runs/speed_grade.rst`). The
+figures below are those of the build of commit d93162e with its sign-off
+runs and own checks; every own check passed, and the sign-off runs failed
+only `record` and `levels`, against release 1.2's recorded figures, before
+`runs/signoff.csv` took 2.0's. The release run from a clean checkout is
+recorded in `runs/speed_grade.rst`.
+
+| figure, release 2.0 | specification or goal | 1.2 (1.111 ns) | 2.0 (1.000 ns) | run |
+|---|---|---|---|---|
+| core clock at SS | 1.000 ns (goal), 1.111 ns | 1.111 ns | 1.000 ns, both levels | sign-off `goals` |
+| sign-off setup at SS, hold at FF, view | closed | +39.0, +10.2 ps | +38.9, +8.3 ps | view sign-off |
+| sign-off setup at SS, hold at FF, top | closed | +150.2, +9.1 ps | +42.0, +3.9 ps | top sign-off |
+| flat setup at SS and hold at FF | closed | +34.2, +10.4 ps | +31.8, +6.3 ps | `make check-flat-timing` |
+| hold, top-to-view and view-to-top, FF | closed, 5% OCV | +47.5, +46.6 ps | +42.0, +18.8 ps | `make check-flat-timing` |
+| core skew over both levels, SS | at most 90 ps (goal), 100 ps | 71.1 ps | 75.3 ps, the top's registers 377.8 to 453.1 ps, the views' 400.6 to 438.9 ps | `make check-clocks` |
+| tap spread, insertion delay, SS | 20 ps, 600 ps | 0.6, 438.3 ps | 0.1, 453.1 ps | `make check-clocks` |
+| hold buffers: both levels, view, top | under 10% for each | 3.97%, 2.61%, 9.45% | 3.97%, 2.61%, 9.44% | `make check-cells` |
+| LVT and SLVT shares of the cells | SLVT at most 35% | 7.60%, 4.05% | 9.46%, 5.06% | `make check-cells` |
+| idle power, TT (estimate) | at most 3.40 mW (goal), 15% | 0.397 mW, 0.78% | 0.491 mW, 0.86% | `make check-idle-power` |
+| full-load power, TT (estimate) | at most 59.3 mW (goal) | 50.847 mW | 56.818 mW | `make check-idle-power` |
+| static drop, view and top (estimate) | 1% and 2%, 1.2's bump array | 0.17%, 1.36% | 0.23%, 1.67% | sign-off `ir` |
+| throughput, workload and all views | at most 8.91 (goal) and 16 cycles | 8.74, 16.00 | 8.74, 16.00 (8.74 ns a triangle) | bench |
+| cells after synthesis, view and top | about 26,000 and 14,000 | 25,305, 15,598 | 25,542, 15,601 | `make synth-view`, `make synth-top` |
+| view outline, start utilization | 3:2 at 54% | 131.16 x 87.48 um | 131.40 x 87.48 um, 54.1% | `make floorplan-check` |
+| die | goal 67,020 um2 | 276.696 x 227.61 um | 277.128 x 227.61 um (63,077 um2) | top sign-off `goals` |
+
+Releases 1.0, 1.1 and 1.2 are kept as records. Release 1.2 is rebuilt by
+`make signoff` at commit b149960, and its lock check passes there. Its
+figures in `runs/signoff.csv` were replaced by 2.0's; that file at commit
+b149960 holds them.
+
 ## Targets and results
 
-Each figure names the run that made it. The runs are those of release 1.2
-on commit b149960 (`runs/power_recovery.rst`) unless another commit
-is named. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
-and the sign-off command's figures are in `runs/signoff.csv`. Figures on
-paths through the SRAMs, and power and drop figures, rest on the SRAMs'
-typical-only views and are estimates.
+Each figure names the run that made it. The runs are those of release 2.0,
+the build of commit d93162e (`runs/speed_grade.rst`, build 4) with its
+sign-off runs and own checks. Runs are listed in `runs/runs.csv` and described in
+`runs/*.rst`, and the sign-off command's figures are in `runs/signoff.csv`.
+Figures on paths through the SRAMs, and power and drop figures, rest on the
+SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, view | 1.111 ns | setup +39.0 ps at SS, hold +10.2 ps at FF, extracted | view sign-off |
-| core clock at SS, top | 1.111 ns | setup +150.2 ps at SS, hold +9.1 ps at FF, extracted, views by their timing views | top sign-off |
-| flat timing across both levels | closed at SS and FF, both modes | setup +34.2 ps (SS, `func`, inside a view), hold +10.4 ps (FF) | `make check-flat-timing` |
-| hold on top-to-view paths, 5% OCV | closed | into the views +47.5 ps, out of the views +46.6 ps at FF | `make check-flat-timing` |
-| clock-gate enables | closed at SS and FF, both modes | setup +109.0 ps at SS, hold +31.4 ps at FF, 5,256 gates | `make check-flat-timing` |
-| tap arrivals at SS | within 20 ps | spread 0.6 ps | `make check-clocks` |
-| insertion delay, flat | at most 600 ps | 438.3 ps (late 479.6 ps) at SS | `make check-clocks` |
-| core skew, flat over both levels | at most 100 ps, goal 90 ps | 71.1 ps at SS: top 367.2 to 438.3 ps, views 393.8 to 431.2 ps | `make check-clocks` |
-| hold buffers | under 10% of cell area | 3.97% of the standard-cell area of both levels (top alone 9.45%) | `make check-cells` |
-| SLVT share | at most 35% of cells | 4.05% of the cells of both levels | `make check-cells` |
+| core clock at SS, view | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +38.9 ps at SS, hold +8.3 ps at FF, extracted | view sign-off |
+| core clock at SS, top | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +42.0 ps at SS, hold +3.9 ps at FF, extracted, views by their timing views | top sign-off |
+| flat timing across both levels | closed at SS and FF, both modes | setup +31.8 ps (SS, `func`, inside a view), hold +6.3 ps (FF) | `make check-flat-timing` |
+| hold on top-to-view paths, 5% OCV | closed | into the views +42.0 ps, out of the views +18.8 ps at FF | `make check-flat-timing` |
+| clock-gate enables | closed at SS and FF, both modes | setup +62.9 ps at SS, hold +8.2 ps at FF, 5,256 gates | `make check-flat-timing` |
+| tap arrivals at SS | within 20 ps | spread 0.1 ps | `make check-clocks` |
+| insertion delay, flat | at most 600 ps | 453.1 ps (late 494.9 ps) at SS | `make check-clocks` |
+| core skew, flat over both levels | at most 100 ps, goal 90 ps | 75.3 ps at SS: top 377.8 to 453.1 ps, views 400.6 to 438.9 ps | `make check-clocks` |
+| hold buffers | under 10% of cell area, goal for each level too | 3.97% of the standard-cell area of both levels, view 2.61%, top 9.44% | `make check-cells` |
+| SLVT share | at most 35% of cells | 5.06% of the cells of both levels (LVT 9.46%) | `make check-cells` |
 | full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,147 flops on 20 chains; the two first stages of the reset synchronizers stay off the chains by design (`doc/floorplan.rst`, "Scan"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
-| idle power | at most 15% of full load, goal 3.40 mW | 0.397 mW, 0.78% of 50.847 mW at TT, standard cells (estimate) | `make check-idle-power` |
-| full-load power | goal: no higher than 1.1's 52.34 mW | 50.847 mW (estimate) | `make check-idle-power` |
-| static IR drop, view | 1% | 0.17% (1.20 mV on VSS, estimate) | view sign-off |
-| static IR drop, top | 2% | 1.36% (9.5 mV on VDD; VSS 1.29%), views at their own run's power, bumps as in `doc/integration.rst` (estimate) | top sign-off |
+| idle power | at most 15% of full load, goal 3.40 mW | 0.491 mW, 0.86% of 56.818 mW at TT, standard cells (estimate) | `make check-idle-power` |
+| full-load power | goal 59.3 mW at 1.0 GHz | 56.818 mW (estimate) | `make check-idle-power` |
+| static IR drop, view | 1% | 0.23% (1.61 mV on VSS; VDD 0.20%, estimate) | view sign-off |
+| static IR drop, top | 2% | 1.67% (11.7 mV on VDD; VSS 1.31%), views at their own run's power, release 1.2's bumps (`doc/integration.rst`) (estimate) | top sign-off |
 | scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` |
 | four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` |
-| equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 183 of 6,793 registers' next states on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
+| equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 151 of 6,793 registers' next states (all in the FMA lanes' product registers) on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass (DRC on the windows the command draws) | sign-off `drc`, `lvs` |
-| triangle rate, workload | at most 9 cycles | 8.74 cycles per triangle, 17,960 cycles as the cycle model gives | bench `+test=workload` |
+| triangle rate, workload | at most 9 cycles, goal 8.91 | 8.74 cycles per triangle (8.74 ns), 17,960 cycles as the cycle model gives | bench `+test=workload` |
 | rate, every triangle kept by all views | 16 cycles | 16.00 | bench `+test=all_views` |
-| cells, top logic | about 14,000 (limit 28,000) | 15,598 after synthesis | `make synth-top` |
-| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,305 after synthesis | `make synth-view` |
-| cells, whole design | about 118,000 | 116,818 after synthesis | `checks/cell_counts.tcl` |
-| view outline, starting utilization | 3:2 at 54%, goal 12,470 um2 | 131.16 x 87.48 um (11,474 um2), 54.0% | view sign-off `goals` |
-| die, channels between views | at most 12 um, goal 67,020 um2 | 276.696 x 227.61 um (62,979 um2), channels 10.008 um | top sign-off `goals` |
-| view clock tree | skew at most 100 ps | port skew 5.9 ps, slew 30.8 ps at TT (view alone) | view sign-off `clocks` |
-| top clock tree | slew 60 ps at TT | slew 39.3 ps at TT | top sign-off `clocks` |
+| cells, top logic | about 14,000 (limit 28,000) | 15,601 after synthesis | `make synth-top` |
+| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,542 after synthesis | `make synth-view` |
+| cells, whole design | about 118,000 | 117,769 after synthesis | `checks/cell_counts.tcl` |
+| view outline, starting utilization | 3:2 at 54%, goal 12,470 um2 | 131.40 x 87.48 um (11,495 um2), 54.1% | view sign-off `goals` |
+| die, channels between views | at most 12 um, goal 67,020 um2 | 277.128 x 227.61 um (63,077 um2), channels 10.008 um | top sign-off `goals` |
+| view clock tree | skew at most 100 ps | port skew 2.9 ps, slew 32.2 ps at TT (view alone) | view sign-off `clocks` |
+| top clock tree | slew 60 ps at TT | slew 31.0 ps at TT | top sign-off `clocks` |
 | coverage of lines and branches | 90% | top 99.9% and 99.8%, view 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, and 70% of 20 in control | top 28 of 30 and 19 of 20, view 30 of 30 and 19 of 20 | sign-off `mutants` |
 
@@ -141,16 +179,17 @@ a 128x64 macro), so 6.55 mW and 7.48 mW a macro (estimates). The drops above
 therefore bound the specified case from above (`doc/specification.rst`,
 "Power"), and `signoff/pending` is empty.
 
-The design's cell count is 1% under the specification's estimate, the top
-11% above its share and the view 3% under its 26,000 (`doc/specification.rst`,
-"Size"). No function was added or cut to move them.
+Synthesized for 1.000 ns, the design's cell count is 0.2% under the
+specification's estimate, the top 11% above its share and the view 2% under
+its 26,000 (`doc/specification.rst`, "Size"). No function was added or cut
+to move them.
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, every unit testbench (the branch gates'
-among them), the four-state reset check on the RTL, synthesizes the view
+`mutants` checks at both levels, the testbench's runs again at a core period
+of 0.997 ns, every unit testbench (the branch gates' among them), the four-state reset check on the RTL, synthesizes the view
 and takes it through global placement, proves the placed netlist equal to
 the RTL, runs the early sign-off of both levels in both modes, and checks
 the floorplan and scan rules. `.ci/run` on a clean checkout of commit
@@ -162,6 +201,7 @@ the floorplan and scan rules. `.ci/run` on a clean checkout of commit
 | `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the view and the top, and then `make checks` |
 | `make checks` | the own checks of both levels together (`doc/verification.rst`, "Checks of the layout") |
 | `make bench` | every run of the top-level testbench in the simulator |
+| `make bench-offset-period` | the same runs at a core period of 0.997 ns, so that the AHB crossings meet every phase of `hclk` |
 | `make synth-view`, `make synth-top` | synthesis of one level, with cell counts per unit in `build/<level>/synth/counts.txt` |
 | `make place-view`, `make cts-view`, `make route-view`, `make final-view`, `make abstract-view` | layout stages of the view |
 | `make place-top`, `make cts-top`, `make route-top`, `make final-top` | layout stages of the top |
@@ -199,7 +239,7 @@ no file of it is copied here.
 | `model/` | reference model, FP32 arithmetic, the scheduler's cycle model |
 | `tb/`, `tests/` | top-level testbench, unit benches, case files |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
-| `flow/` | layout scripts, one per stage, `dimensions.tcl`, `settings.tcl`, the bump writer, and the LEF frames of release 1.1 in `flow/reference/` |
+| `flow/` | layout scripts, one per stage, `dimensions.tcl`, `settings.tcl`, the bump writer, and the LEF frames of releases 1.1 and 2.0 in `flow/reference/` |
 | `checks/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, bumps, pending items |
 | `doc/` | specification, interface, arithmetic, floorplan, layout, design review, verification |
@@ -234,30 +274,32 @@ of the view's arcs and no other paths, and runs no DRC or LVS on the GDS.
 top's LEF, a renamed pin in its SS model and swapped SS and FF models.
 
 `make check-handoff` also requires each level's LEF abstract to equal
-release 1.1's in outline, pin names, directions, layers and shapes. Release
-1.1's abstracts are kept as frames in `flow/reference/release-1.1/`,
-written by `flow/lef_frame.py` from 1.1's hand-off; a frame holds the
-outline and the pins, without the obstructions.
+release 2.0's in outline, pin names, directions, layers and shapes. Release
+2.0's abstracts are kept as frames in `flow/reference/release-2.0/`,
+written by `flow/lef_frame.py` from the LEFs of the 2.0 build; a frame
+holds the outline and the pins, without the obstructions. Release 1.1's
+frames, which releases 1.0 to 1.2 kept, stay in
+`flow/reference/release-1.1/`.
 `make check-handoff-bad-inputs` adds a view LEF with one pin shape moved to
 the three bad inputs.
 
 ## Open items
 
-- The top's static drop (1.36%) is analysed with an assumed bump array,
-  centred on the die (`doc/integration.rst`, "Power"); a chip with other
-  bumps must analyse it again. With release 1.1's array, which left the
-  east end of the spine 24 um beyond the last column, it is 1.84%.
-- Full load is 50.85 mW against the goal of 52.34 mW. The branch trees of
-  the merge, assembler and batch buffer draw more at full load than their
-  share of 1.1's shared tree, and the tree builder picks its buffers
-  itself; they are resized after the build.
-- The core skew (71.1 ps) rests on a correction of 25.6 ps for the placement
-  estimate of the top's trees, taken from one build (`doc/layout.rst`,
-  "Balance").
-- The top's hold buffers are 9.45% of the top's own standard-cell area
-  (3.97% over both levels, the specification's measure), up from 6.62% in
-  1.1, because the gated registers sit one stage deeper.
-- In the view's `rtl` check, 183 of 6,793 registers' next states, all in the
+- The top's static drop (1.67%) is analysed with an assumed bump array,
+  release 1.2's (`doc/integration.rst`, "Power"); a chip with other bumps
+  must analyse it again.
+- The top's hold buffers are 9.44% of the top's own standard-cell area,
+  under the 10% goal of 2.0 by little (3.97% over both levels, the
+  specification's measure), because the gated registers sit one stage
+  deeper than in 1.1.
+- The core skew (75.3 ps) is the top's own spread; the views' range lies
+  inside it. The routed balance judges the views' range from the view's
+  abstract run, whose clock pin has an ideal edge, about 5.7 ps earlier
+  than flat timing reads it, and the tree stage's first balance still
+  counts every clocked cell of the view, clock gates included
+  (`doc/design_review.rst`, V4). Neither moved the skew, which is the top's
+  spread either way.
+- In the view's `rtl` check, 151 of 6,793 registers' next states, all in the
   FMA lanes' product registers, rest on random cycles. The routed view is
   proved equal to its RTL at its outputs and SRAM pins with registers free,
   and the lane alone is proved equal to its RTL (`make prove-fma`), but no
