@@ -57,7 +57,7 @@ Build 1: synthesis for 1.000 ns
 
 Commit 6e0dad5 constrains both levels at 1.000 ns. Synthesized for it, the
 view's estimate of the layout misses by 0 ps. With ideal clocks and the 10%
-of late derate that synthesis adds, its worst slack is -38 ps at 1.000 ns,
+of late derate that synthesis adds, its worst slack is -59.8 ps at 1.000 ns,
 where release 1.2's netlist had -97 ps at 1.111 ns: synthesis built the
 lanes' adders and products wider for the tighter clock. The layout then
 closed the
