@@ -103,7 +103,12 @@ east and AHB links. For the chip team these change:
   0.49 mW (estimates). The bump array is release 1.2's.
 
 The hand-off of release 2.0 (``make handoff``) holds the same files as
-1.2's, and every one differs, the SDC files included (the period). Its LEF
+1.2's, and every one differs, the SDC files included (the period). Its
+read-back passed 53 of 54 checks on the release commit c64d03a: the top's
+SS model gives the setup time of ``pos_valid`` as -27.2 ps, 5.2 ps shorter
+than flat timing (-22.0 ps), against a tolerance of 5 ps, so the chip must
+add 5.2 ps to that pin's budget when it times the model, or time the block
+flat. Every other compared port is within 1.0 ps. Its LEF
 abstracts are checked against the frames of release 2.0 in
 ``flow/reference/release-2.0/``; those of release 1.1 stay in
 ``flow/reference/release-1.1/`` as the record of 1.0 to 1.2.

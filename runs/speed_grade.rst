@@ -216,6 +216,41 @@ moves the top's registers a delay buffer later after the tree stage's hold
 repair; the routed hold repair keeps the block's margin. Full load rose by
 11.7%, about the 11.1% of the faster clock.
 
+Release run
+-----------
+
+One ``make signoff`` from a clean checkout of commit c64d03a (``build/``
+empty, an empty home folder, the lock folder beside the checkout, 8
+threads) rebuilt both levels in 33 minutes (32 min 34 s) and gave:
+
+::
+
+  SIGNOFF PASS ccp_view: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ccp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS record       25 of 25 items passed
+  PASS record       26 of 26 items passed
+
+The own checks passed 8 of 8 with build 4's figures (core skew 75.3 ps,
+flat setup +31.8 ps, full load 56.818 mW, idle 0.491 mW, top's hold
+buffers 9.44%). ``make handoff`` built the hand-off (369 MB, source
+``release 2.0``, commit c64d03a, tree clean), and ``make check-handoff``
+passed 53 of its 54 checks, both LEFs equal to the 2.0 frames:
+
+::
+
+  FAIL model.west_setup: 164 ports, worst difference -5.2 ps at pos_valid, model -27.2 ps, flat -22.0 ps,
+    1 beyond 5.0 ps or unmatched (pos_valid)
+
+Release 1.2's model had the same port within 0.1 ps. In 1.2 the pin's
+buffer stood at the pin (2.3 um from the edge); in 2.0 placement moved it
+29 um inside the core, and the timing repair put a ``BUFx3`` 23 um from the
+pin ahead of it. Fixing the buffers of the west and east inputs beside
+their pins, as dont_touch cells, was tried on build 4's power grid: the
+placement of the top then read -196.1 ps on the west links (from +106.2 ps),
+because the fixed ``BUFx2`` cells drove the whole way to the skid
+registers, so it was not taken. The miss stays open in the README. ``make
+check-handoff-bad-inputs`` still fails each of its four bad inputs.
+
 Not run
 -------
 

@@ -94,18 +94,25 @@ rebuilt by `make signoff` at commit 7e711cf and release 1.1 at commit
 changed `tb/` files and the winding case files), because the lock holds
 1.1's testbench, which neither commit has in `tb/`.
 
-**Release 2.0** is the faster speed grade, with the core clock at
-1.000 ns (1.0 GHz) at SS. The RTL is release 1.2's, so every latency at the
+**Release 2.0** is commit c64d03a: the faster speed grade, with the core
+clock at 1.000 ns (1.0 GHz) at SS. The RTL is release 1.2's, so every latency at the
 ports and every cycle count is unchanged, and `tb/` and `tests/cases/`
 equal the locked testbench. Both levels are synthesized and laid out again
 for 1.000 ns, their outlines derived from the new netlists, and the top's
 registers are balanced against the views' on the routed wires by a stage of
-its own instead of a fixed correction (`runs/speed_grade.rst`). The
-figures below are those of the build of commit d93162e with its sign-off
-runs and own checks; every own check passed, and the sign-off runs failed
-only `record` and `levels`, against release 1.2's recorded figures, before
-`runs/signoff.csv` took 2.0's. The release run from a clean checkout is
-recorded in `runs/speed_grade.rst`.
+its own instead of a fixed correction (`runs/speed_grade.rst`). One `make
+signoff` from a clean checkout of commit c64d03a, with `build/` empty, an
+empty home folder, the lock folder beside the checkout and 8 threads,
+rebuilt both levels to GDS in 33 minutes and gave SIGNOFF PASS for
+`ccp_view` (29 checks) and `ccp_top` (30), lock and goals (the period of
+1.0 ns among them) included, with every figure equal to
+`runs/signoff.csv`, and all eight own checks passed with the figures below.
+`make handoff` built the 2.0 views from it, and `make check-handoff` read
+them back with 53 of 54 checks passed: the top's SS timing model gives the
+setup time of `pos_valid` 5.2 ps shorter than flat timing, beyond the
+check's 5 ps (open items). What is signed off is release 2.0, both levels,
+in modes `func` and `shift`. The figures are those of the build of commit
+d93162e, which the release run gave again.
 
 | figure, release 2.0 | specification or goal | 1.2 (1.111 ns) | 2.0 (1.000 ns) | run |
 |---|---|---|---|---|
@@ -288,6 +295,15 @@ the three bad inputs.
 - The top's static drop (1.67%) is analysed with an assumed bump array,
   release 1.2's (`doc/integration.rst`, "Power"); a chip with other bumps
   must analyse it again.
+- The hand-off's read-back passes 53 of 54 checks. The top's SS timing
+  model gives the setup time of `pos_valid` as -27.2 ps where flat timing
+  of the routed netlists gives -22.0 ps, 5.2 ps optimistic against the
+  check's 5 ps; every other west, east and AHB port is within 1.0 ps. In
+  the 2.0 top the pin's buffer stands 29 um inside the core behind a
+  repair buffer, where 1.2's stood at the pin. Fixing the edge buffers at
+  their pins was tried at placement and cost the west links 300 ps, so it
+  was not taken; the chip must time `pos_valid` with 5.2 ps more, or time
+  the block flat.
 - The top's hold buffers are 9.44% of the top's own standard-cell area,
   under the 10% goal of 2.0 by little (3.97% over both levels, the
   specification's measure), because the gated registers sit one stage
