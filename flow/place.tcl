@@ -46,10 +46,49 @@ puts "place: [llength $buffered] inputs buffered [lrange $buffered 0 3]"
 # timing-driven placement
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $PLACE_DENSITY -random_seed $PLACE_SEED
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# The buffers of inputs on the west and east edges are taken back to the row
+# beside their pin, where legalization keeps them, so that the pin drives no
+# wire into the core. Placed by its loads, the buffer of pos_valid stood
+# 29 um inside the 2.0 top behind a repair buffer, and the top's timing model
+# then read the pin's setup time 5.2 ps short of flat timing.
+set die [$block getDieArea]
+set moved 0
+foreach name $buffered {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set west [expr {[$box xMin] <= [$die xMin]}]
+  if {!$west && [$box xMax] < [$die xMax]} {
+    continue
+  }
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest NULL
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] > $pin_y || $pin_y >= [$row_box yMax]} {
+      continue
+    }
+    if {$nearest eq "NULL" || ($west && [$row_box xMin] < [[$nearest getBBox] xMin])
+        || (!$west && [$row_box xMax] > [[$nearest getBBox] xMax])} {
+      set nearest $row
+    }
+  }
+  if {$nearest eq "NULL"} {
+    continue
+  }
+  set row_box [$nearest getBBox]
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set x [expr {$west ? [$row_box xMin] : [$row_box xMax] - [[$buffer getMaster] getWidth]}]
+  $buffer setLocation $x [$row_box yMin]
+  incr moved
+}
+puts "place: $moved input buffers taken to their pins on the west and east edges"
+detailed_placement
 check_placement
 
 # supplies and constraints
