@@ -95,7 +95,18 @@ module ccp_view_queue
   assign head_vertex = vertex;
   assign busy = in_valid || head_valid || credit || vertex != 2'd0;
 
+  // The check starts after the first reset, because the view's reset
+  // register has no reset of its own and can read 1 at power-up.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the top sends a beat only against a credit
-  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && count == 3'(VIEW_QUEUE) && !pop));
+  overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_seen !== 1'b1)
+                             !(in_valid && count == 3'(VIEW_QUEUE) && !pop));
 
 endmodule
