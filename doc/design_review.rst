@@ -497,8 +497,8 @@ the 2.0 builds in ``runs/speed_grade.rst``.
        synthesized and laid out for 1.000 ns.
      - cycle model with lane latency 4 and 5; view and top built for
        1.000 ns; testbench at 1.000 ns
-     - 8.74 cycles a triangle, 17,960 cycles; view +31.8 ps, top +39.5 ps
-       at SS (build 4)
+     - 8.74 cycles a triangle, 17,960 cycles; view +31.8 ps, top +52.0 ps
+       at SS (build 5)
    * - V1
      - The routed balance edits the chain before the router's incremental
        window opens, so the router would not see the new net, and an
@@ -507,7 +507,8 @@ the 2.0 builds in ``runs/speed_grade.rst``.
      - The window opens before each edit, and the stage fails when a net
        of the change has no wire after detailed routing.
      - balance stage on builds 3 and 4, flat skew check on the routed top
-     - 2 nets routed, 0 violations; skew 70.5 and 75.3 ps
+     - 2 nets routed, 0 violations; skew 70.5 ps (build 3), 74.4 ps
+       (build 5)
    * - V2
      - The balance adds a buffer while the centres are 13 ps apart, but a
        buffer is a step of 24 to 29 ps, so it can swing between adding
@@ -515,8 +516,9 @@ the 2.0 builds in ``runs/speed_grade.rst``.
      - major
      - A change is made only while the centres are more than 15 ps apart,
        half the longest step, so each change brings them nearer.
-     - balance stage on builds 3 and 4
-     - one buffer each, centres -38.8 to -11.9 ps and -25.4 to +1.5 ps
+     - balance stage on builds 3 to 5
+     - one buffer each, centres -38.8 to -11.9 ps (build 3) and -25.5 to
+       +1.3 ps (build 5)
    * - V3
      - The balance moves the top's registers after the tree stage's hold
        repair. View-to-top paths lose hold, and the setup of top-to-view
@@ -524,9 +526,9 @@ the 2.0 builds in ``runs/speed_grade.rst``.
      - major
      - The routed hold repair runs after the balance, and flat timing is
        read on the final layouts of both levels in both modes.
-     - ``make check-flat-timing``, ``make check-cells`` on build 4
-     - view-to-top hold +18.8 ps at FF, setup +31.8 ps; top hold buffers
-       9.44% of the top's area
+     - ``make check-flat-timing``, ``make check-cells`` on build 5
+     - view-to-top hold +35.8 ps at FF, setup +31.8 ps; top hold buffers
+       9.96% of the top's area
    * - V4
      - The balance judges the views' range from the view's abstract run,
        whose clock pin has an ideal edge, where the flat design has the
@@ -535,8 +537,8 @@ the 2.0 builds in ``runs/speed_grade.rst``.
      - None. The views' range lies inside the top's either way, so the skew
        is the top's own spread.
      - flat skew check against the balance stage's log
-     - views 400.6 to 438.9 ps flat, 394.9 to 433.0 ps in the stage
-       (build 4)
+     - views 409.1 to 448.4 ps flat, 403.7 to 441.8 ps in the stage
+       (build 5)
    * - V5
      - The outlines derived from the new netlists differ from release
        1.2's, so the LEF frames that the hand-off check holds the block to
@@ -570,3 +572,23 @@ the 2.0 builds in ``runs/speed_grade.rst``.
        CI.
      - ``make bench-offset-period``
      - 12 of 12 pass
+   * - V9
+     - Found at sign-off, not in the review. From a random start the view's
+       reset register can read 1 before any reset, so the queue's overflow
+       assertion runs on a random queue state and stops the gate-level run
+       of the final netlist (third random start of build 5).
+     - major
+     - The check waits for a first reset, as the merge's and the H-tree's
+       checks do. The assertion is not synthesized.
+     - sign-off ``gatesim`` of the top
+     - 24 of 24 runs pass; netlists unchanged
+   * - V10
+     - Found at the hand-off, not in the review. The buffer of
+       ``pos_valid`` stood 29 um inside the top behind a repair buffer, and
+       the top's SS model gave the pin's setup time 5.2 ps short of flat
+       timing, beyond the read-back's 5 ps.
+     - major
+     - The buffers of the west and east inputs are taken back to the row
+       beside their pins after placement and its repairs.
+     - ``make check-handoff``
+     - every compared port within 1.0 ps

@@ -104,11 +104,10 @@ east and AHB links. For the chip team these change:
 
 The hand-off of release 2.0 (``make handoff``) holds the same files as
 1.2's, and every one differs, the SDC files included (the period). Its
-read-back passed 53 of 54 checks on the release commit c64d03a: the top's
-SS model gives the setup time of ``pos_valid`` as -27.2 ps, 5.2 ps shorter
-than flat timing (-22.0 ps), against a tolerance of 5 ps, so the chip must
-add 5.2 ps to that pin's budget when it times the model, or time the block
-flat. Every other compared port is within 1.0 ps. Its LEF
+read-back is recorded in ``runs/speed_grade.rst``. The buffers of the
+west and east inputs stand in the row beside their pins, so the top's SS
+model gives the setup time of every compared port within 1.0 ps of flat
+timing. Its LEF
 abstracts are checked against the frames of release 2.0 in
 ``flow/reference/release-2.0/``; those of release 1.1 stay in
 ``flow/reference/release-1.1/`` as the record of 1.0 to 1.2.
@@ -174,9 +173,9 @@ arrivals at the register clock pins
 =======================  ==================  ==================
 register clock pins      SS                  FF
 =======================  ==================  ==================
-``clk``, top             377.8 to 453.1 ps   212.7 to 264.9 ps
-``clk``, four views      400.6 to 438.9 ps   223.7 to 248.7 ps
-``hclk``                 177.0 to 188.0 ps   93.7 to 104.7 ps
+``clk``, top             386.9 to 461.3 ps   217.1 to 271.0 ps
+``clk``, four views      409.1 to 448.4 ps   227.2 to 252.8 ps
+``hclk``                 174.3 to 185.5 ps   92.5 to 103.6 ps
 =======================  ==================  ==================
 
 Register banks that hold their value by an enable are clock-gated at both
@@ -251,14 +250,14 @@ Flat timing of both levels on extracted parasitics passed all checks
 ================================  ===========  ==========
 worst slack                       SS           FF
 ================================  ===========  ==========
-setup, functional                 +31.8 ps     +235.9 ps
-hold, functional and shift        +23.0 ps     +6.3 ps
-setup, shift                      +5,568.2 ps  +6,224.2 ps
+setup, functional                 +31.8 ps     +239.1 ps
+hold, functional and shift        +25.3 ps     +8.0 ps
+setup, shift                      +5,556.5 ps  +6,229.5 ps
 ================================  ===========  ==========
 
 The worst setup path lies inside a view's FMA lane. The worst hold path at
-FF runs from ``scan_in[19]`` to the AHB slave's held address against the
-0 ps minimum of the input budget. The AHB inputs have their 0 ps
+FF runs from ``pos_valid`` to the enable of a batch buffer clock gate
+against the 0 ps minimum of the input budget. The AHB inputs have their 0 ps
 minimum too, so the chip must hold them at least until the block's mean
 ``hclk`` arrival. Paths through the SRAMs rest on their typical-only
 timing views and are estimates.
@@ -286,12 +285,12 @@ must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-In release 2.0 the top's sign-off drop is 1.67% on VDD and 1.31% on VSS,
+In release 2.0 the top's sign-off drop is 1.68% on VDD and 1.25% on VSS,
 with each view at its own full-load power at its M5 pins, and the view's
 own is 0.20% and 0.23% (estimates). The worst point is at the east end of
 the spine, as in release 1.2, whose figures at 900 MHz were 1.36% and 1.29%
 in the top and 0.16% and 0.17% in the view; the top's power rose from
-155.6 to 164.1 mW at the faster clock. The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
+155.6 to 164.1 mW at the faster clock (sign-off power, estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
 power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
 typical-only SRAM models).

@@ -282,22 +282,22 @@ hold repair runs after the balance.
 =========================================  =================
 figure (SS, release 2.0 build)             value
 =========================================  =================
-taps, estimated and extracted              190.7 and 193.4 ps
-views' registers, extracted                395.5 to 433.6 ps
-top's registers, estimated                 360.6 to 437.9 ps
-top's registers, extracted                 351.5 to 426.8 ps
-centres, estimated and extracted           -12.5 and -25.4 ps
+taps, estimated and extracted              190.7 and 202.2 ps
+views' registers, extracted                404.3 to 442.4 ps
+top's registers, estimated                 360.5 to 438.0 ps
+top's registers, extracted                 360.6 to 435.0 ps
+centres, estimated and extracted           -12.5 and -25.5 ps
 delay buffers added on the routed top      1, RVT
-top's registers after the balance          377.8 to 453.1 ps
-centres after the balance                  +1.5 ps
+top's registers after the balance          386.9 to 461.3 ps
+centres after the balance                  +1.3 ps
 =========================================  =================
 
-Extraction moved the top's range 12.9 ps early against the views' range.
-The flat check reads the views' registers about 5.7 ps later than the stage
-does (400.6 to 438.9 ps), because the view's abstract run times its clock
+Extraction moved the top's range 13.0 ps early against the views' range.
+The flat check reads the views' registers about 6 ps later than the stage
+does (409.1 to 448.4 ps), because the view's abstract run times its clock
 pin with an ideal edge where the flat design has the slew of the H-tree
 leg. The views' range still lies inside the top's, so the skew is the top's
-own spread, 75.3 ps (``runs/speed_grade.rst``, build 4).
+own spread, 74.4 ps (``runs/speed_grade.rst``, build 5).
 
 Result FIFO placement
 ~~~~~~~~~~~~~~~~~~~~~

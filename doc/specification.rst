@@ -375,7 +375,8 @@ registers (376 ps at 1.111 ns). The scan ports take 30% of the period
 (300 ps) in ``func``. The AHB crossings and the release of ``rst_n`` are
 bounded to one core period (1.000 ns).
 
-The RTL is release 1.2's, so every latency at the ports and every cycle
+The RTL is release 1.2's, but for the start of the view queue's overflow
+assertion, which waits for a first reset, so every latency at the ports and every cycle
 count are unchanged: 8.74 cycles per triangle on the workload, which is
 8.74 ns a triangle against 9.71 ns at 900 MHz, and 16 cycles for a triangle
 kept by all views. A shared position still reaches the four views within 4

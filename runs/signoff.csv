@@ -10,19 +10,19 @@ ccp_top,bench_cycles,17960
 ccp_top,bench_cycles_per_triangle,8.74
 ccp_top,bench_idle_end_ns,23178.5
 ccp_top,bench_idle_start_ns,20178.5
-ccp_top,cell_area_um2,4913.74
+ccp_top,cell_area_um2,4933.52
 ccp_top,core_area_um2,13184.8
 ccp_top,die_area_um2,63077.1
 ccp_top,excepted_endpoints,20436
 ccp_top,exceptions,15
-ccp_top,hold_slack_ns,0.003895
+ccp_top,hold_slack_ns,0.006031
 ccp_top,max_delays_ns,11
 ccp_top,period_ns,1
-ccp_top,power_mw,164.085
-ccp_top,setup_slack_ns,0.041966
+ccp_top,power_mw,164.103
+ccp_top,setup_slack_ns,0.052512
 ccp_top,synth_cells,15587
 ccp_top,timed_endpoints,35716
-ccp_top,wire_length_um,280000
+ccp_top,wire_length_um,281987
 ccp_top_eco,bench_all_views_cycles,6842
 ccp_top_eco,bench_all_views_cycles_per_triangle,16
 ccp_top_eco,bench_busy_end_ns,21988.4

@@ -2,10 +2,12 @@ Speed grade 2.0
 ===============
 
 Release 2.0 runs ``clk`` at 1.000 ns at SS instead of 1.111 ns. The RTL is
-release 1.2's, and both levels are synthesized and laid out again for the
-faster clock. This record gives the paths that missed 1.000 ns on release
-1.2's layout, why no lane stage was added, the four builds that followed,
-the balance of the clock on the routed top, and release 1.2 against 2.0.
+release 1.2's but for the start of one assertion, which synthesis leaves
+out, and both levels are synthesized and laid out again for the faster
+clock. This record gives the paths that missed 1.000 ns on release 1.2's
+layout, why no lane stage was added, the five builds that followed, the
+balance of the clock on the routed top, two release runs, and release 1.2
+against 2.0.
 
 Release 1.2 at 1.000 ns
 -----------------------
@@ -167,39 +169,108 @@ own checks                  8 of 8               8 of 8
 The tree stage's first balance, on estimates and over every clocked cell of
 the view, clock gates included, put the top's registers 18.1 ps late and
 added no delay buffer; the routed balance then found them 25.4 ps early by
-the flops' and SRAMs' ranges and added one. Build 4 is the release build.
+the flops' and SRAMs' ranges and added one. Build 4 was the first release
+candidate.
+
+First release run
+-----------------
+
+One ``make signoff`` from a clean checkout of commit c64d03a (``build/``
+empty, an empty home folder, the lock folder beside the checkout, 8
+threads) rebuilt build 4 in 33 minutes (32 min 34 s) with SIGNOFF PASS at
+both levels (29 and 30 checks, ``record`` included) and the own checks 8 of
+8. ``make handoff`` built the hand-off (source ``release 2.0``, commit
+c64d03a, tree clean), but ``make check-handoff`` passed 53 of its 54
+checks:
+
+::
+
+  FAIL model.west_setup: 164 ports, worst difference -5.2 ps at pos_valid, model -27.2 ps, flat -22.0 ps,
+    1 beyond 5.0 ps or unmatched (pos_valid)
+
+Release 1.2's model had the same port within 0.1 ps. In 1.2 the pin's
+buffer stood at the pin (2.3 um from the edge); in build 4 placement moved
+it 29 um inside the core, and the repairs put a ``BUFx3`` 23 um from the
+pin ahead of it.
+
+Build 5: input buffers at their pins
+------------------------------------
+
+Two ways of keeping the buffers of the west and east inputs at their pins
+were tried on build 4's power grid at placement:
+
+=====================================================  ====================
+trial                                                  top placed, SS
+=====================================================  ====================
+build 4, buffers placed by their loads                 +106.2 ps
+buffers fixed and dont_touch at the first free sites   -196.1 ps
+buffers taken back to the pins after the repairs       +118.4 ps
+=====================================================  ====================
+
+Fixed as dont_touch cells before the timing-driven placement, the
+``BUFx2`` cells drove the whole way to the skid registers. Taken back to the
+row beside their pin once placement and its repairs are done, and
+legalized there, they keep their sizes and the repairs downstream of them
+(commit a687ac1). The first version of that step took each buffer to every
+row segment at the pin's height, so the last segment, east of the spine's
+macros, won (-450.7 ps); it now takes the segment nearest the pin. The
+view, whose pins are all on its south edge, is unchanged, byte for byte.
+The top routed with +52.0 ps at SS and +8.8 ps at FF, and the SS model of
+the top then matched flat timing within 1.0 ps at every compared port
+(``pos_valid`` within 0.1 ps).
+
+::
+
+  balance: routed, taps at 202.2 ps, view registers 404.3 to 442.4 ps,
+    top's registers 360.6 to 435.0 ps (mean 410.3 against 412.8), centres -25.5 ps apart, skew 81.8 ps
+  balance: routed with 1 delay buffers, taps at 201.7 ps, view registers 403.7 to 441.8 ps,
+    top's registers 386.9 to 461.3 ps (mean 436.6 against 412.2), centres +1.3 ps apart, skew 74.4 ps
+
+The top's sign-off of build 5 then failed ``gatesim`` on its twelve runs
+from the third random start:
+
+::
+
+  fail final/test=workload: fails from seed3: %Error: ccp_view_queue.sv:99: Assertion failed in
+    ccp_top_tb.dut.u_u_view2.u_queue.overflow
+
+At 3 ns, before any reset had reached it, the view's reset register read 1
+at power-up and enabled the queue's overflow check on a random queue state.
+Build 4's netlist had drawn other random values. The check now waits for a
+first reset, as the merge's tag-order check and the H-tree check already
+did (commit 5e754e7). The assertion is not synthesized, so both netlists
+and layouts are unchanged, and the runs pass (24 of 24).
 
 Release 1.2 against 2.0
 -----------------------
 
-The 2.0 figures are those of build 4 (commit d93162e, its own checks,
-``make checks``, and its sign-off runs, which failed only ``record`` and
-``levels`` against 1.2's recorded figures before runs/signoff.csv took
-2.0's); the 1.2 figures those of the clean run of commit b149960. Power figures rest on the SRAMs' typical-only models and are
+The 2.0 figures are those of build 5 (commit 5e754e7, its own checks,
+``make checks``, and its sign-off runs) and of the release run below; the
+1.2 figures those of the clean run of commit b149960. Power figures rest on the SRAMs' typical-only models and are
 estimates.
 
 =========================================  =======================  =======================
 figure                                     1.2 (1.111 ns)           2.0 (1.000 ns)
 =========================================  =======================  =======================
 sign-off setup SS, hold FF, view           +39.0, +10.2 ps          +38.9, +8.3 ps
-sign-off setup SS, hold FF, top            +150.2, +9.1 ps          +42.0, +3.9 ps
+sign-off setup SS, hold FF, top            +150.2, +9.1 ps          +52.5, +6.0 ps
 static drop, view (worst rail)             0.17%                    0.23%
-static drop, top, VDD and VSS              1.36%, 1.29%             1.67%, 1.31%
-flat setup at SS, hold at FF               +34.2, +10.4 ps          +31.8, +6.3 ps
-hold, top-to-view and view-to-top at FF    +47.5, +46.6 ps          +42.0, +18.8 ps
-gate enables, setup SS and hold FF         +109.0, +31.4 ps         +62.9, +8.2 ps
-core skew over both levels, SS             71.1 ps                  75.3 ps
-tap spread, insertion delay, SS            0.6, 438.3 ps            0.1, 453.1 ps
-cells, view and top, final layouts         28,179 and 30,202        28,587 and 30,470
+static drop, top, VDD and VSS              1.36%, 1.29%             1.68%, 1.25%
+flat setup at SS, hold at FF               +34.2, +10.4 ps          +31.8, +8.0 ps
+hold, top-to-view and view-to-top at FF    +47.5, +46.6 ps          +46.4, +35.8 ps
+gate enables, setup SS and hold FF         +109.0, +31.4 ps         +76.4, +8.0 ps
+core skew over both levels, SS             71.1 ps                  74.4 ps
+tap spread, insertion delay, SS            0.6, 438.3 ps            0.8, 461.3 ps
+cells, view and top, final layouts         28,179 and 30,202        28,587 and 30,804
 cells after synthesis, view and top        25,305 and 15,598        25,542 and 15,601
-standard-cell area, view and top           4,922.9 and 4,872.9 um2  4,956.3 and 4,913.7 um2
+standard-cell area, view and top           4,922.9 and 4,872.9 um2  4,956.3 and 4,933.5 um2
 view outline, start utilization            131.16 x 87.48 um, 54.0% 131.40 x 87.48 um, 54.1%
 die                                        276.696 x 227.61 um      277.128 x 227.61 um
-utilization after layout, view and top     57.1%, 65.4%             57.3%, 65.6%
-hold buffers, both levels, view, top       3.97%, 2.61%, 9.45%      3.97%, 2.61%, 9.44%
-LVT and SLVT shares of the cells           7.60%, 4.05%             9.46%, 5.06%
-idle power, TT                             0.397 mW                 0.491 mW
-full-load power, TT                        50.847 mW                56.818 mW
+utilization after layout, view and top     57.1%, 65.4%             57.3%, 65.7%
+hold buffers, both levels, view, top       3.97%, 2.61%, 9.45%      4.08%, 2.61%, 9.96%
+LVT and SLVT shares of the cells           7.60%, 4.05%             9.38%, 5.02%
+idle power, TT                             0.397 mW                 0.490 mW
+full-load power, TT                        50.847 mW                56.840 mW
 idle share of full load                    0.78%                    0.86%
 cycles a triangle, workload and all views  8.74, 16.00              8.74, 16.00
 time a triangle, workload                  9.71 ns                  8.74 ns
@@ -211,45 +282,12 @@ less of the period. The top's drop rises with its power at the faster clock,
 164.1 mW against 155.6 mW, and its worst point stays at the east end of the
 spine, with release 1.2's bump array.
 
-View-to-top hold at FF fell from +46.6 to +18.8 ps, because the balance
+View-to-top hold at FF fell from +46.6 to +35.8 ps, because the balance
 moves the top's registers a delay buffer later after the tree stage's hold
-repair; the routed hold repair keeps the block's margin. Full load rose by
-11.7%, about the 11.1% of the faster clock.
-
-Release run
------------
-
-One ``make signoff`` from a clean checkout of commit c64d03a (``build/``
-empty, an empty home folder, the lock folder beside the checkout, 8
-threads) rebuilt both levels in 33 minutes (32 min 34 s) and gave:
-
-::
-
-  SIGNOFF PASS ccp_view: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  SIGNOFF PASS ccp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-  PASS record       25 of 25 items passed
-  PASS record       26 of 26 items passed
-
-The own checks passed 8 of 8 with build 4's figures (core skew 75.3 ps,
-flat setup +31.8 ps, full load 56.818 mW, idle 0.491 mW, top's hold
-buffers 9.44%). ``make handoff`` built the hand-off (369 MB, source
-``release 2.0``, commit c64d03a, tree clean), and ``make check-handoff``
-passed 53 of its 54 checks, both LEFs equal to the 2.0 frames:
-
-::
-
-  FAIL model.west_setup: 164 ports, worst difference -5.2 ps at pos_valid, model -27.2 ps, flat -22.0 ps,
-    1 beyond 5.0 ps or unmatched (pos_valid)
-
-Release 1.2's model had the same port within 0.1 ps. In 1.2 the pin's
-buffer stood at the pin (2.3 um from the edge); in 2.0 placement moved it
-29 um inside the core, and the timing repair put a ``BUFx3`` 23 um from the
-pin ahead of it. Fixing the buffers of the west and east inputs beside
-their pins, as dont_touch cells, was tried on build 4's power grid: the
-placement of the top then read -196.1 ps on the west links (from +106.2 ps),
-because the fixed ``BUFx2`` cells drove the whole way to the skid
-registers, so it was not taken. The miss stays open in the README. ``make
-check-handoff-bad-inputs`` still fails each of its four bad inputs.
+repair; the routed hold repair keeps the block's margin. The top's hold
+buffers rose to 9.96% of its own area with its input buffers at the pins,
+whose short wires leave the west inputs more hold to repair. Full load rose
+by 11.8%, about the 11.1% of the faster clock.
 
 Not run
 -------

@@ -94,40 +94,33 @@ rebuilt by `make signoff` at commit 7e711cf and release 1.1 at commit
 changed `tb/` files and the winding case files), because the lock holds
 1.1's testbench, which neither commit has in `tb/`.
 
-**Release 2.0** is commit c64d03a: the faster speed grade, with the core
-clock at 1.000 ns (1.0 GHz) at SS. The RTL is release 1.2's, so every latency at the
-ports and every cycle count is unchanged, and `tb/` and `tests/cases/`
-equal the locked testbench. Both levels are synthesized and laid out again
-for 1.000 ns, their outlines derived from the new netlists, and the top's
-registers are balanced against the views' on the routed wires by a stage of
-its own instead of a fixed correction (`runs/speed_grade.rst`). One `make
-signoff` from a clean checkout of commit c64d03a, with `build/` empty, an
-empty home folder, the lock folder beside the checkout and 8 threads,
-rebuilt both levels to GDS in 33 minutes and gave SIGNOFF PASS for
-`ccp_view` (29 checks) and `ccp_top` (30), lock and goals (the period of
-1.0 ns among them) included, with every figure equal to
-`runs/signoff.csv`, and all eight own checks passed with the figures below.
-`make handoff` built the 2.0 views from it, and `make check-handoff` read
-them back with 53 of 54 checks passed: the top's SS timing model gives the
-setup time of `pos_valid` 5.2 ps shorter than flat timing, beyond the
-check's 5 ps (open items). What is signed off is release 2.0, both levels,
-in modes `func` and `shift`. The figures are those of the build of commit
-d93162e, which the release run gave again.
+**Release 2.0** is the faster speed grade, with the core clock at
+1.000 ns (1.0 GHz) at SS. The RTL is release 1.2's but for the start of one
+assertion, which waits for a first reset and is not synthesized, so every
+latency at the ports and every cycle count is unchanged, and `tb/` and
+`tests/cases/` equal the locked testbench. Both levels are synthesized and
+laid out again for 1.000 ns, their outlines derived from the new netlists,
+and the top's registers are balanced against the views' on the routed
+wires by a stage of its own instead of a fixed correction
+(`runs/speed_grade.rst`). The figures below are those of build 5 (commit
+5e754e7), whose sign-off runs passed at both levels and whose own checks
+passed 8 of 8; the release run from a clean checkout is recorded in
+`runs/speed_grade.rst`.
 
 | figure, release 2.0 | specification or goal | 1.2 (1.111 ns) | 2.0 (1.000 ns) | run |
 |---|---|---|---|---|
 | core clock at SS | 1.000 ns (goal), 1.111 ns | 1.111 ns | 1.000 ns, both levels | sign-off `goals` |
 | sign-off setup at SS, hold at FF, view | closed | +39.0, +10.2 ps | +38.9, +8.3 ps | view sign-off |
-| sign-off setup at SS, hold at FF, top | closed | +150.2, +9.1 ps | +42.0, +3.9 ps | top sign-off |
-| flat setup at SS and hold at FF | closed | +34.2, +10.4 ps | +31.8, +6.3 ps | `make check-flat-timing` |
-| hold, top-to-view and view-to-top, FF | closed, 5% OCV | +47.5, +46.6 ps | +42.0, +18.8 ps | `make check-flat-timing` |
-| core skew over both levels, SS | at most 90 ps (goal), 100 ps | 71.1 ps | 75.3 ps, the top's registers 377.8 to 453.1 ps, the views' 400.6 to 438.9 ps | `make check-clocks` |
-| tap spread, insertion delay, SS | 20 ps, 600 ps | 0.6, 438.3 ps | 0.1, 453.1 ps | `make check-clocks` |
-| hold buffers: both levels, view, top | under 10% for each | 3.97%, 2.61%, 9.45% | 3.97%, 2.61%, 9.44% | `make check-cells` |
-| LVT and SLVT shares of the cells | SLVT at most 35% | 7.60%, 4.05% | 9.46%, 5.06% | `make check-cells` |
-| idle power, TT (estimate) | at most 3.40 mW (goal), 15% | 0.397 mW, 0.78% | 0.491 mW, 0.86% | `make check-idle-power` |
-| full-load power, TT (estimate) | at most 59.3 mW (goal) | 50.847 mW | 56.818 mW | `make check-idle-power` |
-| static drop, view and top (estimate) | 1% and 2%, 1.2's bump array | 0.17%, 1.36% | 0.23%, 1.67% | sign-off `ir` |
+| sign-off setup at SS, hold at FF, top | closed | +150.2, +9.1 ps | +52.5, +6.0 ps | top sign-off |
+| flat setup at SS and hold at FF | closed | +34.2, +10.4 ps | +31.8, +8.0 ps | `make check-flat-timing` |
+| hold, top-to-view and view-to-top, FF | closed, 5% OCV | +47.5, +46.6 ps | +46.4, +35.8 ps | `make check-flat-timing` |
+| core skew over both levels, SS | at most 90 ps (goal), 100 ps | 71.1 ps | 74.4 ps, the top's registers 386.9 to 461.3 ps, the views' 409.1 to 448.4 ps | `make check-clocks` |
+| tap spread, insertion delay, SS | 20 ps, 600 ps | 0.6, 438.3 ps | 0.8, 461.3 ps | `make check-clocks` |
+| hold buffers: both levels, view, top | under 10% for each | 3.97%, 2.61%, 9.45% | 4.08%, 2.61%, 9.96% | `make check-cells` |
+| LVT and SLVT shares of the cells | SLVT at most 35% | 7.60%, 4.05% | 9.38%, 5.02% | `make check-cells` |
+| idle power, TT (estimate) | at most 3.40 mW (goal), 15% | 0.397 mW, 0.78% | 0.490 mW, 0.86% | `make check-idle-power` |
+| full-load power, TT (estimate) | at most 59.3 mW (goal) | 50.847 mW | 56.840 mW | `make check-idle-power` |
+| static drop, view and top (estimate) | 1% and 2%, 1.2's bump array | 0.17%, 1.36% | 0.23%, 1.68% | sign-off `ir` |
 | throughput, workload and all views | at most 8.91 (goal) and 16 cycles | 8.74, 16.00 | 8.74, 16.00 (8.74 ns a triangle) | bench |
 | cells after synthesis, view and top | about 26,000 and 14,000 | 25,305, 15,598 | 25,542, 15,601 | `make synth-view`, `make synth-top` |
 | view outline, start utilization | 3:2 at 54% | 131.16 x 87.48 um | 131.40 x 87.48 um, 54.1% | `make floorplan-check` |
@@ -141,8 +134,8 @@ b149960 holds them.
 ## Targets and results
 
 Each figure names the run that made it. The runs are those of release 2.0,
-the build of commit d93162e (`runs/speed_grade.rst`, build 4) with its
-sign-off runs and own checks. Runs are listed in `runs/runs.csv` and described in
+build 5 of commit 5e754e7 (`runs/speed_grade.rst`) with its sign-off runs
+and own checks. Runs are listed in `runs/runs.csv` and described in
 `runs/*.rst`, and the sign-off command's figures are in `runs/signoff.csv`.
 Figures on paths through the SRAMs, and power and drop figures, rest on the
 SRAMs' typical-only views and are estimates.
@@ -150,20 +143,20 @@ SRAMs' typical-only views and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, view | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +38.9 ps at SS, hold +8.3 ps at FF, extracted | view sign-off |
-| core clock at SS, top | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +42.0 ps at SS, hold +3.9 ps at FF, extracted, views by their timing views | top sign-off |
-| flat timing across both levels | closed at SS and FF, both modes | setup +31.8 ps (SS, `func`, inside a view), hold +6.3 ps (FF) | `make check-flat-timing` |
-| hold on top-to-view paths, 5% OCV | closed | into the views +42.0 ps, out of the views +18.8 ps at FF | `make check-flat-timing` |
-| clock-gate enables | closed at SS and FF, both modes | setup +62.9 ps at SS, hold +8.2 ps at FF, 5,256 gates | `make check-flat-timing` |
-| tap arrivals at SS | within 20 ps | spread 0.1 ps | `make check-clocks` |
-| insertion delay, flat | at most 600 ps | 453.1 ps (late 494.9 ps) at SS | `make check-clocks` |
-| core skew, flat over both levels | at most 100 ps, goal 90 ps | 75.3 ps at SS: top 377.8 to 453.1 ps, views 400.6 to 438.9 ps | `make check-clocks` |
-| hold buffers | under 10% of cell area, goal for each level too | 3.97% of the standard-cell area of both levels, view 2.61%, top 9.44% | `make check-cells` |
-| SLVT share | at most 35% of cells | 5.06% of the cells of both levels (LVT 9.46%) | `make check-cells` |
+| core clock at SS, top | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +52.5 ps at SS, hold +6.0 ps at FF, extracted, views by their timing views | top sign-off |
+| flat timing across both levels | closed at SS and FF, both modes | setup +31.8 ps (SS, `func`, inside a view), hold +8.0 ps (FF) | `make check-flat-timing` |
+| hold on top-to-view paths, 5% OCV | closed | into the views +46.4 ps, out of the views +35.8 ps at FF | `make check-flat-timing` |
+| clock-gate enables | closed at SS and FF, both modes | setup +76.4 ps at SS, hold +8.0 ps at FF, 5,256 gates | `make check-flat-timing` |
+| tap arrivals at SS | within 20 ps | spread 0.8 ps | `make check-clocks` |
+| insertion delay, flat | at most 600 ps | 461.3 ps (late 503.9 ps) at SS | `make check-clocks` |
+| core skew, flat over both levels | at most 100 ps, goal 90 ps | 74.4 ps at SS: top 386.9 to 461.3 ps, views 409.1 to 448.4 ps | `make check-clocks` |
+| hold buffers | under 10% of cell area, goal for each level too | 4.08% of the standard-cell area of both levels, view 2.61%, top 9.96% | `make check-cells` |
+| SLVT share | at most 35% of cells | 5.02% of the cells of both levels (LVT 9.38%) | `make check-cells` |
 | full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,147 flops on 20 chains; the two first stages of the reset synchronizers stay off the chains by design (`doc/floorplan.rst`, "Scan"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
-| idle power | at most 15% of full load, goal 3.40 mW | 0.491 mW, 0.86% of 56.818 mW at TT, standard cells (estimate) | `make check-idle-power` |
-| full-load power | goal 59.3 mW at 1.0 GHz | 56.818 mW (estimate) | `make check-idle-power` |
+| idle power | at most 15% of full load, goal 3.40 mW | 0.490 mW, 0.86% of 56.840 mW at TT, standard cells (estimate) | `make check-idle-power` |
+| full-load power | goal 59.3 mW at 1.0 GHz | 56.840 mW (estimate) | `make check-idle-power` |
 | static IR drop, view | 1% | 0.23% (1.61 mV on VSS; VDD 0.20%, estimate) | view sign-off |
-| static IR drop, top | 2% | 1.67% (11.7 mV on VDD; VSS 1.31%), views at their own run's power, release 1.2's bumps (`doc/integration.rst`) (estimate) | top sign-off |
+| static IR drop, top | 2% | 1.68% (11.7 mV on VDD; VSS 1.25%), views at their own run's power, release 1.2's bumps (`doc/integration.rst`) (estimate) | top sign-off |
 | scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` |
 | four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` |
 | equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 151 of 6,793 registers' next states (all in the FMA lanes' product registers) on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
@@ -176,7 +169,7 @@ SRAMs' typical-only views and are estimates.
 | view outline, starting utilization | 3:2 at 54%, goal 12,470 um2 | 131.40 x 87.48 um (11,495 um2), 54.1% | view sign-off `goals` |
 | die, channels between views | at most 12 um, goal 67,020 um2 | 277.128 x 227.61 um (63,077 um2), channels 10.008 um | top sign-off `goals` |
 | view clock tree | skew at most 100 ps | port skew 2.9 ps, slew 32.2 ps at TT (view alone) | view sign-off `clocks` |
-| top clock tree | slew 60 ps at TT | slew 31.0 ps at TT | top sign-off `clocks` |
+| top clock tree | slew 60 ps at TT | slew 31.9 ps at TT | top sign-off `clocks` |
 | coverage of lines and branches | 90% | top 99.9% and 99.8%, view 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, and 70% of 20 in control | top 28 of 30 and 19 of 20, view 30 of 30 and 19 of 20 | sign-off `mutants` |
 
@@ -292,25 +285,17 @@ the three bad inputs.
 
 ## Open items
 
-- The top's static drop (1.67%) is analysed with an assumed bump array,
+- The top's static drop (1.68%) is analysed with an assumed bump array,
   release 1.2's (`doc/integration.rst`, "Power"); a chip with other bumps
   must analyse it again.
-- The hand-off's read-back passes 53 of 54 checks. The top's SS timing
-  model gives the setup time of `pos_valid` as -27.2 ps where flat timing
-  of the routed netlists gives -22.0 ps, 5.2 ps optimistic against the
-  check's 5 ps; every other west, east and AHB port is within 1.0 ps. In
-  the 2.0 top the pin's buffer stands 29 um inside the core behind a
-  repair buffer, where 1.2's stood at the pin. Fixing the edge buffers at
-  their pins was tried at placement and cost the west links 300 ps, so it
-  was not taken; the chip must time `pos_valid` with 5.2 ps more, or time
-  the block flat.
-- The top's hold buffers are 9.44% of the top's own standard-cell area,
-  under the 10% goal of 2.0 by little (3.97% over both levels, the
-  specification's measure), because the gated registers sit one stage
-  deeper than in 1.1.
-- The core skew (75.3 ps) is the top's own spread; the views' range lies
+- The top's hold buffers are 9.96% of the top's own standard-cell area,
+  under the 10% goal of 2.0 by 0.04 points (4.08% over both levels, the
+  specification's measure). The gated registers sit one stage deeper than
+  in 1.1, and the input buffers at the west and east pins leave the west
+  inputs more hold to repair.
+- The core skew (74.4 ps) is the top's own spread; the views' range lies
   inside it. The routed balance judges the views' range from the view's
-  abstract run, whose clock pin has an ideal edge, about 5.7 ps earlier
+  abstract run, whose clock pin has an ideal edge, about 6 ps earlier
   than flat timing reads it, and the tree stage's first balance still
   counts every clocked cell of the view, clock gates included
   (`doc/design_review.rst`, V4). Neither moved the skew, which is the top's
