@@ -63,3 +63,5 @@ release20_first_top,ccp_top,6_final,39.5,0.0,5.7,0,0,8645.1,65.6,speed_grade.rst
 release20_first_view,ccp_view,6_final,31.8,0.0,8.7,0,0,6407.7,57.3,speed_grade.rst
 speed_build5_top,ccp_top,4_place,118.4,0.0,,0,,7272.1,55.2,speed_grade.rst
 speed_build5_top,ccp_top,6_final,52.0,0.0,8.8,0,0,8664.9,65.7,speed_grade.rst
+release20_top,ccp_top,6_final,52.0,0.0,8.8,0,0,8664.9,65.7,speed_grade.rst
+release20_view,ccp_view,6_final,31.8,0.0,8.7,0,0,6407.7,57.3,speed_grade.rst

@@ -289,6 +289,32 @@ buffers rose to 9.96% of its own area with its input buffers at the pins,
 whose short wires leave the west inputs more hold to repair. Full load rose
 by 11.8%, about the 11.1% of the faster clock.
 
+Release run
+-----------
+
+One ``make signoff`` from a clean checkout of commit ba4b749 (``build/``
+empty, an empty home folder, the lock folder beside the checkout, 8
+threads) rebuilt build 5 in 39 minutes (38 min 54 s):
+
+::
+
+  SIGNOFF PASS ccp_view: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ccp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       25 of 25 items passed
+  PASS  record       26 of 26 items passed
+
+The own checks passed 8 of 8 with build 5's figures. ``make handoff``
+built the hand-off (371 MB, source ``release 2.0``, commit ba4b749, tree
+clean), ``make check-handoff`` passed 54 of 54, and ``make
+check-handoff-bad-inputs`` failed each of its four bad inputs:
+
+::
+
+  PASS ccp_view.reference_abstract: SIZE 131.4 BY 87.48, 293 pins and 341 pin rectangles
+    against flow/reference/release-2.0/ccp_view/ccp_view.lef, the same
+  PASS model.west_setup: 164 ports, worst difference 0.0 ps at idx_valid
+  PASS model.east_clock_to_output: 130 ports, worst difference 1.0 ps at out_data[47]
+
 Not run
 -------
 

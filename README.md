@@ -94,18 +94,27 @@ rebuilt by `make signoff` at commit 7e711cf and release 1.1 at commit
 changed `tb/` files and the winding case files), because the lock holds
 1.1's testbench, which neither commit has in `tb/`.
 
-**Release 2.0** is the faster speed grade, with the core clock at
-1.000 ns (1.0 GHz) at SS. The RTL is release 1.2's but for the start of one
+**Release 2.0** is commit ba4b749: the faster speed grade, with the core
+clock at 1.000 ns (1.0 GHz) at SS. The RTL is release 1.2's but for the start of one
 assertion, which waits for a first reset and is not synthesized, so every
 latency at the ports and every cycle count is unchanged, and `tb/` and
 `tests/cases/` equal the locked testbench. Both levels are synthesized and
 laid out again for 1.000 ns, their outlines derived from the new netlists,
 and the top's registers are balanced against the views' on the routed
 wires by a stage of its own instead of a fixed correction
-(`runs/speed_grade.rst`). The figures below are those of build 5 (commit
-5e754e7), whose sign-off runs passed at both levels and whose own checks
-passed 8 of 8; the release run from a clean checkout is recorded in
-`runs/speed_grade.rst`.
+(`runs/speed_grade.rst`). One `make signoff` from a clean checkout of
+commit ba4b749, with `build/` empty, an empty home folder, the lock folder
+beside the checkout and 8 threads, rebuilt both levels to GDS in 39 minutes
+and gave SIGNOFF PASS for `ccp_view` (29 checks) and `ccp_top` (30), lock
+and goals (the period of 1.0 ns among them) included, with every figure
+equal to `runs/signoff.csv`, and all eight own checks passed with the
+figures below. `make handoff` built the 2.0 views from it, which `make
+check-handoff` read back (54 of 54, both LEF abstracts equal to the 2.0
+frames, the top's SS model within 1.0 ps of flat timing), and `make
+check-handoff-bad-inputs` failed each of its four bad inputs. What is
+signed off is release 2.0, both levels, in modes `func` and `shift`. An
+earlier clean run, of commit c64d03a, signed off build 4, whose hand-off
+missed at `pos_valid` by 0.2 ps beyond the read-back's 5 ps.
 
 | figure, release 2.0 | specification or goal | 1.2 (1.111 ns) | 2.0 (1.000 ns) | run |
 |---|---|---|---|---|
