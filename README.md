@@ -202,7 +202,7 @@ of 0.997 ns, every unit testbench (the branch gates' among them), the four-state
 and takes it through global placement, proves the placed netlist equal to
 the RTL, runs the early sign-off of both levels in both modes, and checks
 the floorplan and scan rules. `.ci/run` on a clean checkout of commit
-51cfe91 with an empty home folder passed all 11 steps in 11 minutes.
+95da325 with an empty home folder passed all 12 steps in 10 minutes.
 
 | command | what it does |
 |---|---|
