@@ -59,7 +59,10 @@ With CULL.CW at 0, the triangle is front-facing when ``d > 0`` and
 back-facing when ``d < 0``. With CULL.CW at 1 (release 1.1), which selects
 clockwise front faces, it is front-facing when ``d < 0`` and back-facing
 when ``d > 0``. Either way it is degenerate, and neither front- nor
-back-facing, when ``d`` is a zero of either sign or a NaN.
+back-facing, when ``d`` is a zero of either sign or a NaN. In release 2.2
+it is also degenerate, and neither front- nor back-facing, when ``d`` is
++inf or -inf, for either value of CULL.CW. Up to release 2.1 an infinite
+``d`` is front- or back-facing by its sign, as a finite one is.
 
 Outcodes
 --------

@@ -124,8 +124,10 @@ bits     field       meaning
 37:34    MASK        view mask of the primitive
 38       BACK        the triangle is back-facing in the view: its
                      determinant is negative, or positive when the
-                     view's CULL.CW is 1
-39       DEGENERATE  the view's determinant is zero or NaN
+                     view's CULL.CW is 1, and finite in
+                     release 2.2
+39       DEGENERATE  the view's determinant is zero or NaN, or
+                     infinite (release 2.2)
 40       CLIP        a vertex lies outside a guard or depth plane
 127:41   0
 =======  ==========  ==================================================
@@ -250,6 +252,7 @@ batch with no valid triangle           batch ends at ``idx_last``, slot freed at
 more than 128 positions                the 129th opens the next batch
 NaN or denormal input                  per :doc:`arithmetic`
 zero or NaN determinant                DEGENERATE, culled if CULL.DEGENERATE is 1
+infinite determinant, release 2.2      DEGENERATE, BACK 0, culled if CULL.DEGENERATE is 1
 primitive tag out of order in a FIFO   STATUS.TAG_ERROR set, output continues
 =====================================  ====================================================
 
@@ -311,8 +314,10 @@ bits     field       meaning
 =======  ==========  ==================================================
 7:0      TAG         ``bc_prim`` of the triangle
 8        KEEP        the view keeps the triangle
-9        BACK        determinant negative
-10       DEGENERATE  determinant zero or NaN
+9        BACK        determinant negative (positive with CW), and
+                     finite in release 2.2
+10       DEGENERATE  determinant zero or NaN, or infinite
+                     (release 2.2)
 11       CLIP        a vertex lies outside a guard or depth plane
 127:12   0
 =======  ==========  ==================================================
