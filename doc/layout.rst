@@ -376,6 +376,57 @@ the README's table.
    ``ccp_top`` after routing and fill, with the views drawn by their
    abstracts.
 
+ECO of release 2.2
+------------------
+
+Release 2.2 treats an infinite determinant as degenerate
+(:doc:`arithmetic`, "Determinant") by a change of the metal and via layers
+of release 2.1's routed view alone. ``make`` builds 2.1 as before, and
+``flow/eco.mk`` applies the patches in ``eco/`` to a copy of the sources
+under ``build/eco/src``, synthesizes the patched view, derives the patch and
+runs the ECO stage on a copy of 2.1's final view database
+(``make eco``).
+
+=============  ==========================  ========================  =================
+stage          script                      database or views         make target
+=============  ==========================  ========================  =================
+patch          ``flow/eco_patch.py``       ``ties.tcl``              ``eco-view``
+view ECO       ``flow/eco_view.tcl``       ``6_final.odb``           ``eco-view``
+timing views   ``flow/abstract.tcl``       ``ccp_view.lef``,         ``eco-view``
+                                           ``ccp_view_*.lib``
+GDS            ``flow/merge_gds.py``       ``6_final.gds``           ``eco-view``,
+                                                                     ``eco-top``
+=============  ==========================  ========================  =================
+
+``flow/eco_patch.py`` reads 2.1's routed netlist and the netlist
+synthesized from the patched RTL, and simulates both from the same register
+states, with the determinant registers of the two lanes drawn from zeros,
+infinities, NaNs and finite values. It lists the registers whose next
+state differs (the KEEP, BACK and DEGENERATE flags of the result unit, 27
+registers), then searches the input pins of their fan-in for the fewest
+pins that, held at 0 or 1, make every register's next state equal to the
+patched netlist's. On the 2.0 view that is one pin a lane: the A1 input of
+the AO32 gate that forms the degenerate term as ``(E & M) | Z``, where
+``E`` is the exponent at all ones, ``M`` a nonzero mantissa and ``Z`` a
+zero. Held at 1 it gives ``E | Z``, and every decision downstream is
+formed from that term. The patch must also hold on a second set of
+patterns, and the equivalence of the ECO view with the patched RTL is
+proved afterwards (``make check-equivalence-eco``).
+
+``flow/eco_view.tcl`` moves each listed pin to the output net of the
+nearest spare tie cell of its value and routes the changed nets again in
+an incremental session, from what is left of their wires. Nothing is
+placed, and fill stays as it is. The figures of the change (cells added,
+removed, moved and resized, nets routed again) are printed by the stage
+and judged by sign-off's ``frozen`` check against 2.1's final view, with
+the base layers, placement, ports, pins, pin order and outline kept, and
+M4, M5 and their vias held as a goal.
+
+The top's database is release 2.1's. ``build/eco/ccp_top`` holds copies of
+it, with its GDS merged again around the ECO view's, and the top is signed
+off with the ECO view's abstract and timing views, whose outline and pins
+equal 2.1's.
+
 ECO of release 1.1
 ------------------
 

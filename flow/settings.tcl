@@ -146,6 +146,9 @@ set ECO_HOLD_MARGIN_PS 6
 # The specification's limit is on area and is checked on the final layout.
 set HOLD_BUFFER_PERCENT [dict get {ccp_view 10 ccp_top 20} $design]
 
+# metal-only ECO
+set SPARE_PREFIX spare_
+
 # routing
 set ROUTING_LAYER_ADJUSTMENT 0.15
 set ROUTE_SETUP_GATE   -20

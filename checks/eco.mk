@@ -1,0 +1,67 @@
+# Own checks and hand-off of release 2.2. Included by the Makefile after
+# flow/eco.mk. Each target runs release 2.1's target with the folders and
+# sources of the ECO. The ECO's top folder holds copies of 2.1's top
+# database, which the ECO leaves as it is, and the GDS merged with the ECO
+# view.
+
+ECO_VIEW_DIR ?= $(ECO_DIR)/ccp_view
+ECO_TOP_DIR ?= $(ECO_DIR)/ccp_top
+ECO_CHECKS_DIR ?= build/checks/eco
+ECO_HANDOFF_DIR ?= build/handoff-2.2
+ECO_RELEASE ?= 2.2
+ECO_SIGNOFF ?= ccp_view_eco ccp_top_eco
+
+ECO_CHECK_SETTINGS = VIEW_DIR=$(ECO_VIEW_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	CHECK_RTL='$(ECO_ccp_top_RTL)' CHECK_VIEW_RTL='$(ECO_ccp_view_RTL)' \
+	CHECK_BENCH='$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))' CHECK_CASES=$(ECO_SOURCE)/tests/cases/
+ECO_HANDOFF_SETTINGS = $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_RELEASE=$(ECO_RELEASE) \
+	HANDOFF_SIGNOFF='$(ECO_SIGNOFF)'
+
+# copies of the top's database
+ECO_TOP_COPIES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 4_place.odb
+
+$(foreach file,$(ECO_TOP_COPIES),$(ECO_DIR)/ccp_top/$(file)): $(ECO_DIR)/ccp_top/%: build/ccp_top/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-top: $(foreach file,$(ECO_TOP_COPIES),$(ECO_DIR)/ccp_top/$(file))
+
+# The ECO has no placed DEFs, so its floorplan rules are checked on the final
+# ones, and the equivalence of its view is proved against the patched RTL.
+ECO_OWN_CHECKS = $(patsubst floorplan-check,floorplan-check-final,$(OWN_CHECKS:check-equivalence-final=check-equivalence-eco))
+
+# equivalence of the ECO view with the patched RTL, with the hints of the
+# patched RTL's synthesis
+ECO_VIEW_HINTS := $(ECO_DIR)/ccp_view/synth/hints
+
+build/eq/ccp_view_eco/verdict.txt: $(ECO_SOURCE)/applied $(ECO_DIR)/ccp_view/synth/ccp_view.v FORCE
+	@test -f $(ECO_VIEW_DIR)/6_final.def || { echo "$(ECO_VIEW_DIR)/6_final.def is missing"; exit 1; }
+	$(call prove_equal,ccp_view,$(ECO_VIEW_DIR)/6_final.def,$(ECO_ccp_view_RTL),$(ECO_VIEW_HINTS))
+
+check-equivalence-eco: build/eq/ccp_view_eco/verdict.txt
+
+.PHONY: check-equivalence-eco floorplan-check-final eco-checks eco-handoff eco-check-handoff eco-check-handoff-bad-inputs
+
+# floorplan and scan rules on the final DEFs
+# A final DEF keeps no record of the scan insertion, so the starting
+# utilization is taken from release 2.1's scan stage, which the ECO keeps.
+floorplan-check-final:
+	@status=0; \
+	DESIGN_NAME=ccp_view RESULTS_DIR=$(VIEW_DIR) SCAN_DEF=build/ccp_view/2_scan.def DEF_FILE=$(VIEW_DIR)/6_final.def \
+		$(OPENROAD) -exit checks/floorplan_check.tcl || status=1; \
+	DESIGN_NAME=ccp_top RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) SCAN_DEF=build/ccp_top/2_scan.def \
+		DEF_FILE=$(TOP_DIR)/6_final.def VIEW_LEF=$(VIEW_DIR)/ccp_view.lef $(OPENROAD) -exit checks/floorplan_check.tcl || status=1; \
+	exit $$status
+
+eco-checks: $(ECO_SOURCE)/applied
+	tclsh checks/cell_counts.tcl $(ECO_VIEW_DIR) build/ccp_top
+	$(call run_checks,$(ECO_OWN_CHECKS),$(ECO_CHECK_SETTINGS))
+
+eco-handoff: $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-check-handoff:
+	@$(MAKE) --no-print-directory check-handoff $(ECO_HANDOFF_SETTINGS)
+
+eco-check-handoff-bad-inputs:
+	@$(MAKE) --no-print-directory check-handoff-bad-inputs $(ECO_HANDOFF_SETTINGS)
