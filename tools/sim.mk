@@ -26,14 +26,16 @@ bench-random-start:
 	exit $$status
 
 # One run by its plusargs, in four states: make bench-run RUN='+test=commit'
+# BENCH_RUN_DIR gives each of several runs side by side a folder of its own.
 RUN ?= +test=workload
+BENCH_RUN_DIR ?= build/tb/run
 
 bench-run:
-	@mkdir -p build/tb/run
-	@printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(MODELS) $(ccp_top_RTL) $(BENCH_FILES) > build/tb/run/sources.f
-	poppy sim -f build/tb/run/sources.f --top $(BENCH_TOP) --seed 1 --threads $(THREADS) \
-	  $(RUN) +period_ns=$(BENCH_PERIOD_NS) | tee build/tb/run/run.log
-	@tail -n 1 build/tb/run/run.log | grep -qx 'BENCH PASS'
+	@mkdir -p $(BENCH_RUN_DIR)
+	@printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(MODELS) $(ccp_top_RTL) $(BENCH_FILES) > $(BENCH_RUN_DIR)/sources.f
+	poppy sim -f $(BENCH_RUN_DIR)/sources.f --top $(BENCH_TOP) --seed 1 --threads $(THREADS) \
+	  $(RUN) +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_RUN_DIR)/run.log
+	@tail -n 1 $(BENCH_RUN_DIR)/run.log | grep -qx 'BENCH PASS'
 
 # Every run at a core period a little off 1.000 ns. Against hclk's 2.500 ns
 # the edges of the two clocks repeat every 5 ns at 1.000 ns, so the AHB
