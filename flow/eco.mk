@@ -151,3 +151,10 @@ eco-top: $(ECO_DIR)/ccp_top/6_final.gds
 eco: eco-synth eco-view eco-top
 
 .PHONY: eco-view eco-top
+
+# Hand mutants of the patched cull decision through the view's unit
+# testbench and every run of the top-level testbench. Fails when one survives.
+eco-mutants: $(ECO_SOURCE)/applied
+	python3 eco/cull_mutants.py --source $(ECO_SOURCE) --work $(ECO_DIR)/mutants --jobs $(THREADS)
+
+.PHONY: eco-mutants
