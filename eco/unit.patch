@@ -37,20 +37,22 @@ diff -ruN a/tests/unit/ccp_view_tb.sv b/tests/unit/ccp_view_tb.sv
      clips += clip;
      if (keep) begin
        foreach (vertices[number]) begin
-@@ -456,9 +462,12 @@
+@@ -456,9 +462,14 @@
      logic [31:0]  words [18];
      logic [127:0] positions [];
      logic [31:0]  facings [4];
 +    logic [31:0]  infinite_facings [8];
++    logic [31:0]  finite_scales [4];
      int           state;
      state = SEED;
      facings = '{32'h0000_0019, 32'h0000_0012, 32'h0000_0010, 32'h0000_0001};
 +    infinite_facings = '{32'h0000_0000, 32'h0000_0010, 32'h0000_0003, 32'h0000_0013,
 +                         32'h0000_0004, 32'h0000_0014, 32'h0000_0005, 32'h0000_0016};
++    finite_scales = '{32'h5b80_0000, 32'h5780_0000, 32'h4f80_0000, 32'h3f80_0000};
      build_transform();
      build_determinant();
  
-@@ -562,6 +571,26 @@
+@@ -562,6 +573,35 @@
        send_config(words);
        send_batch(number % 2, 4, 4, 1'b0, positions);
      end
@@ -74,10 +76,19 @@ diff -ruN a/tests/unit/ccp_view_tb.sv b/tests/unit/ccp_view_tb.sv
 +      send_config(words);
 +      send_batch(number % 2, 4, 5, 1'b0, positions);
 +    end
++
++    // finite determinants near 2**120, 2**112, 2**96 and 2**64, whose exponent fields differ from
++    // all ones in one bit, with nothing culled
++    words[CFG_ADDR_CULL] = 32'h0000_0000;
++    foreach (finite_scales[number]) begin
++      words[5] = finite_scales[number];
++      send_config(words);
++      send_batch(number % 2, 4, 5, 1'b0, positions);
++    end
    endtask
  
    // broadcast driver with credits
-@@ -587,6 +616,7 @@
+@@ -587,6 +627,7 @@
      kept = 0;
      backs = 0;
      degenerates = 0;
@@ -85,7 +96,7 @@ diff -ruN a/tests/unit/ccp_view_tb.sv b/tests/unit/ccp_view_tb.sv
      clips = 0;
      stop_cycles = 0;
      state_drive = SEED * 7 + 3;
-@@ -734,8 +764,8 @@
+@@ -734,8 +775,8 @@
        $error("scan_out not 0");
        errors++;
      end
