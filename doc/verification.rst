@@ -126,6 +126,7 @@ case            triangles  beats   discards  new vertices  views keeping
 ``errors``      52         624     11        1.81          3.00
 ``isolated``    18         144     0         2.00          2.00
 ``winding``     424        4,276   0         0.52          2.52
+``infinite``    440        3,936   0         3.00          2.24
 ==============  =========  ======  ========  ============  ==============
 
 The workload is eight tori of 16 by 8 vertices, one 128-position batch each,
@@ -146,6 +147,8 @@ matrix gives ``x'`` = -0, so the determinants of their 10 triangles are +0,
 -0 or NaN, and the settings CW with BACK, CW with FRONT, BACK and FRONT
 rotate in the same way. These 40 triangles must be kept as degenerate in
 every view, and none may carry the BACK flag.
+
+The infinite case exists in release 2.2 only and is described there.
 
 Runs
 ----
@@ -569,7 +572,8 @@ jobs took 94 s.
      - ``unit-view``, ``unit-view3``
      - The view at two and three lanes against the arithmetic specification
        (:doc:`view`, "Verification"), in release 1.1 with CW in both
-       windings and on zero and NaN determinants.
+       windings and on zero and NaN determinants, and in release 2.2 on
+       infinite and large finite ones.
      - 35 s each
    * - ``ccp_view_rate_tb.sv``
      - ``unit-rate``, ``unit-rate-model``
@@ -809,6 +813,229 @@ purpose, none of which was kept in ``eco/``. These runs failed on them:
 
 The last row shows that the CW loop of ``commit`` catches a lagging CW by
 itself. The correct RTL passes with the same restriction.
+
+Release 2.2
+-----------
+
+Release 2.2 takes a determinant of +inf or -inf as degenerate, neither
+front- nor back-facing, for either value of CULL.CW (:doc:`arithmetic`,
+"Determinant" and "Cull decision"). Such a triangle carries DEGENERATE at 1
+and BACK at 0, and CULL.DEGENERATE alone decides whether a view culls it.
+Like release 1.1 it is an ECO, and the bench, the models and the case files
+of the repository follow release 2.1. The sources of release 2.2 are made
+by ``make eco-source`` with five patches, in this order:
+
+=====================  ==========================================================
+patch                  changes
+=====================  ==========================================================
+``eco/model.patch``    ``is_inf`` in ``model/fp32.py``, the infinite determinant
+                       as degenerate in ``model/ccp_model.py``, and the infinite
+                       case in ``model/gen_cases.py``
+``eco/rtl.patch``      the exponent test of the determinant in ``ccp_view_cull``
+``eco/tb.patch``       the same rule in the bench's decision model
+                       (``tb/ccp_tb_model.sv``), and the infinite case played in
+                       the ``errors`` run after the errors case
+``eco/tests.patch``    ``infinite.hex``, ``infinite.expected.hex`` and the new
+                       ``errors.expected.hex``
+``eco/unit.patch``     the rule, eight batches of infinite determinants and
+                       four of large finite ones in ``tests/unit/ccp_view_tb.sv``
+=====================  ==========================================================
+
+The patched generators write every other case file, both cycle counts and
+the isolated case byte for byte as release 2.1 has them, so the cycle
+counts are unchanged (17,960 cycles for the workload and 6,842 for
+``all_views``). Neither rate case holds an infinite determinant. The
+errors case does: primitive 25, three copies of the vertex (2**120, 2**120,
+-2**120, 2**120), has ``d`` = -inf because ``mul(w, y)`` overflows. In
+release 2.1 it is back-facing, so view 0 (CULL.BACK) culls it and views 1
+and 3 keep it with BACK. In release 2.2 view 0 and view 1 keep it with
+DEGENERATE and view 3 (CULL.DEGENERATE) culls it, so its mask changes from
+0xA to 0x3. The beat count stays at 624.
+
+The infinite case
+~~~~~~~~~~~~~~~~~
+
+The case has three parts. Views 0 and 2 use the part's matrix, and views 1
+and 3 the same matrix with the ``y'`` row negated, which negates every
+``c`` and so every determinant. Before it writes the case, the generator
+checks with ``model/fp32.py`` that every triangle gives its intended class
+of ``d`` (+inf, -inf, NaN, +0, -0, positive or negative finite) in all four
+views.
+
+===================  ==============================  ================================================
+part                 matrix                          triangles (classes for views 0 and 2)
+===================  ==============================  ================================================
+overflow             identity                        37 with finite inputs: ``d`` = +-2**n for n =
+                                                     0, 64, 96, 112, 120, 124, 126 and 127, whose
+                                                     exponent fields differ from all ones in one bit;
+                                                     +-1.5 and +-0.375; +-the largest number, also
+                                                     with an addend below half an ulp; +-inf from the
+                                                     tie above the largest number, which rounds to
+                                                     even, and from an overflow in a product, in its
+                                                     rounding, in the last sum and in ``c0``; a NaN
+                                                     from infinities of opposite sign; +0, -0 and a
+                                                     NaN position
+infinite word        M[0][0] = +inf                  9 with finite positions: six +inf or -inf, and
+                                                     three NaNs (mixed signs, ``x`` = 0, ``c2`` = 0)
+infinite position    identity with ``x`` added at    9: four +inf or -inf from ``x`` = +inf or -inf,
+                     2**-8 into ``y'`` and ``z'``    two NaNs, two finite and one +0
+                     and subtracted from ``w'``
+===================  ==============================  ================================================
+
+Each part is played eight times, under CULL settings that rotate over the
+views in two groups of four, so that every view meets each setting once in
+each part: 0, CW, BACK with FRONT, and CW with BACK and FRONT, then
+DEGENERATE, CW with DEGENERATE, BACK with DEGENERATE, and CW with FRONT and
+DEGENERATE. The three parts hold 55 triangles, of which 19 have an
+infinite ``d`` in every view. The case covers the rule as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - rule
+     - triangles and settings that judge it
+   * - DEGENERATE is 1 for +inf and -inf
+     - every infinite ``d`` kept under 0, CW, and BACK with FRONT
+   * - BACK is 0 for +inf and -inf under either CW
+     - -inf under 0 and +inf under CW, where release 2.1 sets BACK
+   * - CULL.BACK and CULL.FRONT do not cull an infinite ``d``
+     - BACK with FRONT, with and without CW, which cull every finite
+       nonzero ``d``
+   * - CULL.DEGENERATE culls an infinite ``d``
+     - the second group, in which release 2.1 keeps every infinite ``d``
+       under DEGENERATE alone and with CW
+   * - a finite ``d`` keeps its facing up to the largest number
+     - the finite ``d`` of the overflow part, whose exponent fields lie one
+       bit from all ones, under every setting
+   * - zero and NaN determinants are unchanged
+     - +0, -0 and the NaNs of all three parts
+
+The view's unit testbench adds eight batches under a matrix that scales
+``x`` by 2**64 and ``y`` by 2**61, with the eight settings above. 88 of
+their 200 determinants are infinite, of both signs. Four more batches, with
+nothing culled, scale ``y`` by 2**56, 2**48, 2**32 and 1, which gives
+finite determinants near 2**120, 2**112, 2**96 and 2**64.
+
+Runs
+~~~~
+
+``make eco-cases-check`` runs the patched ``gen_cases.py`` into
+``build/eco/cases`` and fails unless every file it writes equals the file of
+the same name in the patched copy's ``tests/cases``. It passes with 15 files
+equal, and it fails with ``errors.expected.hex differs from the patched
+generator's output`` on a copy whose test patch lacks the new expected
+beats of the errors case. ``make eco-mutants`` runs the hand mutants of
+``eco/cull_mutants.py`` (below).
+
+Measured on the patched sources of commit eefa78c, with the unit testbench
+and the mutants of commit 8e843ef:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - check
+     - result
+   * - ``make eco-cases-check``
+     - 15 case files equal the patched generator's output
+   * - ``make eco-units``, three jobs
+     - every unit bench passed, 160 s
+   * - ``make ci-eco-view``
+     - lock, design, bench (15 of 15) and mutants pass, 177 s
+   * - ``make ci-eco-top``
+     - lock, design, bench (16 of 16) and mutants pass, 11 min 32 s
+   * - mutants, ``ccp_view_eco``
+     - 30 of 30 over all modules, 19 of 20 in control logic
+   * - mutants, ``ccp_top_eco``, bench and extra bench
+     - 27 of 30 by the bench, 28 of 30 with the extra bench, 19 of 20 in
+       control logic
+
+The survivors are those of releases 1.1 and 1.2, answered in Mutants: the
+transform-done compare, the CULL address compare and bit 0 of
+``branch_idle_count`` at the top, and ``view_idle`` in the view. One drawn
+mutant of the top lies in the changed line of the front term, which inverts
+``!back_sign && !zero``, and ``order`` catches it. No other drawn mutant
+lies in the changed logic, so the new tests were judged on hand mutants of
+the patched ``ccp_view_cull`` and on release 2.1's RTL, each through the
+view's unit testbench and all twelve runs of the top-level bench in the
+simulator. ``make eco-mutants`` runs them and fails when one survives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - mutant
+     - top-level runs that fail
+     - unit bench
+   * - release 2.1's RTL (every patch but ``eco/rtl.patch``)
+     - ``errors`` (primitive 25 of the errors case), ``core_reset``,
+       ``random`` seeds 2 and 3
+     - fails
+   * - one bit of the exponent test ignored, bits 0 and 1
+     - ``errors`` (infinite case), ``random`` seed 3
+     - fails
+   * - one bit of the exponent test ignored, bits 2 to 6
+     - ``errors`` (infinite case) alone
+     - fails
+   * - the exponent test reduced to bits 29:23, so that ``d`` in [1, 2)
+       counts as infinite
+     - all twelve
+     - fails
+   * - the exponent test limited to infinities, so that a NaN is no longer
+       degenerate
+     - nine runs, all but ``workload``, ``slot_reuse`` and ``order``
+     - fails
+   * - DEGENERATE and the keep term with release 2.1's zero or NaN
+     - ``errors`` (errors case), ``core_reset``, ``random`` seeds 2 and 3
+     - fails
+   * - DEGENERATE and the keep term with zero alone
+     - nine runs, all but ``workload``, ``slot_reuse`` and ``order``
+     - fails
+   * - the keep term alone with release 2.1's zero or NaN, the flag
+       with the new term
+     - ``errors`` (errors case), ``random`` seeds 2 and 3
+     - fails
+   * - BACK masked by release 2.1's NaN test
+     - ``errors`` (errors case), ``core_reset``, ``random`` seed 3
+     - fails
+   * - BACK not masked by the exponent test
+     - ``all_views``, ``commit``, ``core_reset``, ``errors``, ``random``
+       seeds 1 to 3
+     - fails
+   * - the front term masked by release 2.1's NaN test
+     - ``errors`` (infinite case) alone
+     - fails
+   * - the front term not masked by the exponent test
+     - ``all_views``, ``errors``, ``random`` seeds 1 to 3
+     - fails
+
+All 17 were killed, 16 mutants and release 2.1's RTL, in 4 min 3 s at
+three jobs. Of the top-level runs only the infinite case kills the front
+term masked by the NaN test, and the mutants that ignore one of bits 2 to 6
+of the exponent test, whose finite neighbours of an infinity are 2**64 to
+2**124. The random runs meet infinite determinants through their special
+values. The script fails when the unchanged copy does not pass, as it did
+on the copy without ``eco/rtl.patch``.
+
+On release 2.1's RTL the patched bench fails in the errors case at
+primitive 25, before it reaches the infinite case::
+
+    5703.500 ns ERROR test=errors: beat 316 (batch 25 prim 25 view 0 beat 0):
+    expected 00000000000000000000008c00000019 last 0, got 00000000000000000000016900000019 last 0
+
+With the errors case left out of a copy of the bench, the infinite case
+fails by itself at its tie above the largest number, which release 2.1
+takes as front-facing::
+
+    4038.500 ns ERROR test=errors: beat 192 (batch 24 prim 24 view 0 beat 0):
+    expected 0000000000000000000001bc00000018 last 0, got 00000000000000000000010c00000018 last 0
+
+The unit testbench fails on release 2.1's view with 73 errors, the first
+at result beat 1,279 (``98a`` for ``d8a``, DEGENERATE missing). Its driver
+then holds back the next batch, whose slot waits for beats that never come,
+and the bench ends at its cycle limit with 704 result beats missing.
+
 
 Equivalence
 -----------
