@@ -187,19 +187,19 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def check_classes(matrices, triangles):
-+    """Every triangle gives its class in every view, negated in the mirrored ones."""
++    """Every triangle gives its class in every view. The mirror negates it, and a zero may take either sign there."""
 +    negated = {"+inf": "-inf", "-inf": "+inf", "+": "-", "-": "+", "nan": "nan"}
 +    for view, matrix in enumerate(matrices):
 +        for number, (want, vertices) in enumerate(triangles):
 +            clip = [transform(matrix, [(vertex >> (32 * lane)) & 0xFFFFFFFF for lane in range(4)])
 +                    for vertex in vertices]
 +            got = determinant_class(determinant(*clip))
-+            if view % 2 and want in negated:
-+                want = negated[want]
-+            elif view % 2:
-+                want = ("+0", "-0")
-+            assert got in (want if isinstance(want, tuple) else (want,)), \
-+                "triangle %d in view %d: d is %s, not %s" % (number, view, got, want)
++            allowed = {want}
++            if view % 2:
++                allowed = {negated[want]} if want in negated else {"+0", "-0"}
++            if got not in allowed:
++                raise ValueError("triangle %d in view %d: d is %s, not %s"
++                                 % (number, view, got, " or ".join(sorted(allowed))))
 +
 +
  def fma_vectors(count=4096):
