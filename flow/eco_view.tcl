@@ -24,7 +24,14 @@ foreach tie $eco_ties {
   }
   set before [[$iterm getNet] getName]
   lassign [eco_spare_tie $iterm $value] spare distance
-  set net [[$spare findITerm [expr {$value ? "H" : "L"}]] getNet]
+  # A spare TIEHI's output is open until a change takes it.
+  set output [$spare findITerm [expr {$value ? "H" : "L"}]]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$spare getName]_out]
+    lappend ::eco_new_nets [$net getName]
+    $output connect $net
+  }
   eco_connect $iterm $net
   puts [format "eco: %s (%s) at %s leaves %s for %s of spare %s at %s, %.2f um away" [eco_pin_name $iterm] \
     [[$inst getMaster] getName] [eco_where $inst] $before [$net getName] [$spare getName] [eco_where $spare] \
