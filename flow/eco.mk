@@ -103,14 +103,17 @@ DESIGN_NAME=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) START_DIR=build/$(1) ECO_TIES=$(ECO
 	|| { tail -n 20 $(ECO_DIR)/$(1)/$(3).log; exit 1; }
 endef
 
-# view: the tied pins rewired to spare tie cells, their nets routed again
+# view: the tied pins rewired to spare tie cells, then their nets routed
+# with every other wire held
 $(ECO_DIR)/ccp_view/6_final.sig: build/ccp_view/6_final.odb $(ECO_DIR)/ccp_view/ties.tcl constraints/ccp_view_func.sdc \
-  flow/eco_view.tcl flow/eco.tcl $(FLOW_COMMON) FORCE
+  flow/eco_view.tcl flow/eco_route.tcl flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS))
 
 $(ECO_DIR)/ccp_view/6_final.odb $(ECO_DIR)/ccp_view/6_final.def $(ECO_DIR)/ccp_view/6_final.spef &: \
   $(ECO_DIR)/ccp_view/6_final.sig
-	$(call eco_stage,ccp_view,eco_view,6_final,WC,$(REPAIR_CORNERS))
+	$(call eco_stage,ccp_view,eco_view,6_eco)
+	@grep '^eco:' $(ECO_DIR)/ccp_view/6_eco.log
+	$(call eco_stage,ccp_view,eco_route,6_final,WC,$(REPAIR_CORNERS))
 	@grep '^eco:' $(ECO_DIR)/ccp_view/6_final.log
 
 # view abstract of the ECO, one corner a run

@@ -77,29 +77,23 @@ proc eco_connect {iterm net} {
   dict set ::eco_gained [$net getName] 1
 }
 
-# The spare tie cell of the given value nearest to a pin, by the distance
-# from the pin to the cell's output pin.
-proc eco_spare_tie {iterm value} {
+# The spare tie cells of the given value, nearest to a pin first, each with
+# its distance from the pin to the cell's output pin.
+proc eco_spare_ties {iterm value} {
   set pattern [expr {$value ? "TIEHI*" : "TIELO*"}]
   set box [$iterm getBBox]
-  set best NULL
-  set best_distance 0
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $::SPARE_PREFIX* [$inst getName]] || ![string match $pattern [[$inst getMaster] getName]]} {
       continue
     }
-    set output [$inst findITerm [expr {$value ? "H" : "L"}]]
-    set tie_box [$output getBBox]
-    set distance [expr {abs([$tie_box xCenter] - [$box xCenter]) + abs([$tie_box yCenter] - [$box yCenter])}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
+    set tie_box [[$inst findITerm [expr {$value ? "H" : "L"}]] getBBox]
+    lappend found [list $inst [expr {abs([$tie_box xCenter] - [$box xCenter]) + abs([$tie_box yCenter] - [$box yCenter])}]]
   }
-  if {$best eq "NULL"} {
+  if {[llength $found] == 0} {
     error "eco: no spare $pattern cell"
   }
-  return [list $best $best_distance]
+  return [lsort -integer -index 1 $found]
 }
 
 # routing
@@ -203,36 +197,4 @@ proc eco_report_timing {report} {
     report_clock_skew -corner $name >> $report.latency.rpt
   }
   report_path_causes $report.critical.tsv
-}
-
-# The steps after the edits: routing of the changed nets, the outputs and
-# timing on extracted wires.
-proc eco_finish {} {
-  global results_dir MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_ITERATIONS SET_RC_TCL EXTRACTION_RULES
-  set report $results_dir/6_final
-  global_connect
-
-  set violations [eco_route $report $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER $ROUTE_ITERATIONS]
-  puts "eco: router violations $violations"
-  if {$violations > 0} {
-    write_db $results_dir/6_final_failed.odb
-    error "the ECO route left $violations violations, see $report.drc.rpt"
-  }
-  # The kit's LEF has no antenna rules, so the check is expected to find none.
-  puts "eco: antenna violations [check_antennas]"
-  check_placement
-  eco_figures
-
-  # The database and DEF are written before extraction, which drops the
-  # router's patches.
-  write_db $results_dir/6_final.odb
-  write_def $results_dir/6_final.def
-  write_verilog -remove_cells {TAPCELL* FILLER*} $results_dir/6_final.v
-
-  source $SET_RC_TCL
-  extract_parasitics -ext_model_file $EXTRACTION_RULES
-  write_spef $results_dir/6_final.spef
-  eco_timing $results_dir/6_final.spef
-  write_sdc $results_dir/6_final.sdc
-  eco_report_timing $report
 }

@@ -9,12 +9,14 @@ eco_begin
 
 # tied pins
 # flow/eco_patch.py lists the input pins that, held at a constant, give the
-# changed function. Each takes the output of the nearest spare tie cell of
-# its value, so no cell is added or moved.
+# changed function. Each pin leaves its net here, and the router trims that
+# net's wire back from the pin. flow/eco_route.tcl then gives each pin the
+# output of a spare tie cell of its value, so no cell is added or moved.
 source $::env(ECO_TIES)
 if {[llength $eco_ties] == 0} {
   error "eco: the patch ties no pin"
 }
+set tied {}
 foreach tie $eco_ties {
   lassign $tie name pin value
   set inst [eco_inst $name]
@@ -22,20 +24,23 @@ foreach tie $eco_ties {
   if {$iterm eq "NULL"} {
     error "eco: $name has no pin $pin"
   }
-  set before [[$iterm getNet] getName]
-  lassign [eco_spare_tie $iterm $value] spare distance
-  # A spare TIEHI's output is open until a change takes it.
-  set output [$spare findITerm [expr {$value ? "H" : "L"}]]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$spare getName]_out]
-    lappend ::eco_new_nets [$net getName]
-    $output connect $net
-  }
-  eco_connect $iterm $net
-  puts [format "eco: %s (%s) at %s leaves %s for %s of spare %s at %s, %.2f um away" [eco_pin_name $iterm] \
-    [[$inst getMaster] getName] [eco_where $inst] $before [$net getName] [$spare getName] [eco_where $spare] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  set before [$iterm getNet]
+  dict set eco_lost [$before getName] 1
+  $iterm disconnect
+  lappend tied [list $iterm $value [$before getName]]
+}
+set violations [eco_route $results_dir/6_eco_trim $MIN_ROUTING_LAYER $MAX_ROUTING_LAYER $ROUTE_ITERATIONS]
+if {$violations > 0} {
+  error "eco: trimming the nets of the tied pins left $violations violations"
 }
 
-eco_finish
+eco_figures
+set out [open $results_dir/6_eco_nets.tcl w]
+puts $out [list set eco_pins [lmap item $tied {
+  lassign $item iterm value before
+  list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $value $before
+}]]
+puts $out [list set eco_dont_touch_insts [lmap inst [$block getInsts] {if {[$inst isDoNotTouch]} {$inst getName} else continue}]]
+puts $out [list set eco_dont_touch_nets [lmap net [$block getNets] {if {[$net isDoNotTouch]} {$net getName} else continue}]]
+close $out
+write_def $results_dir/6_eco_open.def

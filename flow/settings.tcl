@@ -147,7 +147,11 @@ set ECO_HOLD_MARGIN_PS 6
 set HOLD_BUFFER_PERCENT [dict get {ccp_view 10 ccp_top 20} $design]
 
 # metal-only ECO
+# The new connections are routed below M4, each to the nearest of three
+# spare tie cells that it reaches without a violation.
 set SPARE_PREFIX spare_
+set ECO_TOP_LAYER M3
+set ECO_TIE_CANDIDATES 3
 
 # routing
 set ROUTING_LAYER_ADJUSTMENT 0.15
