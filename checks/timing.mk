@@ -34,7 +34,7 @@ endef
 
 # The checks read the layouts as they stand and never rebuild them, so they
 # name no layout stage as a prerequisite. A missing input fails the check.
-.PHONY: check-flat-timing check-clocks check-cells check-timing-bad-inputs
+.PHONY: check-flat-timing check-clocks check-cells check-timing-bad-inputs check-hold-classes check-hold-classes-bad-inputs
 
 check-flat-timing: $(TIMING_TOP_FILES)
 	@mkdir -p $(TIMING_DIR)
@@ -98,4 +98,29 @@ check-timing-bad-inputs: $(TIMING_TOP_FILES)
 	$(call expect_failure,clock_arrivals,$(call flat_check,clock_arrivals,WC,$(BAD_INPUTS)/clock_arrivals.log,$(call timing_inputs,$(BAD_INPUTS)/top_open_clock.v,$(TIMING_TOP_SPEF),$(TIMING_VIEW).spef),REPORT_DIR=$(BAD_INPUTS))); \
 	$(call expect_failure,cell_mix,TOP_DEF=$(BAD_INPUTS)/top_cut.def VIEW_DEF=$(TIMING_VIEW).def tclsh checks/cell_mix.tcl); \
 	$(call expect_failure,cell_mix_gate_enable,TOP_DEF=$(TIMING_TOP_DEF) VIEW_DEF=$(BAD_INPUTS)/view_gate_enable.def tclsh checks/cell_mix.tcl); \
+	test $$failures -eq 0
+
+# hold buffers of the top by the class of path that they repair, from its
+# database at TIMING_TOP_STAGE
+# $(call hold_classes,LOG,SETTINGS)
+define hold_classes
+( RESULTS_DIR=$(TOP_DIR) VIEW_RESULTS_DIR=$(VIEW_DIR) $(2) $(PNR) checks/hold_classes.tcl > $(1) 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|hold:|[0-9]+ passed)' $(1); \
+	grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(1) || tail -n 20 $(1); \
+	exit $$status )
+endef
+
+check-hold-classes:
+	@mkdir -p $(TIMING_DIR)
+	@$(call hold_classes,$(TIMING_DIR)/hold_classes.log,HOLD_DB=$(TOP_DIR)/$(TIMING_TOP_STAGE).odb HOLD_LIST=$(TIMING_DIR)/hold_classes.txt)
+
+# The classes must fail on a top DEF whose west inputs are renamed, so that
+# their buffers fall in no class, and on one cut off inside its nets.
+check-hold-classes-bad-inputs:
+	@mkdir -p $(BAD_INPUTS)
+	@sed -E 's/^( *- )pos_/\1pss_/; s/\+ NET pos_/+ NET pss_/; s/\( PIN pos_/( PIN pss_/g' $(TIMING_TOP_DEF) > $(BAD_INPUTS)/top_renamed_inputs.def
+	@awk '/^NETS/ { inside = 1 } inside && ++lines > 2000 { exit } { print }' $(TIMING_TOP_DEF) > $(BAD_INPUTS)/top_cut_nets.def
+	@failures=0; \
+	$(call expect_failure,hold_classes_renamed_inputs,$(call hold_classes,$(BAD_INPUTS)/hold_classes_renamed.log,HOLD_DEF=$(BAD_INPUTS)/top_renamed_inputs.def)); \
+	$(call expect_failure,hold_classes_cut_nets,$(call hold_classes,$(BAD_INPUTS)/hold_classes_cut.log,HOLD_DEF=$(BAD_INPUTS)/top_cut_nets.def)); \
 	test $$failures -eq 0
