@@ -263,6 +263,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan order by clock arrival
+source $flow_dir/scan_order.tcl
+estimate_parasitics -placement
+
 set report $results_dir/5_cts
 file delete $report.latency.rpt
 foreach name $corner_names {

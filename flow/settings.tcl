@@ -76,6 +76,12 @@ set SCAN_FLOP_MAP {
 }
 set SCAN_CHAINS [dict get {ccp_view {clk 4} ccp_top {clk 3 hclk 1}} $design]
 set SCAN_FIRST_TOP_CHAIN 16
+# Once the top's trees stand, its chains are ordered by clock arrival within
+# segments of this many registers (flow/scan_order.tcl). A shift step between
+# registers of one leaf has at least 18.6 ps of hold slack at FF in the 2.0
+# top, so a step to a register clocked up to 6 ps later needs no buffer.
+set SCAN_ORDER_SEGMENT 100
+set SCAN_ORDER_STEP 6.0
 set SCAN_ENABLE_FANOUT 24
 # The top's scan-enable nets span the die and need repeaters, so only their
 # buffers are kept from the repairs there. The view's tree is kept whole.

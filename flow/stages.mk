@@ -102,7 +102,7 @@ build/ccp_view/6_final.odb build/ccp_view/6_final.def build/ccp_view/6_final.spe
 	@grep '^final:' build/ccp_view/6_final.log
 
 # top: H-tree and clock trees, routing and final database
-TOP_CTS_INPUTS := flow/cts_top.tcl flow/htree.tcl flow/htree_balance.tcl build/ccp_view/ccp_view_SS.clock.tcl \
+TOP_CTS_INPUTS := flow/cts_top.tcl flow/htree.tcl flow/htree_balance.tcl flow/scan_order.tcl build/ccp_view/ccp_view_SS.clock.tcl \
   build/ccp_view/ccp_view_FF.lib
 
 build/ccp_top/5_cts.sig: build/ccp_top/4_place.odb constraints/ccp_top_func.sdc $(TOP_CTS_INPUTS) $(FLOW_COMMON) FORCE
