@@ -32,7 +32,7 @@ set grt_whs [worst_slack -min]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -max_buffer_percent $HOLD_BUFFER_PERCENT {*}$HOLD_REPAIR_ARGS
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -143,6 +143,13 @@ set SETUP_SLACK_MARGIN [dict get {ccp_view 10 ccp_top 40} $design]
 # The hold margin is kept inside the block because flat timing across the
 # levels reads hold a few picoseconds worse than the block alone.
 set HOLD_SLACK_MARGIN  12
+# Hold repair aims past the margin at the ends that miss it, by far more than
+# the margin itself: on the global routes of the 2.0 top a view-to-top path
+# at +5.7 ps was taken to +68 ps at FF. At the top the repairs on placement
+# and global routes stop at the margin (HOLD_REPAIR_ARGS, set in the hooks),
+# and the routed hold stage mends what detailed routing moves.
+set HOLD_REPAIR_TO_MARGIN [dict get {ccp_view 0 ccp_top 1} $design]
+set HOLD_REPAIR_ARGS {}
 # hold repair on the routed and extracted database (flow/route_eco.tcl)
 set ECO_HOLD_TARGET_PS 3
 set ECO_HOLD_MARGIN_PS 6
