@@ -299,6 +299,30 @@ pin with an ideal edge where the flat design has the slew of the H-tree
 leg. The views' range still lies inside the top's, so the skew is the top's
 own spread, 74.4 ps (``runs/speed_grade.rst``, build 5).
 
+Scan order and hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan chains are stitched by location after the first global placement,
+before any clock tree stands. Once the top's trees stand and the balance is
+done, ``flow/scan_order.tcl`` orders each of the top's four chains by clock
+arrival. A chain is cut into segments of 100 registers in stitched order
+(``SCAN_ORDER_SEGMENT``), and within a segment the registers are taken by
+the arrival of their leaf net, latest first and earliest first in turn, in
+stitched order within a leaf. A chain keeps its registers, its scan input
+and its last register, which stitching keeps off the synchronizers' first
+stages. A shift step between registers of one leaf has at least 18.6 ps of
+hold slack at FF, so only a step to a register clocked more than about 6 ps
+later needs hold buffers.
+
+The top's hold repairs on placement and on global routes stop at the 12 ps
+margin (``HOLD_REPAIR_TO_MARGIN``). Left to itself, the repair takes an end
+that misses the margin far past it, for example a view-to-top path from
++5.7 ps on global routes to +68 ps at FF. The routed hold stage mends what
+detailed routing moves. ``make check-hold-classes`` counts the top's hold
+buffers by the class of path that they repair (``checks/hold_classes.tcl``),
+and the record of these changes is in ``runs/spare_cells.rst``, "Hold
+buffers at the top".
+
 Result FIFO placement
 ~~~~~~~~~~~~~~~~~~~~~
 
