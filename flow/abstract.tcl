@@ -30,10 +30,13 @@ read_spef $results_dir/6_final.spef
 
 # register clock arrivals
 # The top balances its own registers to the mean arrival at the view's
-# registers, counted from the view's clk pin.
+# registers, counted from the view's clk pin. The spare flops have tied
+# clocks and no arrival.
 set arrivals {}
 foreach pin [get_pins -of_objects [get_cells -filter is_sequential *] -filter is_clock] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
 }
 if {[llength $arrivals] == 0} {
   error "no register clock pins with an arrival"
@@ -53,6 +56,9 @@ puts $clock_out "set view_clock_registers [llength $arrivals]"
 # the flat skew check takes them, for the balance on the routed top.
 set register_arrivals {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   lappend register_arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
 }
 set register_sum 0.0

@@ -18,6 +18,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
 # first placement, for the scan order
 global_placement -density $PLACE_DENSITY -random_seed $PLACE_SEED -skip_routability
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 
 # port buffers
 # A switching input that reaches a cell other than a buffer gets a buffer
@@ -95,9 +96,14 @@ check_placement
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+# The spare flops' clocks are tied, and theirs are the only unclocked pins
+# allowed.
 utl::teeStringBegin
 check_setup -verbose
-if {[string trim [utl::teeStringEnd]] ne ""} {
+set setup_report [regsub -all -line {^\s+spare_\w+_flop/CLK$} [utl::teeStringEnd] ""]
+set spare_clocks [llength [get_pins -quiet spare_*_flop/CLK]]
+set setup_report [string map [list "Warning: There are $spare_clocks unclocked register/latch pins." ""] $setup_report]
+if {[string trim $setup_report] ne ""} {
   error "check_setup finds unconstrained or unclocked pins"
 }
 

@@ -113,6 +113,34 @@ set PORT_BUFFER      BUFx2_ASAP7_75t_R
 set SETUP_SLACK_GOAL_PS -55
 set PLACE_SEED       [env_or PLACE_SEED 1]
 
+# spare cells
+# Each group holds the small cells that the level's netlist uses most, in
+# their commonest drives (doc/floorplan.rst, "Spare cells"). Groups stand on
+# a diamond grid, so every point of the rows is within SPARE_DISTANCE um of
+# a group centre; the grid's radius leaves 1 um for the snap to a free row
+# stretch.
+set SPARE_CELLS [dict get {
+  ccp_view {nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R
+    nor2_1 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R inv_1 INVx1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R
+    xor2 XOR2x2_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R
+    flop SDFHx1_ASAP7_75t_R}
+  ccp_top {nand2_0 NAND2x1_ASAP7_75t_R nand2_1 NAND2x1_ASAP7_75t_R nor2_0 NOR2x1_ASAP7_75t_R
+    nor2_1 NOR2x1_ASAP7_75t_R inv_0 INVx1_ASAP7_75t_R inv_1 INVx1_ASAP7_75t_R
+    aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R
+    xor2 XOR2x2_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R
+    flop SDFHx1_ASAP7_75t_R}
+} $design]
+set SPARE_TIE_LOW      TIELOx1_ASAP7_75t_R
+set SPARE_TIE_HIGH     TIEHIx1_ASAP7_75t_R
+set SPARE_DISTANCE     25.0
+set SPARE_AREA_PERCENT 2.0
+set SPARE_GRID_RADIUS  24.0
+set SPARE_GROUP_ROWS   2
+set SPARE_ROW_END_MARGIN 2.0
+set SPARE_CLOCK_KEEPOUT 3.0
+set SPARE_MAX_GROUPS   40
+
 # clock tree
 # The tree is built of LVT buffers and estimated as M5 wire, the layer that
 # carries most of it (19 ohm/um, where the platform's clock value is 51).

@@ -59,7 +59,7 @@ build/ccp_top/3_pdn.odb build/ccp_top/3_pdn.def &: build/ccp_top/3_pdn.sig
 	$(call layout_stage,ccp_top,pdn_top,3_pdn)
 
 # placement, with the scan chains stitched after the first global placement
-build/%/4_place.sig: build/%/3_pdn.odb constraints/%_func.sdc flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+build/%/4_place.sig: build/%/3_pdn.odb constraints/%_func.sdc flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS) $(PLACE_SEED))
 
 build/ccp_top/4_place.sig: build/ccp_view/ccp_view_SS.lib
