@@ -106,7 +106,7 @@ CHECK_BENCH ?= $(BENCH_FILES)
 CHECK_CASES ?=
 
 include tools/sim.mk tools/sim_unit.mk
-include checks/timing.mk checks/scan.mk checks/power.mk
+include checks/timing.mk checks/scan.mk checks/power.mk checks/spares.mk
 include flow/handoff.mk checks/handoff_readback.mk
 include flow/eco.mk checks/eco.mk
 
@@ -197,7 +197,7 @@ signoff: all bumps-check eco
 
 # Every own check runs even after a failure, so that one run shows all that
 # fails.
-OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-reset-x check-idle-power check-equivalence-final
+OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-spares check-reset-x check-idle-power check-equivalence-final
 
 # $(call run_checks,CHECKS[,SETTINGS])
 define run_checks

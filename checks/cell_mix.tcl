@@ -70,12 +70,13 @@ rule cell_lefs [expr {[dict size $sizes] > 0}] "[dict size $sizes] cell sizes fr
 
 # components of each level
 # Fill, tap and decap cells are physical only. The SRAMs and the views are
-# counted apart from the standard cells.
+# counted apart from the standard cells, and the spare cells (spare_g<n>_*)
+# are counted with them and as a class of their own.
 set levels {}
 foreach level {ccp_view ccp_top} {
   set path [dict get $defs $level]
   set tally [dict create cells 0 area 0.0 slvt 0 lvt 0 hold 0 hold_area 0.0 hold_masters {} \
-    hold_names {} other_hold {} srams 0 views 0 physical 0 unknown {}]
+    hold_names {} other_hold {} spares 0 spare_area 0.0 spare_hold {} srams 0 views 0 physical 0 unknown {}]
   if {[catch {open $path} channel]} {
     rule $level.def 0 "cannot read $path"
     continue
@@ -116,7 +117,14 @@ foreach level {ccp_view ccp_top} {
       } elseif {[string match *_L $master]} {
         dict incr tally lvt
       }
+      if {[regexp {^spare_g\d+_} $name]} {
+        dict incr tally spares
+        dict set tally spare_area [expr {[dict get $tally spare_area] + $area}]
+      }
       if {[string match $hold_prefix* $name]} {
+        if {[string match *spare* $name]} {
+          dict lappend tally spare_hold $name
+        }
         if {![string match BUF* $master]} {
           dict lappend tally other_hold "$name ($master)"
         }
@@ -154,6 +162,10 @@ foreach level {ccp_view ccp_top} {
     }
     rule $level.hold_cells [expr {[llength $other_hold] == 0}] \
       "[llength $other_hold] cells named $hold_prefix* that are no buffers[first_few $other_hold]"
+    puts [format "%s: %d spare cells, %.1f um2 (%.2f%% of the standard-cell area)" $level $spares $spare_area \
+      [percent $spare_area $area]]
+    rule $level.spare_cells [expr {[llength $spare_hold] == 0}] \
+      "[llength $spare_hold] spare cells counted as hold buffers[first_few $spare_hold]"
   }
 }
 if {[dict size $levels] != 2} {
@@ -252,8 +264,11 @@ foreach level {ccp_view ccp_top} {
   }
   set flops {}
   set gates {}
+  set spare_flops 0
   dict for {name master} $masters {
-    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master] && [regexp {^spare_g\d+_} $name]} {
+      incr spare_flops
+    } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
       lappend flops $name
     } elseif {[string match ICG* $master]} {
       lappend gates $name
@@ -320,9 +335,9 @@ foreach level {ccp_view ccp_top} {
     lassign [dict get $per_unit $unit] total behind
     dict set per_unit $unit [list [incr total] [expr {$behind + [dict exists $gated $flop]}]]
   }
-  puts [format "%s: %d of %d flops (%.1f%%) behind %d clock gates of their own" $level \
+  puts [format "%s: %d of %d flops (%.1f%%) behind %d clock gates of their own, %d spare flops apart" $level \
     [dict size $gated] [llength $flops] [percent [dict size $gated] [llength $flops]] \
-    [expr {[llength $gates] - $htree_gates}]]
+    [expr {[llength $gates] - $htree_gates}] $spare_flops]
   foreach unit [lsort [dict keys $per_unit]] {
     lassign [dict get $per_unit $unit] total behind
     puts [format "%s:   %-14s %5d of %5d flops gated (%.1f%%)" $level $unit $behind $total [percent $behind $total]]
@@ -342,20 +357,25 @@ set top [dict get $levels ccp_top]
 set view [dict get $levels ccp_view]
 rule views [expr {[dict get $top views] == 4}] "[dict get $top views] instances of ccp_view in the top"
 set copies 4
-foreach figure {cells area lvt slvt hold hold_area} {
+foreach figure {cells area lvt slvt hold hold_area spare_area} {
   set whole($figure) [expr {[dict get $top $figure] + $copies * [dict get $view $figure]}]
 }
 puts [format "design: %d cells, %.1f um2 of standard cells, the top and four views" $whole(cells) $whole(area)]
 
-set hold_share [percent $whole(hold_area) $whole(area)]
+# The shares of hold buffers leave the spare cells out of the standard-cell
+# area, which they would otherwise dilute. The share with them is given too.
+set hold_share [percent $whole(hold_area) [expr {$whole(area) - $whole(spare_area)}]]
 rule hold_area [expr {$hold_share < 10}] \
-  [format "%d hold buffers, %.1f um2, %.2f%% of the standard-cell area, under 10%%" $whole(hold) $whole(hold_area) $hold_share]
+  [format "%d hold buffers, %.1f um2, %.2f%% of the standard-cell area without spares (%.2f%% with them), under 10%%" \
+    $whole(hold) $whole(hold_area) $hold_share [percent $whole(hold_area) $whole(area)]]
 # goal of the 2.0 speed grade: the same limit for each level alone
 foreach level {ccp_view ccp_top} {
-  set level_share [percent [dict get $levels $level hold_area] [dict get $levels $level area]]
+  set area [dict get $levels $level area]
+  set hold_area [dict get $levels $level hold_area]
+  set level_share [percent $hold_area [expr {$area - [dict get $levels $level spare_area]}]]
   rule $level.hold_area [expr {$level_share < 10}] \
-    [format "%.1f um2 of hold buffers, %.2f%% of the level's own standard-cell area, under 10%%" \
-      [dict get $levels $level hold_area] $level_share]
+    [format "%.1f um2 of hold buffers, %.2f%% of the level's own standard-cell area without spares (%.2f%% with them), under 10%%" \
+      $hold_area $level_share [percent $hold_area $area]]
 }
 set slvt_share [percent $whole(slvt) $whole(cells)]
 puts [format "design: %d LVT cells (%.2f%%), %d SLVT cells (%.2f%%)" $whole(lvt) [percent $whole(lvt) $whole(cells)] \

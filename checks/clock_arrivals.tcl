@@ -217,13 +217,24 @@ foreach clock {clk hclk} {
   close $channel
 }
 
+# The spare flops' clocks are tied, and they are counted apart.
 set unreached {}
+set spares 0
+set spares_clocked {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {![dict exists $clocked [get_full_name $pin]]} {
-    lappend unreached [get_full_name $pin]
+  set name [get_full_name $pin]
+  if {[regexp {(^|/)spare_g\d+_flop/} $name]} {
+    incr spares
+    if {[dict exists $clocked $name]} {
+      lappend spares_clocked $name
+    }
+  } elseif {![dict exists $clocked $name]} {
+    lappend unreached $name
   }
 }
 rule $lib_corner.clocked [expr {[dict size $clocked] > 0 && [llength $unreached] == 0}] \
   "[llength $unreached] register clock pins reached by neither clk nor hclk[first_few $unreached]"
+rule $lib_corner.spare_clocks [expr {[llength $spares_clocked] == 0}] \
+  "$spares spare flops with tied clocks, [llength $spares_clocked] of them reached by a clock[first_few $spares_clocked]"
 
 finish

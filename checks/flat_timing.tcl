@@ -165,14 +165,23 @@ foreach mode $modes {
   }
 
   # every register clocked
+  # The spare flops' clocks are tied, and they are counted apart.
   set unclocked {}
+  set spare_clocks {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![llength [get_property $pin clocks]]} {
+    set clocks [get_property $pin clocks]
+    if {[regexp {(^|/)spare_g\d+_flop/} [get_full_name $pin]]} {
+      if {[llength $clocks]} {
+        lappend spare_clocks [get_full_name $pin]
+      }
+    } elseif {![llength $clocks]} {
       lappend unclocked [get_full_name $pin]
     }
   }
   rule $name.clocked [expr {[llength $unclocked] == 0}] \
     "[llength $unclocked] register clock pins without a clock[first_few $unclocked]"
+  rule $name.spare_clocks [expr {[llength $spare_clocks] == 0}] \
+    "[llength $spare_clocks] spare flops on a clock[first_few $spare_clocks]"
 
   # hierarchy and parasitics
   set linked {}

@@ -438,10 +438,36 @@ proc scan_loads {net} {
   return $loads
 }
 
-set scan_flops [lmap inst $cells {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# Spare flops (spare_g<n>_flop) are a class of their own: off the chains and
+# the scan_en tree, with every input on a tie cell.
+set scan_flops {}
+set spare_flops {}
+foreach inst $cells {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^spare_g\d+_} [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend scan_flops $inst
+  }
+}
 set plain_flops [lmap inst $cells {expr {[regexp {^DFFH} [[$inst getMaster] getName]] ? $inst : [continue]}}]
 rule scan_flops [expr {[llength $scan_flops] > 0 && [llength $plain_flops] == 0}] \
   "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops left"
+
+set untied {}
+foreach flop $spare_flops {
+  foreach pin {CLK D SI SE} {
+    set net [[$flop findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      lappend untied "[$flop getName]/$pin"
+    }
+  }
+}
+rule spare_flops [expr {[llength $untied] == 0}] \
+  "[llength $spare_flops] spare flops off the chains, [llength $untied] of their inputs not on a tie cell [lrange $untied 0 4]"
 
 set expected {}
 if {$design eq "ccp_view"} {

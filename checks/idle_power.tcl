@@ -158,6 +158,12 @@ foreach port {clk hclk} {
 figure htree_cells [llength $htree_cells] cells
 figure top_clock_tree_cells [llength $top_tree_cells] cells
 
+# The spare cells leak in both modes and are counted in every total. Their
+# share is given apart.
+set spare_cells [get_cells -quiet -hierarchical spare_g*]
+figure spare_cells [llength $spare_cells] cells
+rule spare_cells [expr {[llength $spare_cells] > 0}] "[llength $spare_cells] spare cells in the netlists, counted in the power"
+
 # activity
 # The file names nets. Each net's toggles and high time are given to every
 # leaf pin on it. Ports of the SRAMs are left out with the SRAMs' power.
@@ -415,6 +421,9 @@ foreach mode {busy idle} {
     figure ${mode}_${name}_mw [mw $value] mW
   }
   dict set power $mode $total
+  set spare_power [power_of $spare_cells]
+  figure ${mode}_spare_uw [format %.3f [expr {$spare_power * 1e6}]] uW
+  figure ${mode}_spare_share_pct [format %.4f [expr {$total > 0 ? 100.0 * $spare_power / $total : 0.0}]] %
   if {$mode eq "idle"} {
     set htree [power_of $htree_cells]
     set top_tree [power_of $top_tree_cells]

@@ -13,6 +13,9 @@ BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
+TIE = re.compile(r"^TIE(LO|HI)x\w+_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^spare_g\d+_\w+$")
+SPARE_INPUTS = ("CLK", "D", "SI", "SE")
 
 TOKEN = re.compile(
     r"(?P<space>\s+)"
@@ -349,6 +352,26 @@ class Design:
             port = self.clock_port(parent, self.pins[parent][parts[level]].get(port, "?"))
         return port
 
+    def spare_flops(self, module_name, prefix=""):
+        """The spare flops by path, and those of their inputs that no tie
+        cell drives."""
+        module = self.modules[module_name]
+        found = []
+        untied = []
+        for name, (master, _) in module.instances.items():
+            if master in self.modules:
+                inner_found, inner_untied = self.spare_flops(master, f"{prefix}{name}/")
+                found += inner_found
+                untied += inner_untied
+            elif SCAN_FLOP.match(master) and SPARE.match(name):
+                found.append(prefix + name)
+                for pin in SPARE_INPUTS:
+                    net = self.pins[module_name][name].get(pin)
+                    driver = self.drivers[module_name].get(net)
+                    if driver is None or driver[0] == "assign" or not TIE.match(module.instances[driver[0]][0]):
+                        untied.append(f"{prefix}{name}/{pin}")
+        return found, untied
+
     def count(self, module_name, pattern):
         total = 0
         for master, _ in self.modules[module_name].instances.values():
@@ -380,8 +403,12 @@ def prepare(arguments):
         clocks = sorted({design.flop_clock(arguments.top, flop) for flop in flops})
         rows.append((chain, len(flops), inversions % 2, source, flops, "+".join(scopes) or "-", "+".join(clocks) or "-"))
 
-    scan_flops = design.count(arguments.top, SCAN_FLOP)
-    other_flops = design.count(arguments.top, FLOP) - scan_flops
+    # Spare flops are scan flops that stay off the chains, with every input
+    # on a tie cell.
+    spares, untied = design.spare_flops(arguments.top)
+    all_scan_flops = design.count(arguments.top, SCAN_FLOP)
+    other_flops = design.count(arguments.top, FLOP) - all_scan_flops
+    scan_flops = all_scan_flops - len(spares)
     cycles = max(2 * row[1] + arguments.margin for row in rows)
 
     generator = random.Random(arguments.seed)
@@ -393,6 +420,8 @@ def prepare(arguments):
         table.write(f"cycles {cycles}\n")
         table.write(f"scan_flops {scan_flops}\n")
         table.write(f"other_flops {other_flops}\n")
+        table.write(f"spare_flops {len(spares)}\n")
+        table.write(f"spare_untied {len(untied)} {','.join(untied[:5]) or '-'}\n")
         for chain, length, inverting, source, flops, scope, clock in rows:
             first = flops[-1] if flops else "-"
             last = flops[0] if flops else "-"
@@ -400,6 +429,8 @@ def prepare(arguments):
         all_flops = [flop for row in rows for flop in row[4]]
         repeated = len(all_flops) - len(set(all_flops))
         table.write(f"repeated {repeated}\n")
+        on_chains = [flop for flop in all_flops if SPARE.match(flop.split("/")[-1])]
+        table.write(f"spare_on_chains {len(on_chains)} {','.join(on_chains[:5]) or '-'}\n")
 
     # The sample before edge n sees the bit that entered length edges earlier.
     words = {"scan_in.hex": [], "expected.hex": [], "compare.hex": []}
@@ -425,7 +456,7 @@ def prepare(arguments):
     for chain, length, inverting, source, _, scope, clock in rows:
         polarity = "inverting" if inverting else "non-inverting"
         print(f"scan: chain {chain} from {source}, {length} flops in {scope} on {clock}, {polarity}")
-    print(f"scan: {scan_flops} scan flops, {other_flops} other flops, {cycles} shift cycles")
+    print(f"scan: {scan_flops} scan flops, {other_flops} other flops, {len(spares)} spare flops, {cycles} shift cycles")
 
 
 def expand_plan(words):
@@ -450,7 +481,8 @@ def judge(arguments):
                                      "scope": words[5], "clock": words[6]}
         else:
             table[words[0]] = words[1]
-    for name in ("top", "cycles", "scan_flops", "repeated"):
+            table[words[0] + "_names"] = words[2] if len(words) > 2 else "-"
+    for name in ("top", "cycles", "scan_flops", "repeated", "spare_flops", "spare_untied", "spare_on_chains"):
         if name not in table:
             raise NetlistError(f"{out / 'chains.txt'} has no line {name}")
     if not chains:
@@ -481,7 +513,8 @@ def judge(arguments):
 
     print(f"chains: {len(chains)} in {table['top']}")
     print(f"shift cycles: {table['cycles']}")
-    print(f"flops off the chains: {table.get('other_flops', 'not listed')}")
+    print(f"flops off the chains: {table.get('other_flops', 'not listed')} synchronizer first stages, "
+          f"{table['spare_flops']} spare flops")
     for index in sorted(chains):
         chain = chains[index]
         polarity = "inverting" if chain["inverting"] else "non-inverting"
@@ -514,6 +547,11 @@ def judge(arguments):
     rule("chains_cover", total == int(table["scan_flops"]) and int(table["repeated"]) == 0,
          f"{total} flops on chains, {table['scan_flops']} scan flops in the netlist, "
          f"{table['repeated']} on two chains")
+    rule("spare_flops", int(table["spare_untied"]) == 0 and int(table["spare_on_chains"]) == 0,
+         f"{table['spare_flops']} spare flops off the chains, {table['spare_on_chains']} on a chain"
+         f"{' (' + table['spare_on_chains_names'] + ')' if int(table['spare_on_chains']) else ''}, "
+         f"{table['spare_untied']} of their inputs not on a tie cell"
+         f"{' (' + table['spare_untied_names'] + ')' if int(table['spare_untied']) else ''}")
     rule("finished", finished, "the simulation ran to its end" if finished else "no end line in the simulation log")
     print(f"{passed} passed, {failed} failed")
     return failed == 0
