@@ -307,6 +307,129 @@ blocks, with the abstract and timing views of the finished view
    ``ccp_top`` after placement. The spine holds the batch SRAMs west of the
    centre and the result FIFO pairs east of it.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late functional change
+can be made in the metal layers alone. Each group is a fixed block of
+cells in two abutting rows, with every input tied low through the group's
+``TIELO`` and every output open. The group's ``TIEHI`` has its output open
+too, so that a change has a constant of either value at hand. The groups
+are made by ``flow/spares.tcl`` in the placement stage, after the scan
+chains are stitched and before the timing-driven placement, which then
+places the logic around them (:doc:`layout`, section Spare cells).
+
+Mix
+~~~
+
+A group holds the small cells that the level's netlist uses most, in the
+drive that it uses most, all in RVT like the bulk of the synthesized logic.
+The counts below are those of release 2.0's synthesized and final netlists
+(commit ba4b749). The kit has no two-input multiplexer, and the netlists
+build every one from ``AO22``, which a group's inverter can feed with the
+select's complement. The buffers are those that the hold repair inserts,
+and the flop is the scan flop of most registers.
+
+=============  ==========================  ================  ================  =====  ===
+function       cell                        view, synthesis   top, synthesis    view   top
+                                           and final         and final
+=============  ==========================  ================  ================  =====  ===
+NAND2          ``NAND2x1``                 425, 415          161, 160          2      2
+NOR2           ``NOR2x1``                  380, 370          152, 154          2      2
+inverter       ``INVx1``                   3,978, 4,077      3,275, 2,978      2      2
+AOI            ``AOI21x1``                 125, 126          18, 18            1      1
+OAI            ``OAI21x1``                 82, 82            79, 79            1      1
+OAI            ``OAI22x1``                 163, 164          8, 8              1
+XOR            ``XOR2x2``                  165, 118          46, 51            1      1
+multiplexer    ``AO22x1``                  315, 318          0, 2              1      1
+hold buffer    ``BUFx2``                   1,174 hold        3,578 hold        1      1
+hold buffer    ``BUFx4``                   430 hold          2,248 hold        1      1
+scan flop      ``SDFHx1``                  6,696 final       5,686 final       1      1
+tie            ``TIELOx1``, ``TIEHIx1``                                        1, 1   1, 1
+=============  ==========================  ================  ================  =====  ===
+
+Every cell is the ``_R`` flavour. The other drives are rare in small
+logic (``NAND2x2`` 9 and 3 times in the final netlists, ``XOR2x1`` 50 and
+0, ``INVx2`` 317 and 321, mostly from the repairs), and ``OAI22`` is left
+out of the top, which uses it 8 times. A view group is 16 cells,
+6.426 um of row or 1.735 um2, and a top group 15 cells, 5.886 um or
+1.589 um2. The rows of a group are 3.348 um (view) and 3.402 um (top)
+wide, which fits the 6.75 um channels between the top's SRAMs.
+
+Grid
+~~~~
+
+Every point of a level's rows must lie within 25 um (Manhattan) of a group
+centre. The groups stand on a staggered grid over the box of the level's
+rows, symmetric about both its centre lines. Each half of the box is cut
+into n\ :sub:`x` and n\ :sub:`y` whole steps s\ :sub:`x` and s\ :sub:`y`,
+and every second crossing of the grid lines holds a group, so that the
+lines include the centre lines and the edges of the box. A point of the
+box is then no farther than (s\ :sub:`x` + s\ :sub:`y`) / 2 from a grid
+point. That radius is held to 24 um, which leaves 1 um for moving a group
+onto a free stretch of its rows, and of the step pairs that meet it the one
+with the fewest groups is taken (the first of equals):
+
+================================  ===================  ===================
+quantity                          ``ccp_view``         ``ccp_top``
+================================  ===================  ===================
+box of the rows                   0.540 to 130.842,    2.160 to 274.968,
+                                  1.080 to 86.940 um   89.640 to 137.970 um
+half width, half height           65.151, 42.930 um    136.404, 24.165 um
+steps n\ :sub:`y` = 1            42.930 and 5.012     24.165 and 22.734
+                                  um, 40 groups        um, 19 groups
+steps n\ :sub:`y` = 2            21.465 and 21.717    12.082 and 34.101
+                                  um, 17 groups        um, 22 groups
+steps n\ :sub:`y` = 3            14.310 and 32.575    8.055 and 34.101
+                                  um, 17 groups        um, 31 groups
+grid taken                        n\ :sub:`x` = 3,     n\ :sub:`x` = 6,
+                                  n\ :sub:`y` = 2      n\ :sub:`y` = 1
+radius of the grid                21.59 um             23.45 um
+grid points                       17                   19
+================================  ===================  ===================
+
+The view's grid covers the whole partition in its own coordinates. The
+Manhattan distance does not change under the mirrorings and the rotation
+by 180 degrees of the four placements, so each view instance carries the
+same groups with the same reach. The top's rows are the spine, with the
+short rows in the mouth of the south channel between 89.64 and 91.80 um,
+and its grid has a line on the spine's centre line and on each of its
+edges, which puts groups in the rows west and east of the SRAMs and in the
+thin rows north and south of them.
+
+The script finds the rows and the fixed cells by query. A grid point that
+falls on an SRAM, its halo, a tap or another group goes to the nearest free
+stretch of two stacked rows that holds the group. The groups keep 2 um from
+the west and east ends of the box, where the input buffers are taken to
+their pins, and at the top 3 um from the points where the clock stage
+places the H-tree's cells and the balance chain (the die centre, the bar
+buffers 21.87 um to either side and the spine's south edge below
+``clk``). The farthest point of the rows is then computed exactly along
+the lower edge, the middle and the upper edge of every row, and where it
+is farther than 25 um less a quarter row height a group is added at that
+point. The view needs none. At the top the grid point at 229.5 um on the
+centre line falls on ``u_fifo2_hi``, and its group moves 12 um west into
+the channel of the third FIFO pair. The channel of the fourth pair and the
+thin rows north and south of the FIFOs near 230 um are then out of reach,
+and three groups are added there.
+
+=================================  =============  =============
+result (``6_final``)               ``ccp_view``   ``ccp_top``
+=================================  =============  =============
+groups                             17             22
+spare cells                        272            330
+spare area                         29.50 um2      34.96 um2
+share of the standard-cell area    0.59%          0.71%
+farthest point of the rows         24.81 um       24.60 um
+=================================  =============  =============
+
+The spare area must be at most 2% of the level's standard-cell area. The
+spares take no site that the rows had at release 2.0's starting
+utilization, because they are added after the floorplan, and the view's
+outline, the die, the pins and the bump array are those of release 2.0.
+``make check-spares`` checks each level's final database
+(:doc:`verification`).
+
 Floorplan check
 ---------------
 

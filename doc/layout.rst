@@ -30,6 +30,25 @@ is locked while they are placed), removes the wires of the nets at them and
 routes again. A database without such a miss passes through unchanged; the
 view's did in every build of release 1.2, and the top's took 177 buffers.
 
+Spare cells
+-----------
+
+The spare groups are made in the placement stage (``flow/spares.tcl``,
+:doc:`floorplan`, section Spare cells) and are fixed from then on, so no
+later legalization moves them. Their gates, tie cells and tie nets are
+dont_touch, which keeps every repair of the later stages from resizing,
+buffering or removing them. The repairs report that the tie cells drive many
+pins and leave them as they are. The spare flops are not dont_touch,
+because the tree builder stops at a dont_touch flop, but no repair reaches
+them: their clocks are tied, so they start and end no
+path, and the tree builder takes no pin that is not on a clock net. Their
+clock pins are the only unclocked pins that the placement stage's setup
+check accepts, and the timing views leave them out of the register
+arrivals that the top balances against. The spare buffers are named
+``spare_g<n>_buf2`` and ``buf4``, so the hold-buffer counts (names
+``hold*``) never include them. At the top the groups keep clear of the
+places that the clock stage gives the H-tree's cells and the balance chain.
+
 Clock tree of the view
 ----------------------
 

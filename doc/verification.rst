@@ -1172,6 +1172,28 @@ README's table with their run and commit.
      - Outline, macro places and pin sides, channels, layers, scan chains
        and the scan-enable tree of both placed levels
      - as planned
+   * - ``check-spares``
+     - ``spares.tcl``
+     - The spare groups of each level in its final database: every group
+       of the planned mix, fixed and compact, the spare area as a share of
+       the standard-cell area, the farthest point of the rows from a group
+       centre (exact along the lower edge, middle and upper edge of each
+       row), every spare input on its group's tie cell and on no clock, the
+       outputs open, and every spare gate, tie cell and tie net
+       dont_touch, which only the database records
+     - 2%, 25 um, every spare
+
+The spare cells (``spare_g<n>_<kind>``, :doc:`floorplan`, section Spare
+cells) are a class of their own in every check that counts flops, clock
+pins or cells. ``check-scan`` and ``floorplan-check`` count the spare flops
+beside the synchronizers' first stages, require each to be off the chains
+with every input on a tie cell, and count the chains against the other scan
+flops. ``check-clocks`` and ``check-flat-timing`` leave the spare flops' tied
+clock pins out of the clocked registers and fail when a clock reaches one.
+``check-cells`` counts the spares apart, gives each hold-buffer share without
+them in the standard-cell area and with them, and fails when a spare is
+named as a hold buffer. ``check-idle-power`` counts the spares' leakage in
+every total and gives their share.
 
 Each check was seen to fail on a bad input, and the runs that show it stay
 in the Makefile:
@@ -1191,6 +1213,15 @@ make target                    bad inputs
 ``check-cells``                ``HOLD_PREFIX='*'``, which counts every cell as a
                                hold buffer: the share over both levels and that
                                of each level fail (release 2.0)
+``check-spares-bad-inputs``    copies of the view's database with a spare flop's
+                               clock on a clock net, a spare input on VSS, a spare
+                               gate without dont_touch, a spare cell moved 10 um
+                               and a group removed
+``check-spare-classes-``       a spare flop's clock on ``clk`` in the view's
+``bad-inputs``                 netlist (``check-scan``, ``check-clocks``,
+                               ``check-flat-timing``) and placed DEF
+                               (``floorplan-check``), and a spare buffer named
+                               as a hold buffer (``check-cells``)
 ``check-equivalence-final``    seen to fail on the first routed gated view, whose
                                SRAM clock pin had been hung behind a register
                                bank's gate (NOT-EQUIVALENT at

@@ -65,3 +65,5 @@ speed_build5_top,ccp_top,4_place,118.4,0.0,,0,,7272.1,55.2,speed_grade.rst
 speed_build5_top,ccp_top,6_final,52.0,0.0,8.8,0,0,8664.9,65.7,speed_grade.rst
 release20_top,ccp_top,6_final,52.0,0.0,8.8,0,0,8664.9,65.7,speed_grade.rst
 release20_view,ccp_view,6_final,31.8,0.0,8.7,0,0,6407.7,57.3,speed_grade.rst
+spares_view,ccp_view,6_final,24.9,0.0,10.3,0,0,6426.8,57.4,spare_cells.rst
+spares_top,ccp_top,6_final,71.5,0.0,9.6,0,0,8665.3,65.7,spare_cells.rst

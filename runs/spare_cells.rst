@@ -1,3 +1,83 @@
+Spare cells
+===========
+
+Both levels were laid out again from release 2.0's floorplans (commit
+ba4b749, synthesis and early stages reused) with the spare groups of
+``flow/spares.tcl`` (commit 716d3b5), to ``6_final`` and GDS, with 6
+threads. The view's outline, the die, the pins and the bump array are
+release 2.0's. The checks are those of commit 4be8b47.
+
+Groups
+------
+
+The first build placed the groups after the first global placement as
+fixed cells, and the top's clock stage then stopped on two overlaps: the
+group on the spine's centre line had been put on the die centre, where the
+H-tree's root, gate and balance chain are placed. The groups now keep 3 um
+from those points. The view's timing views also read the spare flops'
+clock pins, which have no arrival, and the register arrivals are now taken
+without them.
+
+=================================  =============  =============
+figure (``6_final``)               ``ccp_view``   ``ccp_top``
+=================================  =============  =============
+groups (grid points, added)        17 (17, 0)     22 (19, 3)
+cells a group                      16             15
+spare cells                        272            330
+spare area                         29.50 um2      34.96 um2
+share of the standard-cell area    0.59%          0.71%
+farthest point of the rows         24.81 um       24.60 um
+=================================  =============  =============
+
+``make check-spares`` passed 20 of 20 on both final databases and failed
+8 of 10 on each of release 2.0's.
+
+Timing, clocks, cells and power
+-------------------------------
+
+The groups are obstacles to the timing-driven placement, which moves the
+view's worst path, the FMA lane's stage 2 to 3, by a few picoseconds. The
+top, whose repairs start from another placement, ends with more setup slack
+and fewer hold buffers.
+
+=============================================  ================  ================
+figure                                         release 2.0       spares
+=============================================  ================  ================
+sign-off setup at SS, hold at FF, view         +38.9, +8.3 ps    +31.1, +9.0 ps
+sign-off setup at SS, hold at FF, top          +52.5, +6.0 ps    +83.2, +9.0 ps
+flat setup at SS, hold at FF                   +31.8, +8.0 ps    +24.9, +9.6 ps
+hold top-to-view and view-to-top, FF           +46.4, +35.8 ps   +55.9, +43.0 ps
+clock-gate enables, setup SS and hold FF       +76.4, +8.0 ps    +78.6, +16.4 ps
+core skew over both levels, SS                 74.4 ps           72.6 ps
+insertion delay, tap spread, SS                461.3, 0.8 ps     438.5, 0.8 ps
+hold buffers, both, view, top                  4.08, 2.61,       3.57, 2.15,
+                                               9.96%             9.33%
+same shares with the spares in the area                          3.55, 2.13,
+                                                                 9.26%
+SLVT, LVT share of the cells                   5.02, 9.38%       4.24, 8.64%
+idle and busy power, TT                        0.490, 56.840 mW  0.457, 57.012 mW
+spares' power, idle                                              0.149 uW
+view static drop                               0.23%             0.21%
+view signal wire                               187,812 um        196,044 um
+=============================================  ================  ================
+
+The sign-off figures are those of probes (``--only slack,electrical``) at
+``build/signoff/probe_view`` and ``probe_top``, both passed. ``make
+check-scan`` shifted 33,145 flops on 20 chains and names the two
+synchronizer first stages and the 90 spare flops (17 in each view and 22
+at the top) off the chains. ``make floorplan-check``, ``check-reset-x``,
+``check-equivalence-final`` and ``bumps-check`` passed, and the LEF frames of
+both levels equal release 2.0's.
+
+What failed
+-----------
+
+A whole sign-off of the view failed only its ``record`` check: the signal
+wire, 196,044 um, is off the 187,600 um that ``runs/signoff.csv`` records
+for release 2.0, by more than its 3,750 um. The groups take sites that the
+logic used in release 2.0, and the longer wire is the cost. The record is
+updated when a release is recorded.
+
 Hold buffers at the top
 -----------------------
 

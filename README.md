@@ -215,6 +215,7 @@ the floorplan and scan rules. `.ci/run` on a clean checkout of commit
 | `make place-view`, `make cts-view`, `make route-view`, `make final-view`, `make abstract-view` | layout stages of the view |
 | `make place-top`, `make cts-top`, `make route-top`, `make final-top` | layout stages of the top |
 | `make floorplan-check` | floorplan and scan rules of both placed levels |
+| `make check-spares` | the spare groups of both final layouts (`doc/floorplan.rst`, "Spare cells") |
 | `make bumps-check` | the committed bump list against the one written from the top's final DEF |
 | `make doc-images` | the pictures in `doc/images` |
 | `make units` | every unit testbench, in the simulator and in Verilator (`make unit-fma`, `make unit-gating` and the others one by one) |
