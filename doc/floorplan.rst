@@ -326,8 +326,8 @@ A group holds the small cells that the level's netlist uses most, in the
 drive that it uses most, all in RVT like the bulk of the synthesized logic.
 The counts below are those of release 2.0's synthesized and final netlists
 (commit ba4b749). The kit has no two-input multiplexer, and the netlists
-build every one from ``AO22``, which a group's inverter can feed with the
-select's complement. The buffers are those that the hold repair inserts,
+build multiplexers from AND-OR cells, of which ``AO22`` takes one select
+and its complement from a group's inverter. The buffers are those that the hold repair inserts,
 and the flop is the scan flop of most registers.
 
 =============  ==========================  ================  ================  =====  ===
@@ -348,10 +348,11 @@ scan flop      ``SDFHx1``                  6,696 final       5,686 final       1
 tie            ``TIELOx1``, ``TIEHIx1``                                        1, 1   1, 1
 =============  ==========================  ================  ================  =====  ===
 
-Every cell is the ``_R`` flavour. The other drives are rare in small
-logic (``NAND2x2`` 9 and 3 times in the final netlists, ``XOR2x1`` 50 and
-0, ``INVx2`` 317 and 321, mostly from the repairs), and ``OAI22`` is left
-out of the top, which uses it 8 times. A view group is 16 cells,
+Every cell is the ``_R`` flavour. Synthesis used no other drive of
+``NAND2``, ``NOR2``, ``AOI21`` and ``OAI21``, and ``XOR2x1`` 3 times in the
+view against 165 ``XOR2x2``. ``INVx2`` is the one other common drive (288
+and 132 times against 3,978 and 3,275 ``INVx1``). ``OAI22`` is left out of
+the top, which uses it 8 times. A view group is 16 cells,
 6.426 um of row or 1.735 um2, and a top group 15 cells, 5.886 um or
 1.589 um2. The rows of a group are 3.348 um (view) and 3.402 um (top)
 wide, which fits the 6.75 um channels between the top's SRAMs.
@@ -376,11 +377,11 @@ quantity                          ``ccp_view``         ``ccp_top``
 box of the rows                   0.540 to 130.842,    2.160 to 274.968,
                                   1.080 to 86.940 um   89.640 to 137.970 um
 half width, half height           65.151, 42.930 um    136.404, 24.165 um
-steps n\ :sub:`y` = 1            42.930 and 5.012     24.165 and 22.734
+steps n\ :sub:`y` = 1             42.930 and 5.012     24.165 and 22.734
                                   um, 40 groups        um, 19 groups
-steps n\ :sub:`y` = 2            21.465 and 21.717    12.082 and 34.101
+steps n\ :sub:`y` = 2             21.465 and 21.717    12.082 and 34.101
                                   um, 17 groups        um, 22 groups
-steps n\ :sub:`y` = 3            14.310 and 32.575    8.055 and 34.101
+steps n\ :sub:`y` = 3             14.310 and 32.575    8.055 and 34.101
                                   um, 17 groups        um, 31 groups
 grid taken                        n\ :sub:`x` = 3,     n\ :sub:`x` = 6,
                                   n\ :sub:`y` = 2      n\ :sub:`y` = 1
