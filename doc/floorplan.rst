@@ -405,7 +405,9 @@ the west and east ends of the box, where the input buffers are taken to
 their pins, and at the top 3 um from the points where the clock stage
 places the H-tree's cells and the balance chain (the die centre, the bar
 buffers 21.87 um to either side and the spine's south edge below
-``clk``). The farthest point of the rows is then computed exactly along
+``clk``). That keeps the short rows in the mouth of the south channel,
+which hold the clock's pin buffer and the buffers of the AHB inputs, free
+of groups, and the groups of the spine reach them. The farthest point of the rows is then computed exactly along
 the lower edge, the middle and the upper edge of every row, and where it
 is farther than 25 um less a quarter row height a group is added at that
 point. The view needs none. At the top the grid point at 229.5 um on the

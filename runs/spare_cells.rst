@@ -57,12 +57,15 @@ same shares with the spares in the area                          3.55, 2.13,
 SLVT, LVT share of the cells                   5.02, 9.38%       4.24, 8.64%
 idle and busy power, TT                        0.490, 56.840 mW  0.457, 57.012 mW
 spares' power, idle                                              0.149 uW
-view static drop                               0.23%             0.21%
-view signal wire                               187,812 um        196,044 um
+static drop, view and top                      0.23%, 1.68%      0.21%, 1.85%
+signal wire, view and top                      187,602,          196,044,
+                                               281,987 um        274,888 um
 =============================================  ================  ================
 
-The sign-off figures are those of probes (``--only slack,electrical``) at
-``build/signoff/probe_view`` and ``probe_top``, both passed. ``make
+The sign-off slacks are those of probes (``--only slack,electrical``) at
+``build/signoff/probe_view`` and ``probe_top``, both passed, and equal to
+those of the whole sign-off runs below. The signal wire and the drops are
+the sign-off command's. ``make
 check-scan`` shifted 33,145 flops on 20 chains and names the two
 synchronizer first stages and the 90 spare flops (17 in each view and 22
 at the top) off the chains. ``make floorplan-check``, ``check-reset-x``,
@@ -72,11 +75,20 @@ both levels equal release 2.0's.
 What failed
 -----------
 
-A whole sign-off of the view failed only its ``record`` check: the signal
-wire, 196,044 um, is off the 187,600 um that ``runs/signoff.csv`` records
-for release 2.0, by more than its 3,750 um. The groups take sites that the
-logic used in release 2.0, and the longer wire is the cost. The record is
-updated when a release is recorded.
+Whole sign-off runs of both levels (``build/signoff/run``) passed 28
+checks each and failed the ``record`` check, which compares the figures
+with release 2.0's in ``runs/signoff.csv``. The view's signal wire,
+196,044 um, is more than 3,750 um off the recorded 187,602 um, and the
+top's is 274,888 um against 281,987 um, with its setup slack, +83.2 ps, more
+than 20 ps above the recorded +52.5 ps. The top also failed ``levels``,
+because the view's report is a FAIL. Both are records of release 2.0 and
+are written again when a release is recorded. Every limit and goal check
+passed, ``goals`` and ``ir`` among them.
+
+The top's static drop rose from 1.68% to 1.85% (12.9 mV on VDD), against a
+limit of 2%. The worst point is where release 2.0 had it, at the east end
+of the spine (262.2, 111.5 um), among the output registers of
+``u_merge.u_output``, and the top's power is 164.2 mW in both builds.
 
 Hold buffers at the top
 -----------------------
