@@ -80,9 +80,15 @@ class Netlist:
                     pins[pin] = net.lstrip("\\").strip()
             self.instances[name] = (master, pins)
         outputs = set()
+        self.outputs = set()
         for high, low, ports in re.findall(r"\boutput\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body):
             for port in ports.split(","):
-                outputs.add(port.strip())
+                port = port.strip()
+                outputs.add(port)
+                if high:
+                    self.outputs.update(f"{port}[{bit}]" for bit in range(int(low), int(high) + 1))
+                else:
+                    self.outputs.add(port)
         # An assign may only drive an output port, which nothing reads.
         for target, _ in re.findall(r"\bassign\s+([^=]+)=\s*([^;]+);", body):
             if re.sub(r"\[\d+\]$", "", target.strip()) not in outputs:
@@ -202,8 +208,12 @@ def floating_point_value(rng, kind):
     if kind == "infinite":
         return sign | (0xFF << 23)
     if kind == "nan":
+        if rng.random() < 0.5:
+            return sign | (0xFF << 23) | (1 << rng.randrange(23))
         return sign | (0xFF << 23) | (rng.getrandbits(23) or 1)
     if kind == "small":
+        if rng.random() < 0.5:
+            return sign | (1 << rng.randrange(23))
         return sign | rng.getrandbits(23)
     mantissa = rng.getrandbits(23)
     if rng.random() < 0.3:
@@ -261,12 +271,24 @@ def sources_of(netlist, states, seed, held):
     return sources
 
 
-def mismatches(old, new, old_values, new_values, registers):
+def observed(netlist, point, values):
+    """A register's next state, a clock gate's enable, an output port or an
+    SRAM input, by name in either netlist."""
+    kind, name = point
+    if kind == "register":
+        return next_state(netlist, name, values)
+    if kind == "port":
+        return values.get(name, 0)
+    instance, pin = name.rsplit("/", 1)
+    return values.get(netlist.instances[instance][1].get(pin), 0)
+
+
+def mismatches(old, new, old_values, new_values, points):
     total = {}
-    for name in registers:
-        difference = next_state(old, name, old_values) ^ next_state(new, name, new_values)
+    for point in points:
+        difference = observed(old, point, old_values) ^ observed(new, point, new_values)
         if difference:
-            total[name] = bin(difference).count("1")
+            total[point] = bin(difference).count("1")
     return total
 
 
@@ -304,6 +326,19 @@ def main():
     print(f"patch: {len(registers)} registers in both netlists, "
           f"{len(old_registers - new_registers)} of the netlist alone (spares and scan)")
 
+    # Points compared: next states, clock-gate enables and SRAM inputs of
+    # cells found in both netlists, and the output ports but the scan outputs.
+    points = [("register", name) for name in registers]
+    for name in sorted(set(old.instances) & set(new.instances)):
+        master = old.instances[name][0]
+        if master.startswith("ICG"):
+            points.append(("pin", f"{name}/ENA"))
+        elif master.startswith("fake"):
+            points.extend(("pin", f"{name}/{pin}") for pin, net in sorted(old.instances[name][1].items())
+                          if old.driver.get(net) != (name, pin) and pin != "clk")
+    points.extend(("port", port) for port in sorted(old.outputs & new.outputs) if not port.startswith("scan_out"))
+    print(f"patch: {len(points)} points compared ({len(registers)} next states)")
+
     old_simulator = Simulator(old, cells, {})
     new_simulator = Simulator(new, cells, {})
 
@@ -316,17 +351,27 @@ def main():
         new_sources = sources_of(new, {name: states[name] for name in new_registers}, seed, held)
         old_values = old_simulator.run(old_sources, ties)
         new_values = new_simulator.run(new_sources)
-        return mismatches(old, new, old_values, new_values, registers), old_values, new_values
+        return mismatches(old, new, old_values, new_values, points), old_values, new_values
 
     differing, old_values, new_values = compare(arguments.seed)
-    print(f"patch: {len(differing)} registers differ in next state before the patch")
+    print(f"patch: {len(differing)} points differ before the patch, "
+          f"{sum(1 for kind, _ in differing if kind == 'register')} of them next states")
     if not differing:
         raise PatchError("the netlists do not differ: nothing to patch")
 
-    # candidate pins: inputs of the combinational fan-in of the differing registers
+    def point_net(point):
+        kind, name = point
+        if kind == "register":
+            return old.instances[name][1].get("D")
+        if kind == "port":
+            return name
+        instance, pin = name.rsplit("/", 1)
+        return old.instances[instance][1].get(pin)
+
+    # candidate pins: inputs of the combinational fan-in of the differing points
     candidates = []
     seen = set()
-    frontier = [old.instances[name][1].get("D") for name in differing]
+    frontier = [point_net(point) for point in differing]
     while frontier:
         net = frontier.pop()
         source = old.driver.get(net)
@@ -338,13 +383,12 @@ def main():
             if cells[master].get(pin, (None,))[0] == "input":
                 candidates.append((source[0], pin))
                 frontier.append(input_net)
-    print(f"patch: {len(candidates)} input pins in the fan-in of the differing registers")
+    print(f"patch: {len(candidates)} input pins in the fan-in of the differing points")
 
-    # Trials re-evaluate only the fan-in cone, scored on every register
-    # whose next state comes out of it.
-    scope = sorted(name for name in registers
-                   if old.driver.get(old.instances[name][1].get("D"), (None,))[0] in seen)
-    print(f"patch: {len(scope)} registers take their next state from the cone")
+    # Trials re-evaluate only the fan-in cone, scored on every point that
+    # comes out of it.
+    scope = [point for point in points if old.driver.get(point_net(point), (None,))[0] in seen]
+    print(f"patch: {len(scope)} points come out of the cone")
 
     def score(ties):
         values = old_simulator.run(old_values, ties, seen)
@@ -372,7 +416,7 @@ def main():
         trial[best[1]] = best[2]
         if compare(arguments.seed, trial)[0].keys() - differing.keys():
             rejected.add((best[1], best[2]))
-            print(f"patch: tying {best[1][0]}/{best[1][1]} to {best[2]} changes registers outside the change")
+            print(f"patch: tying {best[1][0]}/{best[1][1]} to {best[2]} changes points outside the change")
             continue
         ties = trial
         remaining = best[0]
@@ -386,7 +430,7 @@ def main():
     result = compare(arguments.seed + 100, ties)[0]
     if result:
         raise PatchError(f"the patch fails on new patterns at {sorted(result)[:3]}")
-    print(f"patch: {len(ties)} tied pins, next states equal on {2 * PATTERN_BITS} patterns")
+    print(f"patch: {len(ties)} tied pins, every point equal on {2 * PATTERN_BITS} patterns")
 
     with open(arguments.out, "w") as handle:
         handle.write("# generated by flow/eco_patch.py\n")
