@@ -197,7 +197,7 @@ signoff: all bumps-check eco
 
 # Every own check runs even after a failure, so that one run shows all that
 # fails.
-OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-scan check-spares check-reset-x check-idle-power check-equivalence-final
+OWN_CHECKS := floorplan-check check-flat-timing check-clocks check-cells check-hold-classes check-scan check-spares check-reset-x check-idle-power check-equivalence-final
 
 # $(call run_checks,CHECKS[,SETTINGS])
 define run_checks

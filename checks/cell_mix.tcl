@@ -377,6 +377,12 @@ foreach level {ccp_view ccp_top} {
     [format "%.1f um2 of hold buffers, %.2f%% of the level's own standard-cell area without spares (%.2f%% with them), under 10%%" \
       $hold_area $level_share [percent $hold_area $area]]
 }
+# goal of release 2.1: the top at most 9% alone
+set area [dict get $levels ccp_top area]
+set hold_area [dict get $levels ccp_top hold_area]
+set top_share [percent $hold_area [expr {$area - [dict get $levels ccp_top spare_area]}]]
+rule ccp_top.hold_goal [expr {$top_share <= 9}] \
+  [format "%.2f%% of the top's own standard-cell area without spares in hold buffers, at most 9%%" $top_share]
 set slvt_share [percent $whole(slvt) $whole(cells)]
 puts [format "design: %d LVT cells (%.2f%%), %d SLVT cells (%.2f%%)" $whole(lvt) [percent $whole(lvt) $whole(cells)] \
   $whole(slvt) $slvt_share]

@@ -592,3 +592,84 @@ the 2.0 builds in ``runs/speed_grade.rst``.
        beside their pins after placement and its repairs.
      - ``make check-handoff``
      - every compared port within 1.0 ps
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+The spare cells of release 2.1 (:doc:`floorplan`, "Spare cells") and the
+change of release 2.2 (:doc:`arithmetic`, "Determinant", and
+:doc:`layout`, "ECO of release 2.2") were read by a reviewer new to the
+design, with the requirements, the specification and the change, who
+worked the spares in the four placements of the view, the tie cells and the
+tree, hold on the changed paths, the frozen fill, the top's views of the
+changed view and scan through the changed logic on a trial 2.1 build. The
+results are those of the release run in ``runs/metal_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - E1
+     - The ECO's incremental route may use M4 and M5, which the view's
+       ``frozen`` table holds. On the trial view every two-pin net of 10 to
+       25 um runs on M4 or M5, and lane 0's gate is 17.7 um from its spare
+       TIEHI.
+     - major
+     - The tie connections are routed in a session of their own with every
+       other net held as a special net, on M2 and M3, together with the
+       nets of the tied gate that lie below M4 (``flow/eco_route.tcl``).
+     - sign-off ``frozen`` of ``ccp_view_eco``, layers M4, M5, V3 and V4
+     - see ``runs/metal_eco.rst``
+   * - E2
+     - The spare cells are dont_touch, so connecting a spare TIEHI's output
+       stops with ODB-0369.
+     - major
+     - The stage clears dont_touch on the spare for the connection and
+       sets it again, and the ECO database keeps the flags.
+     - ``make eco-view``, ``make check-spares`` on the ECO view
+     - see ``runs/metal_eco.rst``
+   * - E3
+     - The ECO is written for 2.1's view, which the flow did not yet build,
+       and the view's timing views would count the spare flops' tied clock
+       pins into the register arrivals.
+     - major
+     - The spare groups are placed by ``flow/spares.tcl`` in the placement
+       stage, and the abstract leaves spare flops out of the arrivals.
+     - ``make eco`` from a clean checkout
+     - see ``runs/metal_eco.rst``
+   * - E4
+     - ``make check-spares`` fails an ECO that ties a pin to 0 (the group's
+       TIELO net reaches logic) or uses a spare gate.
+     - minor
+     - None for release 2.2, whose pins are tied to 1 by a TIEHI, which
+       the rules leave free. A change that uses a gate or a TIELO must
+       teach the check which spares it takes.
+     - ``make eco-checks`` (``check-spares`` on the ECO view)
+     - see ``runs/metal_eco.rst``
+   * - E5
+     - The patch derivation compared next states alone and drew
+       single-bit mantissas almost never, so a tie that changed a clock
+       gate's enable, or broke one leaf of the 23-bit OR, could pass.
+     - minor
+     - Clock-gate enables, SRAM inputs and output ports are compared as
+       well (8,023 points), and half of the NaN and subnormal values have
+       one mantissa bit. The ECO view is proved equal to the patched RTL.
+     - ``flow/eco_patch.py``, ``make check-equivalence-eco``, sign-off
+       ``equiv``
+     - see ``runs/metal_eco.rst``
+   * - E6
+     - The verification text said that CULL.DEGENERATE alone decides the
+       cull of an infinite determinant, but CULL.REJECT culls a trivially
+       rejected triangle too (primitive 25 of the errors case), and no case
+       set REJECT with an infinite determinant.
+     - minor
+     - The text is corrected, and the infinite case sets REJECT in its
+       rotation of CULL settings.
+     - ``make eco-cases-check``, ECO bench runs
+     - see ``runs/metal_eco.rst``

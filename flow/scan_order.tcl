@@ -71,7 +71,7 @@ proc remove_dead_net {net} {
 set successor [dict create]
 set heads [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $SPARE_PREFIX* [$inst getName]]} {
     continue
   }
   lassign [scan_source [$inst findITerm SI]] kind source

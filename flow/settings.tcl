@@ -131,6 +131,7 @@ set SPARE_CELLS [dict get {
     xor2 XOR2x2_ASAP7_75t_R ao22 AO22x1_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R
     flop SDFHx1_ASAP7_75t_R}
 } $design]
+set SPARE_PREFIX       spare_
 set SPARE_TIE_LOW      TIELOx1_ASAP7_75t_R
 set SPARE_TIE_HIGH     TIEHIx1_ASAP7_75t_R
 set SPARE_DISTANCE     25.0
@@ -190,7 +191,6 @@ set HOLD_BUFFER_PERCENT [dict get {ccp_view 10 ccp_top 20} $design]
 # metal-only ECO
 # The new connections are routed below M4, each to the nearest of three
 # spare tie cells that it reaches without a violation.
-set SPARE_PREFIX spare_
 set ECO_TOP_LAYER M3
 set ECO_TIE_CANDIDATES 3
 
