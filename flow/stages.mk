@@ -184,13 +184,21 @@ build/%/1_floorplan.png: build/%/1_floorplan.def checks/layout_picture.tcl
 build/%/6_final.png: build/%/6_final.def checks/layout_picture.tcl
 	$(call picture,$*,6_final)
 
+# the spare groups framed on the final GDS
+build/%/6_final_spares.png: build/%/6_final.gds build/%/6_final.def checks/spare_picture.py
+	$(PYTHON_EXE) checks/spare_picture.py build/$*/6_final.gds build/$*/6_final.def $@ > $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
+
 # Pictures for the documents are cut to 16 colours, which keeps each file
 # under 300 kB.
-DOC_IMAGES := doc/images/ccp_view_place.png doc/images/ccp_top_place.png doc/images/ccp_view_route.png doc/images/ccp_top_route.png
+DOC_IMAGES := doc/images/ccp_view_place.png doc/images/ccp_top_place.png doc/images/ccp_view_route.png doc/images/ccp_top_route.png \
+  doc/images/ccp_view_spares.png doc/images/ccp_top_spares.png
 doc/images/ccp_view_place.png: build/ccp_view/4_place.png
 doc/images/ccp_top_place.png: build/ccp_top/4_place.png
 doc/images/ccp_view_route.png: build/ccp_view/6_final.png
 doc/images/ccp_top_route.png: build/ccp_top/6_final.png
+doc/images/ccp_view_spares.png: build/ccp_view/6_final_spares.png
+doc/images/ccp_top_spares.png: build/ccp_top/6_final_spares.png
 
 $(DOC_IMAGES):
 	@mkdir -p $(@D)
