@@ -36,15 +36,27 @@ diff -ruN a/model/fp32.py b/model/fp32.py
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -415,6 +415,168 @@
+@@ -10,7 +10,7 @@
+ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+ 
+ import fp32
+-from ccp_model import (Pipe, pack_vector, transform, determinant, VIEWS,
++from ccp_model import (Pipe, pack_vector, transform, determinant, outcode, VIEWS,
+                        CULL_BACK, CULL_FRONT, CULL_DEGENERATE, CULL_REJECT, CULL_CW)
+ 
+ OP_END = 0
+@@ -415,6 +415,199 @@
      return positions, indices
  
  
 +# From release 2.2 a determinant of +inf or -inf is degenerate under either CW.
-+# Each part of the infinite case meets every setting in every view.
++# Each part of the infinite case meets every setting in every view. Under the
++# REJECT group a trivially rejected triangle is culled whatever its d, and an
++# infinite d inside the frustum is kept unless DEGENERATE is set.
 +INFINITE_CULLS = [
 +    [0, CULL_CW, CULL_BACK | CULL_FRONT, CULL_CW | CULL_BACK | CULL_FRONT],
 +    [CULL_DEGENERATE, CULL_CW | CULL_DEGENERATE, CULL_BACK | CULL_DEGENERATE, CULL_CW | CULL_FRONT | CULL_DEGENERATE],
++    [CULL_REJECT, CULL_CW | CULL_REJECT, CULL_BACK | CULL_FRONT | CULL_REJECT, CULL_CW | CULL_REJECT | CULL_DEGENERATE],
 +]
 +MAX_FINITE = fp32.to_float(fp32.MAX_FINITE)
 +INF = fp32.to_float(fp32.POS_INF)
@@ -68,8 +80,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return case
 +
 +
-+def flat(x, y):
-+    return position(x, y, 0.5)
++def flat(x, y, z=0.5):
++    return position(x, y, z)
++
++
++def at_depth(vertices, z):
++    """The same x, y and w at depth z. No matrix of the case feeds z into x', y' or w'."""
++    return [(vertex & ~(0xFFFFFFFF << 64)) | (word(z) << 64) for vertex in vertices]
 +
 +
 +def right(a, b):
@@ -141,6 +158,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        ("+0", [flat(0.0, 0.0), flat(1.0, 1.0), flat(2.0, 2.0)]),
 +        ("-0", [flat(-1.0, 0.5), flat(-2.0, 0.5), flat(-3.0, 0.5)]),
 +        ("nan", [flat(0.25, 0.25), pack_vector(word(0.5), fp32.QNAN, word(0.5), word(1.0)), flat(0.75, 0.5)]),
++        # trivially rejected by x' > w', y' > w', z' < 0 and z' > w'
++        ("+inf rejected", [flat(2.0, 0.0), flat(2.0 ** 64, 0.0), flat(2.0, 2.0 ** 64)]),
++        ("+inf rejected", [flat(0.0, 2.0), flat(2.0 ** 64, 2.0), flat(0.0, 2.0 ** 64)]),
++        ("-inf rejected", at_depth(right(-2.0 ** 64, 2.0 ** 64), -1.0)),
++        ("+inf rejected", at_depth(sheared(MAX_FINITE, 1.0, 1.0, 2.0 ** 103), 2.0)),
++        ("-inf rejected", at_depth(sheared(-MAX_FINITE, 1.0, -1.0, 2.0 ** 103), 2.0)),
 +    ]
 +    return triangles
 +
@@ -157,6 +180,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        ("nan", [flat(0.5, 0.25), flat(2.0, 0.5), flat(-0.5, 0.75)]),
 +        ("nan", [flat(0.0, 0.25), flat(1.0, 0.5), flat(-1.0, 0.75)]),
 +        ("nan", [flat(-1.0, 0.5), flat(1.0, 0.5), flat(-1.0, 0.75)]),
++        # trivially rejected by y' > w', y' < -w', z' > w' and z' < 0
++        ("+inf rejected", [flat(-3.0, 2.0), flat(2.0, 5.0), flat(-0.5, 8.0)]),
++        ("-inf rejected", [flat(2.0, -8.0), flat(-3.0, -5.0), flat(0.5, -2.0)]),
++        ("+inf rejected", [flat(-1.0, 0.25, 2.0), flat(1.0, 0.5, 2.0), flat(-1.0, 0.75, 2.0)]),
++        ("-inf rejected", [flat(1.0, 0.25, -1.0), flat(-1.0, 0.5, -1.0), flat(1.0, 0.75, -1.0)]),
 +    ]
 +
 +
@@ -172,6 +200,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        ("+", [flat(-0.5, -0.5), flat(0.5, -0.5), flat(0.0, 0.5)]),
 +        ("-", [flat(-0.5, -0.5), flat(0.0, 0.5), flat(0.5, -0.5)]),
 +        ("+0", [flat(0.5, 0.5), flat(-0.5, 0.25), flat(0.5, 0.5)]),
++        # trivially rejected by z' > w' and z' < 0, the infinite vertex included
++        ("+inf rejected", [flat(INF, 0.25, 2.0), flat(-0.5, 0.75, 2.0), flat(0.5, 0.25, 2.0)]),
++        ("-inf rejected", [flat(-INF, 0.25, -1.0), flat(-0.5, 0.75, -1.0), flat(0.5, 0.25, -1.0)]),
 +    ]
 +
 +
@@ -187,12 +218,21 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def check_classes(matrices, triangles):
-+    """Every triangle gives its class in every view. The mirror negates it, and a zero may take either sign there."""
++    """Every triangle gives its class in every view, and is trivially rejected in all views or in none.
++
++    The mirror negates the class, and a zero may take either sign there.
++    """
 +    negated = {"+inf": "-inf", "-inf": "+inf", "+": "-", "-": "+", "nan": "nan"}
 +    for view, matrix in enumerate(matrices):
-+        for number, (want, vertices) in enumerate(triangles):
++        for number, (label, vertices) in enumerate(triangles):
++            want, _, place = label.partition(" ")
 +            clip = [transform(matrix, [(vertex >> (32 * lane)) & 0xFFFFFFFF for lane in range(4)])
 +                    for vertex in vertices]
++            codes = [outcode(vertex, 0) for vertex in clip]
++            rejected = (codes[0] & codes[1] & codes[2] & 0x3F) != 0
++            if rejected != (place == "rejected"):
++                raise ValueError("triangle %d in view %d: %s" % (
++                    number, view, "trivially rejected" if rejected else "not trivially rejected"))
 +            got = determinant_class(determinant(*clip))
 +            allowed = {want}
 +            if view % 2:
@@ -205,7 +245,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  def fma_vectors(count=4096):
      rng = random.Random(3)
      specials = [0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00800000, 0x80800000,
-@@ -457,7 +619,7 @@
+@@ -457,7 +650,7 @@
      FOLDER = os.path.normpath(arguments.out)
      os.makedirs(FOLDER, exist_ok=True)
      fma_vectors()
