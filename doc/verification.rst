@@ -126,7 +126,7 @@ case            triangles  beats   discards  new vertices  views keeping
 ``errors``      52         624     11        1.81          3.00
 ``isolated``    18         144     0         2.00          2.00
 ``winding``     424        4,276   0         0.52          2.52
-``infinite``    440        3,936   0         3.00          2.24
+``infinite``    792        7,280   0         3.00          2.30
 ==============  =========  ======  ========  ============  ==============
 
 The workload is eight tori of 16 by 8 vertices, one 128-position batch each,
@@ -672,6 +672,8 @@ make target                 what it runs
 ``eco-cases-check``         the patched ``gen_cases.py`` into ``build/eco/cases``,
                             failing unless every file equals the copy's
                             ``tests/cases`` (13 files equal)
+``eco-cases-patch``         ``eco/tests.patch`` written again from the patched
+                            ``gen_cases.py``'s output against ``tests/cases``
 ``ci-eco-view``,            the sign-off checks ``lock``, ``design``, ``bench``
 ``ci-eco-top``              and ``mutants`` with ``signoff/ccp_view_eco.toml`` and
                             ``signoff/ccp_top_eco.toml``
@@ -820,10 +822,12 @@ Release 2.2
 Release 2.2 takes a determinant of +inf or -inf as degenerate, neither
 front- nor back-facing, for either value of CULL.CW (:doc:`arithmetic`,
 "Determinant" and "Cull decision"). Such a triangle carries DEGENERATE at 1
-and BACK at 0, and CULL.DEGENERATE alone decides whether a view culls it.
-Like release 1.1 it is an ECO, and the bench, the models and the case files
-of the repository follow release 2.1. The sources of release 2.2 are made
-by ``make eco-source`` with five patches, in this order:
+and BACK at 0. CULL.BACK and CULL.FRONT no longer cull it, so a view culls
+it only when CULL.DEGENERATE is 1, or when CULL.REJECT is 1 and the
+triangle is trivially rejected. Like release 1.1 it is an ECO, and the
+bench, the models and the case files of the repository follow release 2.1.
+The sources of release 2.2 are made by ``make eco-source`` with five
+patches, in this order:
 
 =====================  ==========================================================
 patch                  changes
@@ -836,7 +840,8 @@ patch                  changes
                        (``tb/ccp_tb_model.sv``), and the infinite case played in
                        the ``errors`` run after the errors case
 ``eco/tests.patch``    ``infinite.hex``, ``infinite.expected.hex`` and the new
-                       ``errors.expected.hex``
+                       ``errors.expected.hex``, written by
+                       ``make eco-cases-patch``
 ``eco/unit.patch``     the rule, eight batches of infinite determinants and
                        four of large finite ones in ``tests/unit/ccp_view_tb.sv``
 =====================  ==========================================================
@@ -860,12 +865,14 @@ and 3 the same matrix with the ``y'`` row negated, which negates every
 ``c`` and so every determinant. Before it writes the case, the generator
 checks with ``model/fp32.py`` that every triangle gives its intended class
 of ``d`` (+inf, -inf, NaN, +0, -0, positive or negative finite) in all four
-views.
+views, and that it is trivially rejected either in all four views or in
+none, as intended. No matrix of the case feeds ``z`` into ``x'``, ``y'`` or
+``w'``, so a triangle moved to another depth keeps its ``d``.
 
 ===================  ==============================  ================================================
 part                 matrix                          triangles (classes for views 0 and 2)
 ===================  ==============================  ================================================
-overflow             identity                        37 with finite inputs: ``d`` = +-2**n for n =
+overflow             identity                        42 with finite inputs: ``d`` = +-2**n for n =
                                                      0, 64, 96, 112, 120, 124, 126 and 127, whose
                                                      exponent fields differ from all ones in one bit;
                                                      +-1.5 and +-0.375; +-the largest number, also
@@ -874,20 +881,33 @@ overflow             identity                        37 with finite inputs: ``d`
                                                      even, and from an overflow in a product, in its
                                                      rounding, in the last sum and in ``c0``; a NaN
                                                      from infinities of opposite sign; +0, -0 and a
-                                                     NaN position
-infinite word        M[0][0] = +inf                  9 with finite positions: six +inf or -inf, and
-                                                     three NaNs (mixed signs, ``x`` = 0, ``c2`` = 0)
-infinite position    identity with ``x`` added at    9: four +inf or -inf from ``x`` = +inf or -inf,
-                     2**-8 into ``y'`` and ``z'``    two NaNs, two finite and one +0
-                     and subtracted from ``w'``
+                                                     NaN position; five +inf or -inf from a product
+                                                     overflow or the tie, trivially rejected by
+                                                     ``x'``, ``y'``, ``z' < 0`` and ``z' > w'``
+infinite word        M[0][0] = +inf                  13 with finite positions: six +inf or -inf, three
+                                                     NaNs (mixed signs, ``x`` = 0, ``c2`` = 0), and
+                                                     four +inf or -inf trivially rejected by ``y'``
+                                                     and ``z'``
+infinite position    identity with ``x`` added at    11: four +inf or -inf from ``x`` = +inf or -inf,
+                     2**-8 into ``y'`` and ``z'``    two NaNs, two finite and one +0, and two +inf or
+                     and subtracted from ``w'``      -inf trivially rejected by ``z'``, the infinite
+                                                     vertex included
 ===================  ==============================  ================================================
 
-Each part is played eight times, under CULL settings that rotate over the
-views in two groups of four, so that every view meets each setting once in
-each part: 0, CW, BACK with FRONT, and CW with BACK and FRONT, then
-DEGENERATE, CW with DEGENERATE, BACK with DEGENERATE, and CW with FRONT and
-DEGENERATE. The three parts hold 55 triangles, of which 19 have an
-infinite ``d`` in every view. The case covers the rule as follows:
+Each part is played twelve times, under CULL settings that rotate over the
+views in three groups of four, so that every view meets each setting once
+in each part:
+
+#. 0, CW, BACK with FRONT, and CW with BACK and FRONT
+#. DEGENERATE, CW with DEGENERATE, BACK with DEGENERATE, and CW with FRONT
+   and DEGENERATE
+#. REJECT, CW with REJECT, BACK and FRONT with REJECT, and CW with REJECT
+   and DEGENERATE
+
+The three parts hold 66 triangles. 30 of them have an infinite ``d`` in
+every view, and 11 of these are trivially rejected in every view. No other
+triangle of the case is trivially rejected. The case covers the rule as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -896,7 +916,8 @@ infinite ``d`` in every view. The case covers the rule as follows:
    * - rule
      - triangles and settings that judge it
    * - DEGENERATE is 1 for +inf and -inf
-     - every infinite ``d`` kept under 0, CW, and BACK with FRONT
+     - every infinite ``d`` kept under the first group, and every one
+       inside the frustum under the third
    * - BACK is 0 for +inf and -inf under either CW
      - -inf under 0 and +inf under CW, where release 2.1 sets BACK
    * - CULL.BACK and CULL.FRONT do not cull an infinite ``d``
@@ -905,17 +926,30 @@ infinite ``d`` in every view. The case covers the rule as follows:
    * - CULL.DEGENERATE culls an infinite ``d``
      - the second group, in which release 2.1 keeps every infinite ``d``
        under DEGENERATE alone and with CW
+   * - CULL.REJECT culls a trivially rejected triangle whatever its ``d``
+     - the 11 rejected infinite ``d`` under REJECT alone and with CW, and
+       under BACK and FRONT with REJECT
+   * - CULL.REJECT does not cull an infinite ``d`` that is not trivially
+       rejected
+     - the other 19 infinite ``d``, kept with DEGENERATE under the first
+       three settings of the third group
    * - a finite ``d`` keeps its facing up to the largest number
      - the finite ``d`` of the overflow part, whose exponent fields lie one
        bit from all ones, under every setting
    * - zero and NaN determinants are unchanged
      - +0, -0 and the NaNs of all three parts
 
+Only the third group sets REJECT. A decision model in which a degenerate
+triangle escapes CULL.REJECT writes 7,808 beats for the case instead of
+7,280, and the same beats as the correct model for the case without the
+third group.
+
 The view's unit testbench adds eight batches under a matrix that scales
-``x`` by 2**64 and ``y`` by 2**61, with the eight settings above. 88 of
-their 200 determinants are infinite, of both signs. Four more batches, with
-nothing culled, scale ``y`` by 2**56, 2**48, 2**32 and 1, which gives
-finite determinants near 2**120, 2**112, 2**96 and 2**64.
+``x`` by 2**64 and ``y`` by 2**61, with the eight settings of the first two
+groups above. 88 of their 200 determinants are infinite, of both signs.
+Four more batches, with nothing culled, scale ``y`` by 2**56, 2**48, 2**32
+and 1, which gives finite determinants near 2**120, 2**112, 2**96 and
+2**64.
 
 Runs
 ~~~~
@@ -925,11 +959,13 @@ Runs
 the same name in the patched copy's ``tests/cases``. It passes with 15 files
 equal, and it fails with ``errors.expected.hex differs from the patched
 generator's output`` on a copy whose test patch lacks the new expected
-beats of the errors case. ``make eco-mutants`` runs the hand mutants of
-``eco/cull_mutants.py`` (below).
+beats of the errors case. After a change to the generator in
+``eco/model.patch``, ``make eco-cases-patch`` writes ``eco/tests.patch``
+again from the patched generator's output against ``tests/cases``.
+``make eco-mutants`` runs the hand mutants of ``eco/cull_mutants.py``
+(below).
 
-Measured on the patched sources of commit eefa78c, with the unit testbench
-and the mutants of commit 8e843ef:
+Measured on the patched sources of commit 5c1e8b4:
 
 .. list-table::
    :header-rows: 1
@@ -940,11 +976,11 @@ and the mutants of commit 8e843ef:
    * - ``make eco-cases-check``
      - 15 case files equal the patched generator's output
    * - ``make eco-units``, three jobs
-     - every unit bench passed, 160 s
+     - every unit bench passed, 126 s
    * - ``make ci-eco-view``
-     - lock, design, bench (15 of 15) and mutants pass, 177 s
+     - lock, design, bench (15 of 15) and mutants pass, 145 s
    * - ``make ci-eco-top``
-     - lock, design, bench (16 of 16) and mutants pass, 11 min 32 s
+     - lock, design, bench (16 of 16) and mutants pass, 11 min 2 s
    * - mutants, ``ccp_view_eco``
      - 30 of 30 over all modules, 19 of 20 in control logic
    * - mutants, ``ccp_top_eco``, bench and extra bench
@@ -1010,7 +1046,7 @@ simulator. ``make eco-mutants`` runs them and fails when one survives:
      - ``all_views``, ``errors``, ``random`` seeds 1 to 3
      - fails
 
-All 17 were killed, 16 mutants and release 2.1's RTL, in 4 min 3 s at
+All 17 were killed, 16 mutants and release 2.1's RTL, in 1 min 44 s at
 three jobs. Of the top-level runs only the infinite case kills the front
 term masked by the NaN test, and the mutants that ignore one of bits 2 to 6
 of the exponent test, whose finite neighbours of an infinity are 2**64 to
@@ -1028,7 +1064,7 @@ With the errors case left out of a copy of the bench, the infinite case
 fails by itself at its tie above the largest number, which release 2.1
 takes as front-facing::
 
-    4038.500 ns ERROR test=errors: beat 192 (batch 24 prim 24 view 0 beat 0):
+    4053.500 ns ERROR test=errors: beat 192 (batch 36 prim 24 view 0 beat 0):
     expected 0000000000000000000001bc00000018 last 0, got 00000000000000000000010c00000018 last 0
 
 The unit testbench fails on release 2.1's view with 73 errors, the first
