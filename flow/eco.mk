@@ -60,8 +60,9 @@ eco-units: $(ECO_SOURCE)/applied
 
 .PHONY: eco-units
 
-# function checks of the patched RTL in CI, as for 2.1's
-ECO_CI_CHECKS := lock,design,bench,mutants
+# function checks of the patched RTL in CI. The ECO's mutants run in its
+# sign-off and in make eco-mutants, which keeps CI within its time.
+ECO_CI_CHECKS := lock,design,bench
 
 ci-eco-%: $(ECO_SOURCE)/applied
 	$(SIGNOFF) signoff/ccp_$*_eco.toml --only $(ECO_CI_CHECKS) --out build/signoff/ci/ccp_$*_eco
