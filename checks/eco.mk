@@ -1,8 +1,6 @@
 # Own checks and hand-off of release 2.2. Included by the Makefile after
 # flow/eco.mk. Each target runs release 2.1's target with the folders and
-# sources of the ECO. The ECO's top folder holds copies of 2.1's top
-# database, which the ECO leaves as it is, and the GDS merged with the ECO
-# view.
+# sources of the ECO.
 
 ECO_VIEW_DIR ?= $(ECO_DIR)/ccp_view
 ECO_TOP_DIR ?= $(ECO_DIR)/ccp_top
@@ -17,8 +15,8 @@ ECO_CHECK_SETTINGS = VIEW_DIR=$(ECO_VIEW_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECKS_DIR=
 ECO_HANDOFF_SETTINGS = $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_RELEASE=$(ECO_RELEASE) \
 	HANDOFF_SIGNOFF='$(ECO_SIGNOFF)'
 
-# copies of the top's database
-ECO_TOP_COPIES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 4_place.odb
+# The placed top, which some checks read, is 2.1's.
+ECO_TOP_COPIES := 4_place.odb
 
 $(foreach file,$(ECO_TOP_COPIES),$(ECO_DIR)/ccp_top/$(file)): $(ECO_DIR)/ccp_top/%: build/ccp_top/%
 	@mkdir -p $(@D)

@@ -149,6 +149,16 @@ $(ECO_DIR)/ccp_view/ccp_view_TT.lib: $(ECO_DIR)/ccp_view/abstract.sig
 $(ECO_DIR)/ccp_view/ccp_view_FF.lib: $(ECO_DIR)/ccp_view/abstract.sig
 	$(call eco_stage,ccp_view,abstract,7_abstract_FF,BC)
 
+# top: 2.1's database timed with the ECO view's views
+$(ECO_DIR)/ccp_top/6_final.sig: build/ccp_top/6_final.odb $(ECO_VIEW_ABSTRACT) $(ECO_DIR)/ccp_view/ccp_view_SS.clock.tcl \
+  constraints/ccp_top_func.sdc flow/eco_top.tcl flow/eco.tcl $(FLOW_COMMON) FORCE
+	$(call signature,$(TOOL_VERSIONS))
+
+$(ECO_DIR)/ccp_top/6_final.odb $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_top/6_final.spef &: \
+  $(ECO_DIR)/ccp_top/6_final.sig
+	$(call eco_stage,ccp_top,eco_top,6_final,WC,$(REPAIR_CORNERS))
+	@grep '^eco:' $(ECO_DIR)/ccp_top/6_final.log
+
 # GDS of the ECO view, and the top's GDS of 2.1's top with it
 $(ECO_DIR)/ccp_view/6_final.gds: $(ECO_DIR)/ccp_view/6_final.def flow/merge_gds.py
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -157,7 +167,7 @@ $(ECO_DIR)/ccp_view/6_final.gds: $(ECO_DIR)/ccp_view/6_final.def flow/merge_gds.
 		|| { tail -n 20 $@.log; exit 1; }
 	@grep '^gds:' $@.log
 
-$(ECO_DIR)/ccp_top/6_final.gds: build/ccp_top/6_final.def $(ECO_DIR)/ccp_view/6_final.gds $(ECO_DIR)/ccp_view/ccp_view.lef flow/merge_gds.py
+$(ECO_DIR)/ccp_top/6_final.gds: $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_view/6_final.gds $(ECO_DIR)/ccp_view/ccp_view.lef flow/merge_gds.py
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ECO_DIR)/ccp_view/ccp_view.lef" -rd cell_gds="$(CELL_GDS)" \
@@ -166,7 +176,7 @@ $(ECO_DIR)/ccp_top/6_final.gds: build/ccp_top/6_final.def $(ECO_DIR)/ccp_view/6_
 	@grep '^gds:' $@.log
 
 eco-view: $(ECO_DIR)/ccp_view/6_final.def $(ECO_DIR)/ccp_view/6_final.gds $(ECO_VIEW_ABSTRACT)
-eco-top: $(ECO_DIR)/ccp_top/6_final.gds
+eco-top: $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_top/6_final.gds
 eco: eco-synth eco-view eco-top
 
 .PHONY: eco-view eco-top
