@@ -26,7 +26,7 @@ eco-top: $(foreach file,$(ECO_TOP_COPIES),$(ECO_DIR)/ccp_top/$(file))
 
 # The ECO has no placed DEFs, so its floorplan rules are checked on the final
 # ones, and the equivalence of its view is proved against the patched RTL.
-ECO_OWN_CHECKS = $(patsubst floorplan-check,floorplan-check-final,$(OWN_CHECKS:check-equivalence-final=check-equivalence-eco)) eco-mutants
+ECO_OWN_CHECKS = $(patsubst floorplan-check,floorplan-check-final,$(OWN_CHECKS:check-equivalence-final=check-equivalence-eco)) eco-mutants check-eco-top-unchanged
 
 # equivalence of the ECO view with the patched RTL, with the hints of the
 # patched RTL's synthesis
@@ -63,3 +63,33 @@ eco-check-handoff:
 
 eco-check-handoff-bad-inputs:
 	@$(MAKE) --no-print-directory check-handoff-bad-inputs $(ECO_HANDOFF_SETTINGS)
+
+# The top of release 2.2 must be release 2.1's top. Sign-off's frozen check
+# refuses a final layout equal to its start, so this comparison stands in
+# for it (signoff/pending).
+ECO_TOP_UNCHANGED := 6_final.def 6_final.v 6_final.spef
+
+# $(call top_unchanged,START_DIR,FINAL_DIR)
+define top_unchanged
+failed=0; \
+for file in $(ECO_TOP_UNCHANGED); do \
+	if cmp -s $(1)/$$file $(2)/$$file; then echo "PASS $$file: $(2)/$$file equals $(1)/$$file"; \
+	else echo "FAIL $$file: $(2)/$$file differs from $(1)/$$file, or one is missing"; failed=$$((failed + 1)); fi; \
+done; \
+echo "$$(( $(words $(ECO_TOP_UNCHANGED)) - failed )) passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+check-eco-top-unchanged:
+	@$(call top_unchanged,build/ccp_top,$(ECO_TOP_DIR))
+
+# A copy with one placement moved must fail.
+check-eco-top-unchanged-bad-inputs:
+	@rm -rf $(ECO_DIR)/bad_top && mkdir -p $(ECO_DIR)/bad_top
+	@cp $(foreach file,$(ECO_TOP_UNCHANGED),$(ECO_TOP_DIR)/$(file)) $(ECO_DIR)/bad_top/
+	@sed -i '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(ECO_DIR)/bad_top/6_final.def
+	@if ( $(call top_unchanged,build/ccp_top,$(ECO_DIR)/bad_top) ) > $(ECO_DIR)/bad_top/check.log 2>&1; \
+	then echo "check-eco-top-unchanged passed a moved cell"; exit 1; \
+	else grep '^FAIL' $(ECO_DIR)/bad_top/check.log; echo "check-eco-top-unchanged fails on a moved cell, as it must"; fi
+
+.PHONY: check-eco-top-unchanged check-eco-top-unchanged-bad-inputs
