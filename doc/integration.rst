@@ -112,6 +112,46 @@ abstracts are checked against the frames of release 2.0 in
 ``flow/reference/release-2.0/``; those of release 1.1 stay in
 ``flow/reference/release-1.1/`` as the record of 1.0 to 1.2.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with groups of spare cells in both levels, so
+that a later change can be made by the metal and via masks alone
+(:doc:`floorplan`, "Spare cells"). Function, ports, registers, cycle
+counts, clocks, constraints and budgets are release 2.0's. The view holds
+17 groups of 16 cells and the top 22 groups of 15, placed and fixed, with
+every input tied low by the group's own TIELO and every output open, and
+each group has a TIEHI with an open output. Their flip-flops are on no scan
+chain and no clock. The outline of the view, the die, the pins and the bump
+array are release 2.0's, so the LEF abstracts equal the 2.0 frames and the
+chip's floorplan and routing to the block need no change. The GDS, the
+netlists, the parasitics and the timing models differ, because both levels
+were placed and routed again with the spares, and the top's scan chains are
+now ordered by clock arrival once the tree stands, so the order of the
+registers on each top chain differs from 2.0's. The chains keep their
+ports, lengths and first and last registers.
+
+Release 2.2
+-----------
+
+Release 2.2 takes a determinant of +inf or -inf as degenerate
+(:doc:`arithmetic`, "Determinant"). At the ports, the header beat of such a
+triangle carries DEGENERATE at 1 and BACK at 0 in every view, for either
+value of CULL.CW, and the view culls it when CULL.DEGENERATE is 1 (or
+CULL.REJECT is 1 and it is trivially rejected). In release 2.1 it is front-
+or back-facing by its sign. Nothing else changes at the ports, cycle counts
+included.
+
+The change was made on release 2.1's routed view by the metal and via
+layers alone: one input pin of one gate in each lane takes the output of a
+spare TIEHI (:doc:`layout`, "ECO of release 2.2"). No cell is added,
+removed, moved or resized, and the view's M4 and M5 and their vias are
+unchanged, so only the masks of M1 to M3 and their vias differ. The top's
+database is release 2.1's. The hand-off of release 2.2 (``make
+eco-handoff``, into ``build/handoff-2.2/``) holds the same files as 2.1's.
+The LEF abstracts equal 2.1's, and the top's GDS holds the ECO view; the
+view's GDS, netlist, parasitics and timing models are the ECO's.
+
 Outline and pins
 ----------------
 
