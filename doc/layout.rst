@@ -434,9 +434,11 @@ runs the ECO stage on a copy of 2.1's final view database
 stage          script                      database or views         make target
 =============  ==========================  ========================  =================
 patch          ``flow/eco_patch.py``       ``ties.tcl``              ``eco-view``
-view ECO       ``flow/eco_view.tcl``       ``6_final.odb``           ``eco-view``
+pins taken     ``flow/eco_view.tcl``       ``6_eco_open.def``        ``eco-view``
+ties routed    ``flow/eco_route.tcl``      ``6_final.odb``           ``eco-view``
 timing views   ``flow/abstract.tcl``       ``ccp_view.lef``,         ``eco-view``
                                            ``ccp_view_*.lib``
+top            ``flow/eco_top.tcl``        ``6_final.odb``           ``eco-top``
 GDS            ``flow/merge_gds.py``       ``6_final.gds``           ``eco-view``,
                                                                      ``eco-top``
 =============  ==========================  ========================  =================
@@ -444,11 +446,13 @@ GDS            ``flow/merge_gds.py``       ``6_final.gds``           ``eco-view`
 ``flow/eco_patch.py`` reads 2.1's routed netlist and the netlist
 synthesized from the patched RTL, and simulates both from the same register
 states, with the determinant registers of the two lanes drawn from zeros,
-infinities, NaNs and finite values. It lists the registers whose next
-state differs (the KEEP, BACK and DEGENERATE flags of the result unit, 27
-registers), then searches the input pins of their fan-in for the fewest
-pins that, held at 0 or 1, make every register's next state equal to the
-patched netlist's. On the 2.0 view that is one pin a lane: the A1 input of
+infinities, NaNs, subnormals and finite values, half of the NaNs and
+subnormals with a single mantissa bit. It compares every register's next
+state, the clock gates' enables, the SRAM inputs and the outputs, lists
+the points that differ (the KEEP, BACK and DEGENERATE flags of the result
+unit, 27 registers), then searches the input pins of their fan-in for the
+fewest pins that, held at 0 or 1, make every point equal to the patched
+netlist's. On the 2.0 and 2.1 views that is one pin a lane: the A1 input of
 the AO32 gate that forms the degenerate term as ``(E & M) | Z``, where
 ``E`` is the exponent at all ones, ``M`` a nonzero mantissa and ``Z`` a
 zero. Held at 1 it gives ``E | Z``, and every decision downstream is
@@ -456,19 +460,30 @@ formed from that term. The patch must also hold on a second set of
 patterns, and the equivalence of the ECO view with the patched RTL is
 proved afterwards (``make check-equivalence-eco``).
 
-``flow/eco_view.tcl`` moves each listed pin to the output net of the
-nearest spare tie cell of its value and routes the changed nets again in
-an incremental session, from what is left of their wires. Nothing is
-placed, and fill stays as it is. The figures of the change (cells added,
-removed, moved and resized, nets routed again) are printed by the stage
-and judged by sign-off's ``frozen`` check against 2.1's final view, with
-the base layers, placement, ports, pins, pin order and outline kept, and
-M4, M5 and their vias held as a goal.
+``flow/eco_view.tcl`` takes each listed pin off its net and lets an
+incremental route trim that net's wire back from the pin, which changes it
+on M1 to M3 alone, and writes the database as a DEF.
+``flow/eco_route.tcl`` reads that DEF, makes every other signal net special
+so that the router keeps its wires as they are, and connects each pin to
+the output of the nearest spare tie cell of its value. The new net is
+routed on M2 and M3, together with the other nets of the tied gate where
+their wires lie below M4, because the pin of the lane-1 gate could not be
+reached past its neighbours' held wires. A pin that routes with a
+violation is tried on the next nearest tie cell, up to three. The special
+nets are then made regular again, and the database, DEF, netlist, SPEF and
+the timing reports are written. One incremental session with every layer
+open laid the new nets and 13 neighbours on M4 and M5 (``runs/metal_eco.rst``).
+Nothing is placed, and fill stays as it is. The figures of the change
+(cells added, removed, moved and resized, nets routed again) are judged by
+sign-off's ``frozen`` check against 2.1's final view, with the base layers,
+placement, ports, pins, pin order and outline kept, and M4, M5 and their
+vias held.
 
-The top's database is release 2.1's. ``build/eco/ccp_top`` holds copies of
-it, with its GDS merged again around the ECO view's, and the top is signed
-off with the ECO view's abstract and timing views, whose outline and pins
-equal 2.1's.
+The top's database is release 2.1's. ``flow/eco_top.tcl`` reads it with the
+ECO view's abstract and timing views, writes it unchanged into
+``build/eco/ccp_top``, extracts and times it, and the top's GDS is merged
+again around the ECO view's. The view's abstract of the ECO equals 2.1's in
+outline and pins.
 
 ECO of release 1.1
 ------------------

@@ -83,3 +83,58 @@ and the net that lane 1's pin leaves runs 17.6 um on M4.
    among them.
 
 The third is the ECO stage of the release.
+
+Release
+-------
+
+On the release run of commit 4758cad the derivation, the spares and the
+routes were those above. ``frozen`` of ``ccp_view_eco``::
+
+    PASS  frozen       10 of 10 items passed
+    base_layers, placement, ports, pins, pin_order, outline: 0 changes
+    layer/M4, layer/M5, layer/V3, layer/V4: 0 changes
+    cells_added 2, cells_removed 0, cells_resized 0, cells_moved 0,
+    nets_rerouted 8
+
+The two cells counted as added are the spare TIEHIs, which had no
+connection in 2.1 and so no place in its netlist; no cell was placed,
+moved or removed, as base_layers and placement show. The eight nets are the
+two tie nets, the two nets that lost a pin (``u_cull._0152_`` and
+``u_cull._0204_``, trimmed on M1 and M2, and M1 to M3) and four nets of the
+tied gates (``u_cull._0154_``, ``_0157_``, ``_0158_`` and ``_0206_``); the
+other four nets of those gates came back as they were. The masks that
+changed are M1, M2, M3 and the vias between them (V1, V2).
+
+==========================================  ==============  ==============
+figure                                      2.1             2.2
+==========================================  ==============  ==============
+view sign-off, setup SS and hold FF         +31.1, +9.0 ps  +31.1, +9.0 ps
+top sign-off with the view's timing views   +87.4, +7.2 ps  +87.4, +7.2 ps
+view, worst through the tied gates (2.0)    setup +205 ps at SS, hold +126 ps at FF
+view power (sign-off, TT)                   21.990 mW       21.990 mW
+view signal wire                            196,044 um      196,084 um
+equivalence with the RTL                    2.1's RTL       patched RTL,
+                                                            EQUIVALENT
+==========================================  ==============  ==============
+
+Tying A1 only removes timing arcs, so no path through the gate became
+shorter, and no hold buffer was needed. The tie nets are constants.
+
+The top of 2.2 is 2.1's database, which ``flow/eco_top.tcl`` writes byte
+for byte as it was, timed with the ECO view's timing views. Sign-off's
+``frozen`` check of ``ccp_top_eco`` then stops with "frozen.start is the
+final layout itself", so it stands in ``signoff/pending`` as a tool item,
+and ``make check-eco-top-unchanged`` compares the top's DEF, netlist and
+parasitics with 2.1's in its place (it fails on a copy with one cell
+moved). Every other check of ``ccp_top_eco`` passed.
+
+Function
+--------
+
+The patched testbench passed on the patched RTL at both levels (bench 15 of
+15 in the view's configuration, 16 of 16 at the top) and fails on 2.1's
+RTL, first at primitive 25 of the errors case, whose determinant is -inf.
+Sign-off's mutants of the patched design: view 30 of 30 and 19 of 20, top
+28 of 30 and 19 of 20. The 17 hand mutants of the changed decision
+(``make eco-mutants``) were all killed. ``make eco-cases-check`` found the
+patched case files equal to the patched generator's output.

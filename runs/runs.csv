@@ -67,3 +67,11 @@ release20_top,ccp_top,6_final,52.0,0.0,8.8,0,0,8664.9,65.7,speed_grade.rst
 release20_view,ccp_view,6_final,31.8,0.0,8.7,0,0,6407.7,57.3,speed_grade.rst
 spares_view,ccp_view,6_final,24.9,0.0,10.3,0,0,6426.8,57.4,spare_cells.rst
 spares_top,ccp_top,6_final,71.5,0.0,9.6,0,0,8665.3,65.7,spare_cells.rst
+hold_scan_order_top,ccp_top,6_final,,,,0,0,,,spare_cells.rst
+hold_repair_margin_top,ccp_top,6_final,70.0,0.0,6.0,0,0,,,spare_cells.rst
+eco_incremental_view,ccp_view,6_eco,24.9,0.0,10.3,0,0,6426.8,57.4,metal_eco.rst
+eco_top_layer_m3_view,ccp_view,6_eco,,,,,80589,6426.8,57.4,metal_eco.rst
+eco_held_wires_view,ccp_view,6_eco,24.9,0.0,10.3,0,0,6426.8,57.4,metal_eco.rst
+release21_view,ccp_view,6_final,24.9,0.0,10.3,0,0,6426.8,57.4,spare_cells.rst
+release21_top,ccp_top,6_final,83.3,0.0,8.6,0,0,8514.7,64.6,spare_cells.rst
+release22_view,ccp_view,6_final,24.9,0.0,10.3,0,0,6426.8,57.4,metal_eco.rst

@@ -1,5 +1,62 @@
+Spare cells and hold buffers of release 2.1
+===========================================
+
+Release 2.1 joins two changes that were first built apart from release
+2.0's floorplans: the spare groups (section "Spare cells" below, commit
+716d3b5) and the cut in the top's hold buffers (section "Hold buffers at
+the top", commit 8a27a54). On the joined flow the top's scan ordering first
+stopped on the spare flops, whose scan inputs are tied, and now passes
+them over (commit 756137c). The release figures are those of the clean
+``make signoff`` of commit 4758cad, whose layouts are those of the build
+on 10 threads from which ``runs/signoff.csv`` was recorded.
+
+=============================================  ================  ================
+figure                                         2.0 (ba4b749)     2.1 (4758cad)
+=============================================  ================  ================
+sign-off setup at SS, hold at FF, view         +38.9, +8.3 ps    +31.1, +9.0 ps
+sign-off setup at SS, hold at FF, top          +52.5, +6.0 ps    +87.4, +7.2 ps
+flat setup at SS, hold at FF                   +31.8, +8.0 ps    +24.9, +3.2 ps
+hold top-to-view and view-to-top, FF           +46.4, +35.8 ps   +53.5, +31.5 ps
+clock-gate enables, setup SS and hold FF       +76.4, +8.0 ps    +94.9, +10.9 ps
+core skew, SS                                  74.4 ps           73.0 ps
+routed balance, centres of the ranges          -25.5 ps, then    -6.3 ps, no
+                                               +1.3 ps           buffer added
+insertion delay, tap spread, SS                461.3, 0.8 ps     429.7, 0.2 ps
+hold buffers, both, view, top (no spares)      4.08, 2.61,       2.60, 2.15,
+                                               9.96%             4.51%
+hold buffers, with the spares in the area                        2.59, 2.13,
+                                                                 4.47%
+SLVT, LVT share of the cells                   5.02, 9.38%       4.42, 8.99%
+idle and busy power, TT                        0.490, 56.840 mW  0.462, 56.959 mW
+static drop, view and top                      0.23%, 1.68%      0.21%, 1.86%
+signal wire, view and top                      187,602,          196,044,
+                                               281,987 um        284,451 um
+=============================================  ================  ================
+
+The hold buffers of the release top by class (``make check-hold-classes``):
+
+=============================  ================  ================
+class                          2.0 (ba4b749)     2.1 (4758cad)
+=============================  ================  ================
+view-to-top                    2,073, 181.9 um2  1,072, 90.1 um2
+west inputs                    722, 64.8 um2     618, 53.7 um2
+scan shift                     1,980, 159.0 um2  360, 26.9 um2
+``u_batch_buf``                206, 17.2 um2     254, 20.2 um2
+``u_assembler``                172, 13.1 um2     155, 11.7 um2
+SRAM inputs                    550, 44.5 um2     115, 9.1 um2
+``u_merge``                    120, 9.6 um2      26, 1.9 um2
+other                          18, 1.3 um2       6, 0.4 um2
+total                          5,841, 491.4 um2  2,606, 213.9 um2
+share of the top's cell area   9.96%             4.47%
+=============================  ================  ================
+
+The view-to-top class holds twice the buffers of the build without spares
+(554), because the top's registers come out of the tree stage in another
+place against the views, but it is half of 2.0's. The top's 9% goal is met
+with 4.5 points to spare.
+
 Spare cells
-===========
+-----------
 
 Both levels were laid out again from release 2.0's floorplans (commit
 ba4b749, synthesis and early stages reused) with the spare groups of
@@ -8,7 +65,7 @@ threads. The view's outline, the die, the pins and the bump array are
 release 2.0's. The checks are those of commit 4be8b47.
 
 Groups
-------
+~~~~~~
 
 The first build placed the groups after the first global placement as
 fixed cells, and the top's clock stage then stopped on two overlaps: the
@@ -33,7 +90,7 @@ farthest point of the rows         24.81 um       24.60 um
 8 of 10 on each of release 2.0's.
 
 Timing, clocks, cells and power
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The groups are obstacles to the timing-driven placement, which moves the
 view's worst path, the FMA lane's stage 2 to 3, by a few picoseconds. The
@@ -73,7 +130,7 @@ at the top) off the chains. ``make floorplan-check``, ``check-reset-x``,
 both levels equal release 2.0's.
 
 What failed
------------
+~~~~~~~~~~~
 
 Whole sign-off runs of both levels (``build/signoff/run``) passed 28
 checks each and failed the ``record`` check, which compares the figures

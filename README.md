@@ -7,8 +7,10 @@ facing, and sends each surviving triangle to triangle setup in primitive
 order. It is built in the ASAP7 kit for the SS corner, as four placed
 instances of one hardened partition, `ccp_view`, around the shared top
 logic, `ccp_top`, with 18 SRAMs. Releases 1.0 to 1.2 run at the
-specification's 900 MHz, release 2.0 at 1.0 GHz. Register banks that hold their value by
-an enable are clock-gated at both levels.
+specification's 900 MHz, releases 2.0 to 2.2 at 1.0 GHz. Release 2.1 carries
+groups of spare cells in both levels, and release 2.2 is a functional
+change made on it by the metal and via layers alone. Register banks that
+hold their value by an enable are clock-gated at both levels.
 
 ![ccp_top after routing, the views shown by their abstracts](doc/images/ccp_top_route.png)
 
@@ -135,37 +137,107 @@ missed at `pos_valid` by 0.2 ps beyond the read-back's 5 ps.
 | view outline, start utilization | 3:2 at 54% | 131.16 x 87.48 um | 131.40 x 87.48 um, 54.1% | `make floorplan-check` |
 | die | goal 67,020 um2 | 276.696 x 227.61 um | 277.128 x 227.61 um (63,077 um2) | top sign-off `goals` |
 
-Releases 1.0, 1.1 and 1.2 are kept as records. Release 1.2 is rebuilt by
-`make signoff` at commit b149960, and its lock check passes there. Its
-figures in `runs/signoff.csv` were replaced by 2.0's; that file at commit
-b149960 holds them.
+**Release 2.1** is release 2.0 with groups of spare cells in both
+levels (`doc/floorplan.rst`, "Spare cells"), so that a late change can be
+made by the metal and via masks alone, and with the top's hold buffers cut
+from 9.96% to 4.51% of the top's own area, by ordering the top's scan
+chains by clock arrival once its tree stands and by stopping the hold
+repairs on placement and global routes at their margin
+(`runs/spare_cells.rst`). Function, ports, cycle counts, outlines, pins and
+bump array are release 2.0's. Release 2.1 is the base design of commit
+4758cad: one `make signoff` from a clean checkout of it, with `build/`
+empty, an empty home folder, the lock folder beside the checkout and 10
+threads, rebuilt both levels to GDS and gave SIGNOFF PASS for `ccp_view`
+(29 checks) and `ccp_top` (30), lock and goals included, with every figure
+equal to `runs/signoff.csv`, and all ten own checks passed with the
+figures below. `make handoff` built the 2.1 views from it, which `make
+check-handoff` read back, both LEF abstracts equal to the 2.0 frames.
+
+![the spare groups of ccp_view, framed in red](doc/images/ccp_view_spares.png)
+
+| figure, release 2.1 | specification or goal | 2.0 | 2.1 | run |
+|---|---|---|---|---|
+| spare groups, view and top | every row point within 25 um, at most 2% of the area | none | 17 groups of 16 cells (29.50 um2, 0.59%) and 22 of 15 (34.96 um2, 0.73%), farthest row point 24.81 and 24.60 um | `make check-spares` |
+| hold buffers: top, view, both levels (spares out of the area) | top at most 9% (goal), under 10% | 9.96%, 2.61%, 4.08% | 4.51%, 2.15%, 2.60% (with spares in the area 4.47%, 2.13%, 2.59%) | `make check-cells`, `make check-hold-classes` |
+| sign-off setup at SS, hold at FF, view | closed | +38.9, +8.3 ps | +31.1, +9.0 ps | view sign-off |
+| sign-off setup at SS, hold at FF, top | closed | +52.5, +6.0 ps | +87.4, +7.2 ps | top sign-off |
+| flat setup at SS and hold at FF | closed | +31.8, +8.0 ps | +24.9, +3.2 ps | `make check-flat-timing` |
+| hold, top-to-view and view-to-top, FF | closed, 5% OCV | +46.4, +35.8 ps | +53.5, +31.5 ps | `make check-flat-timing` |
+| clock-gate enables, setup SS and hold FF | closed | +76.4, +8.0 ps | +94.9, +10.9 ps | `make check-flat-timing` |
+| core skew, SS, with the routed balance | at most 90 ps (goal) | 74.4 ps | 73.0 ps (top 356.7 to 429.7 ps, views 386.6 to 424.0 ps; routed balance: centres 6.3 ps apart) | `make check-clocks`, balance stage |
+| tap spread, insertion delay, SS | 20 ps, 600 ps | 0.8, 461.3 ps | 0.2, 429.7 ps | `make check-clocks` |
+| LVT and SLVT shares of the cells | SLVT at most 35% | 9.38%, 5.02% | 8.99%, 4.42% | `make check-cells` |
+| idle and full-load power, TT (estimates), spares counted | 3.40 mW and 15%, 59.3 mW (goals) | 0.490 mW (0.86%), 56.840 mW | 0.462 mW (0.81%), 56.959 mW | `make check-idle-power` |
+| static drop, view and top (estimate) | 1% and 2%, 2.0's bump array | 0.23%, 1.68% | 0.21%, 1.86% | sign-off `ir` |
+| flops on the scan chains | every flop but the synchronizers' first stages and the spares | 33,145 | 33,145; 2 first stages and 90 spare flops off the chains | `make check-scan` |
+| throughput, workload and all views | at most 8.91 (goal) and 16 cycles | 8.74, 16.00 | 8.74, 16.00 | bench |
+
+**Release 2.2** is release 2.1 with a determinant of +inf or -inf taken as
+degenerate (`doc/arithmetic.rst`, "Determinant"), made on 2.1's routed view
+by the metal and via layers alone. `flow/eco_patch.py` finds, against the
+synthesis of the patched RTL, that one input pin a lane held at 1 gives the
+new function, and `flow/eco_view.tcl` and `flow/eco_route.tcl` tie each to
+the nearest spare TIEHI and route it on M2 and M3 with every other wire held
+(`runs/metal_eco.rst`). The RTL, model, testbench and case changes are
+patches in `eco/`, which make applies to a copy; `tb/` and `tests/cases/`
+stay as locked. The same `make signoff` of commit 4758cad built the ECO and
+gave SIGNOFF PASS for `ccp_view_eco` (29 checks), `frozen` with M4, M5 and
+their vias included, and SIGNOFF OPEN for `ccp_top_eco`: every check passed
+but `frozen`, which stops because the top's DEF of 2.2 is byte for byte
+2.1's, and stands as a tool item in `signoff/pending`, with `make
+check-eco-top-unchanged` in its place. The own checks passed on the ECO
+design, the hand mutants of the changed logic among them (17 of 17
+killed), and `make eco-handoff` built the 2.2 views, which `make
+eco-check-handoff` read back. So release 2.2's view is signed off, and its
+top is signed off but for that tool item.
+
+| figure, release 2.2 | specification or goal | 2.1 | 2.2 | run |
+|---|---|---|---|---|
+| cells added, removed, moved, resized | none | | 0 placed, removed, moved or resized; sign-off counts the 2 spare TIEHIs that had no connection as added | sign-off `frozen`, `goals` |
+| base layers, placement, pins, outline | unchanged | | 0 changes | sign-off `frozen` |
+| M4, M5, V3, V4 | unchanged (goal) | | 0 changes | sign-off `frozen` |
+| masks changed | | | M1, M2, M3, V1, V2 | `runs/metal_eco.rst` |
+| nets routed again | recorded | | 8: 2 tie nets, 2 nets that lost a pin, 4 nets of the tied gates | sign-off `frozen` |
+| equivalence with the patched RTL | proved | | EQUIVALENT | sign-off `equiv`, `make check-equivalence-eco` |
+| sign-off setup at SS, hold at FF, view | closed | +31.1, +9.0 ps | +31.1, +9.0 ps | ECO sign-off |
+| sign-off setup at SS, hold at FF, top with the ECO view | closed | +87.4, +7.2 ps | +87.4, +7.2 ps | ECO sign-off |
+| patched bench, mutants | pass, 85% of 30, 70% of 20 | | view 15 of 15, top 16 of 16; view 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20; hand mutants 17 of 17 | ECO sign-off, `make eco-mutants` |
+| throughput | unchanged | 8.74, 16.00 | 8.74, 16.00 | ECO bench |
+
+Releases 1.0, 1.1, 1.2 and 2.0 are kept as records, each rebuilt by `make
+signoff` at its commit: 1.0 at 7e711cf, 1.1 at 82ce9be, 1.2 at b149960
+and 2.0 at ba4b749. The lock holds the testbench of releases 1.2 and 2.0,
+so the lock checks of 1.2 and 2.0 pass at their commits, and those of 1.0
+and 1.1 fail on 5 of 27 locked files, as said below. Their figures in
+`runs/signoff.csv` were replaced by 2.1's; that file at each commit holds
+them.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are those of release 2.0,
-build 5 of commit 5e754e7 (`runs/speed_grade.rst`) with its sign-off runs
-and own checks. Runs are listed in `runs/runs.csv` and described in
+Each figure names the run that made it. The runs are those of release 2.1,
+the clean `make signoff` of commit 4758cad with its sign-off runs and own
+checks; release 2.2's own figures are in its table above. Runs are listed in `runs/runs.csv` and described in
 `runs/*.rst`, and the sign-off command's figures are in `runs/signoff.csv`.
 Figures on paths through the SRAMs, and power and drop figures, rest on the
 SRAMs' typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, view | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +38.9 ps at SS, hold +8.3 ps at FF, extracted | view sign-off |
-| core clock at SS, top | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +52.5 ps at SS, hold +6.0 ps at FF, extracted, views by their timing views | top sign-off |
-| flat timing across both levels | closed at SS and FF, both modes | setup +31.8 ps (SS, `func`, inside a view), hold +8.0 ps (FF) | `make check-flat-timing` |
-| hold on top-to-view paths, 5% OCV | closed | into the views +46.4 ps, out of the views +35.8 ps at FF | `make check-flat-timing` |
-| clock-gate enables | closed at SS and FF, both modes | setup +76.4 ps at SS, hold +8.0 ps at FF, 5,256 gates | `make check-flat-timing` |
-| tap arrivals at SS | within 20 ps | spread 0.8 ps | `make check-clocks` |
-| insertion delay, flat | at most 600 ps | 461.3 ps (late 503.9 ps) at SS | `make check-clocks` |
-| core skew, flat over both levels | at most 100 ps, goal 90 ps | 74.4 ps at SS: top 386.9 to 461.3 ps, views 409.1 to 448.4 ps | `make check-clocks` |
-| hold buffers | under 10% of cell area, goal for each level too | 4.08% of the standard-cell area of both levels, view 2.61%, top 9.96% | `make check-cells` |
-| SLVT share | at most 35% of cells | 5.02% of the cells of both levels (LVT 9.38%) | `make check-cells` |
-| full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,147 flops on 20 chains; the two first stages of the reset synchronizers stay off the chains by design (`doc/floorplan.rst`, "Scan"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
-| idle power | at most 15% of full load, goal 3.40 mW | 0.490 mW, 0.86% of 56.840 mW at TT, standard cells (estimate) | `make check-idle-power` |
-| full-load power | goal 59.3 mW at 1.0 GHz | 56.840 mW (estimate) | `make check-idle-power` |
-| static IR drop, view | 1% | 0.23% (1.61 mV on VSS; VDD 0.20%, estimate) | view sign-off |
-| static IR drop, top | 2% | 1.68% (11.7 mV on VDD; VSS 1.25%), views at their own run's power, release 1.2's bumps (`doc/integration.rst`) (estimate) | top sign-off |
+| core clock at SS, view | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +31.1 ps at SS, hold +9.0 ps at FF, extracted | view sign-off |
+| core clock at SS, top | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +87.4 ps at SS, hold +7.2 ps at FF, extracted, views by their timing views | top sign-off |
+| flat timing across both levels | closed at SS and FF, both modes | setup +24.9 ps (SS, `func`, inside a view), hold +3.2 ps (FF, a west input into `u_batch_buf`) | `make check-flat-timing` |
+| hold on top-to-view paths, 5% OCV | closed | into the views +53.5 ps, out of the views +31.5 ps at FF | `make check-flat-timing` |
+| clock-gate enables | closed at SS and FF, both modes | setup +94.9 ps at SS, hold +10.9 ps at FF, 5,256 gates | `make check-flat-timing` |
+| tap arrivals at SS | within 20 ps | spread 0.2 ps | `make check-clocks` |
+| insertion delay, flat | at most 600 ps | 429.7 ps (late 466.6 ps) at SS | `make check-clocks` |
+| core skew, flat over both levels | at most 100 ps, goal 90 ps | 73.0 ps at SS: top 356.7 to 429.7 ps, views 386.6 to 424.0 ps | `make check-clocks` |
+| hold buffers | under 10% of cell area, goal for each level too, top at most 9% | 2.60% of the standard-cell area of both levels, view 2.15%, top 4.51%, spares out of the area | `make check-cells` |
+| SLVT share | at most 35% of cells | 4.42% of the cells of both levels (LVT 8.99%) | `make check-cells` |
+| full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,237 flops on 20 chains; the two first stages of the reset synchronizers and the 90 spare flops stay off the chains by design (`doc/floorplan.rst`, "Scan" and "Spare cells"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
+| idle power | at most 15% of full load, goal 3.40 mW | 0.462 mW, 0.81% of 56.959 mW at TT, standard cells and spares (estimate) | `make check-idle-power` |
+| full-load power | goal 59.3 mW at 1.0 GHz | 56.959 mW (estimate) | `make check-idle-power` |
+| static IR drop, view | 1% | 0.21% (1.45 mV, estimate) | view sign-off |
+| static IR drop, top | 2% | 1.86% (13.0 mV), views at their own run's power, release 1.2's bumps (`doc/integration.rst`) (estimate) | top sign-off |
 | scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` |
 | four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` |
 | equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 151 of 6,793 registers' next states (all in the FMA lanes' product registers) on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
@@ -197,17 +269,23 @@ to move them.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, the testbench's runs again at a core period
-of 0.997 ns, every unit testbench (the branch gates' among them), the four-state reset check on the RTL, synthesizes the view
-and takes it through global placement, proves the placed netlist equal to
-the RTL, runs the early sign-off of both levels in both modes, and checks
-the floorplan and scan rules. `.ci/run` on a clean checkout of commit
-95da325 with an empty home folder passed all 12 steps in 10 minutes.
+`mutants` checks at both levels, its `lock`, `design` and `bench` checks on
+release 2.2's patched sources, the testbench's runs again at a core period
+of 0.997 ns, every unit testbench on the sources and on the patched
+sources, the check that the patched case files are what the patched
+generator writes, the four-state reset check on the RTL, synthesizes the
+view and takes it through global placement, proves the placed netlist
+equal to the RTL, runs the early sign-off of both levels in both modes, and
+checks the floorplan and scan rules. CI_RESULT_SENTENCE
 
 | command | what it does |
 |---|---|
 | `make` | synthesis and layout of both levels to GDS, with the view's abstract and timing views |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the view and the top, and then `make checks` |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS and release 2.2's ECO on them, runs the sign-off command on the view and the top of both releases, and then `make checks` and `make eco-checks` |
+| `make eco` | release 2.2: the patched sources, their synthesis, the patch, the ECO view with its abstract and timing views, the top timed with it, and both GDS files |
+| `make eco-checks`, `make eco-handoff`, `make eco-check-handoff` | the own checks, the hand-off and its read-back of release 2.2 |
+| `make eco-units`, `make eco-cases-check`, `make eco-mutants` | the unit testbenches on the patched sources, the patched case files against the patched generator, the hand mutants of the changed decision |
+| `make check-hold-classes` | the top's hold buffers by the class of path that they repair |
 | `make checks` | the own checks of both levels together (`doc/verification.rst`, "Checks of the layout") |
 | `make bench` | every run of the top-level testbench in the simulator |
 | `make bench-offset-period` | the same runs at a core period of 0.997 ns, so that the AHB crossings meet every phase of `hclk` |
@@ -295,15 +373,27 @@ the three bad inputs.
 
 ## Open items
 
-- The top's static drop (1.68%) is analysed with an assumed bump array,
-  release 1.2's (`doc/integration.rst`, "Power"); a chip with other bumps
-  must analyse it again.
-- The top's hold buffers are 9.96% of the top's own standard-cell area,
-  under the 10% goal of 2.0 by 0.04 points (4.08% over both levels, the
-  specification's measure). The gated registers sit one stage deeper than
-  in 1.1, and the input buffers at the west and east pins leave the west
-  inputs more hold to repair.
-- The core skew (74.4 ps) is the top's own spread; the views' range lies
+- Release 2.2's top is not signed off by the command: its `frozen` check
+  stops because the top's DEF of 2.2 is byte for byte 2.1's, and stands in
+  `signoff/pending` as a tool item, with `make check-eco-top-unchanged`
+  (DEF, netlist and parasitics equal to 2.1's) in its place.
+- The top's static drop (1.86%, 1.68% in 2.0) is analysed with an assumed
+  bump array, release 1.2's (`doc/integration.rst`, "Power"); a chip with
+  other bumps must analyse it again. The spares took sites that the logic
+  used, and the worst point is where 2.0 had it, at the east end of the
+  spine.
+- Flat hold at FF is +3.2 ps, on a west input into the batch buffer, whose
+  registers are clocked about 50 ps after the reference register of the
+  constraints' input delays; the west inputs still take 618 of the top's
+  2,606 hold buffers (`runs/spare_cells.rst`). The input delays were left
+  as the interface gives them.
+- Sign-off counts the two spare TIEHIs that release 2.2 connects as cells
+  added, because they had no connection in 2.1; its goal allows them, and
+  `frozen`'s base layers and placement show no cell added or moved.
+- An ECO that ties a pin low or uses a spare gate will fail `make
+  check-spares` until the check is told which spares it takes
+  (`doc/design_review.rst`, E4).
+- The core skew (73.0 ps) is the top's own spread; the views' range lies
   inside it. The routed balance judges the views' range from the view's
   abstract run, whose clock pin has an ideal edge, about 6 ps earlier
   than flat timing reads it, and the tree stage's first balance still
