@@ -11,8 +11,12 @@ in primitive order. The GPU has two such pipes.
 The design is built in the ASAP7 kit and signed off at the SS corner
 (0.63 V, 100 C). The requirements set the core clock at 900 MHz, at which
 releases 1.0 to 1.2 were signed off. Release 2.0 is a faster speed grade,
-signed off with the core clock at 1.0 GHz (see "Speed grade 2.0" below). It
-has two levels:
+signed off with the core clock at 1.0 GHz (see "Speed grade 2.0" below).
+Release 2.1 adds groups of spare cells to both levels (:doc:`floorplan`,
+"Spare cells"), and release 2.2 changes one rule on it by the metal layers
+alone: a determinant of +inf or -inf is degenerate (:doc:`arithmetic`,
+"Determinant"), where releases up to 2.1 take it as front- or back-facing
+by its sign. The design has two levels:
 
 ==========  ========================================  =================
 level       contents                                  SRAMs
