@@ -8,7 +8,7 @@ enter on the west edge, triangles leave on the east edge toward triangle
 setup, and the clock, the AHB-Lite bus and the test ports enter at the
 middle of the south edge. Ports and registers are specified in
 :doc:`interface`. The outline, pins, clock arrivals, budgets, timing,
-drop and power below are those of release 2.0 (``runs/speed_grade.rst``),
+drop and power below are those of release 2.1 (``runs/spare_cells.rst``),
 from its final DEF and the project's checks named with each.
 
 Release 1.1
@@ -213,9 +213,9 @@ arrivals at the register clock pins
 =======================  ==================  ==================
 register clock pins      SS                  FF
 =======================  ==================  ==================
-``clk``, top             386.9 to 461.3 ps   217.1 to 271.0 ps
-``clk``, four views      409.1 to 448.4 ps   227.2 to 252.8 ps
-``hclk``                 174.3 to 185.5 ps   92.5 to 103.6 ps
+``clk``, top             356.7 to 429.7 ps   201.6 to 256.4 ps
+``clk``, four views      386.6 to 424.0 ps   217.8 to 240.7 ps
+``hclk``                 146.7 to 157.9 ps   75.2 to 81.9 ps
 =======================  ==================  ==================
 
 Register banks that hold their value by an enable are clock-gated at both
@@ -325,10 +325,11 @@ must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-In release 2.0 the top's sign-off drop is 1.68% on VDD and 1.25% on VSS,
+In release 2.1 the top's sign-off drop is 1.86% on VDD and 1.25% on VSS,
 with each view at its own full-load power at its M5 pins, and the view's
-own is 0.20% and 0.23% (estimates). The worst point is at the east end of
-the spine, as in release 1.2, whose figures at 900 MHz were 1.36% and 1.29%
+own is 0.21% and 0.20% (estimates; release 2.0: 1.68% and 1.25%, 0.20% and
+0.23%). The worst point is at the east end of the spine, as in release
+1.2, whose figures at 900 MHz were 1.36% and 1.29%
 in the top and 0.16% and 0.17% in the view; the top's power rose from
 155.6 to 164.1 mW at the faster clock (sign-off power, estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
@@ -336,9 +337,10 @@ power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
 typical-only SRAM models).
 
 Standard-cell power at TT over the workload run
-(``build/checks/power/idle_power.log``) is, in release 2.0 at 1.0 GHz,
-56.8 mW at full load and 0.49 mW at idle with the branch gates and the
-H-tree gate closed, 0.86% of full load (release 1.2 at 900 MHz: 50.8 and
+(``build/checks/power/idle_power.log``) is, in release 2.1 at 1.0 GHz,
+57.0 mW at full load and 0.46 mW at idle with the branch gates and the
+H-tree gate closed, 0.81% of full load, the spares' leakage included
+(release 2.0: 56.8 and 0.49 mW; release 1.2 at 900 MHz: 50.8 and
 0.40 mW; release 1.1: 52.3 and 5.7 mW, 10.9%). The figures are
 estimates, because they rest on the SRAMs' typical-only models.
 
