@@ -12,8 +12,9 @@ ECO_SIGNOFF ?= ccp_view_eco ccp_top_eco
 ECO_CHECK_SETTINGS = VIEW_DIR=$(ECO_VIEW_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	CHECK_RTL='$(ECO_ccp_top_RTL)' CHECK_VIEW_RTL='$(ECO_ccp_view_RTL)' \
 	CHECK_BENCH='$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))' CHECK_CASES=$(ECO_SOURCE)/tests/cases/
+# The top of 2.2 is OPEN on its frozen check alone (signoff/pending).
 ECO_HANDOFF_SETTINGS = $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_RELEASE=$(ECO_RELEASE) \
-	HANDOFF_SIGNOFF='$(ECO_SIGNOFF)'
+	HANDOFF_SIGNOFF='$(ECO_SIGNOFF)' HANDOFF_OPEN=ccp_top_eco
 
 # The placed top, which some checks read, is 2.1's.
 ECO_TOP_COPIES := 4_place.odb

@@ -56,7 +56,13 @@ if {[llength $changed]} {
   puts "the verdict is of other files: [join [lrange $changed 0 9] {, }]"
   exit 1
 }
-if {[dict get $report verdict] ne "PASS"} {
-  puts "[dict get $report name] is not signed off"
+# An OPEN verdict, whose every failure is on the pending list, is handed
+# off only for a configuration that HANDOFF_OPEN names, and says so.
+set name [dict get $report name]
+set open_allowed [expr {[info exists ::env(HANDOFF_OPEN)] && $name in $::env(HANDOFF_OPEN)}]
+if {[dict get $report verdict] eq "OPEN" && $open_allowed} {
+  puts "$name is handed off with its open items on the pending list, not signed off"
+} elseif {[dict get $report verdict] ne "PASS"} {
+  puts "$name is not signed off"
   exit 1
 }

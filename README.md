@@ -181,7 +181,7 @@ the nearest spare TIEHI and route it on M2 and M3 with every other wire held
 (`runs/metal_eco.rst`). The RTL, model, testbench and case changes are
 patches in `eco/`, which make applies to a copy; `tb/` and `tests/cases/`
 stay as locked. The same `make signoff` of commit 4758cad built the ECO and
-gave SIGNOFF PASS for `ccp_view_eco` (29 checks), `frozen` with M4, M5 and
+gave SIGNOFF PASS for `ccp_view_eco` (30 checks), `frozen` with M4, M5 and
 their vias included, and SIGNOFF OPEN for `ccp_top_eco`: every check passed
 but `frozen`, which stops because the top's DEF of 2.2 is byte for byte
 2.1's, and stands as a tool item in `signoff/pending`, with `make
