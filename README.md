@@ -147,11 +147,13 @@ repairs on placement and global routes at their margin
 bump array are release 2.0's. Release 2.1 is the base design of commit
 4758cad: one `make signoff` from a clean checkout of it, with `build/`
 empty, an empty home folder, the lock folder beside the checkout and 10
-threads, rebuilt both levels to GDS and gave SIGNOFF PASS for `ccp_view`
-(29 checks) and `ccp_top` (30), lock and goals included, with every figure
-equal to `runs/signoff.csv`, and all ten own checks passed with the
-figures below. `make handoff` built the 2.1 views from it, which `make
-check-handoff` read back, both LEF abstracts equal to the 2.0 frames.
+threads, rebuilt both levels and release 2.2's ECO to GDS in 62 minutes
+and gave SIGNOFF PASS for `ccp_view` (29 checks) and `ccp_top` (30), lock
+and goals included, with every figure equal to `runs/signoff.csv`, and all
+ten own checks passed with the figures below. `make handoff` built the 2.1
+views from it, which `make check-handoff` read back (54 of 54, both LEF
+abstracts equal to the 2.0 frames, the top's SS model within 0.9 ps of
+flat timing).
 
 ![the spare groups of ccp_view, framed in red](doc/images/ccp_view_spares.png)
 
@@ -185,10 +187,15 @@ gave SIGNOFF PASS for `ccp_view_eco` (30 checks), `frozen` with M4, M5 and
 their vias included, and SIGNOFF OPEN for `ccp_top_eco`: every check passed
 but `frozen`, which stops because the top's DEF of 2.2 is byte for byte
 2.1's, and stands as a tool item in `signoff/pending`, with `make
-check-eco-top-unchanged` in its place. The own checks passed on the ECO
+check-eco-top-unchanged` in its place. The own checks passed 12 of 12 on the ECO
 design, the hand mutants of the changed logic among them (17 of 17
-killed), and `make eco-handoff` built the 2.2 views, which `make
-eco-check-handoff` read back. So release 2.2's view is signed off, and its
+killed). `make eco-handoff`, run from commit ea8b8fe on the same build
+(whose layouts and sign-off inputs are 4758cad's; the hand-off now takes
+the top's OPEN verdict and says it is not signed off), built the 2.2 views
+with the ECO view's GDS, netlist, parasitics and timing views, which `make
+eco-check-handoff` read back (54 of 54, both LEF abstracts equal to the 2.0
+frames), and `make check-handoff-bad-inputs` failed each of its four bad
+inputs. So release 2.2's view is signed off, and its
 top is signed off but for that tool item.
 
 | figure, release 2.2 | specification or goal | 2.1 | 2.2 | run |
