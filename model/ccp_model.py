@@ -6,7 +6,7 @@ model opens, which is what the interface guarantees for a commit whose
 response arrived before that batch's first index was offered.
 """
 
-from fp32 import fma, mul, neg, lt, gt, is_nan, is_zero, scale
+from fp32 import fma, mul, neg, lt, gt, is_nan, is_zero, is_inf, scale
 
 VIEWS = 4
 BATCH_VERTICES = 128
@@ -83,7 +83,7 @@ def decide(config, v0, v1, v2):
     cull = config[ADDR_CULL] & 0x1F
     guard_k = config[ADDR_GUARD] & 0xF
     d = determinant(v0, v1, v2)
-    degenerate = is_nan(d) or is_zero(d)
+    degenerate = is_nan(d) or is_zero(d) or is_inf(d)
     back = not degenerate and bool(d >> 31) != bool(cull & CULL_CW)
     front = not degenerate and not back
     codes = [outcode(v, guard_k) for v in (v0, v1, v2)]

@@ -106,6 +106,10 @@ def is_zero(a):
     return _decode(a)[0] == _ZERO
 
 
+def is_inf(a):
+    return _decode(a)[0] == _INF
+
+
 def _key(a):
     """Exact value as (class, numerator, exponent) for ordered comparison, None for NaN."""
     kind, sign, significand, exponent = _decode(a)

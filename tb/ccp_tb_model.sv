@@ -103,7 +103,7 @@ package ccp_tb_model;
     cull = config_words[32*WORD_CULL +: 5];
     guard_k = int'(config_words[32*WORD_GUARD +: 4]);
     d = determinant(v0, v1, v2);
-    result.degenerate = is_nan(d) || is_zero(d);
+    result.degenerate = is_nan(d) || is_zero(d) || is_inf(d);
     result.back = !result.degenerate && (d[31] != cull[4]);
     front = !result.degenerate && (d[31] == cull[4]);
     code0 = outcode(v0, guard_k);

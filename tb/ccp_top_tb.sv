@@ -922,6 +922,7 @@ module ccp_top_tb;
     end
     bench::read_register(ADDR_CTRL, OKAY, data, response);
     bench::play_case("errors");
+    bench::play_case("infinite");
   endtask
 
   task automatic run_random();
