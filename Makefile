@@ -94,6 +94,25 @@ build/signoff/bench/run%.pass: build/signoff/bench/inputs.sig
 
 bench: $(foreach run,$(BENCH_RUNS),build/signoff/bench/run$(run).pass)
 
+# The committed case files must be what the case generator writes.
+CASES_DIR ?= tests/cases
+CASES_OUT := build/cases
+
+.PHONY: cases-check
+cases-check:
+	@rm -rf $(CASES_OUT) && mkdir -p $(CASES_OUT)
+	@python3 model/gen_cases.py --out $(CASES_OUT) > build/cases.log 2>&1 || { tail -n 20 build/cases.log; exit 1; }
+	@written=0; differ=0; \
+	for file in $(CASES_OUT)/*; do \
+		test -f "$$file" || continue; \
+		written=$$((written + 1)); \
+		cmp -s $$file $(CASES_DIR)/$${file##*/} \
+			|| { echo "$(CASES_DIR)/$${file##*/} differs from the generator's output, or is missing"; differ=$$((differ + 1)); }; \
+	done; \
+	test $$written -gt 0 || { echo "model/gen_cases.py wrote no case file"; exit 1; }; \
+	test $$differ -eq 0 || exit 1; \
+	echo "$$written case files in $(CASES_DIR) equal the generator's output"
+
 # layouts, sources and results of the own checks and the hand-off
 # Another copy of the layouts and sources can be checked by setting these. An
 # empty CHECK_CASES leaves the testbench its own case folder.
