@@ -170,6 +170,14 @@ units:
 	@$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) $(UNIT_TARGETS) && echo "every unit bench passed" \
 		|| { echo "a unit bench failed"; exit 1; }
 
+# Hand mutants of the cull decision on infinite determinants, each on its own
+# copy of the RTL. Fails when one survives.
+CULL_MUTANTS_DIR ?= build/cull_mutants
+
+.PHONY: cull-mutants
+cull-mutants:
+	python3 checks/cull_mutants.py --work $(CULL_MUTANTS_DIR) --jobs $(THREADS)
+
 # The four-state reset check on the RTL needs no layout.
 ci-reset:
 	$(MAKE) --no-print-directory check-reset-x RESET_LEVELS=rtl

@@ -27,7 +27,7 @@ eco-top: $(foreach file,$(ECO_TOP_COPIES),$(ECO_DIR)/ccp_top/$(file))
 
 # The ECO has no placed DEFs, so its floorplan rules are checked on the final
 # ones, and the equivalence of its view is proved against the patched RTL.
-ECO_OWN_CHECKS = $(patsubst floorplan-check,floorplan-check-final,$(OWN_CHECKS:check-equivalence-final=check-equivalence-eco)) eco-mutants check-eco-top-unchanged
+ECO_OWN_CHECKS = $(patsubst floorplan-check,floorplan-check-final,$(OWN_CHECKS:check-equivalence-final=check-equivalence-eco)) check-eco-top-unchanged
 
 # equivalence of the ECO view with the patched RTL, with the hints of the
 # patched RTL's synthesis

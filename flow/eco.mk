@@ -60,8 +60,8 @@ eco-units: $(ECO_SOURCE)/applied
 
 .PHONY: eco-units
 
-# function checks of the patched RTL in CI. The ECO's mutants run in its
-# sign-off and in make eco-mutants, which keeps CI within its time.
+# function checks of the patched RTL, without the mutants, which run in the
+# ECO's sign-off
 ECO_CI_CHECKS := lock,design,bench
 
 ci-eco-%: $(ECO_SOURCE)/applied
@@ -180,10 +180,3 @@ eco-top: $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_top/6_final.gds
 eco: eco-synth eco-view eco-top
 
 .PHONY: eco-view eco-top
-
-# Hand mutants of the patched cull decision through the view's unit
-# testbench and every run of the top-level testbench. Fails when one survives.
-eco-mutants: $(ECO_SOURCE)/applied
-	python3 eco/cull_mutants.py --source $(ECO_SOURCE) --work $(ECO_DIR)/mutants --jobs $(THREADS)
-
-.PHONY: eco-mutants

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Hand mutants of the patched cull decision, each run through the view's unit testbench and the top-level testbench.
-
-Every mutant changes one place of rtl/ccp_view_cull.sv in a copy of the
-patched sources (make eco-source). The entry release_2_1 is the copy made
-with every patch but eco/rtl.patch. A mutant is killed when the unit
-testbench (make unit-view) or any run of the top-level testbench
-(make bench-run, with the plusargs of the copy's designs/ccp_top.json)
-fails. The script fails when the unchanged copy does not pass, when a
-mutation no longer matches the RTL, or when a mutant survives.
-"""
+"""Hand mutants of the view's cull decision on infinite determinants, killed by the view's unit testbench or the top-level testbench."""
 
 import argparse
 import concurrent.futures
@@ -22,6 +13,9 @@ import time
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
+# the trees that the unit testbench reads through UNIT_ROOT
+TREES = ["rtl", "models", "tests/unit"]
+
 CULL = "rtl/ccp_view_cull.sv"
 EXPONENT = "      exponent_max = value[30:23] == 8'hff;"
 FRONT = "      front = !back_sign && !zero && !exponent_max;"
@@ -31,8 +25,11 @@ DECISION = "                         || (cull[CULL_DEGENERATE] && decide_degener
 NAN = "(exponent_max && value[22:0] != '0)"
 
 # name, original text, mutated text
-MUTANTS = [("exponent_bit%d_ignored" % bit, EXPONENT,
-            EXPONENT.replace("value[30:23] ==", "(value[30:23] | 8'h%02x) ==" % (1 << bit))) for bit in range(8)]
+# release_2_1 is the decision of release 2.1, in which the exponent test was
+# the NaN test alone.
+MUTANTS = [("release_2_1", EXPONENT, "      exponent_max = nan_of(value);")]
+MUTANTS += [("exponent_bit%d_ignored" % bit, EXPONENT,
+             EXPONENT.replace("value[30:23] ==", "(value[30:23] | 8'h%02x) ==" % (1 << bit))) for bit in range(8)]
 MUTANTS += [
     ("exponent_needs_zero_fraction", EXPONENT, EXPONENT.replace(";", " && value[22:0] == '0;")),
     ("degenerate_nan_only", DEGENERATE, DEGENERATE.replace("exponent_max", NAN)),
@@ -68,20 +65,12 @@ def first_error(*logs):
     return "no failure line in " + ", ".join(os.path.basename(log) for log in logs)
 
 
-def prepare(work, source, name, mutation):
-    """The copy of one entry, and the folder prefix that its design descriptions use."""
+def prepare(work, name, mutation):
+    """A copy of the head's RTL, models and unit testbenches, with the mutation applied."""
     folder = os.path.join(work, name)
     shutil.rmtree(folder, ignore_errors=True)
-    os.makedirs(folder)
-    if name == "release_2_1":
-        patches = [patch for patch in sorted(glob.glob(os.path.join(ROOT, "eco", "*.patch")))
-                   if os.path.basename(patch) != "rtl.patch"]
-        if not make(["eco-source", "ECO_DIR=" + os.path.relpath(folder, ROOT),
-                     "ECO_PATCHES=" + " ".join(os.path.relpath(patch, ROOT) for patch in patches)],
-                    os.path.join(folder, "source.log"), 120):
-            raise RuntimeError("%s: the copy without eco/rtl.patch cannot be made" % name)
-        return folder, os.path.relpath(folder, ROOT) + "/src/"
-    shutil.copytree(os.path.join(ROOT, source), os.path.join(folder, "src"))
+    for tree in TREES:
+        shutil.copytree(os.path.join(ROOT, tree), os.path.join(folder, "src", tree))
     if mutation:
         original, mutated = mutation
         path = os.path.join(folder, "src", CULL)
@@ -91,16 +80,13 @@ def prepare(work, source, name, mutation):
             raise RuntimeError("%s: %r does not occur once in %s" % (name, original.strip(), CULL))
         with open(path, "w") as stream:
             stream.write(text.replace(original, mutated))
-    return folder, source.rstrip("/") + "/"
+    return folder
 
 
-def run(work, source, timeout, name, mutation):
+def run(work, timeout, name, mutation):
     start = time.time()
-    folder, prefix = prepare(work, source, name, mutation)
+    folder = prepare(work, name, mutation)
     copy = os.path.relpath(folder, ROOT) + "/src/"
-
-    def local(path):
-        return copy + path[len(prefix):] if path.startswith(prefix) else path
 
     failures = []
     if not make(["unit-view", "UNIT_ROOT=" + copy, "UNIT_BUILD=" + os.path.relpath(folder, ROOT) + "/unit",
@@ -108,24 +94,21 @@ def run(work, source, timeout, name, mutation):
         unit_logs = sorted(glob.glob(os.path.join(folder, "unit", "view", "*.log")))
         failures.append(("unit-view", first_error(*unit_logs, os.path.join(folder, "unit.log"))))
 
-    with open(os.path.join(folder, "src", "designs", "ccp_top.json")) as stream:
+    # The top-level runs take the copy's RTL and the head's testbench and case files.
+    with open(os.path.join(ROOT, "designs", "ccp_top.json")) as stream:
         design = json.load(stream)
-    settings = ["ccp_top_RTL=" + " ".join(local(path) for path in design["files"]),
-                "BENCH_FILES=" + " ".join(local(path) for path in design["bench"]["files"]),
-                "MODELS=" + " ".join(sorted(glob.glob(copy + "models/*.sv", root_dir=ROOT))), "THREADS=1"]
+    settings = ["ccp_top_RTL=" + " ".join(copy + path for path in design["files"]), "THREADS=1"]
     for number, plusargs in enumerate(design["bench"]["plusargs"]):
-        plusargs = plusargs.replace(prefix, copy)
         log = os.path.join(folder, "run%d.log" % number)
         if not make(["bench-run", "BENCH_RUN_DIR=" + os.path.relpath(folder, ROOT) + "/run%d" % number,
                      "RUN=" + plusargs] + settings, log, timeout):
-            failures.append((plusargs.split(" +cases=")[0], first_error(log)))
+            failures.append((plusargs, first_error(log)))
     return name, failures, time.time() - start
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--source", default="build/eco/src", help="patched copy of the sources")
-    parser.add_argument("--work", default="build/eco/mutants", help="folder for the copies and logs")
+    parser.add_argument("--work", default="build/cull_mutants", help="folder for the copies and logs")
     parser.add_argument("--jobs", type=int, default=3, help="mutants side by side")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for one make call")
     parser.add_argument("--only", nargs="*", help="names of the entries to run")
@@ -133,13 +116,13 @@ def main():
 
     work = os.path.abspath(os.path.join(ROOT, arguments.work))
     os.makedirs(work, exist_ok=True)
-    entries = [("release_2_1", None)] + [(name, (original, mutated)) for name, original, mutated in MUTANTS]
+    entries = [(name, (original, mutated)) for name, original, mutated in MUTANTS]
     selected = [entry for entry in entries if not arguments.only or entry[0] in arguments.only]
     if arguments.only and len(selected) != len(arguments.only):
         print("unknown entry among: " + " ".join(arguments.only))
         return 1
 
-    name, failures, seconds = run(work, arguments.source, arguments.timeout, "original", None)
+    name, failures, seconds = run(work, arguments.timeout, "original", None)
     print("original: %s (%.0f s)" % ("passes" if not failures else "FAILS", seconds))
     if failures:
         for where, line in failures:
@@ -147,7 +130,7 @@ def main():
         return 1
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        futures = [pool.submit(run, work, arguments.source, arguments.timeout, *entry) for entry in selected]
+        futures = [pool.submit(run, work, arguments.timeout, *entry) for entry in selected]
         results = [future.result() for future in futures]
 
     width = max(len(result[0]) for result in results)
