@@ -1,5 +1,5 @@
-# Own checks and hand-off of release 2.2. Included by the Makefile after
-# flow/eco.mk. Each target runs release 2.1's target with the folders and
+# Own checks and hand-off of the ECO. Included by the Makefile after
+# flow/eco.mk. Each target runs the base release's target with the folders and
 # sources of the ECO.
 
 ECO_VIEW_DIR ?= $(ECO_DIR)/ccp_view
@@ -12,11 +12,12 @@ ECO_SIGNOFF ?= ccp_view_eco ccp_top_eco
 ECO_CHECK_SETTINGS = VIEW_DIR=$(ECO_VIEW_DIR) TOP_DIR=$(ECO_TOP_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	CHECK_RTL='$(ECO_ccp_top_RTL)' CHECK_VIEW_RTL='$(ECO_ccp_view_RTL)' \
 	CHECK_BENCH='$(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))' CHECK_CASES=$(ECO_SOURCE)/tests/cases/
-# The top of 2.2 is OPEN on its frozen check alone (signoff/pending).
+# The ECO's top, being the base top, can only be OPEN on sign-off's frozen
+# check (runs/metal_eco.rst).
 ECO_HANDOFF_SETTINGS = $(ECO_CHECK_SETTINGS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_RELEASE=$(ECO_RELEASE) \
 	HANDOFF_SIGNOFF='$(ECO_SIGNOFF)' HANDOFF_OPEN=ccp_top_eco
 
-# The placed top, which some checks read, is 2.1's.
+# The placed top, which some checks read, is the base one.
 ECO_TOP_COPIES := 4_place.odb
 
 $(foreach file,$(ECO_TOP_COPIES),$(ECO_DIR)/ccp_top/$(file)): $(ECO_DIR)/ccp_top/%: build/ccp_top/%
@@ -43,7 +44,7 @@ check-equivalence-eco: build/eq/ccp_view_eco/verdict.txt
 
 # floorplan and scan rules on the final DEFs
 # A final DEF keeps no record of the scan insertion, so the starting
-# utilization is taken from release 2.1's scan stage, which the ECO keeps.
+# utilization is taken from the base scan stage, which the ECO keeps.
 floorplan-check-final:
 	@status=0; \
 	DESIGN_NAME=ccp_view RESULTS_DIR=$(VIEW_DIR) SCAN_DEF=build/ccp_view/2_scan.def DEF_FILE=$(VIEW_DIR)/6_final.def \
@@ -65,9 +66,9 @@ eco-check-handoff:
 eco-check-handoff-bad-inputs:
 	@$(MAKE) --no-print-directory check-handoff-bad-inputs $(ECO_HANDOFF_SETTINGS)
 
-# The top of release 2.2 must be release 2.1's top. Sign-off's frozen check
-# refuses a final layout equal to its start, so this comparison stands in
-# for it (signoff/pending).
+# The ECO's top must be the base top. Sign-off's frozen check refuses a final
+# layout equal to its start, so this comparison stands in for it
+# (runs/metal_eco.rst).
 ECO_TOP_UNCHANGED := 6_final.def 6_final.v 6_final.spef
 
 # $(call top_unchanged,START_DIR,FINAL_DIR)

@@ -1,13 +1,23 @@
-# Release 2.2 is a metal-only ECO on the routed view of release 2.1. The
-# patches in eco/ change a copy of the sources under build/eco/src, and the
-# ECO stage rewires spare cells in a copy of 2.1's final view database under
-# build/eco. The top's database is 2.1's, read with the ECO view.
+# A metal-only ECO on the routed view in build/ccp_view, as release 2.2 was
+# made on release 2.1. The patches in eco/ change a copy of the sources under
+# build/eco/src, and the ECO stage rewires spare cells in a copy of the final
+# view database under build/eco. The top's database is the base one, read
+# with the ECO view.
 
 ECO_DIR := build/eco
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREES := rtl model tb tests models designs
 ECO_TREE_FILES := $(shell find $(ECO_TREES) -type f -not -path '*/__pycache__/*')
+
+# Without a patch in eco/ there is no ECO, so its targets stop before any
+# stage runs.
+ECO_GOALS := eco eco-% ci-eco-% check-eco-% check-equivalence-eco $(ECO_DIR)/% build/eq/ccp_view_eco/%
+ifeq ($(ECO_PATCHES),)
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+$(error eco/ holds no patch)
+endif
+endif
 
 # patched sources
 # The design descriptions are rewritten to name the copy, and every bench run
@@ -19,6 +29,7 @@ ECO_DESIGN_EDIT := .files |= map($$root + .) | .bench.files |= map($$root + .) |
 	| .bench.plusargs |= map(. + " " + $$cases) | .model = $$root + .model
 
 $(ECO_SOURCE)/applied: $(ECO_DIR)/src.sig
+	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@cp -r $(ECO_TREES) $(ECO_SOURCE)/
 	@for patch_file in $(ECO_PATCHES); do \
@@ -96,7 +107,7 @@ eco-cases-patch: $(ECO_SOURCE)/applied
 .PHONY: eco-cases-check eco-cases-patch
 
 # functional patch
-# The pins of 2.1's routed view that, tied to a constant, give the patched
+# The pins of the base routed view that, tied to a constant, give the patched
 # function, found against the synthesized patched RTL. The determinants are
 # drawn from zeros, infinities, NaNs and finite values.
 ECO_FLOAT_BUS := (g_lane\[\d\]\.u_fma\.s4_result)\[(\d+)\]\$$.*
@@ -109,7 +120,7 @@ $(ECO_DIR)/ccp_view/ties.tcl: build/ccp_view/6_final.def $(ECO_DIR)/ccp_view/syn
 	@grep '^patch:' $(@D)/ties.log
 
 # $(call eco_stage,LEVEL,SCRIPT,STAGE[,CORNER[,CORNERS]]) runs one ECO script
-# of a level on 2.1's final database of that level.
+# of a level on the base final database of that level.
 define eco_stage
 @mkdir -p $(ECO_DIR)/$(1)
 DESIGN_NAME=$(1) RESULTS_DIR=$(ECO_DIR)/$(1) START_DIR=build/$(1) ECO_TIES=$(ECO_DIR)/$(1)/ties.tcl \
@@ -149,7 +160,7 @@ $(ECO_DIR)/ccp_view/ccp_view_TT.lib: $(ECO_DIR)/ccp_view/abstract.sig
 $(ECO_DIR)/ccp_view/ccp_view_FF.lib: $(ECO_DIR)/ccp_view/abstract.sig
 	$(call eco_stage,ccp_view,abstract,7_abstract_FF,BC)
 
-# top: 2.1's database timed with the ECO view's views
+# top: the base database timed with the ECO view's views
 $(ECO_DIR)/ccp_top/6_final.sig: build/ccp_top/6_final.odb $(ECO_VIEW_ABSTRACT) $(ECO_DIR)/ccp_view/ccp_view_SS.clock.tcl \
   constraints/ccp_top_func.sdc flow/eco_top.tcl flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(call signature,$(TOOL_VERSIONS))
@@ -159,7 +170,7 @@ $(ECO_DIR)/ccp_top/6_final.odb $(ECO_DIR)/ccp_top/6_final.def $(ECO_DIR)/ccp_top
 	$(call eco_stage,ccp_top,eco_top,6_final,WC,$(REPAIR_CORNERS))
 	@grep '^eco:' $(ECO_DIR)/ccp_top/6_final.log
 
-# GDS of the ECO view, and the top's GDS of 2.1's top with it
+# GDS of the ECO view, and the top's GDS of the base top with it
 $(ECO_DIR)/ccp_view/6_final.gds: $(ECO_DIR)/ccp_view/6_final.def flow/merge_gds.py
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
