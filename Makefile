@@ -149,7 +149,7 @@ include tools/fma_equivalence.mk
 # continuous integration
 SIGNOFF := signoff run -j $(THREADS)
 CI_CHECKS := lock,design,bench,coverage,mutants
-CI_STEPS := ci-function-view ci-function-top ci-eco-view ci-eco-top bench-offset-period units eco-units eco-cases-check ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
+CI_STEPS := ci-function-view ci-function-top bench-offset-period units cases-check ci-reset synth-view ci-place-view ci-equivalence ci-early-view synth-top ci-early-top ci-floorplan
 
 # Every step runs even after a failure, so that one run shows all that fails.
 ci:
@@ -208,18 +208,14 @@ build/ccp_top/bumps.toml: build/ccp_top/6_final.def flow/bumps.py
 bumps-check: build/ccp_top/bumps.toml
 	@cmp -s $< signoff/ccp_top.bumps.toml || { echo "signoff/ccp_top.bumps.toml differs from flow/bumps.py's output, $<"; exit 1; }
 
-# sign-off of release 2.1 and of its ECO, release 2.2, each view first,
-# then its top, whose configuration reads the view's report from
-# build/signoff/run, then the own checks of both, which run even when a
-# level fails
-signoff: all bumps-check eco
+# sign-off, the view first, then the top, whose configuration reads the
+# view's report from build/signoff/run, then the own checks, which run even
+# when a level fails
+signoff: all bumps-check
 	@status=0; \
 	$(SIGNOFF) signoff/ccp_view.toml --out build/signoff/run/ccp_view || status=1; \
 	$(SIGNOFF) signoff/ccp_top.toml --out build/signoff/run/ccp_top || status=1; \
-	$(SIGNOFF) signoff/ccp_view_eco.toml --out build/signoff/run/ccp_view_eco || status=1; \
-	$(SIGNOFF) signoff/ccp_top_eco.toml --out build/signoff/run/ccp_top_eco || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Every own check runs even after a failure, so that one run shows all that

@@ -30,6 +30,7 @@ ECO_DESIGN_EDIT := .files |= map($$root + .) | .bench.files |= map($$root + .) |
 
 $(ECO_SOURCE)/applied: $(ECO_DIR)/src.sig
 	@test -n "$(ECO_PATCHES)" || { echo "eco/ holds no patch"; exit 1; }
+	@command -v patch > /dev/null || { echo "patch is not installed, and the ECO's sources need it"; exit 1; }
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	@cp -r $(ECO_TREES) $(ECO_SOURCE)/
 	@for patch_file in $(ECO_PATCHES); do \

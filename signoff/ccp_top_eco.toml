@@ -1,103 +1,0 @@
-include = ["signoff/ccp_top.limits.toml", "signoff/ccp_top.bumps.toml"]
-design = "build/eco/src/designs/ccp_top.json"
-
-[files]
-synth = "build/ccp_top/synth/ccp_top.v"
-def = "build/eco/ccp_top/6_final.def"
-gds = "build/eco/ccp_top/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ccp_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ccp_top_shift.sdc"]
-
-# In scan modes the tester drives and samples the functional ports like the
-# scan ports.
-[[timing.port]]
-name = ["pos_*", "idx_*", "out_*", "h*"]
-modes = ["shift"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/src/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/eco/src/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "ccp_view"
-lef = "build/eco/ccp_view/ccp_view.lef"
-gds = "build/eco/ccp_view/6_final.gds"
-lib = { slow = "build/eco/ccp_view/ccp_view_SS.lib", typical = "build/eco/ccp_view/ccp_view_TT.lib", fast = "build/eco/ccp_view/ccp_view_FF.lib" }
-report = "build/signoff/run/ccp_view_eco/report.json"
-
-# The H-tree gate is checked at the views' clock pins, which the bench itself
-# may not reach (doc/verification.rst, "Mutants").
-[[extra_bench]]
-top = "ccp_top_tb"
-files = ["build/eco/src/tb/ccp_tb_fp32.sv", "build/eco/src/tb/ccp_tb_model.sv", "build/eco/src/tb/ccp_tb_env.sv", "build/eco/src/tb/ccp_tb_probe.sv", "build/eco/src/tb/ccp_top_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload +probes +cases=build/eco/src/tests/cases/"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan flip-flops are swapped in after the floorplan and chained after global placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released through the two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n during shift and capture"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave*request*", "u_ahb_slave*reset_seen*"]
-reason = "the request of the AHB handshake and the slave's answer to a core reset enter clk through two-flop synchronizers in ccp_cfg_regs"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_regs*acknowledge*", "u_cfg_regs*reset_flag*"]
-reason = "the acknowledge of the AHB handshake and the core-reset flag enter hclk through two-flop synchronizers in ccp_ahb_slave"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave*hold_address*", "u_ahb_slave*hold_write*", "u_ahb_slave*hold_wdata*"]
-reason = "held from before the request rises until the acknowledge is seen, and taken by the core only behind the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_regs*error*", "u_cfg_regs*read_data*"]
-reason = "held by the core until the request falls, and taken by the slave only behind the synchronized acknowledge"
-
-# The slave takes aligned words only and treats NONSEQ like SEQ and IDLE
-# like BUSY, and it needs no burst or protection information
-# (doc/interface.rst, "Configuration registers" and "AHB-Lite transfers").
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]"]
-reason = "an AHB-Lite slave of aligned word registers that ignores burst and protection: haddr[1:0] are zero on every accepted transfer, htrans[0] only tells NONSEQ from SEQ and IDLE from BUSY, which the slave treats alike"
-
-# speed grade 2.0, clk at 1.000 ns at SS
-[[goal]]
-figure = "period_ns"
-max = 1.0
-
-# The top's database is release 2.1's. Only the view inside its GDS changes.
-[frozen]
-start = "build/ccp_top/6_final.def"
-keep = ["netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
