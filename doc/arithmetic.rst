@@ -55,14 +55,13 @@ order of its indices::
     d1 = fma(x1, c1, d0)
     d  = fma(x2, c2, d1)
 
-With CULL.CW at 0, the triangle is front-facing when ``d > 0`` and
-back-facing when ``d < 0``. With CULL.CW at 1 (release 1.1), which selects
-clockwise front faces, it is front-facing when ``d < 0`` and back-facing
-when ``d > 0``. Either way it is degenerate, and neither front- nor
-back-facing, when ``d`` is a zero of either sign or a NaN. In release 2.2
-it is also degenerate, and neither front- nor back-facing, when ``d`` is
-+inf or -inf, for either value of CULL.CW. Up to release 2.1 an infinite
-``d`` is front- or back-facing by its sign, as a finite one is.
+With CULL.CW at 0, a triangle whose ``d`` is finite is front-facing when
+``d > 0`` and back-facing when ``d < 0``. With CULL.CW at 1 (release 1.1),
+which selects clockwise front faces, it is front-facing when ``d < 0`` and
+back-facing when ``d > 0``. Either way the triangle is degenerate, and
+neither front- nor back-facing, when ``d`` is a zero of either sign, a NaN,
++inf or -inf. Release 2.2 changed this rule for +inf and -inf, which up to
+release 2.1 were front- or back-facing by their sign, as a finite ``d`` is.
 
 Outcodes
 --------

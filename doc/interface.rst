@@ -123,11 +123,10 @@ bits     field       meaning
 33:32    VIEW        view of the three vertex beats that follow
 37:34    MASK        view mask of the primitive
 38       BACK        the triangle is back-facing in the view: its
-                     determinant is negative, or positive when the
-                     view's CULL.CW is 1, and finite in
-                     release 2.2
-39       DEGENERATE  the view's determinant is zero or NaN, or
-                     infinite (release 2.2)
+                     determinant is finite and negative, or finite
+                     and positive when the view's CULL.CW is 1
+39       DEGENERATE  the view's determinant is zero, NaN or
+                     infinite
 40       CLIP        a vertex lies outside a guard or depth plane
 127:41   0
 =======  ==========  ==================================================
@@ -251,10 +250,13 @@ incomplete last triangle               discarded, DISCARDS + 1, no ID taken
 batch with no valid triangle           batch ends at ``idx_last``, slot freed at once
 more than 128 positions                the 129th opens the next batch
 NaN or denormal input                  per :doc:`arithmetic`
-zero or NaN determinant                DEGENERATE, culled if CULL.DEGENERATE is 1
-infinite determinant, release 2.2      DEGENERATE, BACK 0, culled if CULL.DEGENERATE is 1
+zero, NaN or infinite determinant      DEGENERATE, culled if CULL.DEGENERATE is 1
 primitive tag out of order in a FIFO   STATUS.TAG_ERROR set, output continues
 =====================================  ====================================================
+
+Release 2.2 changed the rule for an infinite determinant, which up to
+release 2.1 was front- or back-facing by its sign (:doc:`arithmetic`,
+"Determinant").
 
 Partition ports
 ---------------
@@ -314,10 +316,9 @@ bits     field       meaning
 =======  ==========  ==================================================
 7:0      TAG         ``bc_prim`` of the triangle
 8        KEEP        the view keeps the triangle
-9        BACK        determinant negative (positive with CW), and
-                     finite in release 2.2
-10       DEGENERATE  determinant zero or NaN, or infinite
-                     (release 2.2)
+9        BACK        determinant finite and negative (positive with
+                     CW)
+10       DEGENERATE  determinant zero, NaN or infinite
 11       CLIP        a vertex lies outside a guard or depth plane
 127:12   0
 =======  ==========  ==================================================

@@ -13,10 +13,11 @@ The design is built in the ASAP7 kit and signed off at the SS corner
 releases 1.0 to 1.2 were signed off. Release 2.0 is a faster speed grade,
 signed off with the core clock at 1.0 GHz (see "Speed grade 2.0" below).
 Release 2.1 adds groups of spare cells to both levels (:doc:`floorplan`,
-"Spare cells"), and release 2.2 changes one rule on it by the metal layers
-alone: a determinant of +inf or -inf is degenerate (:doc:`arithmetic`,
-"Determinant"), where releases up to 2.1 take it as front- or back-facing
-by its sign. The design has two levels:
+"Spare cells"). Release 2.2, made on release 2.1 by the metal layers alone,
+changed one rule of release 2.0. A determinant of +inf or -inf is
+degenerate for either value of CULL.CW (:doc:`arithmetic`, "Determinant"),
+where up to release 2.1 it was front- or back-facing by its sign. The
+design has two levels:
 
 ==========  ========================================  =================
 level       contents                                  SRAMs

@@ -229,11 +229,12 @@ cycle from the sign of ``d``, the collected outcodes and CULL. Each lane can
 decide one triangle in a cycle.
 
 In release 1.1 the sign of ``d`` is XORed with CULL.CW (bit 4) before it
-reaches the front and back terms. These terms are gated by the zero and NaN
-tests, so a degenerate triangle stays neither front- nor back-facing under
-either winding. The back term drives both the BACK cull and the header flag
-BACK, which the result unit stores with the keep decision. ``u_cfg`` holds
-five CULL bits in release 1.1 and four in release 1.0.
+reaches the front and back terms. These terms are gated by the zero test and
+by a test of the exponent field at all ones, which holds for NaNs and
+infinities, so a degenerate triangle stays neither front- nor back-facing
+under either winding. The back term drives both the BACK cull and the header
+flag BACK, which the result unit stores with the keep decision. ``u_cfg``
+holds five CULL bits in release 1.1 and four in release 1.0.
 
 Retirement
 ----------
