@@ -148,7 +148,7 @@ matrix gives ``x'`` = -0, so the determinants of their 10 triangles are +0,
 rotate in the same way. These 40 triangles must be kept as degenerate in
 every view, and none may carry the BACK flag.
 
-The infinite case exists in release 2.2 only and is described there.
+The infinite case was added in release 2.2 and is described there.
 
 Runs
 ----
@@ -250,7 +250,7 @@ model's count. A run that checked no beat fails.
        triangles one coordinate alone decides the trivial reject or the CLIP
        flag. It is ``x'`` or ``y'`` at +0 or -0, or ``z'`` at +0, with
        ``w'`` = -1, or a vertex (+0, +0, +0, -0) whose guard value ``g*w'``
-       is -0.
+       is -0. From release 2.2 the run ends with the infinite case.
      - R5, S3
      -
    * - ``slot_reuse``
@@ -683,8 +683,10 @@ make target                 what it runs
                             the patched RTL, bench and case files
 ==========================  =====================================================
 
-``make ci`` runs ``ci-eco-view``, ``ci-eco-top``, ``eco-units`` and
-``eco-cases-check`` as steps. The two sign-off configurations of the ECO read
+In releases 1.1 and 2.2 ``make ci`` ran ``ci-eco-view``, ``ci-eco-top``,
+``eco-units`` and ``eco-cases-check`` as steps. It runs none of them now,
+and the ECO's targets stop at once while ``eco/`` holds no patch. The two
+sign-off configurations of the ECO read
 the copy's design descriptions and models and the ECO's netlists and
 databases under ``build/eco``. They freeze the ports, pins, outline,
 placement and clock tree of release 1.0's routed DEF at each level. The
@@ -824,31 +826,31 @@ front- nor back-facing, for either value of CULL.CW (:doc:`arithmetic`,
 "Determinant" and "Cull decision"). Such a triangle carries DEGENERATE at 1
 and BACK at 0. CULL.BACK and CULL.FRONT no longer cull it, so a view culls
 it only when CULL.DEGENERATE is 1, or when CULL.REJECT is 1 and the
-triangle is trivially rejected. Like release 1.1 it is an ECO, and the
-bench, the models and the case files of the repository follow release 2.1.
-The sources of release 2.2 are made by ``make eco-source`` with five
-patches, in this order:
+triangle is trivially rejected. The release was made as a metal-only ECO on
+release 2.1's layout (``runs/metal_eco.rst``). The rule is tested by the
+top-level bench, the view's unit testbench and the case files, which carry
+it in these files:
 
-=====================  ==========================================================
-patch                  changes
-=====================  ==========================================================
-``eco/model.patch``    ``is_inf`` in ``model/fp32.py``, the infinite determinant
-                       as degenerate in ``model/ccp_model.py``, and the infinite
-                       case in ``model/gen_cases.py``
-``eco/rtl.patch``      the exponent test of the determinant in ``ccp_view_cull``
-``eco/tb.patch``       the same rule in the bench's decision model
-                       (``tb/ccp_tb_model.sv``), and the infinite case played in
-                       the ``errors`` run after the errors case
-``eco/tests.patch``    ``infinite.hex``, ``infinite.expected.hex`` and the new
-                       ``errors.expected.hex``, written by
-                       ``make eco-cases-patch``
-``eco/unit.patch``     the rule, eight batches of infinite determinants and
-                       four of large finite ones in ``tests/unit/ccp_view_tb.sv``
-=====================  ==========================================================
+=================================  ==============================================
+file                               changes
+=================================  ==============================================
+``model/fp32.py``,                 ``is_inf``, the infinite determinant as
+``model/ccp_model.py``,            degenerate, and the infinite case
+``model/gen_cases.py``
+``rtl/ccp_view_cull.sv``           the exponent test of the determinant
+``tb/ccp_tb_model.sv``,            the same rule in the bench's decision model,
+``tb/ccp_top_tb.sv``               and the infinite case played in the
+                                   ``errors`` run after the errors case
+``tests/cases``                    ``infinite.hex``, ``infinite.expected.hex``
+                                   and the new ``errors.expected.hex``, written
+                                   by ``model/gen_cases.py``
+``tests/unit/ccp_view_tb.sv``      the rule, eight batches of infinite
+                                   determinants and four of large finite ones
+=================================  ==============================================
 
-The patched generators write every other case file, both cycle counts and
-the isolated case byte for byte as release 2.1 has them, so the cycle
-counts are unchanged (17,960 cycles for the workload and 6,842 for
+The generators write every other case file, both cycle counts and the
+isolated case byte for byte as release 2.1 has them, so the cycle counts
+are unchanged (17,960 cycles for the workload and 6,842 for
 ``all_views``). Neither rate case holds an infinite determinant. The
 errors case does: primitive 25, three copies of the vertex (2**120, 2**120,
 -2**120, 2**120), has ``d`` = -inf because ``mul(w, y)`` overflows. In
@@ -954,18 +956,15 @@ and 1, which gives finite determinants near 2**120, 2**112, 2**96 and
 Runs
 ~~~~
 
-``make eco-cases-check`` runs the patched ``gen_cases.py`` into
-``build/eco/cases`` and fails unless every file it writes equals the file of
-the same name in the patched copy's ``tests/cases``. It passes with 15 files
-equal, and it fails with ``errors.expected.hex differs from the patched
-generator's output`` on a copy whose test patch lacks the new expected
-beats of the errors case. After a change to the generator in
-``eco/model.patch``, ``make eco-cases-patch`` writes ``eco/tests.patch``
-again from the patched generator's output against ``tests/cases``.
-``make eco-mutants`` runs the hand mutants of ``eco/cull_mutants.py``
-(below).
+``make cases-check`` runs ``model/gen_cases.py`` into ``build/cases`` and
+fails unless every file it writes equals the file of the same name in
+``tests/cases``. It passes with 15 files equal, and it fails on a copy of
+``tests/cases`` with one word of ``errors.expected.hex`` changed
+(``errors.expected.hex differs from the generator's output``) or with
+``infinite.hex`` removed. ``make ci`` runs it as a step. ``make
+cull-mutants`` runs the hand mutants of ``checks/cull_mutants.py`` (below).
 
-Measured on the patched sources of commit 5c1e8b4:
+Measured on the sources of commit e63f397, with four threads:
 
 .. list-table::
    :header-rows: 1
@@ -973,17 +972,23 @@ Measured on the patched sources of commit 5c1e8b4:
 
    * - check
      - result
-   * - ``make eco-cases-check``
-     - 15 case files equal the patched generator's output
-   * - ``make eco-units``, three jobs
-     - every unit bench passed, 126 s
-   * - ``make ci-eco-view``
-     - lock, design, bench (15 of 15) and mutants pass, 145 s
-   * - ``make ci-eco-top``
-     - lock, design, bench (16 of 16) and mutants pass, 11 min 2 s
-   * - mutants, ``ccp_view_eco``
+   * - ``make cases-check``
+     - 15 case files equal the generator's output
+   * - ``make units``, four jobs
+     - every unit bench passed, 89 s
+   * - ``make bench-offset-period``
+     - 12 of 12 runs pass at 0.997 ns
+   * - ``make ci-function-view``
+     - lock, design, bench (15 of 15), coverage and mutants pass, 115 s
+   * - ``make ci-function-top``
+     - lock, design, bench (16 of 16), coverage and mutants pass, 8 min 27 s
+   * - coverage, ``ccp_view``
+     - lines 100% (859 of 859), branches 100% (278 of 278)
+   * - coverage, ``ccp_top``
+     - lines 99.873% (1,573 of 1,575), branches 99.833% (598 of 599)
+   * - mutants, ``ccp_view``
      - 30 of 30 over all modules, 19 of 20 in control logic
-   * - mutants, ``ccp_top_eco``, bench and extra bench
+   * - mutants, ``ccp_top``, bench and extra bench
      - 27 of 30 by the bench, 28 of 30 with the extra bench, 19 of 20 in
        control logic
 
@@ -993,9 +998,10 @@ transform-done compare, the CULL address compare and bit 0 of
 mutant of the top lies in the changed line of the front term, which inverts
 ``!back_sign && !zero``, and ``order`` catches it. No other drawn mutant
 lies in the changed logic, so the new tests were judged on hand mutants of
-the patched ``ccp_view_cull`` and on release 2.1's RTL, each through the
-view's unit testbench and all twelve runs of the top-level bench in the
-simulator. ``make eco-mutants`` runs them and fails when one survives:
+``ccp_view_cull`` and on release 2.1's decision, each through the view's
+unit testbench and all twelve runs of the top-level bench in the simulator.
+``make cull-mutants`` runs them, each on its own copy of ``rtl/``, and fails
+when one survives:
 
 .. list-table::
    :header-rows: 1
@@ -1004,7 +1010,7 @@ simulator. ``make eco-mutants`` runs them and fails when one survives:
    * - mutant
      - top-level runs that fail
      - unit bench
-   * - release 2.1's RTL (every patch but ``eco/rtl.patch``)
+   * - release 2.1's decision (the exponent test reduced to the NaN test)
      - ``errors`` (primitive 25 of the errors case), ``core_reset``,
        ``random`` seeds 2 and 3
      - fails
@@ -1046,15 +1052,14 @@ simulator. ``make eco-mutants`` runs them and fails when one survives:
      - ``all_views``, ``errors``, ``random`` seeds 1 to 3
      - fails
 
-All 17 were killed, 16 mutants and release 2.1's RTL, in 1 min 44 s at
-three jobs. Of the top-level runs only the infinite case kills the front
+All 17 were killed, 16 mutants and release 2.1's decision, in 1 min 53 s
+at four jobs. Of the top-level runs only the infinite case kills the front
 term masked by the NaN test, and the mutants that ignore one of bits 2 to 6
 of the exponent test, whose finite neighbours of an infinity are 2**64 to
 2**124. The random runs meet infinite determinants through their special
-values. The script fails when the unchanged copy does not pass, as it did
-on the copy without ``eco/rtl.patch``.
+values. The script fails when the unchanged copy does not pass.
 
-On release 2.1's RTL the patched bench fails in the errors case at
+On release 2.1's decision the bench fails in the errors case at
 primitive 25, before it reaches the infinite case::
 
     5703.500 ns ERROR test=errors: beat 316 (batch 25 prim 25 view 0 beat 0):
