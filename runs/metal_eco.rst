@@ -128,6 +128,12 @@ and ``make check-eco-top-unchanged`` compares the top's DEF, netlist and
 parasitics with 2.1's in its place (it fails on a copy with one cell
 moved). Every other check of ``ccp_top_eco`` passed.
 
+The ``.odb`` form of ``frozen.start`` does not avoid this. Release 2.1's
+``build/ccp_top/6_final.odb`` fails in the sign-off command's own OpenROAD
+with "incompatible database schema revision 0.139 > 0.129", because the
+router writes a newer schema, so the DEF form is the only one that the
+command reads.
+
 Function
 --------
 
@@ -138,3 +144,9 @@ Sign-off's mutants of the patched design: view 30 of 30 and 19 of 20, top
 28 of 30 and 19 of 20. The 17 hand mutants of the changed decision
 (``make eco-mutants``) were all killed. ``make eco-cases-check`` found the
 patched case files equal to the patched generator's output.
+
+The ECO stages were last run for release 2.2, at commit 8f81666, which
+keeps the patches of ``eco/``, the ECO's sign-off configurations and the
+frozen tool item in ``signoff/pending``. The head's sources now carry the
+rule, so the ECO is no longer part of ``make signoff`` or CI, and the hand
+mutants run on ``rtl/`` as ``make cull-mutants``.
