@@ -125,7 +125,7 @@ CHECK_BENCH ?= $(BENCH_FILES)
 CHECK_CASES ?=
 
 include tools/sim.mk tools/sim_unit.mk
-include checks/timing.mk checks/scan.mk checks/power.mk checks/spares.mk
+include checks/timing.mk checks/scan.mk checks/power.mk checks/spares.mk checks/congestion.mk
 include flow/handoff.mk checks/handoff_readback.mk
 include flow/eco.mk checks/eco.mk
 

@@ -20,7 +20,7 @@ set report $results_dir/6_route
 # global route
 # A route with overflow stops the stage here, before detailed routing.
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
-global_route -congestion_report_file $report.congestion.rpt -verbose
+global_route -congestion_report_file $report.congestion.rpt -guide_file $report.guide -verbose
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
