@@ -42,8 +42,8 @@ set regfile_height  33.6
 # ccp_view outline
 # Cell area after scan insertion, from the synthesis of the view for the
 # 1.000 ns clock (25,542 cells, 6,793 of them flops, 1,091 gates).
-set view_cell_area  4645.2
-set view_util       0.54
+set view_cell_area  4651.2
+set view_util       0.66
 set view_aspect     1.5
 set view_margin_south 1.08
 set view_margin_north 0.54
@@ -149,7 +149,7 @@ set channel_width  [nm [expr {[snap_near 10.0 $m5_pitch] + $m5_pitch / 2}]]
 # so the logic is placed at 50%. At 60% the gated top's spine was no taller
 # than the SRAMs' and detailed routing left 796 violations around the FIFOs.
 set top_cell_area  3201.5
-set spine_util     0.50
+set spine_util     0.60
 set spine_sram_fit [expr {$sram_height + 2 * $macro_halo}]
 set top_width      [nm [expr {2 * $top_margin_x + [snap_up [expr {2 * $view_width + $channel_width}] $site_width]}]]
 set spine_macro_area [expr {2 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo) \

@@ -48,6 +48,82 @@ puts "place: [llength $buffered] inputs buffered [lrange $buffered 0 3]"
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $PLACE_DENSITY -random_seed $PLACE_SEED
 
+# Built on the first placement, the view's scan-enable leaves reached across
+# the store SRAMs once the flops had moved, and their SE pins took 0.35 ns
+# of slew at SS. The tree is built again below, after the gates are split.
+set removed [remove_buffer_tree [port_net scan_en]]
+
+# clock gates split by distance
+# The placer ignores the clock nets behind the gates, and at the view's
+# release 3.0 utilization it put one register of a lane's bank east of a store
+# SRAM and its gate west of it, where the routed clock net took a detour
+# of 145 um and 100 ps of slew at TT. Registers farther than
+# GATE_SPLIT_DISTANCE from their gate are grouped by place, and each group
+# gets a copy of the gate at its centre, ahead of the clock tree.
+set split_gates 0
+set split_registers 0
+if {$GATE_SPLIT_DISTANCE > 0} {
+  set reach [expr {$GATE_SPLIT_DISTANCE * 1000}]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate isDoNotTouch]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set far {}
+    foreach iterm [$gated getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isInputSignal] && abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    set copy 0
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed seed_x seed_y
+      set members {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+          lappend members $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set name "[$gate getName]_split_$copy"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      set clone_net [odb::dbNet_create $block $name]
+      $clone_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $clone_net
+      set sum_x 0
+      set sum_y 0
+      foreach entry $members {
+        lassign $entry iterm x y
+        $iterm connect $clone_net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $clone setPlacementStatus PLACED
+      incr copy
+      incr split_registers [llength $members]
+    }
+    if {$copy} {
+      incr split_gates
+    }
+  }
+}
+puts "place: $split_gates clock gates copied for $split_registers registers beyond $GATE_SPLIT_DISTANCE um"
+build_scan_enable_tree
+puts "place: scan_en tree of $removed buffers built again with [llength [get_cells scan_en_tree_*]]"
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -156,9 +156,26 @@ proc buffer_tree {net fanout band} {
       return
     }
     set sinks [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+
+    # A leaf group ends at fanout pins, or where the next pin lies farther
+    # than the gap, so that no leaf net reaches across an SRAM.
+    set groups {}
+    set members {}
+    set last {}
+    foreach iterm $sinks {
+      set here [sink_location $iterm]
+      if {[llength $members] == $fanout || ($level == 0 && [llength $last] \
+          && abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1]) > $::SCAN_ENABLE_GAP * 1000)} {
+        lappend groups $members
+        set members {}
+      }
+      lappend members $iterm
+      set last $here
+    }
+    lappend groups $members
+
     set group 0
-    for {set first 0} {$first < [llength $sinks]} {incr first $fanout} {
-      set members [lrange $sinks $first [expr {$first + $fanout - 1}]]
+    foreach members $groups {
       set name "[$net getName]_tree_${level}_$group"
       set branch [odb::dbNet_create $block $name]
       set buffer [odb::dbInst_create $block $master ${name}_buffer]
@@ -168,7 +185,11 @@ proc buffer_tree {net fanout band} {
         lassign [sink_location $iterm] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm connect $branch
+        $load setDoNotTouch $kept
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
@@ -178,6 +199,38 @@ proc buffer_tree {net fanout band} {
     }
     incr level
   }
+}
+
+# Takes a tree of buffer_tree apart, with every load back on the net.
+proc remove_buffer_tree {net} {
+  set block [ord::get_db_block]
+  set prefix "[$net getName]_tree_"
+  set buffers [lmap inst [$block getInsts] {
+    if {[string match ${prefix}*_buffer [$inst getName]]} {set inst} else continue
+  }]
+  $net setDoNotTouch 0
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 0
+    [[$buffer findITerm Y] getNet] setDoNotTouch 0
+  }
+  foreach buffer $buffers {
+    set branch [[$buffer findITerm Y] getNet]
+    foreach iterm [$branch getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && ![string match ${prefix}*_buffer [$load getName]]} {
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm connect $net
+        $load setDoNotTouch $kept
+      }
+    }
+  }
+  foreach buffer $buffers {
+    set branch [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+  }
+  return [llength $buffers]
 }
 
 # flops by domain
@@ -312,11 +365,16 @@ puts "scan: [llength $sync_first] synchronizer first stages kept off chain ends"
 
 # scan enable tree
 # The tree is kept from the timing-driven placement and the repairs, which
-# would otherwise rebuild it with fanouts of 40 and more.
-buffer_tree [port_net scan_en] $SCAN_ENABLE_FANOUT $band
-set_dont_touch [get_cells scan_en_tree_*]
-if {$SCAN_ENABLE_NETS_KEPT} {
-  set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+# would otherwise rebuild it with fanouts of 40 and more. The placement
+# stage builds it again once the flops have their final places.
+proc build_scan_enable_tree {} {
+  global SCAN_ENABLE_FANOUT SCAN_ENABLE_NETS_KEPT band
+  buffer_tree [port_net scan_en] $SCAN_ENABLE_FANOUT $band
+  set_dont_touch [get_cells scan_en_tree_*]
+  if {$SCAN_ENABLE_NETS_KEPT} {
+    set_dont_touch [get_nets {scan_en scan_en_tree_*}]
+  }
 }
+build_scan_enable_tree
 puts "scan: scan_en drives [[port_net scan_en] getITermCount] pins after buffering"
 

@@ -83,9 +83,13 @@ set SCAN_FIRST_TOP_CHAIN 16
 set SCAN_ORDER_SEGMENT 100
 set SCAN_ORDER_STEP 6.0
 set SCAN_ENABLE_FANOUT 24
-# The top's scan-enable nets span the die and need repeaters, so only their
-# buffers are kept from the repairs there. The view's tree is kept whole.
-set SCAN_ENABLE_NETS_KEPT [dict get {ccp_view 1 ccp_top 0} $design]
+# A leaf of the scan-enable tree takes no pin farther than this from the last
+# one, in um, so that it never spans an SRAM.
+set SCAN_ENABLE_GAP 8.0
+# Only the tree's buffers are kept from the repairs, which may add repeaters
+# on its nets. Kept whole in the view of release 3.0, the tree's root net
+# reached its 15 buffers over the whole view with 0.40 ns of slew at SS.
+set SCAN_ENABLE_NETS_KEPT [dict get {ccp_view 0 ccp_top 0} $design]
 
 # power grid
 # The view's M5 straps are its supply pins, and the top's drop analysis
@@ -108,10 +112,14 @@ set PDN_VIA_ARRAY_MAX 12
 
 # placement
 set DONT_USE_CELLS   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* SDFL*}
-set PLACE_DENSITY    [dict get {ccp_view 0.62 ccp_top 0.66} $design]
+set PLACE_DENSITY    [dict get {ccp_view 0.72 ccp_top 0.66} $design]
 set PORT_BUFFER      BUFx2_ASAP7_75t_R
 set SETUP_SLACK_GOAL_PS -55
 set PLACE_SEED       [env_or PLACE_SEED 1]
+# Registers farther than this from their clock gate, in um, get a copy of
+# the gate near them (0: never). At the top the clock stage builds a tree
+# behind every gate whose registers spread.
+set GATE_SPLIT_DISTANCE [dict get {ccp_view 20.0 ccp_top 0} $design]
 
 # spare cells
 # Each group holds the small cells that the level's netlist uses most, in
