@@ -40,10 +40,12 @@ set regfile_width   8.36
 set regfile_height  33.6
 
 # ccp_view outline
-# Cell area after scan insertion, from the synthesis of the view for the
-# 1.000 ns clock (25,542 cells, 6,793 of them flops, 1,091 gates).
+# Cell area after scan insertion, from the synthesis of release 3.0's view
+# (25,614 cells, 6,793 of them flops). Release 3.0 starts the view at 67%,
+# its own figure, where releases 1.0 to 2.2 started at the specification's
+# 54% (doc/floorplan.rst, "Outline of release 3.0").
 set view_cell_area  4651.2
-set view_util       0.66
+set view_util       0.67
 set view_aspect     1.5
 set view_margin_south 1.08
 set view_margin_north 0.54
@@ -145,11 +147,12 @@ set channel_width  [nm [expr {[snap_near 10.0 $m5_pitch] + $m5_pitch / 2}]]
 # the spine utilization. Cell area after scan insertion, from the final
 # synthesis of the top for the 1.000 ns clock (15,601 cells, 5,975 of them
 # flops, 892 gates).
-# The layout adds about 60% to that area (hold and edge buffers, the tree),
-# so the logic is placed at 50%. At 60% the gated top's spine was no taller
-# than the SRAMs' and detailed routing left 796 violations around the FIFOs.
+# The layout adds about 60% to that area (hold and edge buffers, the tree).
+# Releases 1.0 to 2.2 placed the logic at 50%. Release 3.0 places it at 55%:
+# at 60% the routed top took 499,930 um of signal wire against 283,683 um,
+# and its registers' clock arrivals spread over 91 ps against 57 ps.
 set top_cell_area  3201.5
-set spine_util     0.60
+set spine_util     0.55
 set spine_sram_fit [expr {$sram_height + 2 * $macro_halo}]
 set top_width      [nm [expr {2 * $top_margin_x + [snap_up [expr {2 * $view_width + $channel_width}] $site_width]}]]
 set spine_macro_area [expr {2 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo) \

@@ -95,3 +95,9 @@ reason = "an AHB-Lite slave of aligned word registers that ignores burst and pro
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# release 3.0: the die at most 85% of release 2.1's 277.128 x 227.61 um
+# (63,077 um2), for the smaller die of the next product
+[[goal]]
+figure = "die_area_um2"
+max = 53615

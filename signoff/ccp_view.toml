@@ -62,3 +62,10 @@ reason = "the view's clock gates are opened by scan_en and it has no reset bypas
 [[goal]]
 figure = "period_ns"
 max = 1.0
+
+# release 3.0: the outline derived from release 2.1's layouts at 67%
+# starting utilization, 118.2 x 78.84 um (doc/floorplan.rst, "Outline of
+# release 3.0")
+[[goal]]
+figure = "die_area_um2"
+max = 9318.9
