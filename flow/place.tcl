@@ -61,6 +61,7 @@ set removed [remove_buffer_tree [port_net scan_en]]
 # GATE_SPLIT_DISTANCE from their gate are grouped by place, and each group
 # gets a copy of the gate at its centre, ahead of the clock tree.
 set split_gates 0
+set split_copies 0
 set split_registers 0
 if {$GATE_SPLIT_DISTANCE > 0} {
   set reach [expr {$GATE_SPLIT_DISTANCE * 1000}]
@@ -94,9 +95,9 @@ if {$GATE_SPLIT_DISTANCE > 0} {
         }
       }
       set far $rest
-      set name "[$gate getName]_split_$copy"
+      set name "clock_gate_copy_$split_copies"
       set clone [odb::dbInst_create $block [$gate getMaster] $name]
-      set clone_net [odb::dbNet_create $block $name]
+      set clone_net [odb::dbNet_create $block ${name}_gclk]
       $clone_net setSigType CLOCK
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -112,7 +113,9 @@ if {$GATE_SPLIT_DISTANCE > 0} {
       }
       $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $clone setPlacementStatus PLACED
+      puts "place: $name copies [$gate getName] for [llength $members] registers"
       incr copy
+      incr split_copies
       incr split_registers [llength $members]
     }
     if {$copy} {
