@@ -52,8 +52,10 @@ proc mean {times} {
   return [expr {$sum / [llength $times]}]
 }
 
+# The top's centre is aimed BALANCE_CENTRE_LEAD ahead of the views' centre,
+# and the figure returned is the distance from that aim.
 proc balance_figures {stage} {
-  global view_register_arrival_min view_register_arrival_max view_register_arrival_mean
+  global view_register_arrival_min view_register_arrival_max view_register_arrival_mean BALANCE_CENTRE_LEAD
   set taps [arrivals [get_pins {u_view*/clk}]]
   set core [arrivals [core_register_pins]]
   set tap_mean [mean $taps]
@@ -66,7 +68,7 @@ proc balance_figures {stage} {
   puts [format "balance: %s, taps at %.1f ps, view registers %.1f to %.1f ps, top's registers %.1f to %.1f ps (mean %.1f against %.1f), centres %+.1f ps apart, skew %.1f ps" \
     $stage $tap_mean $view_low $view_high $core_low $core_high [mean $core] \
     [expr {$tap_mean + $view_register_arrival_mean}] $offset $skew]
-  return $offset
+  return [expr {$offset + $BALANCE_CENTRE_LEAD}]
 }
 
 proc chain_cells {} {

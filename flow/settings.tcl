@@ -170,6 +170,14 @@ set HTREE_BAR_BUFFER_OFFSET 21.87
 set BALANCE_BUFFER BUFx2_ASAP7_75t_R
 set BALANCE_LAST_BUFFERS {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set BALANCE_TOLERANCE 8
+# The routed balance sets the top's range of register arrivals this many ps
+# ahead of the views' range. The west inputs' budgets count from the register
+# at the mean arrival, a view's, and the batch buffer's input registers, two
+# gates and three branch levels down, are among the top's latest. Centred on
+# the views, the routed top of release 3.0 clocked them 10 ps (FF) to 14 ps
+# (SS) after the views' mean, and flat hold from the west inputs was +8.2 ps
+# at FF behind 605 hold buffers.
+set BALANCE_CENTRE_LEAD 20
 set BALANCE_MAX_BUFFERS 24
 
 # repairs after the tree
