@@ -14,8 +14,7 @@ import sys
 BUMP_PITCH = 32.4
 PAD = 16.0
 POINTS = 5
-FIRST_ROW = {"VDD": 16.0, "VSS": 16.0 + BUMP_PITCH / 2}
-FIRST_VDD_X = 20.36
+ROW_GRID = 0.1
 
 
 def straps(def_text, net):
@@ -48,35 +47,89 @@ def main():
     die_width = int(die.group(3)) / 1000
     rails = {net: straps(def_text, net) for net in ("VDD", "VSS")}
 
-    def columns(start, net):
-        offset = 0 if net == "VDD" else BUMP_PITCH / 2
-        return [column for column in rails[net]
-                if column[0] > start + offset - 0.01
-                and abs((column[0] - start - offset + 0.005) % BUMP_PITCH - 0.005) < 0.01
-                and column[0] <= die_width - PAD / 2]
+    # Columns of the two rails alternate every half pitch, and the first may
+    # be of either rail. The east half of the spine holds the result FIFOs
+    # and the merge, and the worst drop of both rails has stood at its east
+    # end in every release, so the array ends as near the east edge as the
+    # straps allow with every pad inside the outline. Release 3.0's array,
+    # first centred on the die, left 36 um of the east end beyond the last
+    # VDD column and the top dropped 2.60% there; with its VDD columns moved
+    # east, the last VSS column stood 30.6 um from the edge and VSS dropped
+    # 2.07%.
+    die_height = int(die.group(4)) / 1000
+    top = min(strap[2] for net in rails for strap in rails[net])
+    step = BUMP_PITCH / 2
+    strap_sets = {net: [column[0] for column in rails[net]] for net in rails}
 
-    # The array is release 1.2's, which the chip's bumps follow: its first
-    # VDD column stands on the strap at FIRST_VDD_X, which centred it on
-    # 1.2's die. Starting at the first strap had left 24 um of the east end
-    # beyond the last column, and the worst drop of both rails stood there.
-    starts = [column[0] for column in rails["VDD"] if abs(column[0] - FIRST_VDD_X) < 0.01]
-    if not starts:
-        sys.exit(f"bumps: no VDD strap at {FIRST_VDD_X} um")
-    first_x = starts[0]
-    for net in ("VDD", "VSS"):
-        chosen = columns(first_x, net)
-        if len(chosen) < 2:
-            sys.exit(f"bumps: the {net} straps do not fall every {BUMP_PITCH} um")
-        points = []
-        for x, bottom, top in chosen:
-            y = FIRST_ROW[net]
+    def strap_at(net, x):
+        for column in rails[net]:
+            if abs(column[0] - x) < 0.01:
+                return column
+        return None
+
+    best = None
+    for first_net, other_net in (("VDD", "VSS"), ("VSS", "VDD")):
+        for start in strap_sets[first_net]:
+            if start - PAD / 2 < 0:
+                continue
+            chosen = {"VDD": [], "VSS": []}
+            x = start
+            index = 0
+            complete = True
+            while x + PAD / 2 <= die_width:
+                net = first_net if index % 2 == 0 else other_net
+                column = strap_at(net, x)
+                if column is None:
+                    complete = False
+                    break
+                chosen[net].append(column)
+                x = round(x + step, 3)
+                index += 1
+            if not complete or min(len(found) for found in chosen.values()) < 2:
+                continue
+            last = max(column[0] for found in chosen.values() for column in found)
+            margins = (die_width - last, start)
+            if best is None or margins < best[0]:
+                best = (margins, chosen)
+    if best is None:
+        sys.exit(f"bumps: the straps do not fall every {step} um, alternating between the rails")
+    chosen_columns = best[1]
+
+    def span(values):
+        return (min(values) + max(values)) / 2
+
+    def rows_from(first):
+        found = {"VDD": [], "VSS": []}
+        for net, offset in (("VDD", 0.0), ("VSS", BUMP_PITCH / 2)):
+            y = first + offset
             while y + PAD / 2 <= top:
+                found[net].append(round(y, 3))
+                y += BUMP_PITCH
+        return found
+
+    first = PAD / 2
+    best_rows = None
+    while first < PAD / 2 + BUMP_PITCH:
+        found = rows_from(first)
+        if min(len(values) for values in found.values()) >= 2:
+            centre = span(found["VDD"] + found["VSS"])
+            if best_rows is None or abs(centre - die_height / 2) < abs(best_rows[0] - die_height / 2) - 1e-6:
+                best_rows = (centre, found)
+        first = round(first + ROW_GRID, 3)
+    if best_rows is None:
+        sys.exit("bumps: the die holds fewer than two rows of bumps")
+    chosen_rows = best_rows[1]
+
+    for net in ("VDD", "VSS"):
+        chosen = chosen_columns[net]
+        points = []
+        for x, bottom, strap_top in chosen:
+            for y in chosen_rows[net]:
                 for index in range(POINTS):
                     offset = -PAD / 2 + PAD * index / (POINTS - 1)
                     points.append((x, y + offset))
-                y += BUMP_PITCH
         rows = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
-        print(f"# {len(points) // POINTS} bumps on {len(chosen)} of {len(rails[net])} straps")
+        print(f"# {len(points) // POINTS} bumps, {len(chosen)} columns of {len(rails[net])} straps and {len(chosen_rows[net])} rows, {BUMP_PITCH} um apart")
         print(f"sources.{net} = [{rows}]")
 
 
