@@ -4,10 +4,12 @@ HANDOFF_CHECK_DIR := $(CHECKS_DIR)/handoff
 HANDOFF_CHECK_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 PYTHON_EXE ?= python3
 # Each level's LEF must keep the outline and pins of the abstracts in this
-# folder, which hold release 2.0's frames (flow/lef_frame.py). Release 1.1's
-# frames, which releases 1.0 to 1.2 kept, are in flow/reference/release-1.1.
+# folder, which hold release 3.0's frames (flow/lef_frame.py). Release 2.0's
+# frames, which releases 2.0 to 2.2 kept, are in flow/reference/release-2.0,
+# and release 1.1's, which releases 1.0 to 1.2 kept, in
+# flow/reference/release-1.1.
 # An empty value drops the comparison.
-HANDOFF_REFERENCE ?= flow/reference/release-2.0
+HANDOFF_REFERENCE ?= flow/reference/release-3.0
 HANDOFF_STEPS := abstract:ccp_view abstract:ccp_top \
 	$(foreach level,ccp_view ccp_top,$(foreach corner,SS TT FF,views:$(level):$(corner))) flat model
 
