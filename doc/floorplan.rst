@@ -30,31 +30,33 @@ Partition ``ccp_view``
 Outline
 ~~~~~~~
 
-The outline is 3:2 (width to height) at 54% starting utilization, counted
-as the standard cells after scan insertion and the two vertex-store SRAMs
-over the core area.
+The outline is 3:2 (width to height). Releases 1.0 to 2.2 started it at
+the specification's 54% utilization, counted as the standard cells after
+scan insertion and the two vertex-store SRAMs over the core area. Release
+3.0 is laid out on a die of at most 85% of release 2.1's, and starts the
+view at 67%, its own figure, derived below from release 2.1's layouts.
 
 ====================================  ====================================
 quantity                              value
 ====================================  ====================================
-cells of the synthesis for 1.000 ns   25,542, of them 6,793 flops and
-                                      1,091 clock gates
-cell area after scan insertion        4,645.2 um2
+cells of the synthesis for 1.000 ns   25,614, of them 6,793 flops
+cell area after scan insertion        4,651.2 um2
 SRAMs (2 x 16.72 x 42.0)              1,404.5 um2
-core area at 54%                      11,203 um2
+core area at 67%                      9,038 um2
 core margins                          1.08 um south, 0.54 um elsewhere
-outline before snapping               131.390 x 87.593 um
-outline                               131.400 x 87.480 um (324 rows)
-core                                  130.302 x 85.860 um (318 rows)
-utilization of the snapped core       54.1%
+outline before snapping               118.194 x 78.796 um
+outline                               118.200 x 78.840 um (292 rows)
+core                                  117.072 x 77.220 um (286 rows)
+utilization of the snapped core       67.0%
 ====================================  ====================================
 
 The floorplan script prints the cell area of the netlist that it reads, with
 every flop counted as a scan flop, next to the planned figure. The floorplan
-check fails when the starting utilization is more than 4 points off 54%, so
-a later synthesis that grows or shrinks the view cannot pass unnoticed. The
-figure in ``flow/dimensions.tcl`` is then updated and both levels are
-floorplanned again.
+check fails when the starting utilization is more than 4 points off the
+planned one (``view_util`` in ``flow/dimensions.tcl``), so a later
+synthesis that grows or shrinks the view cannot pass unnoticed. The figure
+in ``flow/dimensions.tcl`` is then updated and both levels are floorplanned
+again.
 
 The outline height is the margins plus the core height for a 3:2 outline,
 rounded to whole rows. The width is rounded to an odd number of half M5
@@ -63,6 +65,77 @@ edge, so this width makes the set of M5 tracks symmetric about the view's
 centre line: a copy flipped east to west (``MY``, ``R180``) then has its
 pins and supply straps on the top's M5 tracks as an unflipped copy does. The core's
 east margin takes up the rounding to whole sites.
+
+Outline of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is two views wide and two views high, with 2.16 um margins, the
+10.008 um channel and the spine:
+
+* width = 2 x 2.16 + 2 x 1.5 h + 10.008 um
+* height = 2 x 2.16 + 2 h + s um
+
+for a view height h and a spine height s. Release 2.1 (h = 87.48 um, s =
+48.33 um) gives 277.128 x 227.61 um, 63,077 um2, and 85% of that is
+53,615 um2. The spine must hold the batch SRAMs with their halos (46.0 um),
+and its rows must hold the top's logic, so s grows as the die narrows at a
+fixed spine utilization. Every point of the die area therefore falls to the
+view's starting utilization and the spine's.
+
+Release 2.1's view, rebuilt from commit 8f81666, had these cell areas by
+unit after scan insertion and on its final layout:
+
+============================  ============  ============
+unit                          scan, um2     final, um2
+============================  ============  ============
+scheduler (``u_sched``)       2,206.0       2,223.2
+FMA lanes (two)               1,181.2       1,186.8
+queues (``u_queue``)          428.8         433.4
+result (``u_result``)         293.7         294.5
+configuration (``u_cfg``)     244.3         246.9
+store logic (``u_store``)     137.4         141.4
+cull (``u_cull``)             91.6          91.7
+other                         62.2          159.3
+hold buffers                                106.2
+clock and scan-enable trees                 62.5
+spares                                      29.5
+total                         4,645.2       4,975.5
+============================  ============  ============
+
+The layout added 7.1% to the cells after scan insertion, most of it in
+repairs and hold buffers, while the SRAMs stay at 1,404.5 um2, so a view
+started at 67% ends near 71.5%. The floorplan check allows at most 70% on
+the placed view (69.3% in release 3.0), which leaves no room for a fuller
+start.
+
+Wire sets the other bound. On release 2.1's global route the view's nets
+took 338,523 gcell tracks of the 1,179,082 that M2 to M5 offer after the
+15% reserve, 28.7%, with M4 the fullest at 38.9%, and 259,899 um of wire.
+The same wire on a core 19% smaller takes about 36% of the tracks and M4
+about 48%. The tightest points of both routes are the SRAMs' corners, where
+the wires of the channel between the SRAMs turn east. The spine at 55% of its rows holds the top's
+3,201.5 um2 of logic beside the SRAMs and FIFOs in 50.49 um, against 46.0
+um for the SRAMs alone; the FIFOs (33.6 um with halos 37.6 um) fit within
+that height.
+
+==================================  =============  =============  ==========
+outline                             view           die            share of
+                                                                  2.1's die
+==================================  =============  =============  ==========
+release 2.1, 54% and 50%            131.40 x       277.128 x      100%
+                                    87.48 um       227.610 um
+first attempt, 66% and 60%          119.112 x      252.558 x      84.6%
+                                    79.38 um       211.410 um
+release 3.0, 67% and 55%            118.200 x      250.776 x      84.5%
+                                    78.84 um       212.490 um
+==================================  =============  =============  ==========
+
+The first attempt held the spine's logic at 60%, and its routed top took
+499,930 um of signal wire and spread its register clock arrivals over
+91 ps, so the core skew missed its goal of 90 ps. At 55% the spine is
+2.16 um taller and the view one point fuller, for the same die share
+(``runs/area_recovery.rst``). The die and the view's outline are goals of
+the sign-off configurations (53,615 um2 and 9,318.9 um2).
 
 SRAMs
 ~~~~~
@@ -76,8 +149,8 @@ leaves room for the hold buffers that the SRAM inputs need. Rows are cut
 =============  ===========  =================  ===========
 instance       orientation  lower-left corner  pins face
 =============  ===========  =================  ===========
-u_store_zw     MY           2.592, 42.912      east
-u_store_xy     R0           32.292, 42.912     west
+u_store_zw     MY           2.592, 34.272      east
+u_store_xy     R0           32.292, 34.272     west
 =============  ===========  =================  ===========
 
 Pins
@@ -99,7 +172,7 @@ east (143)         ``bc_credit``, ``res_valid``, ``res_data``,
                    ``test_mode``, ``scan_in``, ``scan_out``
 =================  ======================================================
 
-The group spans 100.092 to 128.124 um, and ``clk`` is at 114.300 um,
+The group spans 87.132 to 115.164 um, and ``clk`` is at 101.340 um,
 0.19 um east of the group's middle because the halves differ by four pins.
 The supply pins are the view's M5 straps.
 
@@ -115,12 +188,12 @@ two rows of views around the spine:
 ===============  =====================================================
 dimension        value
 ===============  =====================================================
-width            2 x 2.16 + 2 x 131.40 + 10.008 = 277.128 um, which
+width            2 x 2.16 + 2 x 118.20 + 10.008 = 250.776 um, which
                  is whole sites
-height           2 x 2.16 + 2 x 87.48 + 48.33 = 227.610 um
-spine            48.33 um (179 rows), 89.640 to 137.970 um
-channels         10.008 um wide (133.560 to 143.568 um), 87.48 um long
-centre           138.564, 113.805
+height           2 x 2.16 + 2 x 78.84 + 50.49 = 212.490 um
+spine            50.49 um (187 rows), 81.000 to 131.490 um
+channels         10.008 um wide (120.360 to 130.368 um), 78.84 um long
+centre           125.364, 106.245
 ===============  =====================================================
 
 The sums of the first estimate (2 x 82 + 48 um and 2 x 122 + 12 um, finding
@@ -129,21 +202,20 @@ grid, so the die is computed from the snapped view outline instead.
 
 The margins of 2.16 um are on the row, site and M5 grids, so the west views
 start on an M5 track. The channel width is an odd number of half M5
-pitches, which puts the east views on the grid too. The core is rounded up
-to whole sites, which at release 2.0's width leaves it flush with the east
-views (release 1.2's, 276.696 um, ended 0.048 um east of them). The
-spine must hold the batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um)
-and the top's logic. The synthesis of the top for 1.000 ns has 3,201.5 um2
-of cells after scan insertion (15,601 cells, 5,975 of them flops, 892 clock
-gates).
-The layout adds about 60% to that area in hold and edge buffers and the
-clock tree, so the logic is placed at 50% utilization. Beside the SRAMs and
-FIFOs with their halos it then needs 48.09 um, so the logic sets the spine
-at 48.33 um. At 60% the spine of the gated top was no taller than the SRAMs
-need, and detailed routing left 796 violations around the FIFOs. With all
-macros the spine starts at 52.0% utilization. The core of the top is the
-spine alone: the rows beside the views are removed, so the channels carry
-wires only.
+pitches, which puts the east views on the grid too, and is the narrowest
+that holds the 95 AHB pins on every second M5 track (9.02 um) in the mouth
+of the south channel. The core is rounded up to whole sites. The spine must
+hold the batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um) and the
+top's logic. The synthesis of the top for 1.000 ns has 3,201.5 um2 of
+cells after scan insertion (15,601 cells, 5,975 of them flops, 892 clock
+gates). The layout adds about 60% to that area in hold and edge buffers and
+the clock tree. Releases 1.0 to 2.2 placed the logic at 50%; release 3.0
+places it at 55%, which beside the SRAMs and FIFOs with their halos needs
+50.44 um, so the logic sets the spine at 50.49 um. At 60% the routed top
+took 499,930 um of signal wire against 283,683 um and its clock arrivals
+spread over 91 ps (``runs/area_recovery.rst``). With all macros the spine
+starts at 55.8% utilization. The core of the top is the spine alone: the
+rows beside the views are removed, so the channels carry wires only.
 
 Views and clock taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -151,10 +223,10 @@ Views and clock taps
 =========  ===========  =================  ==================
 instance   orientation  lower-left corner  ``clk`` tap
 =========  ===========  =================  ==================
-u_view0    R0           2.160, 137.970     116.460, 137.970
-u_view1    MY           143.328, 137.970   160.188, 137.970
-u_view2    MX           2.160, 2.160       116.460, 89.640
-u_view3    R180         143.328, 2.160     160.188, 89.640
+u_view0    R0           2.160, 131.490     103.500, 131.490
+u_view1    MY           130.368, 131.490   147.228, 131.490
+u_view2    MX           2.160, 2.160       103.500, 81.000
+u_view3    R180         130.368, 2.160     147.228, 81.000
 =========  ===========  =================  ==================
 
 Every view's pin edge lies on the spine, and the four taps are mirror images
@@ -180,16 +252,16 @@ placement).
 =============  ===========  =================
 instance       orientation  lower-left corner
 =============  ===========  =================
-u_batch_xy     MY           69.984, 92.784
-u_batch_zw     MY           97.524, 92.784
-u_fifo0_lo     MY           146.344, 97.008
-u_fifo0_hi     R0           165.528, 97.008
-u_fifo1_lo     MY           174.952, 97.008
-u_fifo1_hi     R0           194.136, 97.008
-u_fifo2_lo     MY           203.560, 97.008
-u_fifo2_hi     R0           222.744, 97.008
-u_fifo3_lo     MY           232.168, 97.008
-u_fifo3_hi     R0           251.352, 97.008
+u_batch_xy     MY           57.024, 85.248
+u_batch_zw     MY           84.564, 85.248
+u_fifo0_lo     MY           133.384, 89.424
+u_fifo0_hi     R0           152.568, 89.424
+u_fifo1_lo     MY           161.992, 89.424
+u_fifo1_hi     R0           181.176, 89.424
+u_fifo2_lo     MY           190.600, 89.424
+u_fifo2_hi     R0           209.784, 89.424
+u_fifo3_lo     MY           219.208, 89.424
+u_fifo3_hi     R0           238.392, 89.424
 =============  ===========  =================
 
 Pins
@@ -209,7 +281,7 @@ south    M7      ``clk`` at the centre, ``test_mode``, ``scan_en`` and
 =======  ======  =========================================================
 
 All south pins lie within the mouth of the south channel: the AHB pins from
-134.076 to 143.100 um, the M7 pins from 135.632 to 141.264 um.
+120.876 to 129.900 um, the M7 pins from 122.448 to 128.080 um.
 
 Power grid
 ----------
@@ -266,8 +338,10 @@ flop whose D comes from a flop of the other clock is the first stage of a
 synchronizer, and is moved away from the end of its chain. The scan outputs,
 tied low in the netlist, are driven from the last flop of their chain
 through a buffer. ``scan_en`` reaches the SE pins through a tree of
-``BUFx4`` buffers with a fanout of at most 24, built by location and kept
-from the later repairs.
+``BUFx4`` buffers with a fanout of at most 24, built by location with each
+leaf ending at any gap of more than 8 um between its pins. The tree's
+buffers are kept from the later repairs, which may add repeaters on its
+nets.
 
 Synthesis ties low the test enable of every clock gate that it infers. The
 scan step joins each of them to ``scan_en`` (1,091 gates in the view, 879 at
@@ -282,7 +356,7 @@ Placement
 setting                          ccp_view        ccp_top
 ===============================  ==============  ==============
 signal layers                    M2 to M5        M2 to M7
-target density                   0.62            0.66
+target density                   0.72            0.66
 tap cell distance                25 um           25 um
 macro halo                       2.0 um          2.0 um
 ===============================  ==============  ==============
@@ -296,6 +370,15 @@ the AHB, position, index and output links, with ``rst_n`` and
 ``scan_en`` tree keep their direct connection. The top places the views as
 blocks, with the abstract and timing views of the finished view
 (:doc:`layout`).
+
+At the view's starting utilization of 67% the timing-driven placement moves
+flops far from where the first placement had them. Once it is done, the
+``scan_en`` tree is built again on the final places, and a register that
+stands more than 20 um from its clock gate gets a copy of the gate at the
+centre of its group (``clock_gate_copy_<n>``, 44 gates copied for 117
+registers in the view of release 3.0), because the placer does not see the
+clock nets behind the gates and had left one lane register east of a store
+SRAM with its gate west of it.
 
 .. figure:: images/ccp_view_place.png
 
@@ -374,18 +457,14 @@ with the fewest groups is taken (the first of equals):
 ================================  ===================  ===================
 quantity                          ``ccp_view``         ``ccp_top``
 ================================  ===================  ===================
-box of the rows                   0.540 to 130.842,    2.160 to 274.968,
-                                  1.080 to 86.940 um   89.640 to 137.970 um
-half width, half height           65.151, 42.930 um    136.404, 24.165 um
-steps n\ :sub:`y` = 1             42.930 and 5.012     24.165 and 22.734
-                                  um, 40 groups        um, 19 groups
-steps n\ :sub:`y` = 2             21.465 and 21.717    12.082 and 34.101
-                                  um, 17 groups        um, 22 groups
-steps n\ :sub:`y` = 3             14.310 and 32.575    8.055 and 34.101
-                                  um, 17 groups        um, 31 groups
+box of the rows                   0.540 to 117.612,    2.160 to 248.616,
+                                  1.080 to 78.300 um   81.000 to 131.490 um
+half width, half height           58.536, 38.610 um    123.228, 25.245 um
 grid taken                        n\ :sub:`x` = 3,     n\ :sub:`x` = 6,
                                   n\ :sub:`y` = 2      n\ :sub:`y` = 1
-radius of the grid                21.59 um             23.45 um
+steps                             19.512 and 19.305    20.538 and 25.245
+                                  um                   um
+radius of the grid                19.41 um             22.89 um
 grid points                       17                   19
 ================================  ===================  ===================
 
@@ -393,7 +472,7 @@ The view's grid covers the whole partition in its own coordinates. The
 Manhattan distance does not change under the mirrorings and the rotation
 by 180 degrees of the four placements, so each view instance carries the
 same groups with the same reach. The top's rows are the spine, with the
-short rows in the mouth of the south channel between 89.64 and 91.80 um,
+short rows in the mouth of the south channel between 81.00 and 83.16 um,
 and its grid has a line on the spine's centre line and on each of its
 edges, which puts groups in the rows west and east of the SRAMs and in the
 thin rows north and south of them.
@@ -410,26 +489,27 @@ which hold the clock's pin buffer and the buffers of the AHB inputs, free
 of groups, and the groups of the spine reach them. The farthest point of the rows is then computed exactly along
 the lower edge, the middle and the upper edge of every row, and where it
 is farther than 25 um less a quarter row height a group is added at that
-point. The view needs none. At the top the grid point at 229.5 um on the
-centre line falls on ``u_fifo2_hi``, and its group moves 12 um west into
-the channel of the third FIFO pair. The channel of the fourth pair and the
-thin rows north and south of the FIFOs near 230 um are then out of reach,
-and three groups are added there.
+point. The view needs none. At the top the grid points on the spine's
+centre line and edges fall on SRAMs, FIFOs and their halos, and their
+groups move to the nearest free rows, which leaves five points out of
+reach: the thin rows north and south of the batch SRAMs near 76 um, the
+east ends of the rows north and south of the FIFOs, and the channel of the
+first FIFO pair. A group is added at each of them.
 
 =================================  =============  =============
 result (``6_final``)               ``ccp_view``   ``ccp_top``
 =================================  =============  =============
-groups                             17             22
-spare cells                        272            330
-spare area                         29.50 um2      34.96 um2
-share of the standard-cell area    0.59%          0.71%
-farthest point of the rows         24.81 um       24.60 um
+groups                             17             24
+spare cells                        272            360
+spare area                         29.50 um2      38.14 um2
+share of the standard-cell area    0.59%          0.80%
+farthest point of the rows         24.87 um       23.68 um
 =================================  =============  =============
 
 The spare area must be at most 2% of the level's standard-cell area. The
-spares take no site that the rows had at release 2.0's starting
-utilization, because they are added after the floorplan, and the view's
-outline, the die, the pins and the bump array are those of release 2.0.
+spares are added after the floorplan, so the starting utilization counts
+no spare. In release 2.1 the view held 17 groups and the top 22, with
+their farthest row points at 24.81 and 24.60 um.
 ``make check-spares`` checks each level's final database
 (:doc:`verification`).
 
