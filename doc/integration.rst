@@ -8,7 +8,7 @@ enter on the west edge, triangles leave on the east edge toward triangle
 setup, and the clock, the AHB-Lite bus and the test ports enter at the
 middle of the south edge. Ports and registers are specified in
 :doc:`interface`. The outline, pins, clock arrivals, budgets, timing,
-drop and power below are those of release 2.1 (``runs/spare_cells.rst``),
+drop and power below are those of release 3.0 (``runs/area_recovery.rst``),
 from its final DEF and the project's checks named with each.
 
 Release 1.1
@@ -152,22 +152,50 @@ eco-handoff``, into ``build/handoff-2.2/``) holds the same files as 2.1's.
 The LEF abstracts equal 2.1's, and the top's GDS holds the ECO view; the
 view's GDS, netlist, parasitics and timing models are the ECO's.
 
+Release 3.0
+-----------
+
+Release 3.0 lays out release 2.2's function again on a die of 84.5% of
+release 2.1's area. Function, ports, registers, clocks, modes, cycle counts,
+constraints and budgets are release 2.2's, and the rule of release 2.2
+(a determinant of +inf or -inf is degenerate) is now in the sources of
+both levels, not an ECO. For the chip team these change:
+
+* Outline. The die is 250.776 x 212.490 um (53,287 um2), against 277.128 x
+  227.610 um, and the view 118.20 x 78.84 um, against 131.40 x 87.48 um.
+  The centre moves from (138.564, 113.805) to (125.364, 106.245) um.
+* Pins. Every pin keeps its edge, layer, order and pitch. The west and east
+  groups move with the spine's centre, 7.56 um lower, and the south pins
+  with the die's centre, 13.2 um west. The tables below give the new
+  positions, and ``flow/reference/release-3.0/`` holds the frames of both
+  abstracts, which ``make check-handoff`` holds the hand-off to.
+* Bumps. The array keeps the 32.4 um pitch and 16 um pads, but is placed
+  for the new die: 42 VDD and 48 VSS bumps, ending near the east edge (see
+  "Power"). The chip's bumps must follow it, or the drop must be analysed
+  again.
+* Clock. The top's register arrivals are set 20 ps ahead of the views' by
+  the routed balance, so the clock arrivals below differ from release 2.1's
+  by more than the smaller die alone would give.
+
+Both levels were placed and routed again, so the GDS, netlists,
+parasitics, timing models and scan chain orders differ from release 2.1's.
+
 Outline and pins
 ----------------
 
 All sizes and pin positions are derived in ``flow/dimensions.tcl``, and the
 final DEF holds exactly those numbers. The width is 2 x 2.16 um of margin,
-two views of 131.40 um and a 10.008 um channel, which is whole sites of
-the core. The height is 2 x 2.16 um of margin, two views of 87.48 um and
-the 48.33 um spine.
+two views of 118.20 um and a 10.008 um channel, which is whole sites of
+the core. The height is 2 x 2.16 um of margin, two views of 78.84 um and
+the 50.49 um spine.
 
 ====================  ==================================================
 quantity              value
 ====================  ==================================================
-outline               277.128 x 227.610 um, origin at the lower-left
-spine                 y from 89.64 to 137.97 um (179 rows)
-north, south channel  x from 133.56 to 143.568 um
-centre                138.564, 113.805 um
+outline               250.776 x 212.490 um, origin at the lower-left
+spine                 y from 81.00 to 131.49 um (187 rows)
+north, south channel  x from 120.36 to 130.368 um
+centre                125.364, 106.245 um
 ====================  ==================================================
 
 The 436 signal pins lie on three edges, each 0.288 um long from the edge
@@ -180,17 +208,17 @@ edge    layer  pitch     pins, from the south or west end
 west    M4     0.096 um  ``rst_n``, ``pos_valid``, ``pos_ready``,
                          ``pos_data[127:0]``, ``pos_last``, ``idx_valid``,
                          ``idx_ready``, ``idx_data[31:0]``, ``idx_last``
-                         (167 pins, y 105.852 to 121.788 um)
+                         (167 pins, y 98.268 to 114.204 um)
 east    M4     0.096 um  ``out_valid``, ``out_ready``, ``out_data[127:0]``,
-                         ``out_last`` (131 pins, y 107.580 to 120.060 um)
+                         ``out_last`` (131 pins, y 99.996 to 112.476 um)
 south   M5     0.096 um  ``hresetn``, ``hsel``, ``haddr``, ``htrans``,
                          ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
                          ``hwdata``, ``hready``, ``hclk``, ``hreadyout``,
-                         ``hrdata``, ``hresp`` (95 pins, x 134.076 to
-                         143.100 um)
+                         ``hrdata``, ``hresp`` (95 pins, x 120.876 to
+                         129.900 um)
 south   M7     0.128 um  ``test_mode``, ``scan_en``, ``scan_in[19:0]``,
-                         ``clk`` at x 138.576 um, ``scan_out[19:0]``
-                         (43 pins, x 135.632 to 141.264 um)
+                         ``clk`` at x 125.392 um, ``scan_out[19:0]``
+                         (43 pins, x 122.448 to 128.080 um)
 ======  =====  ========  ====================================================
 
 Every pin sits on every second track of its layer (M4 and M5 tracks at
@@ -213,9 +241,9 @@ arrivals at the register clock pins
 =======================  ==================  ==================
 register clock pins      SS                  FF
 =======================  ==================  ==================
-``clk``, top             356.7 to 429.7 ps   201.6 to 256.4 ps
-``clk``, four views      386.6 to 424.0 ps   217.8 to 240.7 ps
-``hclk``                 146.7 to 157.9 ps   75.2 to 81.9 ps
+``clk``, top             361.8 to 418.9 ps   202.3 to 245.0 ps
+``clk``, four views      397.7 to 436.3 ps   221.1 to 242.6 ps
+``hclk``                 151.1 to 159.7 ps   77.4 to 83.7 ps
 =======================  ==================  ==================
 
 Register banks that hold their value by an enable are clock-gated at both
@@ -290,14 +318,15 @@ Flat timing of both levels on extracted parasitics passed all checks
 ================================  ===========  ==========
 worst slack                       SS           FF
 ================================  ===========  ==========
-setup, functional                 +31.8 ps     +239.1 ps
-hold, functional and shift        +25.3 ps     +8.0 ps
-setup, shift                      +5,556.5 ps  +6,229.5 ps
+setup, functional                 +35.8 ps     +245.7 ps
+hold, functional and shift        +25.7 ps     +8.3 ps
+setup, shift                      +5,691.8 ps  +6,336.7 ps
 ================================  ===========  ==========
 
 The worst setup path lies inside a view's FMA lane. The worst hold path at
-FF runs from ``pos_valid`` to the enable of a batch buffer clock gate
-against the 0 ps minimum of the input budget. The AHB inputs have their 0 ps
+FF runs from ``haddr[9]`` into the AHB slave's address register against the
+0 ps minimum of the input budget, and the worst from the west inputs has
++16.9 ps. The AHB inputs have their 0 ps
 minimum too, so the chip must hold them at least until the block's mean
 ``hclk`` arrival. Paths through the SRAMs rest on their typical-only
 timing views and are estimates.
@@ -307,40 +336,42 @@ Power
 
 The block has one supply pair, whose pins are its vertical M9 straps, 2.0 um
 wide, 10.8 um apart on each rail and nearly as long as the outline is high:
-25 VDD straps at x = 9.56 + 10.8 k um, 26 VSS straps at x = 4.16 + 10.8 k um.
+23 VDD straps at x = 9.56 + 10.8 k um, 23 VSS straps at x = 4.16 + 10.8 k um.
 
 The sign-off analysis feeds the straps through bumps with 16 um pads,
 32.4 um apart on each rail, each VSS bump half a pitch from the VDD bumps
 in both directions (:doc:`specification`, section "Power").
-``flow/bumps.py`` writes them from the final DEF, starting at (20.36, 16.0)
-um for VDD and (36.56, 32.2) um for VSS, with no pad across the outline.
-The first VDD column is release 1.2's, which centred the array on 1.2's
-outline, and release 2.0 keeps it: its columns span 20.36 to 263.36 um of
-the 277.128 um. This gives 56 VDD and 48 VSS bumps, on 8 straps of each
-rail. Releases 1.0 and
-1.1 were analysed with the array one strap pitch further west, starting at
-9.56 um, which left the east end of the spine 24 um beyond the last column.
+The pitch is the densest multiple of the 10.8 um strap pitch at which
+the pads of the two rails stay apart, since a VSS pad stands 16.2 um from a
+VDD pad in x and in y. ``flow/bumps.py`` writes them from the final DEF.
+The columns of the two rails alternate every 16.2 um, and the array ends as
+near the east edge as the straps allow with every pad inside the outline,
+because the result FIFOs and the merge at the east end of the spine draw
+the most current: VSS columns at x = 14.96 to 241.76 um (8), VDD columns at
+31.16 to 225.56 um (7). The rows of each rail are 32.4 um apart and centred
+on the die, VDD at y = 17.1 to 179.1 um and VSS at 33.3 to 195.3 um, 6 of
+each. This gives 42 VDD and 48 VSS bumps. Releases 1.2 to 2.2 used 56 VDD
+and 48 VSS bumps on the larger die, their first VDD column at 20.36 um.
 The chip's bumps must follow this pattern, or the block's drop
 must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-In release 2.1 the top's sign-off drop is 1.86% on VDD and 1.25% on VSS,
+In release 3.0 the top's sign-off drop is 1.91% on VDD and 1.54% on VSS,
 with each view at its own full-load power at its M5 pins, and the view's
-own is 0.21% and 0.20% (estimates; release 2.0: 1.68% and 1.25%, 0.20% and
-0.23%). The worst point is at the east end of the spine, as in release
-1.2, whose figures at 900 MHz were 1.36% and 1.29%
-in the top and 0.16% and 0.17% in the view; the top's power rose from
-155.6 to 164.1 mW at the faster clock (sign-off power, estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
+own is 0.17% and 0.18% (estimates; release 2.1: 1.86% and 1.25%, 0.21% and
+0.20%). The worst point is at the east end of the spine, as in every
+release since 1.2, and the top's sign-off power is 164.5 mW (164.2 mW in
+release 2.1, estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
 power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
 typical-only SRAM models).
 
 Standard-cell power at TT over the workload run
-(``build/checks/power/idle_power.log``) is, in release 2.1 at 1.0 GHz,
-57.0 mW at full load and 0.46 mW at idle with the branch gates and the
+(``build/checks/power/idle_power.log``) is, in release 3.0 at 1.0 GHz,
+57.4 mW at full load and 0.46 mW at idle with the branch gates and the
 H-tree gate closed, 0.81% of full load, the spares' leakage included
-(release 2.0: 56.8 and 0.49 mW; release 1.2 at 900 MHz: 50.8 and
+(release 2.1: 57.0 and 0.46 mW; release 2.0: 56.8 and 0.49 mW; release 1.2 at 900 MHz: 50.8 and
 0.40 mW; release 1.1: 52.3 and 5.7 mW, 10.9%). The figures are
 estimates, because they rest on the SRAMs' typical-only models.
 

@@ -298,6 +298,17 @@ each buffer of the chain takes the flavour (RVT, LVT or SLVT) that brings
 the centres nearest, which keeps its footprint and its routes. The routed
 hold repair runs after the balance.
 
+From release 3.0 the aim is not the views' centre but a point
+``BALANCE_CENTRE_LEAD`` (20 ps) ahead of it. The input budgets count from
+the register at the mean clock arrival, which is a view's, and the batch
+buffer's input registers, two gates and three branch levels down, are among
+the top's latest: centred on the views, the routed top of release 3.0
+clocked them 10 ps (FF) to 14 ps (SS) after the views' mean, and flat hold
+from the west inputs was +8.2 ps at FF. With the lead the balance takes out
+its delay buffer, the top's registers run from 361.8 to 418.9 ps against
+the views' 397.7 to 436.3 ps at SS, and that hold is +16.9 ps
+(``runs/area_recovery.rst``).
+
 =========================================  =================
 figure (SS, release 2.0 build)             value
 =========================================  =================
@@ -380,11 +391,12 @@ present floorplan the VDD straps pass 5.0 um from the middle of the south
 row and the VSS straps 4.45 um from that of the north row. The M9 straps
 are the top's supply pins, and the bumps that feed them are written by
 ``flow/bumps.py`` into ``signoff/ccp_top.bumps.toml`` (``make bumps-check``
-compares the two). The bump array starts with a VDD column at the strap
-that centres it on the die most nearly (20.36 um). Started at the first
-strap (9.56 um), as up to release 1.1, it left the east end of the spine,
-where the merge draws most, 24 um beyond the last column, and the top's
-worst drop stood there. The runs that set this grid are in
+compares the two). The columns of the two rails alternate every 16.2 um,
+and the array ends as near the east edge as the straps allow, where the
+merge and the result FIFOs draw most (:doc:`integration`, "Power"). Up to
+release 2.2 it started with a VDD column at 20.36 um; on release 3.0's die
+that left 36 um of the east end beyond the last VDD column, and the top
+dropped 2.60% there. The runs that set this grid are in
 ``runs/top_power.rst`` and ``runs/power_recovery.rst``.
 
 Results of the top

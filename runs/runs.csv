@@ -75,3 +75,7 @@ eco_held_wires_view,ccp_view,6_eco,24.9,0.0,10.3,0,0,6426.8,57.4,metal_eco.rst
 release21_view,ccp_view,6_final,24.9,0.0,10.3,0,0,6426.8,57.4,spare_cells.rst
 release21_top,ccp_top,6_final,83.3,0.0,8.6,0,0,8514.7,64.6,spare_cells.rst
 release22_view,ccp_view,6_final,24.9,0.0,10.3,0,0,6426.8,57.4,metal_eco.rst
+area_first_view,ccp_view,6_final,37.8,0.0,11.8,0,0,6439.7,70.2,area_recovery.rst
+area_first_top,ccp_top,6_route,-4.8,-4.8,-2.3,0,0,,,area_recovery.rst
+area_first_top,ccp_top,6_final,48.5,0.0,7.1,0,0,8963.3,74.7,area_recovery.rst
+area_second_top,ccp_top,6_route,92.8,0.0,11.7,0,0,,,area_recovery.rst
