@@ -673,3 +673,81 @@ results are those of the release run in ``runs/metal_eco.rst``.
        rotation of CULL settings.
      - ``make eco-cases-check``, ECO bench runs
      - see ``runs/metal_eco.rst``
+
+Review of release 3.0's outlines
+--------------------------------
+
+The outlines of release 3.0 (:doc:`floorplan`, "Outline of release 3.0")
+were reviewed against the requirements and the floorplan document, with
+every size, pin position, tap, bump and spare grid recomputed from
+``flow/dimensions.tcl`` and ``flow/bumps.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 18 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - result
+   * - A1
+     - The requirements set the partition at 54% starting utilization. Kept
+       at 54% with the spine at 55%, the view is 131.496 x 87.75 um and the
+       die 277.344 x 225.99 um, 99.4% of release 2.1's, so the die goal of
+       85% cannot be met at 54%.
+     - major
+     - None in the layout. Release 3.0 starts the view at 67%, its own
+       figure derived from release 2.1's layouts, and the README's targets
+       table states it beside the specification's 54%, which releases 1.0
+       to 2.2 keep. The floorplan check holds 67%.
+     - ``make floorplan-check``
+     - 67.4% after scan insertion, listed as open in the README
+   * - A2
+     - The die's width was written as 2 x 2.16 + 2 x 118.20 + 10.008 =
+       250.776 um, but that sum is 250.728 um; the core is rounded up to
+       4,564 sites (246.456 um), and the centre given is the crossing of
+       channel and spine, 0.024 um west of the die's centre.
+     - minor
+     - The document gives the rounding and names the centre.
+     - ``make floorplan-check`` (outline)
+     - document corrected
+   * - A3
+     - The figures of the derivation disagreed with their inputs: a view
+       started at 67% ends near 70.7%, not 71.5%, the spine starts at 55.1%
+       as planned (55.8% measured), and the routed top's wire was given as
+       three different numbers.
+     - minor
+     - Each figure names its source: planned, measured on the placed
+       netlist, the flow's final log or the sign-off's ``routing``.
+     - ``runs/area_recovery.rst``
+     - document corrected
+   * - A4
+     - The west views' broadcast pins (x 89.292 to 103.308 um) lie over
+       ``u_batch_zw`` and its halo, and the spine's M5 straps, one every
+       2.7 um counting both rails, take tracks of the group, so no
+       broadcast bit but ``bc_valid`` is sure of one straight M5 track.
+       Release 2.1 had the same overlap.
+     - minor
+     - None in the layout. The document says that the bits cross the spine
+       on M5 with jogs at the straps. The router closed every such net.
+     - sign-off ``routing``, flat timing
+     - 0 violations, setup +35.8 ps
+   * - A5
+     - ``u_fifo3_hi``'s halo ends 0.136 um east of the core, and the 131
+       east M4 pins face that FIFO's back across 1.864 um without rows, so
+       the input buffer of ``out_ready`` cannot stand beside its pin.
+     - minor
+     - None. The halo's overhang cuts no row, and ``out_ready``'s budget
+       is checked by the hand-off's read-back against flat timing.
+     - ``make check-handoff``
+     - see the README, release 3.0
+   * - A6
+     - The 10.008 um channel is not the narrowest that holds the AHB pins:
+       9.192 um holds them and gives a die 183.6 um2 smaller.
+     - minor
+     - None. The channel keeps release 2.1's width, which the die goal
+       does not need cut; the claim is taken out of the document.
+     - ``make floorplan-check`` (channels)
+     - document corrected

@@ -72,10 +72,11 @@ Outline of release 3.0
 The die is two views wide and two views high, with 2.16 um margins, the
 10.008 um channel and the spine:
 
-* width = 2 x 2.16 + 2 x 1.5 h + 10.008 um
+* width = 2 x 2.16 um + (2 w + 10.008 um, rounded up to whole sites)
 * height = 2 x 2.16 + 2 h + s um
 
-for a view height h and a spine height s. Release 2.1 (h = 87.48 um, s =
+for a view of w x h (w about 1.5 h, snapped to the M5 grid) and a spine
+height s. Release 2.1 (h = 87.48 um, s =
 48.33 um) gives 277.128 x 227.61 um, 63,077 um2, and 85% of that is
 53,615 um2. The spine must hold the batch SRAMs with their halos (46.0 um),
 and its rows must hold the top's logic, so s grows as the die narrows at a
@@ -104,9 +105,9 @@ total                         4,645.2       4,975.5
 
 The layout added 7.1% to the cells after scan insertion, most of it in
 repairs and hold buffers, while the SRAMs stay at 1,404.5 um2, so a view
-started at 67% ends near 71.5%. The floorplan check allows at most 70% on
-the placed view (69.3% in release 3.0), which leaves no room for a fuller
-start.
+started at 67% ends near 70.7% (71.4% in release 3.0, from a measured
+start of 67.4%). The floorplan check allows at most 70% on the placed view
+(69.3% in release 3.0), which leaves no room for a fuller start.
 
 Wire sets the other bound. On release 2.1's global route the view's nets
 took 338,523 gcell tracks of the 1,179,082 that M2 to M5 offer after the
@@ -141,7 +142,7 @@ SRAMs
 ~~~~~
 
 ``u_store_zw`` (mirrored, ``MY``) and ``u_store_xy`` (``R0``) sit in the
-north-west corner with their pin edges facing each other across a 12.96 um
+north-west corner with their pin edges facing each other across a 12.98 um
 channel, which holds the store's address, write-data and read registers and
 leaves room for the hold buffers that the SRAM inputs need. Rows are cut
 2.0 um around each SRAM.
@@ -188,12 +189,13 @@ two rows of views around the spine:
 ===============  =====================================================
 dimension        value
 ===============  =====================================================
-width            2 x 2.16 + 2 x 118.20 + 10.008 = 250.776 um, which
-                 is whole sites
+width            2 x 2.16 + (2 x 118.20 + 10.008, rounded up to
+                 4,564 sites, 246.456 um) = 250.776 um
 height           2 x 2.16 + 2 x 78.84 + 50.49 = 212.490 um
 spine            50.49 um (187 rows), 81.000 to 131.490 um
 channels         10.008 um wide (120.360 to 130.368 um), 78.84 um long
-centre           125.364, 106.245
+centre           125.364, 106.245, the crossing of the channel and
+                 the spine (the die's own centre is 0.024 um east)
 ===============  =====================================================
 
 The sums of the first estimate (2 x 82 + 48 um and 2 x 122 + 12 um, finding
@@ -202,9 +204,10 @@ grid, so the die is computed from the snapped view outline instead.
 
 The margins of 2.16 um are on the row, site and M5 grids, so the west views
 start on an M5 track. The channel width is an odd number of half M5
-pitches, which puts the east views on the grid too, and is the narrowest
-that holds the 95 AHB pins on every second M5 track (9.02 um) in the mouth
-of the south channel. The core is rounded up to whole sites. The spine must
+pitches, which puts the east views on the grid too, and it holds the 95
+AHB pins on every second M5 track (9.02 um) in the mouth of the south
+channel. The core is rounded up to whole sites, so the east margin is
+2.208 um. The spine must
 hold the batch SRAMs with their halos (42.0 + 2 x 2.0 = 46.0 um) and the
 top's logic. The synthesis of the top for 1.000 ns has 3,201.5 um2 of
 cells after scan insertion (15,601 cells, 5,975 of them flops, 892 clock
@@ -212,9 +215,10 @@ gates). The layout adds about 60% to that area in hold and edge buffers and
 the clock tree. Releases 1.0 to 2.2 placed the logic at 50%; release 3.0
 places it at 55%, which beside the SRAMs and FIFOs with their halos needs
 50.44 um, so the logic sets the spine at 50.49 um. At 60% the routed top
-took 499,930 um of signal wire against 283,683 um and its clock arrivals
+took 499,930 um of signal wire against 283,681 um and its clock arrivals
 spread over 91 ps (``runs/area_recovery.rst``). With all macros the spine
-starts at 55.8% utilization. The core of the top is the spine alone: the
+starts at 55.1% utilization as planned, 55.8% as the floorplan check
+measures it on the placed netlist. The core of the top is the spine alone: the
 rows beside the views are removed, so the channels carry wires only.
 
 Views and clock taps
@@ -233,8 +237,11 @@ Every view's pin edge lies on the spine, and the four taps are mirror images
 about the die centre, 21.864 um to either side of it and on the spine's two
 edges. The broadcast and result groups lie between 8.0 and 36.1 um of the
 vertical centre line. A view's broadcast pins have the same x as those of
-the view across the spine, so each broadcast bit can run straight down one
-M5 track from the north view to the south one.
+the view across the spine, so each broadcast bit crosses the spine from the
+north view to the south one without running along it. In release 3.0 the
+west views' broadcast groups lie over ``u_batch_zw`` and its halo, which
+block M1 to M4, and the spine's M5 straps take some of the group's tracks,
+so the router takes such a bit across on M5 with jogs where a strap stands.
 
 SRAMs
 ~~~~~

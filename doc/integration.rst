@@ -471,7 +471,11 @@ time of the west inputs, ``out_ready`` and the AHB inputs and the
 clock-to-output time of the east outputs. It does not compare the TT and FF
 models, hold requirements, the other outputs or the scan ports, does not
 time the shift mode, and runs no DRC or LVS, which remain the sign-off
-command's. On the release commit 7e711cf the hand-off held 54 files
+command's. On the commit of release 3.0, 6e5804f, the read-back passed 54
+of 54 checks, both LEF abstracts equal to the frames in
+``flow/reference/release-3.0/``, and the SS model gave every compared port
+within 0.3 ps of flat timing (``out_data[105]``), the west inputs within
+0.2 ps (``pos_valid``). On the release commit 7e711cf the hand-off held 54 files
 (369 MB), and the read-back passed all 52 of its checks: the worst
 difference between the SS model and flat timing was 0.9 ps, at the
 clock-to-output time of ``out_valid`` (``runs/release.rst``).

@@ -133,7 +133,8 @@ Release 2.1 against release 3.0
 -------------------------------
 
 Release 3.0's figures are those of commit 3eab75a's layouts, from the
-sign-off runs and the own checks; release 2.1's are those of the clean run
+sign-off runs and the own checks, and equal those of the clean release run
+of commit 6e5804f, whose final DEFs are byte for byte the same; release 2.1's are those of the clean run
 of commit 4758cad and, for the global routes, of its rebuild at commit
 8f81666. Power and drop rest on the SRAMs' typical-only models and are
 estimates.
@@ -146,7 +147,7 @@ die                                      277.128 x 227.610   250.776 x 212.490
 view outline                             131.40 x 87.48 um   118.20 x 78.84 um
 starting utilization, view and spine     54.5%, 52.0%        67.4%, 55.8%
 final utilization, view and top          57.4%, 64.6%        71.4%, 68.2%
-signal wire, view and top                196,044 um,         188,601 um,
+signal wire (sign-off), view and top     196,044 um,         188,601 um,
                                          284,451 um          283,265 um
 global route, tracks in use              28.7%, 11.4%        35.5%, 12.9%
 edges over the reserve, short            20 and 13, none     2 and 16, none

@@ -79,3 +79,5 @@ area_first_view,ccp_view,6_final,37.8,0.0,11.8,0,0,6439.7,70.2,area_recovery.rst
 area_first_top,ccp_top,6_route,-4.8,-4.8,-2.3,0,0,,,area_recovery.rst
 area_first_top,ccp_top,6_final,48.5,0.0,7.1,0,0,8963.3,74.7,area_recovery.rst
 area_second_top,ccp_top,6_route,92.8,0.0,11.7,0,0,,,area_recovery.rst
+release30_view,ccp_view,6_final,35.8,0.0,11.5,0,0,6454.6,71.4,area_recovery.rst
+release30_top,ccp_top,6_final,97.0,0.0,7.9,0,0,8489.8,68.2,area_recovery.rst

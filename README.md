@@ -7,12 +7,62 @@ facing, and sends each surviving triangle to triangle setup in primitive
 order. It is built in the ASAP7 kit for the SS corner, as four placed
 instances of one hardened partition, `ccp_view`, around the shared top
 logic, `ccp_top`, with 18 SRAMs. Releases 1.0 to 1.2 run at the
-specification's 900 MHz, releases 2.0 to 2.2 at 1.0 GHz. Release 2.1 carries
-groups of spare cells in both levels, and release 2.2 is a functional
-change made on it by the metal and via layers alone. Register banks that
-hold their value by an enable are clock-gated at both levels.
+specification's 900 MHz, releases 2.0 to 3.0 at 1.0 GHz. Release 2.1 carries
+groups of spare cells in both levels, release 2.2 is a functional
+change made on it by the metal and via layers alone, and release 3.0 lays
+out release 2.2's function on a die of 84.5% of release 2.1's. Register
+banks that hold their value by an enable are clock-gated at both levels.
 
 ![ccp_top after routing, the views shown by their abstracts](doc/images/ccp_top_route.png)
+
+**Release 3.0** is commit 6e5804f: release 2.2's function, ports,
+clocks, modes, cycle counts and 1.000 ns clock at SS, with both levels laid
+out again on smaller outlines. The view starts at 67% utilization, its own
+figure derived from release 2.1's layouts, and is 118.20 x 78.84 um; the
+top's spine logic starts at 55%, and the die is 250.776 x 212.49 um,
+53,287 um2, 84.5% of release 2.1's 63,077 um2 (`doc/floorplan.rst`,
+"Outline of release 3.0", and `runs/area_recovery.rst`, which records a
+first outline whose top missed the skew goal). The rule of release 2.2,
+a determinant of +inf or -inf taken as degenerate, is in the sources
+(`rtl/`, `model/`, `tb/`, `tests/`), so `tb/` and `tests/cases/` equal the
+locked testbench and the lock check passes. The pins keep their edges,
+layers and order, the bump array is placed again for the new die, and the
+spare groups are laid out again on the new rows. One `make signoff` from a
+clean checkout of commit 6e5804f, with `build/` empty, an empty home folder,
+the lock folder beside the checkout and 8 threads, rebuilt both levels to
+GDS in 40 minutes and gave SIGNOFF PASS for `ccp_view` (29 checks) and
+`ccp_top` (30), lock and goals (the die of at most 53,615 um2, the view's
+outline of at most 9,318.9 um2 and the period of 1.0 ns among them)
+included, with every figure equal to `runs/signoff.csv`, and all ten own
+checks passed with the figures below. Its final DEFs are byte for byte
+those of the build that the records were written from (commit 3eab75a).
+`make handoff` built the 3.0 views from it, which `make check-handoff` read
+back (54 of 54, both LEF abstracts equal to the 3.0 frames, the top's SS
+model within 0.3 ps of flat timing), and `make check-handoff-bad-inputs`
+failed each of its four bad inputs. What is signed off is release 3.0, both
+levels, in modes `func` and `shift`. What stays open is listed below.
+
+![the spare groups of ccp_view in release 3.0, framed in red](doc/images/ccp_view_spares.png)
+
+| figure, release 3.0 | specification or goal | 2.1 | 3.0 | run |
+|---|---|---|---|---|
+| die | at most 53,615 um2 (goal), 85% of 2.1's | 277.128 x 227.610 um, 63,077 um2 | 250.776 x 212.490 um, 53,287 um2 | top sign-off `goals` |
+| view outline, starting utilization | 3:2, goal 9,318.9 um2 | 131.40 x 87.48 um, 54.5% | 118.20 x 78.84 um (9,318.9 um2), 67.4% | view sign-off `goals`, `make floorplan-check` |
+| final utilization, view and top | | 57.4%, 64.6% | 71.4%, 68.2% | final stage logs |
+| signal wire, view and top | | 196,044 and 284,451 um | 188,601 and 283,265 um | sign-off `routing` |
+| global route: tracks in use, edges over the 15% reserve | no edge short of tracks | view 28.7%, 20; top 11.4%, 13 | view 35.5%, 2; top 12.9%, 16; none short | routing stage, `runs/area_recovery.rst` |
+| sign-off setup at SS, hold at FF, view | closed | +31.1, +9.0 ps | +42.9, +11.2 ps | view sign-off |
+| sign-off setup at SS, hold at FF, top | closed | +87.4, +7.2 ps | +93.5, +8.6 ps | top sign-off |
+| flat setup at SS and hold at FF | closed | +24.9, +3.2 ps | +35.8, +8.3 ps | `make check-flat-timing` |
+| flat hold from the west inputs, FF | closed | +3.2 ps | +16.9 ps | `runs/area_recovery.rst` |
+| hold, top-to-view and view-to-top, FF | closed, 5% OCV | +53.5, +31.5 ps | +53.2, +38.1 ps | `make check-flat-timing` |
+| core skew, tap spread, insertion at SS | 90 ps (goal), 20 ps, 600 ps | 73.0, 0.2, 429.7 ps | 74.5, 0.9, 436.3 ps | `make check-clocks` |
+| hold buffers: view, top, both levels | under 10%, top at most 9% (goal) | 2.15%, 4.51%, 2.60% | 2.13%, 3.54%, 2.40% | `make check-cells` |
+| idle and full load, TT (estimates) | 3.40 mW and 15%, 59.3 mW | 0.462 mW (0.81%), 56.959 mW | 0.463 mW (0.81%), 57.444 mW | `make check-idle-power` |
+| static drop, view and top (estimate) | 1% and 2% | 0.21%, 1.86% | 0.17%, 1.91% | sign-off `ir` |
+| bumps of each rail | | 56 VDD, 48 VSS | 42 VDD, 48 VSS, 32.4 um apart | `flow/bumps.py` |
+| spare groups, area, farthest row point | within 25 um, at most 2% | 17 and 22; 0.59%, 0.73%; 24.81, 24.60 um | 17 and 24; 0.59%, 0.80%; 24.87, 23.68 um | `make check-spares` |
+| throughput, workload and all views | at most 8.91 (goal) and 16 cycles | 8.74, 16.00 | 8.74, 16.00 | bench |
 
 **Release 1.0** is commit 7e711cf. One `make signoff` from a clean
 checkout of it, with `build/` empty, an empty home folder and 8 threads,
@@ -155,7 +205,6 @@ views from it, which `make check-handoff` read back (54 of 54, both LEF
 abstracts equal to the 2.0 frames, the top's SS model within 0.9 ps of
 flat timing).
 
-![the spare groups of ccp_view, framed in red](doc/images/ccp_view_spares.png)
 
 | figure, release 2.1 | specification or goal | 2.0 | 2.1 | run |
 |---|---|---|---|---|
@@ -180,14 +229,14 @@ by the metal and via layers alone. `flow/eco_patch.py` finds, against the
 synthesis of the patched RTL, that one input pin a lane held at 1 gives the
 new function, and `flow/eco_view.tcl` and `flow/eco_route.tcl` tie each to
 the nearest spare TIEHI and route it on M2 and M3 with every other wire held
-(`runs/metal_eco.rst`). The RTL, model, testbench and case changes are
-patches in `eco/`, which make applies to a copy; `tb/` and `tests/cases/`
-stay as locked. The same `make signoff` of commit 4758cad built the ECO and
+(`runs/metal_eco.rst`). The RTL, model, testbench and case changes were
+patches in `eco/` at commit 8f81666, which make applied to a copy, and are
+in the sources from commit 9ed3bf3. The same `make signoff` of commit 4758cad built the ECO and
 gave SIGNOFF PASS for `ccp_view_eco` (30 checks), `frozen` with M4, M5 and
 their vias included, and SIGNOFF OPEN for `ccp_top_eco`: every check passed
 but `frozen`, which stops because the top's DEF of 2.2 is byte for byte
-2.1's, and stands as a tool item in `signoff/pending`, with `make
-check-eco-top-unchanged` in its place. The own checks passed 12 of 12 on the ECO
+2.1's, and stood as a tool item in `signoff/pending` at commit 8f81666,
+with `make check-eco-top-unchanged` in its place. The own checks passed 12 of 12 on the ECO
 design, the hand mutants of the changed logic among them (17 of 17
 killed). `make eco-handoff`, run from commit ea8b8fe on the same build
 (whose layouts and sign-off inputs are 4758cad's; the hand-off now takes
@@ -211,53 +260,57 @@ top is signed off but for that tool item.
 | patched bench, mutants | pass, 85% of 30, 70% of 20 | | view 15 of 15, top 16 of 16; view 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20; hand mutants 17 of 17 | ECO sign-off, `make eco-mutants` |
 | throughput | unchanged | 8.74, 16.00 | 8.74, 16.00 | ECO bench |
 
-Releases 1.0, 1.1, 1.2 and 2.0 are kept as records, each rebuilt by `make
-signoff` at its commit: 1.0 at 7e711cf, 1.1 at 82ce9be, 1.2 at b149960
-and 2.0 at ba4b749. The lock holds the testbench of releases 1.2 and 2.0,
-so the lock checks of 1.2 and 2.0 pass at their commits, and those of 1.0
-and 1.1 fail on 5 of 27 locked files, as said below. Their figures in
-`runs/signoff.csv` were replaced by 2.1's; that file at each commit holds
-them.
+Releases 1.0 to 2.2 are kept as records, each rebuilt by `make signoff` at
+its commit: 1.0 at 7e711cf, 1.1 at 82ce9be, 1.2 at b149960, 2.0 at
+ba4b749, and 2.1 with release 2.2's ECO at 8f81666. The lock now holds
+release 2.2's testbench, so the lock checks of every earlier commit fail:
+those of 1.2 to 2.2 on the five files that 2.2 changed (`tb/ccp_tb_model.sv`,
+`tb/ccp_top_tb.sv` and the case files `errors.expected.hex`, `infinite.hex`
+and `infinite.expected.hex`), and those of 1.0 and 1.1 on those files and
+the files of 1.1's testbench. The ECO stages and the patch derivation
+(`flow/eco*.tcl`, `flow/eco_patch.py`) stay in the flow for a later
+metal-only change, and were last run for release 2.2. Each release's
+figures in `runs/signoff.csv` are in that file at its commit.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are those of release 2.1,
-the clean `make signoff` of commit 4758cad with its sign-off runs and own
-checks; release 2.2's own figures are in its table above. Runs are listed in `runs/runs.csv` and described in
-`runs/*.rst`, and the sign-off command's figures are in `runs/signoff.csv`.
-Figures on paths through the SRAMs, and power and drop figures, rest on the
-SRAMs' typical-only views and are estimates.
+Each figure names the run that made it. The runs are those of release 3.0,
+the clean `make signoff` of commit 6e5804f with its sign-off runs and own
+checks. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
+and the sign-off command's figures are in `runs/signoff.csv`. Figures on
+paths through the SRAMs, and power and drop figures, rest on the SRAMs'
+typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, view | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +31.1 ps at SS, hold +9.0 ps at FF, extracted | view sign-off |
-| core clock at SS, top | 1.111 ns, 1.000 ns for 2.0 | 1.000 ns: setup +87.4 ps at SS, hold +7.2 ps at FF, extracted, views by their timing views | top sign-off |
-| flat timing across both levels | closed at SS and FF, both modes | setup +24.9 ps (SS, `func`, inside a view), hold +3.2 ps (FF, a west input into `u_batch_buf`) | `make check-flat-timing` |
-| hold on top-to-view paths, 5% OCV | closed | into the views +53.5 ps, out of the views +31.5 ps at FF | `make check-flat-timing` |
-| clock-gate enables | closed at SS and FF, both modes | setup +94.9 ps at SS, hold +10.9 ps at FF, 5,256 gates | `make check-flat-timing` |
-| tap arrivals at SS | within 20 ps | spread 0.2 ps | `make check-clocks` |
-| insertion delay, flat | at most 600 ps | 429.7 ps (late 466.6 ps) at SS | `make check-clocks` |
-| core skew, flat over both levels | at most 100 ps, goal 90 ps | 73.0 ps at SS: top 356.7 to 429.7 ps, views 386.6 to 424.0 ps | `make check-clocks` |
-| hold buffers | under 10% of cell area, goal for each level too, top at most 9% | 2.60% of the standard-cell area of both levels, view 2.15%, top 4.51%, spares out of the area | `make check-cells` |
-| SLVT share | at most 35% of cells | 4.42% of the cells of both levels (LVT 8.99%) | `make check-cells` |
-| full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,237 flops on 20 chains; the two first stages of the reset synchronizers and the 90 spare flops stay off the chains by design (`doc/floorplan.rst`, "Scan" and "Spare cells"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
-| idle power | at most 15% of full load, goal 3.40 mW | 0.462 mW, 0.81% of 56.959 mW at TT, standard cells and spares (estimate) | `make check-idle-power` |
-| full-load power | goal 59.3 mW at 1.0 GHz | 56.959 mW (estimate) | `make check-idle-power` |
-| static IR drop, view | 1% | 0.21% (1.45 mV, estimate) | view sign-off |
-| static IR drop, top | 2% | 1.86% (13.0 mV), views at their own run's power, release 1.2's bumps (`doc/integration.rst`) (estimate) | top sign-off |
+| core clock at SS, view | 1.111 ns, 1.000 ns from 2.0 | 1.000 ns: setup +42.9 ps at SS, hold +11.2 ps at FF, extracted | view sign-off |
+| core clock at SS, top | 1.111 ns, 1.000 ns from 2.0 | 1.000 ns: setup +93.5 ps at SS, hold +8.6 ps at FF, extracted, views by their timing views | top sign-off |
+| flat timing across both levels | closed at SS and FF, both modes | setup +35.8 ps (SS, `func`, inside a view), hold +8.3 ps (FF, the AHB input `haddr[9]`), west inputs +16.9 ps at FF | `make check-flat-timing` |
+| hold on top-to-view paths, 5% OCV | closed | into the views +53.2 ps, out of the views +38.1 ps at FF | `make check-flat-timing` |
+| clock-gate enables | closed at SS and FF, both modes | setup +98.0 ps at SS, hold +22.0 ps at FF, 5,464 gates | `make check-flat-timing` |
+| tap arrivals at SS | within 20 ps | spread 0.9 ps | `make check-clocks` |
+| insertion delay, flat | at most 600 ps | 436.3 ps (late 467.2 ps) at SS | `make check-clocks` |
+| core skew, flat over both levels | at most 100 ps, goal 90 ps | 74.5 ps at SS: top 361.8 to 418.9 ps, views 397.7 to 436.3 ps | `make check-clocks` |
+| hold buffers | under 10% of cell area, goal for each level too, top at most 9% | 2.40% of the standard-cell area of both levels, view 2.13%, top 3.54%, spares out of the area | `make check-cells` |
+| SLVT share | at most 35% of cells | 5.04% of the cells of both levels (LVT 9.89%) | `make check-cells` |
+| full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,239 flops on 20 chains; the two first stages of the reset synchronizers and the 92 spare flops stay off the chains by design (`doc/floorplan.rst`, "Scan" and "Spare cells"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
+| idle power | at most 15% of full load, goal 3.40 mW | 0.463 mW, 0.81% of 57.444 mW at TT, standard cells and spares (estimate) | `make check-idle-power` |
+| full-load power | goal 59.3 mW at 1.0 GHz | 57.444 mW (estimate) | `make check-idle-power` |
+| static IR drop, view | 1% | 0.18% on VSS, 0.17% on VDD (estimate) | view sign-off |
+| static IR drop, top | 2% | 1.91% on VDD (13.4 mV), 1.54% on VSS, views at their own run's power, release 3.0's bumps (`doc/integration.rst`) (estimate) | top sign-off |
 | scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` |
 | four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` |
-| equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 151 of 6,793 registers' next states (all in the FMA lanes' product registers) on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
+| equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 153 of 6,793 registers' next states on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass (DRC on the windows the command draws) | sign-off `drc`, `lvs` |
 | triangle rate, workload | at most 9 cycles, goal 8.91 | 8.74 cycles per triangle (8.74 ns), 17,960 cycles as the cycle model gives | bench `+test=workload` |
 | rate, every triangle kept by all views | 16 cycles | 16.00 | bench `+test=all_views` |
 | cells, top logic | about 14,000 (limit 28,000) | 15,601 after synthesis | `make synth-top` |
-| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,542 after synthesis | `make synth-view` |
-| cells, whole design | about 118,000 | 117,769 after synthesis | `checks/cell_counts.tcl` |
-| view outline, starting utilization | 3:2 at 54%, goal 12,470 um2 | 131.40 x 87.48 um (11,495 um2), 54.1% | view sign-off `goals` |
-| die, channels between views | at most 12 um, goal 67,020 um2 | 277.128 x 227.61 um (63,077 um2), channels 10.008 um | top sign-off `goals` |
-| view clock tree | skew at most 100 ps | port skew 2.9 ps, slew 32.2 ps at TT (view alone) | view sign-off `clocks` |
-| top clock tree | slew 60 ps at TT | slew 31.9 ps at TT | top sign-off `clocks` |
+| cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,614 after synthesis | `make synth-view` |
+| cells, whole design | about 118,000 | 118,057 after synthesis | `checks/cell_counts.tcl` |
+| view outline, starting utilization | 3:2 at 54% (releases 1.0 to 2.2); release 3.0 at 67%, its own figure; goal 9,318.9 um2 | 118.20 x 78.84 um (9,318.9 um2), 67.4% | view sign-off `goals`, `make floorplan-check` |
+| die, channels between views | at most 12 um, goal 53,615 um2 | 250.776 x 212.49 um (53,287 um2), channels 10.008 um | top sign-off `goals` |
+| view clock tree | skew at most 100 ps | port skew 6.8 ps at SS, slew 30.0 ps at TT (view alone) | view sign-off `clocks` |
+| top clock tree | slew 60 ps at TT | slew 36.4 ps at TT | top sign-off `clocks` |
 | coverage of lines and branches | 90% | top 99.9% and 99.8%, view 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, and 70% of 20 in control | top 28 of 30 and 19 of 20, view 30 of 30 and 19 of 20 | sign-off `mutants` |
 
@@ -267,33 +320,32 @@ a 128x64 macro), so 6.55 mW and 7.48 mW a macro (estimates). The drops above
 therefore bound the specified case from above (`doc/specification.rst`,
 "Power"), and `signoff/pending` is empty.
 
-Synthesized for 1.000 ns, the design's cell count is 0.2% under the
-specification's estimate, the top 11% above its share and the view 2% under
-its 26,000 (`doc/specification.rst`, "Size"). No function was added or cut
+Synthesized for 1.000 ns, the design's cell count is 0.05% over the
+specification's estimate, the top 11% above its share and the view 1.5%
+under its 26,000 (`doc/specification.rst`, "Size"). No function was added or cut
 to move them.
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout.
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, its `lock`, `design` and `bench` checks on
-release 2.2's patched sources, the testbench's runs again at a core period
-of 0.997 ns, every unit testbench on the sources and on the patched
-sources, the check that the patched case files are what the patched
-generator writes, the four-state reset check on the RTL, synthesizes the
-view and takes it through global placement, proves the placed netlist
-equal to the RTL, runs the early sign-off of both levels in both modes, and
-checks the floorplan and scan rules. `.ci/run` on a clean checkout of
-commit d0b4069 with an empty home folder passed all 16 steps in 14 minutes,
-while a release run shared the machine.
+`mutants` checks at both levels, the testbench's runs again at a core
+period of 0.997 ns, every unit testbench, the check that the committed case
+files are what `model/gen_cases.py` writes, the four-state reset check on
+the RTL, synthesizes the view and takes it through global placement, proves
+the placed netlist equal to the RTL, runs the early sign-off of both levels
+in both modes, and checks the floorplan and scan rules. `.ci/run` on a
+clean checkout of commit 6e5804f with an empty home folder passed all 13
+steps in 13 minutes, while a release run shared the machine.
 
 | command | what it does |
 |---|---|
 | `make` | synthesis and layout of both levels to GDS, with the view's abstract and timing views |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS and release 2.2's ECO on them, runs the sign-off command on the view and the top of both releases, and then `make checks` and `make eco-checks` |
-| `make eco` | release 2.2: the patched sources, their synthesis, the patch, the ECO view with its abstract and timing views, the top timed with it, and both GDS files |
-| `make eco-checks`, `make eco-handoff`, `make eco-check-handoff` | the own checks, the hand-off and its read-back of release 2.2 |
-| `make eco-units`, `make eco-cases-check`, `make eco-mutants` | the unit testbenches on the patched sources, the patched case files against the patched generator, the hand mutants of the changed decision |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, runs the sign-off command on the view and then the top, and then `make checks` |
+| `make eco` | a metal-only ECO from the patches in `eco/` (none now, so it stops with "eco/ holds no patch"): the patched sources, their synthesis, the patch, the ECO view with its abstract and timing views, the top timed with it, and both GDS files; release 2.2 was built so at commit 8f81666 |
+| `make eco-checks`, `make eco-handoff`, `make eco-check-handoff` | the own checks, the hand-off and its read-back of such an ECO |
+| `make cases-check` | the committed case files against the case generator's output |
+| `make cull-mutants` | 17 hand mutants of the infinite-determinant decision, through the view's unit testbench and every bench run |
 | `make check-hold-classes` | the top's hold buffers by the class of path that they repair |
 | `make checks` | the own checks of both levels together (`doc/verification.rst`, "Checks of the layout") |
 | `make bench` | every run of the top-level testbench in the simulator |
@@ -304,6 +356,7 @@ while a release run shared the machine.
 | `make floorplan-check` | floorplan and scan rules of both placed levels |
 | `make check-spares` | the spare groups of both final layouts (`doc/floorplan.rst`, "Spare cells") |
 | `make bumps-check` | the committed bump list against the one written from the top's final DEF |
+| `make build/<level>/6_route.congestion.png` | the congestion map of a level's global route, from the routing stage's guides |
 | `make doc-images` | the pictures in `doc/images` |
 | `make units` | every unit testbench, in the simulator and in Verilator (`make unit-fma`, `make unit-gating` and the others one by one) |
 | `make gating-mutants` | 29 mutants of the branch gates' logic through the gating testbench |
@@ -371,46 +424,48 @@ of the view's arcs and no other paths, and runs no DRC or LVS on the GDS.
 top's LEF, a renamed pin in its SS model and swapped SS and FF models.
 
 `make check-handoff` also requires each level's LEF abstract to equal
-release 2.0's in outline, pin names, directions, layers and shapes. Release
-2.0's abstracts are kept as frames in `flow/reference/release-2.0/`,
-written by `flow/lef_frame.py` from the LEFs of the 2.0 build; a frame
-holds the outline and the pins, without the obstructions. Release 1.1's
-frames, which releases 1.0 to 1.2 kept, stay in
+release 3.0's in outline, pin names, directions, layers and shapes. Release
+3.0's abstracts are kept as frames in `flow/reference/release-3.0/`,
+written by `flow/lef_frame.py` from the LEFs of the build of commit
+3eab75a; a frame holds the outline and the pins, without the obstructions
+(generated files, written again by that script). The frames of release 2.0,
+which releases 2.0 to 2.2 kept, and of release 1.1, which releases 1.0 to
+1.2 kept, stay in `flow/reference/release-2.0/` and
 `flow/reference/release-1.1/`.
 `make check-handoff-bad-inputs` adds a view LEF with one pin shape moved to
 the three bad inputs.
 
 ## Open items
 
-- Release 2.2's top is not signed off by the command: its `frozen` check
-  stops because the top's DEF of 2.2 is byte for byte 2.1's, and stands in
-  `signoff/pending` as a tool item, with `make check-eco-top-unchanged`
-  (DEF, netlist and parasitics equal to 2.1's) in its place.
-- The top's static drop (1.86%, 1.68% in 2.0) is analysed with an assumed
-  bump array, release 1.2's (`doc/integration.rst`, "Power"); a chip with
-  other bumps must analyse it again. The spares took sites that the logic
-  used, and the worst point is where 2.0 had it, at the east end of the
-  spine.
-- Flat hold at FF is +3.2 ps, on a west input into the batch buffer, whose
-  registers are clocked about 50 ps after the reference register of the
-  constraints' input delays; the west inputs still take 618 of the top's
-  2,606 hold buffers (`runs/spare_cells.rst`). The input delays were left
-  as the interface gives them.
-- Sign-off counts the two spare TIEHIs that release 2.2 connects as cells
-  added, because they had no connection in 2.1; its goal allows them, and
-  `frozen`'s base layers and placement show no cell added or moved.
+- Release 2.2's top was not signed off by the command: its `frozen` check
+  stops because the top's DEF of 2.2 is byte for byte 2.1's. The tool item
+  and `make check-eco-top-unchanged`, which stood in for it, are kept at
+  commit 8f81666 (`runs/metal_eco.rst`). Head's `make signoff` no longer
+  builds that ECO, so `signoff/pending` is empty.
+- The top's static drop (1.91% on VDD, against the 2% limit) is analysed
+  with an assumed bump array (`doc/integration.rst`, "Power"); a chip with
+  other bumps must analyse it again. The worst point is at the east end of
+  the spine, as in every release since 1.2.
+- The repairs ahead of routing still put 605 hold buffers into the west
+  inputs, because the tree stage's estimate reads the top's registers 33 ps
+  late against the views, where the routed top, balanced 20 ps ahead,
+  has them early (`runs/area_recovery.rst`). The west inputs' flat hold at
+  FF is +16.9 ps, and the worst flat hold, +8.3 ps, is now on an AHB input.
+- The view of release 3.0 is placed at 69.3% against the floorplan check's
+  limit of 70%, and ends at 71.4%; a synthesis that grows the view by more
+  than about 1% must widen its outline.
 - An ECO that ties a pin low or uses a spare gate will fail `make
   check-spares` until the check is told which spares it takes
   (`doc/design_review.rst`, E4).
-- The core skew (73.0 ps) is the top's own spread; the views' range lies
-  inside it. The routed balance judges the views' range from the view's
-  abstract run, whose clock pin has an ideal edge, about 6 ps earlier
-  than flat timing reads it, and the tree stage's first balance still
-  counts every clocked cell of the view, clock gates included
-  (`doc/design_review.rst`, V4). Neither moved the skew, which is the top's
-  spread either way.
-- In the view's `rtl` check, 151 of 6,793 registers' next states, all in the
-  FMA lanes' product registers, rest on random cycles. The routed view is
+- The core skew (74.5 ps) runs from the top's earliest registers, set
+  20 ps ahead of the views, to the views' latest. The routed balance judges
+  the views' range from the view's abstract run, whose clock pin has an
+  ideal edge, about 6 ps earlier than flat timing reads it, and the
+  tree stage's first balance still counts every clocked cell of the view,
+  clock gates included (`doc/design_review.rst`, V4).
+- In the view's `rtl` check, 153 of 6,793 registers' next states rest on
+  random cycles (151 in release 2.1, all in the FMA lanes' product
+  registers). The routed view is
   proved equal to its RTL at its outputs and SRAM pins with registers free,
   and the lane alone is proved equal to its RTL (`make prove-fma`), but no
   proof pairs these registers with the RTL's. The equivalence checks
