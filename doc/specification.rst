@@ -229,7 +229,10 @@ center. The SRAMs have their pins on the left edge on M4, so each macro is
 oriented with its pins toward the logic that drives it.
 
 The view's outline is 3:2 at 54% starting utilization (standard cells after
-scan insertion plus SRAMs, over the core area). The sizes, their snapping to
+scan insertion plus SRAMs, over the core area) in releases 1.0 to 2.2.
+Release 3.0, laid out on a die of at most 85% of release 2.1's, starts the
+view at 67% and the spine's logic at 55%, its own figures (:doc:`floorplan`,
+"Outline of release 3.0"). The sizes, their snapping to
 the 0.27 um rows and the track grids, and the die arithmetic are derived in
 :doc:`floorplan`. All dimensions, the view's pin positions and the clock tap
 are defined once, in ``flow/dimensions.tcl``, which both levels' floorplan

@@ -389,7 +389,7 @@ no file of it is copied here.
 | `model/` | reference model, FP32 arithmetic, the scheduler's cycle model |
 | `tb/`, `tests/` | top-level testbench, unit benches, case files |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
-| `flow/` | layout scripts, one per stage, `dimensions.tcl`, `settings.tcl`, the bump writer, and the LEF frames of releases 1.1 and 2.0 in `flow/reference/` |
+| `flow/` | layout scripts, one per stage, `dimensions.tcl`, `settings.tcl`, the bump writer, and the LEF frames of releases 1.1, 2.0 and 3.0 in `flow/reference/` |
 | `checks/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations, the specification's limits, bumps, pending items |
 | `doc/` | specification, interface, arithmetic, floorplan, layout, design review, verification |
@@ -446,6 +446,10 @@ the three bad inputs.
   with an assumed bump array (`doc/integration.rst`, "Power"); a chip with
   other bumps must analyse it again. The worst point is at the east end of
   the spine, as in every release since 1.2.
+- The view of release 3.0 starts at 67% utilization, its own figure,
+  against the specification's 54%, which releases 1.0 to 2.2 keep: at 54%
+  the die would be 99.4% of release 2.1's, and the goal of 85% could not be
+  met (`doc/design_review.rst`, A1).
 - The repairs ahead of routing still put 605 hold buffers into the west
   inputs, because the tree stage's estimate reads the top's registers 33 ps
   late against the views, where the routed top, balanced 20 ps ahead,
