@@ -392,8 +392,9 @@ issued. The output register and a queue of three behind it give four
 places: one for the beat on the output, two for the beats in flight, and
 one because the count of free places that gates the issue is a register.
 ``out_ready`` only enables the load of the output register and moves the
-queue pointers. The output register drives ``out_valid``, ``out_data`` and
-``out_last`` directly.
+queue pointers. The output register drives ``out_data`` directly, and
+``out_valid`` and ``out_last`` through the core-reset mask (see "Reset
+synchronizer").
 
 Size and timing
 ---------------
