@@ -125,6 +125,35 @@ unit-port-reset-verilator:
 	$(call unit_verdict,$(PORT_RESET_BUILD)/verilator.log,UNIT PASS,port-reset in Verilator); \
 	test $$status -eq 0 || { echo "port-reset in Verilator exited with $$status"; exit 1; }
 
+# staging writes around two close core resets
+RESET_PAIR_BUILD ?= $(UNIT_BUILD)/reset_pair
+RESET_PAIR_SOURCES := $(addprefix $(UNIT_ROOT),$(MODELS) $(ccp_top_RTL) $(filter-out tb/ccp_top_tb.sv,$(BENCH_FILES)) \
+	tests/unit/ccp_top_reset_pair_tb.sv)
+RESET_PAIR_PLUSARGS := +period_ns=$(BENCH_PERIOD_NS) +seed=$(UNIT_SEED)
+
+.PHONY: unit-reset-pair unit-reset-pair-poppy unit-reset-pair-verilator
+
+unit-reset-pair: unit-reset-pair-poppy unit-reset-pair-verilator
+
+unit-reset-pair-poppy:
+	@mkdir -p $(RESET_PAIR_BUILD)
+	@poppy sim $(UNIT_CELLS) $(RESET_PAIR_SOURCES) --top ccp_top_reset_pair_tb --seed $(UNIT_SEED) --threads $(UNIT_THREADS) \
+		$(RESET_PAIR_PLUSARGS) > $(RESET_PAIR_BUILD)/poppy.log 2>&1; status=$$?; \
+	grep '^UNIT FAIL' $(RESET_PAIR_BUILD)/poppy.log; \
+	$(call unit_verdict,$(RESET_PAIR_BUILD)/poppy.log,UNIT PASS,reset-pair in Poppy); \
+	test $$status -eq 0 || { echo "reset-pair in Poppy exited with $$status"; exit 1; }
+
+unit-reset-pair-verilator:
+	@mkdir -p $(RESET_PAIR_BUILD)
+	@$(VERILATOR_UNIT) -j $(UNIT_THREADS) --top-module ccp_top_reset_pair_tb -Mdir $(RESET_PAIR_BUILD)/verilator \
+		$(UNIT_CELLS) $(RESET_PAIR_SOURCES) > $(RESET_PAIR_BUILD)/verilator_build.log 2>&1 \
+		|| { tail -n 20 $(RESET_PAIR_BUILD)/verilator_build.log; exit 1; }
+	@$(RESET_PAIR_BUILD)/verilator/Vccp_top_reset_pair_tb +verilator+seed+$(UNIT_SEED) $(RESET_PAIR_PLUSARGS) \
+		> $(RESET_PAIR_BUILD)/verilator.log 2>&1; status=$$?; \
+	grep '^UNIT FAIL' $(RESET_PAIR_BUILD)/verilator.log; \
+	$(call unit_verdict,$(RESET_PAIR_BUILD)/verilator.log,UNIT PASS,reset-pair in Verilator); \
+	test $$status -eq 0 || { echo "reset-pair in Verilator exited with $$status"; exit 1; }
+
 # Mutants of the gating logic, each run in the simulator on its own copy of
 # the sources. Fails when one survives.
 GATING_MUTANTS_DIR ?= build/gating_mutants
@@ -167,4 +196,4 @@ synth-fma:
 	tools/fma_synth.sh $(FMA_BUILD)/synth
 
 UNIT_TARGETS := unit-fma unit-ahb unit-assembler unit-merge unit-view unit-view3 unit-rate unit-rate-model unit-clocks \
-	unit-gating unit-port-reset
+	unit-gating unit-port-reset unit-reset-pair
