@@ -290,9 +290,9 @@ reset        effect alone
              the FIFOs, drops every primitive in flight, and clears the
              configuration, STATUS, the primitive ID and any pending commit,
              which software must then load again. An AHB transfer that
-             starts during the core reset, or within 3 ``hclk`` cycles after
-             it, can end with ERROR and no effect (:doc:`interface`,
-             "Resets"), and none in progress hangs. ``pos_ready``,
+             starts during the core reset can end with ERROR and no effect
+             (:doc:`interface`, "Resets"), and none in progress hangs.
+             ``pos_ready``,
              ``idx_ready``, ``out_valid`` and ``out_last`` are 0 from the
              second edge after the fall, and the readies stay 0 in the two
              cycles after the release.

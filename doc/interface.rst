@@ -208,8 +208,8 @@ changes, for:
 * a transfer whose ``hsize`` is not a word (``3'b010``),
 * a write to a staging register or CTRL while STATUS.COMMIT_PENDING is 1.
 
-A transfer that starts during or just after a core reset can also end with
-an ERROR response (see "Resets").
+A transfer that starts during a core reset, or is in progress when it is
+asserted, can also end with an ERROR response (see "Resets").
 
 A write takes effect in the core entirely or not at all.
 
@@ -223,12 +223,11 @@ broadcast pipeline, the views and the result FIFOs, and drops every
 primitive in flight. It clears the staging registers, the views' active
 configuration, STATUS, the primitive ID and any pending commit. Software
 must load and commit the configuration again. A transfer that starts
-during the core reset, or within 3 ``hclk`` cycles after the core has left
-reset, can end with an ERROR response and no effect. Later transfers are
-performed. An AHB transfer that is in progress when the core reset is
-asserted ends with either an OKAY response (it took effect before the
-reset, which then cleared it) or an ERROR response (it had no effect), and
-never hangs.
+during the core reset can end with an ERROR response and no effect, and
+transfers that start after the core has left reset are performed. An AHB
+transfer that is in progress when the core reset is asserted ends with
+either an OKAY response (it took effect before the reset, which then
+cleared it) or an ERROR response (it had no effect), and never hangs.
 
 An AHB reset (``hresetn``) clears the slave and its side of the handshake.
 The core keeps its staging registers, the views' configuration and all

@@ -132,10 +132,10 @@ These registers stay on the free-running clock, because they decide to wake
 the branches or must see an event while the branches sleep: the reset
 synchronizer, ``core_up``, the registered view ``busy`` bits, ``htree_on``,
 ``branch_on`` and their idle counters, the synchronizers of ``request`` and
-``reset_seen``, the configuration registers that take and answer a command
-(the command registers and their gate, ``execute``, ``respond``,
-``acknowledge``, ``error``, ``reset_flag``, the read data and its gate), and
-the AHB slave in ``hclk``.
+``transfer_open``, the configuration registers that take and answer a
+command (the command registers and their gate, ``execute``, ``respond``,
+``acknowledge``, ``error``, ``open_at_reset``, ``cut_request``, the read
+data and its gate), and the AHB slave in ``hclk``.
 
 While ``branch_on`` is 0, ``pos_ready`` and ``idx_ready`` are 0. A valid
 that rises while the branches sleep sets ``branch_on`` at the next edge, so
@@ -172,8 +172,8 @@ signal              domain     meaning
 ``acknowledge``     clk        the access is done, follows ``request``
 ``error``           clk        response of the last access
 ``read_data``       clk        read data of the last access
-``reset_flag``      clk        a core reset that the slave has not yet seen
-``reset_seen``      hclk       the slave has seen ``reset_flag``
+``transfer_open``   hclk       from the address phase until the slave is in
+                               READY again, reset by ``hresetn``
 ==================  =========  =================================================
 
 The slave's states are:
@@ -192,11 +192,10 @@ ERROR_END      Second cycle of an ERROR response.
 =============  ===============================================================
 
 The core refuses an access (ERROR response, no change) when it is a write
-to a staging register or CTRL while a commit is pending, or when it arrives
-while ``reset_flag`` is 1 and ``reset_seen`` has not yet reached the core.
-A request that the core sees during the core reset is answered with an
-error at once, because ``acknowledge`` keeps following ``request`` through
-the reset.
+to a staging register or CTRL while a commit is pending, or when it belongs
+to a transfer that was open at a core reset (see "Core reset"). A request
+that the core sees during the core reset is answered with an error at once,
+because ``acknowledge`` keeps following ``request`` through the reset.
 
 AHB reset
 ~~~~~~~~~
@@ -233,18 +232,26 @@ delays.
 Core reset
 ~~~~~~~~~~
 
-The core reset sets ``reset_flag``. The slave answers it with ``reset_seen``
-only in READY, that is between transfers, and the core clears the flag when
-``reset_seen`` arrives. A transfer in progress when the core reset is
-asserted therefore either took effect before the reset, which cleared it,
-or is refused. A transfer that sees the flag before raising its request
-ends with an ERROR response at once. A transfer that starts after the slave
-has answered the flag is performed normally once the core is out of reset.
-The flag is set at the first edge of the core reset, at least one ``clk``
-cycle before the core leaves reset, and the slave answers it in READY
-within three ``hclk`` cycles, behind two synchronizer stages. A transfer
-cannot start while the slave is outside READY, so one that starts more than
-3 ``hclk`` cycles after the core has left reset is performed.
+The slave's ``transfer_open`` is 1 from the address phase of a transfer
+until the slave is back in READY. At every edge of the core reset the core
+copies its synchronized value into ``open_at_reset``, so the last edge of
+the reset decides. A transfer whose address phase came before ``rst_n``
+fell has crossed by then. Counting from the first ``clk`` edge after the
+fall (edge 0), the core registers see the reset at edges 2 and 3 at least,
+and ``transfer_open`` reaches the synchronizer's output at edge 1, or at
+edge 2 when the first stage resolves late. The core refuses the request of
+a marked transfer, so a transfer in progress when the core reset is
+asserted either took effect before the reset, which cleared it, or ends
+with an ERROR response. Its request can also reach the core during the
+reset, which answers it with an error at once.
+
+``open_at_reset`` falls once the synchronized ``transfer_open`` is 0, which
+happens in the READY cycle between two transfers. If ``hresetn`` has cut
+the marked transfer, its request can still be seen high in that cycle. The
+core then sets ``cut_request`` and refuses that request too, until it has
+fallen. The core refuses no other request for the reset, so a transfer that starts once the core has left reset is
+performed, and one that starts during the reset ends with ERROR or is
+performed once the core is out of reset.
 
 Staging registers and STATUS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

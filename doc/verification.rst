@@ -611,6 +611,26 @@ jobs took 94 s.
        steps after an AHB read, and 20 of these meet the read's wake of the
        branches.
      - 54 s
+   * - ``ccp_top_reset_pair_tb.sv``
+     - ``unit-reset-pair``
+     - AHB writes around two close core resets: a first reset of 8 to 28
+       ``clk`` cycles, a staging write or a CTRL.COMMIT write whose address
+       phase comes 0 to 12 cycles after its release, and a second ``rst_n``
+       pulse of 50 to 2,000 ps, falling 0 to 6 cycles after the address
+       phase in 100 ps steps or later, up to 30 cycles after the first
+       release. A quarter of the cases add a third pulse. Every write must
+       end with OKAY or ERROR within 24 ``hclk`` cycles, ``hreadyout`` and
+       ``hresp`` must never be unknown, and after the last reset the written
+       register must read 0 and STATUS show no pending commit. A transfer
+       whose address phase comes after the core has left reset must be
+       performed, and a write read back after it must hold its value. The
+       run fails if a class of case never occurs (write ended before the
+       second fall with OKAY or with ERROR, in progress at it, started in
+       the reset, a pulse with no ``clk`` edge, a third pulse, a commit in
+       progress, a second fall soon after the first release and one well
+       after it). 1,105 cases at 1.000 ns, 1,729 at 1.8 ns
+       (``BENCH_PERIOD_NS=1.8``).
+     - 70 s
 
 The verdict of the targets was seen to fail on bad inputs: ``unit-fma`` in
 both simulators on a vector file with one result changed, ``unit-clocks`` in
@@ -634,6 +654,19 @@ core reset (163 errors in 322 core resets: all 22 in traffic and 141 of the
 300 at idle, every one of the 20 wakes among them). On commit e341858,
 which masked ``out_valid`` but not ``out_last``, the ``out_last`` check
 failed in both simulators with 14 errors, all in traffic.
+``unit-reset-pair`` was seen to fail on the RTL of release 3.1, whose core
+took an answer that the AHB slave had given to an earlier core reset as
+the answer to a later one: at seed 1, 71 of 1,105 cases at 1.000 ns and
+35 of 1,729 at 1.8 ns, each a write in progress at the second reset that
+was performed after it, or a commit left pending. With the mark of the
+open transfer ignored by the core (``command_stale`` from ``cut_request``
+alone) it failed 206 of 1,105 cases, and with the mark cleared at the
+first edge after the reset 110. Two mutants survive it. With
+``transfer_open`` dropped when the slave raises its request, the request
+carries the same information through a synchronizer of equal length. With
+``cut_request`` held at 0, ``unit-ahb`` passes too: the request that it
+refuses is taken before ``open_at_reset`` falls unless the two
+synchronizers resolve a cycle apart, which no simulator here models.
 
 Release 1.1
 -----------

@@ -18,8 +18,7 @@ module ccp_ahb_slave (
   input  logic        acknowledge,
   input  logic        core_error,
   input  logic [31:0] core_rdata,
-  input  logic        reset_flag,
-  output logic        reset_seen
+  output logic        transfer_open
 );
 
   // a request cut by hresetn can still be performed behind six configuration
@@ -41,7 +40,6 @@ module ccp_ahb_slave (
   logic [9:0] address_q;
   logic       write_q;
   logic       acknowledge_sync;
-  logic       reset_flag_sync;
   logic       start;
   logic       launch;
 
@@ -51,29 +49,8 @@ module ccp_ahb_slave (
     .q   (acknowledge_sync)
   );
 
-  ccp_sync u_reset_flag_sync (
-    .clk (hclk),
-    .d   (reset_flag),
-    .q   (reset_flag_sync)
-  );
-
   assign start = hready && hsel && htrans[1];
-  assign launch = state == DRAIN && drain_count == 4'd0 && !acknowledge_sync
-                  && !(reset_flag_sync && !reset_seen);
-
-  // A core reset is acknowledged only between transfers. Until then the core
-  // refuses every request, so a transfer that meets the reset either took
-  // effect before it or ends in an error. A transfer that has not yet raised
-  // its request ends in an error at once.
-  always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      reset_seen <= 1'b0;
-    end else if (reset_flag_sync && state == READY) begin
-      reset_seen <= 1'b1;
-    end else if (!reset_flag_sync) begin
-      reset_seen <= 1'b0;
-    end
-  end
+  assign launch = state == DRAIN && drain_count == 4'd0 && !acknowledge_sync;
 
   // drain after reset
   always_ff @(posedge hclk) begin
@@ -103,15 +80,20 @@ module ccp_ahb_slave (
   end
 
   // data phase
+  // transfer_open is 1 from the address phase until the slave is in READY
+  // again. The core reads it at a core reset to refuse the transfer that
+  // meets the reset.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= READY;
       request <= 1'b0;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
+      transfer_open <= 1'b0;
     end else begin
       case (state)
         READY: begin
+          transfer_open <= start;
           if (start && hsize != 3'b010) begin
             state <= ERROR_END;
             hreadyout <= 1'b0;
@@ -126,10 +108,7 @@ module ccp_ahb_slave (
           end
         end
         DRAIN: begin
-          if (reset_flag_sync && !reset_seen) begin
-            state <= ERROR_END;
-            hresp <= 1'b1;
-          end else if (launch) begin
+          if (launch) begin
             state <= RAISE;
           end
         end
@@ -146,11 +125,13 @@ module ccp_ahb_slave (
             state <= READY;
             request <= 1'b0;
             hreadyout <= 1'b1;
+            transfer_open <= 1'b0;
           end
         end
         default: begin
           state <= READY;
           hreadyout <= 1'b1;
+          transfer_open <= 1'b0;
         end
       endcase
     end

@@ -13,8 +13,7 @@ module ccp_cfg_regs
   output logic         access,
   output logic         error,
   output logic [31:0]  read_data,
-  output logic         reset_flag,
-  input  logic         reset_seen,
+  input  logic         transfer_open,
   input  logic         status_busy,
   input  logic         commit_pending,
   input  logic         tag_error,
@@ -36,7 +35,9 @@ module ccp_cfg_regs
   logic [3:0][3:0]        guard;
 
   logic        request_sync;
-  logic        reset_seen_sync;
+  logic        transfer_open_sync;
+  logic        open_at_reset;
+  logic        cut_request;
   logic        execute;
   logic        respond;
   logic        command_stale;
@@ -71,20 +72,32 @@ module ccp_cfg_regs
     .q   (request_sync)
   );
 
-  ccp_sync u_reset_seen_sync (
+  ccp_sync u_transfer_open_sync (
     .clk (clk),
-    .d   (reset_seen),
-    .q   (reset_seen_sync)
+    .d   (transfer_open),
+    .q   (transfer_open_sync)
   );
 
-  // Raised by every core reset and held until the AHB side has seen it
-  // between two transfers. Requests that the core takes before that are
-  // refused, so none that began before the reset lands after it.
+  // transfer open at a core reset
+  // Each edge of the core reset marks the transfer that the slave holds, and
+  // the last one decides, because a transfer that began before rst_n fell has
+  // crossed by then. Its request is refused, so it lands before the reset or
+  // not at all.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_flag <= 1'b1;
-    end else if (reset_seen_sync) begin
-      reset_flag <= 1'b0;
+      open_at_reset <= transfer_open_sync;
+    end else if (!transfer_open_sync) begin
+      open_at_reset <= 1'b0;
+    end
+  end
+
+  // A request still high when the marked transfer has closed was cut by
+  // hresetn, and it is refused until it has fallen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_request <= 1'b0;
+    end else begin
+      cut_request <= request_sync && (cut_request || (open_at_reset && !transfer_open_sync));
     end
   end
 
@@ -131,7 +144,7 @@ module ccp_cfg_regs
     command_address <= hold_address;
     command_write <= hold_write;
     command_wdata <= hold_wdata;
-    command_stale <= reset_flag && !reset_seen_sync;
+    command_stale <= open_at_reset || cut_request;
   end
 
   // decode

@@ -58,8 +58,7 @@ module ccp_top
   logic        config_access;
   logic        core_error;
   logic [31:0] core_rdata;
-  logic        reset_flag;
-  logic        reset_seen;
+  logic        transfer_open;
 
   // configuration
   logic         commit;
@@ -171,27 +170,26 @@ module ccp_top
   assign out_last = output_last && core_rst_n;
 
   ccp_ahb_slave u_ahb_slave (
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .hsel         (hsel),
-    .haddr        (haddr),
-    .htrans       (htrans),
-    .hwrite       (hwrite),
-    .hsize        (hsize),
-    .hwdata       (hwdata),
-    .hready       (hready),
-    .hreadyout    (hreadyout),
-    .hrdata       (hrdata),
-    .hresp        (hresp),
-    .request      (request),
-    .hold_address (hold_address),
-    .hold_write   (hold_write),
-    .hold_wdata   (hold_wdata),
-    .acknowledge  (acknowledge),
-    .core_error   (core_error),
-    .core_rdata   (core_rdata),
-    .reset_flag   (reset_flag),
-    .reset_seen   (reset_seen)
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .request       (request),
+    .hold_address  (hold_address),
+    .hold_write    (hold_write),
+    .hold_wdata    (hold_wdata),
+    .acknowledge   (acknowledge),
+    .core_error    (core_error),
+    .core_rdata    (core_rdata),
+    .transfer_open (transfer_open)
   );
 
   ccp_cfg_regs u_cfg_regs (
@@ -207,8 +205,7 @@ module ccp_top
     .access            (config_access),
     .error             (core_error),
     .read_data         (core_rdata),
-    .reset_flag        (reset_flag),
-    .reset_seen        (reset_seen),
+    .transfer_open     (transfer_open),
     .status_busy       (status_busy),
     .commit_pending    (commit_pending),
     .tag_error         (tag_error),

@@ -65,13 +65,13 @@ reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave*request*", "u_ahb_slave*reset_seen*"]
-reason = "the request of the AHB handshake and the slave's answer to a core reset enter clk through two-flop synchronizers in ccp_cfg_regs"
+from = ["u_ahb_slave*request*", "u_ahb_slave*transfer_open*"]
+reason = "the request of the AHB handshake and the slave's open-transfer flag enter clk through two-flop synchronizers in ccp_cfg_regs"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_regs*acknowledge*", "u_cfg_regs*reset_flag*"]
-reason = "the acknowledge of the AHB handshake and the core-reset flag enter hclk through two-flop synchronizers in ccp_ahb_slave"
+from = ["u_cfg_regs*acknowledge*"]
+reason = "the acknowledge of the AHB handshake enters hclk through a two-flop synchronizer in ccp_ahb_slave"
 
 [[crossing]]
 scheme = "qualified"

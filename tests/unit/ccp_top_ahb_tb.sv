@@ -35,8 +35,7 @@ module ccp_top_ahb_tb;
   logic        acknowledge;
   logic        core_error;
   logic [31:0] core_rdata;
-  logic        reset_flag;
-  logic        reset_seen;
+  logic        transfer_open;
 
   // core side
   logic         core_rst_n;
@@ -61,27 +60,26 @@ module ccp_top_ahb_tb;
   );
 
   ccp_ahb_slave u_ahb_slave (
-    .hclk         (hclk),
-    .hresetn      (hresetn),
-    .hsel         (hsel),
-    .haddr        (haddr),
-    .htrans       (htrans),
-    .hwrite       (hwrite),
-    .hsize        (hsize),
-    .hwdata       (hwdata),
-    .hready       (hreadyout),
-    .hreadyout    (hreadyout),
-    .hrdata       (hrdata),
-    .hresp        (hresp),
-    .request      (request),
-    .hold_address (hold_address),
-    .hold_write   (hold_write),
-    .hold_wdata   (hold_wdata),
-    .acknowledge  (acknowledge),
-    .core_error   (core_error),
-    .core_rdata   (core_rdata),
-    .reset_flag   (reset_flag),
-    .reset_seen   (reset_seen)
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hreadyout),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .request       (request),
+    .hold_address  (hold_address),
+    .hold_write    (hold_write),
+    .hold_wdata    (hold_wdata),
+    .acknowledge   (acknowledge),
+    .core_error    (core_error),
+    .core_rdata    (core_rdata),
+    .transfer_open (transfer_open)
   );
 
   ccp_cfg_regs u_cfg_regs (
@@ -97,8 +95,7 @@ module ccp_top_ahb_tb;
     .access            (),
     .error             (core_error),
     .read_data         (core_rdata),
-    .reset_flag        (reset_flag),
-    .reset_seen        (reset_seen),
+    .transfer_open     (transfer_open),
     .status_busy       (1'b0),
     .commit_pending    (commit_pending),
     .tag_error         (1'b0),

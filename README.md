@@ -538,11 +538,6 @@ the three bad inputs.
   leaves out the instances of configured macros.
 - The SRAM models are typical only, so every SRAM path, the power and the
   drop are estimates.
-- Two core resets less than about 3 `hclk` cycles apart were found by
-  reasoning, not simulated, to possibly let an AHB transfer cut by the
-  second be performed after it, because `reset_seen` may still hold the
-  answer to the first; the interface promises OKAY before the reset or
-  ERROR without effect.
 - The port-reset testbench checks `out_last` only in the reset window, not
   the rule that it is 0 whenever `out_valid` is 0, exercises `out_last` in
   traffic only, and reads the ports half a cycle before each edge. The
