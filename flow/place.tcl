@@ -44,6 +44,26 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "place: [llength $buffered] inputs buffered [lrange $buffered 0 3]"
 
+# An output that a gate other than a buffer, an inverter or a register
+# drives gets a buffer at its pin as well. Repair used to leave one there by
+# chance, until it resized the gate behind out_valid of the 3.2 top instead.
+set buffered_outputs {}
+foreach port [all_outputs] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && ![$master isSequential] && ![regexp {^(BUF|INV)} [$master getName]]} {
+      insert_buffer -net [get_full_name $port] -buffer_cell $PORT_BUFFER -buffer_name output_buffer
+      lappend buffered_outputs [get_full_name $port]
+      break
+    }
+  }
+}
+puts "place: [llength $buffered_outputs] outputs buffered [lrange $buffered_outputs 0 3]"
+
 # timing-driven placement
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $PLACE_DENSITY -random_seed $PLACE_SEED
