@@ -372,12 +372,12 @@ macro halo                       2.0 um          2.0 um
 ===============================  ==============  ==============
 
 Placement is timing driven at SS with the functional constraints. Before
-it, every input that reaches logic ahead of a register gets a ``BUFx2``
-behind its pin, because sign-off asks for a buffer at every port that
-switches. In the view this is ``bc_valid`` alone, in the top 174 inputs of
-the AHB, position, index and output links, with ``rst_n`` and
-``test_mode``. Inputs that go straight into registers or into the
-``scan_en`` tree keep their direct connection. The top places the views as
+it, every input whose net reaches a cell other than a buffer gets a
+``BUFx2`` behind its pin, because sign-off asks for a buffer at every port
+that switches: 153 inputs in the view and 237 in the top in release 3.2.
+Every output that a gate other than a buffer, an inverter or a register
+drives gets one ahead of its pin. These are the four ports that the core
+reset masks in the top, and none in the view. The top places the views as
 blocks, with the abstract and timing views of the finished view
 (:doc:`layout`).
 

@@ -8,7 +8,7 @@ enter on the west edge, triangles leave on the east edge toward triangle
 setup, and the clock, the AHB-Lite bus and the test ports enter at the
 middle of the south edge. Ports and registers are specified in
 :doc:`interface`. The outline, pins, clock arrivals, budgets, timing,
-drop and power below are those of release 3.1 (``runs/port_reset.rst``),
+drop and power below are those of release 3.2 (``runs/reset_pair.rst``),
 from its final DEF and the project's checks named with each.
 
 Release 1.1
@@ -202,6 +202,31 @@ these change:
 The top was placed and routed again, so its GDS, netlist, parasitics,
 timing models and scan chain order differ from release 3.0's.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with a new rule for the AHB transfer that is
+open when the core reset is asserted (:doc:`top`, "Core reset"). In
+release 3.1 a second core reset that came shortly after a first could let
+a write that was in progress at the second be performed after it. The core
+now refuses the request of any transfer that the slave held at the last
+edge of the core reset. Outline, pins, bumps, clocks, modes, cycle counts
+and budgets are release 3.1's, and the view's layout is release 3.0's. For
+the chip team these change:
+
+* AHB. A transfer that starts after the core has left reset is always
+  performed. Release 3.1 could end one that started within 3 ``hclk``
+  cycles after the reset with ERROR. A transfer that starts during the
+  core reset can still end with ERROR, and one in progress when the reset
+  is asserted ends with OKAY (it took effect before the reset) or ERROR
+  (:doc:`interface`, "Resets").
+* Ports. ``pos_ready``, ``idx_ready``, ``out_valid`` and ``out_last`` are
+  driven through a buffer at their pins, so their clock-to-output times
+  differ from release 3.1's (see the SS model).
+
+The top was placed and routed again, so its GDS, netlist, parasitics,
+timing models and scan chain order differ from release 3.1's.
+
 Outline and pins
 ----------------
 
@@ -263,9 +288,9 @@ arrivals at the register clock pins
 =======================  ==================  ==================
 register clock pins      SS                  FF
 =======================  ==================  ==================
-``clk``, top             346.5 to 416.2 ps   191.5 to 234.7 ps
-``clk``, four views      389.0 to 426.9 ps   217.1 to 238.2 ps
-``hclk``                 151.8 to 158.3 ps   77.7 to 81.6 ps
+``clk``, top             352.9 to 413.3 ps   200.5 to 240.8 ps
+``clk``, four views      392.8 to 430.6 ps   218.9 to 240.0 ps
+``hclk``                 152.1 to 161.5 ps   78.2 to 84.0 ps
 =======================  ==================  ==================
 
 Register banks that hold their value by an enable are clock-gated at both
@@ -345,17 +370,16 @@ Flat timing of both levels on extracted parasitics passed all checks
 ================================  ===========  ==========
 worst slack                       SS           FF
 ================================  ===========  ==========
-setup, functional                 +35.8 ps     +222.6 ps
-hold, functional and shift        +32.0 ps     +10.2 ps
-setup, shift                      +5,725.4 ps  +6,343.7 ps
+setup, functional                 +35.8 ps     +219.0 ps
+hold, functional and shift        +21.7 ps     +9.8 ps
+setup, shift                      +5,698.1 ps  +6,346.1 ps
 ================================  ===========  ==========
 
 The worst setup path lies inside a view's FMA lane. The worst hold path at
-FF runs from the merge's output register to ``out_data[109]`` against the
-0 ps minimum of the output budget, and the worst from the west inputs has
-+15.4 ps. The AHB inputs have their 0 ps
-minimum too, so the chip must hold them at least until the block's mean
-``hclk`` arrival. Paths through the SRAMs rest on their typical-only
+FF is a scan connection between two staging registers of ``u_cfg_regs``,
+and the worst from the west inputs has +17.3 ps. The AHB inputs have a
+0 ps minimum as well, so the chip must hold them at least until the
+block's mean ``hclk`` arrival. Paths through the SRAMs rest on their typical-only
 timing views and are estimates.
 
 Power
@@ -384,22 +408,23 @@ must be analysed again with the chip's own.
 
 The static IR drop limit is 3% per rail, counted from the bumps, and is
 shared between the levels, whose drops add: 1% in a view and 2% in the top.
-In release 3.1 the top's sign-off drop is 1.62% on VDD and 1.11% on VSS,
+In release 3.2 the top's sign-off drop is 1.62% on VDD and 1.10% on VSS,
 with each view at its own full-load power at its M5 pins, and the view's
-own is 0.17% and 0.18% (estimates; release 3.0: 1.91% and 1.54%; release
+own is 0.17% and 0.18% (estimates; release 3.1: 1.62% and 1.11%; release
+3.0: 1.91% and 1.54%; release
 2.1: 1.86% and 1.25%, 0.21% and 0.20%). The worst point is at the east end
 of the spine (the feed of ``u_fifo3_hi``), as in every release since 1.2,
-and the top's sign-off power is 164.6 mW (164.5 mW in
-release 3.0, estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
+and the top's sign-off power is 164.7 mW (164.6 mW in release 3.1,
+164.5 mW in release 3.0, estimates). The requirements take each 256x64 SRAM at 4 mW and each 128x64 SRAM at 2.5 mW.
 The sign-off command adds these to each macro's own Liberty power, so its
 power and drop analyses take 6.55 mW and 7.48 mW (estimates, from the
 typical-only SRAM models).
 
 Standard-cell power at TT over the workload run
-(``build/checks/power/idle_power.log``) is, in release 3.1 at 1.0 GHz,
-57.5 mW at full load and 0.48 mW at idle with the branch gates and the
-H-tree gate closed, 0.83% of full load, the spares' leakage included
-(release 3.0: 57.4 and 0.46 mW; release 2.1: 57.0 and 0.46 mW; release 2.0: 56.8 and 0.49 mW; release 1.2 at 900 MHz: 50.8 and
+(``build/checks/power/idle_power.log``) is, in release 3.2 at 1.0 GHz,
+57.6 mW at full load and 0.52 mW at idle with the branch gates and the
+H-tree gate closed, 0.89% of full load, the spares' leakage included
+(release 3.1: 57.5 and 0.48 mW; release 3.0: 57.4 and 0.46 mW; release 2.1: 57.0 and 0.46 mW; release 2.0: 56.8 and 0.49 mW; release 1.2 at 900 MHz: 50.8 and
 0.40 mW; release 1.1: 52.3 and 5.7 mW, 10.9%). The figures are
 estimates, because they rest on the SRAMs' typical-only models.
 
@@ -499,7 +524,11 @@ time of the west inputs, ``out_ready`` and the AHB inputs and the
 clock-to-output time of the east outputs. It does not compare the TT and FF
 models, hold requirements, the other outputs or the scan ports, does not
 time the shift mode, and runs no DRC or LVS, which remain the sign-off
-command's. On the commit of release 3.1, 10d75d0, the read-back passed 54
+command's. On the build of release 3.2's layouts (commit 5d241a2), the
+read-back passed 54 of 54 checks, both LEF abstracts equal to the frames
+in ``flow/reference/release-3.0/``, and the SS model gave every compared
+port within 0.3 ps of flat timing (``out_data[1]``), the west inputs
+within 0.0 ps (``pos_data[20]``). On the commit of release 3.1, 10d75d0, the read-back passed 54
 of 54 checks, both LEF abstracts equal to the frames in
 ``flow/reference/release-3.0/``, and the SS model gave every compared port
 within 0.3 ps of flat timing (``out_data[109]``), the west inputs within

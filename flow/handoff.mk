@@ -5,7 +5,7 @@
 # HANDOFF_SIGNOFF. A release name, where given, heads source.txt.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SIGNOFF ?= $(LEVELS)
-HANDOFF_RELEASE ?= 3.1
+HANDOFF_RELEASE ?= 3.2
 HANDOFF_SESSIONS := $(HANDOFF_DIR)/sessions
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

@@ -85,3 +85,7 @@ port_reset_first_top,ccp_top,6_final,66.7,0.0,9.5,0,0,8454.5,67.9,port_reset.rst
 port_reset_pitch_top,ccp_top,6_final,67.3,0.0,8.1,0,0,8498.1,68.3,port_reset.rst
 release31_view,ccp_view,6_final,35.8,0.0,11.5,0,0,6454.6,71.4,port_reset.rst
 release31_top,ccp_top,6_final,65.3,0.0,9.4,0,0,8485.5,68.2,port_reset.rst
+reset_pair_draft_top,ccp_top,6_final,90.6,0.0,10.5,0,0,8441.7,67.8,reset_pair.rst
+reset_pair_first_top,ccp_top,6_final,107.5,0.0,6.6,0,0,8481.0,68.2,reset_pair.rst
+reset_pair_pins_top,ccp_top,6_final,58.9,0.0,10.5,0,0,8469.8,68.1,reset_pair.rst
+release32_top,ccp_top,6_final,58.4,0.0,9.8,0,0,8476.3,68.1,reset_pair.rst

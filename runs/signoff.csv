@@ -10,19 +10,19 @@ ccp_top,bench_cycles,17960
 ccp_top,bench_cycles_per_triangle,8.74
 ccp_top,bench_idle_end_ns,23178.5
 ccp_top,bench_idle_start_ns,20178.5
-ccp_top,cell_area_um2,4760.56
+ccp_top,cell_area_um2,4751.37
 ccp_top,core_area_um2,12443.6
 ccp_top,die_area_um2,53287.4
 ccp_top,excepted_endpoints,20444
 ccp_top,exceptions,15
-ccp_top,hold_slack_ns,0.010393
+ccp_top,hold_slack_ns,0.007396
 ccp_top,max_delays_ns,11
 ccp_top,period_ns,1
-ccp_top,power_mw,164.599
-ccp_top,setup_slack_ns,0.069111
-ccp_top,synth_cells,15626
-ccp_top,timed_endpoints,35716
-ccp_top,wire_length_um,289118
+ccp_top,power_mw,164.673
+ccp_top,setup_slack_ns,0.068583
+ccp_top,synth_cells,15586
+ccp_top,timed_endpoints,35711
+ccp_top,wire_length_um,285923
 ccp_view,bench_all_views_cycles,6842
 ccp_view,bench_all_views_cycles_per_triangle,16
 ccp_view,bench_busy_end_ns,19978.5

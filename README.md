@@ -10,12 +10,45 @@ logic, `ccp_top`, with 18 SRAMs. Releases 1.0 to 1.2 run at the
 specification's 900 MHz, releases 2.0 to 3.0 at 1.0 GHz. Release 2.1 carries
 groups of spare cells in both levels, release 2.2 is a functional
 change made on it by the metal and via layers alone, release 3.0 lays
-out release 2.2's function on a die of 84.5% of release 2.1's, and release
+out release 2.2's function on a die of 84.5% of release 2.1's, release
 3.1 holds the port handshakes at 0 from the edge that asserts the core
-reset, with the top laid out again. Register
+reset, and release 3.2 refuses the AHB transfer that is open at a core
+reset by the slave's state, each with the top laid out again. Register
 banks that hold their value by an enable are clock-gated at both levels.
 
 ![ccp_top after routing, the views shown by their abstracts](doc/images/ccp_top_route.png)
+
+**Release 3.2** is release 3.1 with a new rule for the AHB transfer that
+is open when the core reset is asserted (`doc/top.rst`, "Core reset"). In
+release 3.1 a second core reset that came within about three `clk` and
+three `hclk` cycles of the first could take the AHB slave's answer to the
+first as its own, so a write in progress at the second reset was performed
+after it (`runs/reset_pair.rst`). The reset handshake between the domains
+is gone: the slave's `transfer_open` is sampled at every edge of the core
+reset, and the core refuses the request of a transfer that was open at its
+last edge. Transfers that start after the core has left reset are now
+always performed, where release 3.1 could refuse them for 3 `hclk` cycles.
+The unit testbench `tests/unit/ccp_top_reset_pair_tb.sv` (`make
+unit-reset-pair`) fails on release 3.1's RTL and passes on 3.2's. Ports,
+clocks, modes, cycle counts, outline, pins, bumps and the view's layout are
+release 3.1's. The top was placed and routed again, and the placement stage
+now buffers each output that a gate drives (the four ports masked with the
+core reset), since the first layout failed sign-off's `port_buffers` item
+on `out_valid`.
+
+The figures below are those of the sign-off run and the own checks of
+commit 5d241a2's layouts, which gave SIGNOFF PASS for `ccp_view` (29
+checks) and `ccp_top` (30), and all ten own checks passed.
+
+| figure, release 3.2 | specification or goal | 3.1 | 3.2 | run |
+|---|---|---|---|---|
+| sign-off setup at SS, hold at FF, top | closed | +69.1, +10.4 ps | +68.6, +7.4 ps | top sign-off |
+| flat setup at SS and hold at FF | closed | +35.8, +10.2 ps | +35.8, +9.8 ps | `make check-flat-timing` |
+| static drop of the top, VDD and VSS | 2% | 1.62%, 1.11% | 1.62%, 1.10% | top sign-off `ir` |
+| core skew at SS | 90 ps (goal) | 80.4 ps | 77.7 ps | `make check-clocks` |
+| hold buffers of the top | at most 9% (goal) | 3.07% | 2.99% | `make check-cells` |
+| idle and full load, TT (estimates) | 3.40 mW and 15%, 59.3 mW | 0.478 mW (0.83%), 57.530 mW | 0.515 mW (0.89%), 57.609 mW | `make check-idle-power` |
+| AHB write in progress at a second, close core reset | ERROR, or OKAY with its effect before the reset | performed after it (71 of 1,105 cases) | never performed after it | `make unit-reset-pair` |
 
 **Release 3.1** is release 3.0 with `pos_ready`, `idx_ready`, `out_valid`
 and `out_last` ANDed with the core reset in `ccp_top`, so that they read 0
@@ -315,9 +348,9 @@ figures in `runs/signoff.csv` are in that file at its commit.
 
 ## Targets and results
 
-Each figure names the run that made it. The runs are those of release 3.1,
-the clean `make signoff` of commit 10d75d0 with its sign-off runs and own
-checks, whose figures equal those of commit 8695d85's build. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
+Each figure names the run that made it. The runs are those of release 3.2,
+the `make signoff` of commit 5d241a2's layouts with its sign-off runs and
+own checks. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
 and the sign-off command's figures are in `runs/signoff.csv`. Figures on
 paths through the SRAMs, and power and drop figures, rest on the SRAMs'
 typical-only views and are estimates.
@@ -325,33 +358,33 @@ typical-only views and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, view | 1.111 ns, 1.000 ns from 2.0 | 1.000 ns: setup +42.9 ps at SS, hold +11.2 ps at FF, extracted | view sign-off |
-| core clock at SS, top | 1.111 ns, 1.000 ns from 2.0 | 1.000 ns: setup +69.1 ps at SS, hold +10.4 ps at FF, extracted, views by their timing views | top sign-off |
-| flat timing across both levels | closed at SS and FF, both modes | setup +35.8 ps (SS, `func`, inside a view), hold +10.2 ps (FF, the output `out_data[109]`), west inputs +15.4 ps at FF | `make check-flat-timing` |
-| hold on top-to-view paths, 5% OCV | closed | into the views +47.2 ps, out of the views +27.7 ps at FF | `make check-flat-timing` |
-| clock-gate enables | closed at SS and FF, both modes | setup +99.4 ps at SS, hold +19.8 ps at FF, 5,464 gates | `make check-flat-timing` |
+| core clock at SS, top | 1.111 ns, 1.000 ns from 2.0 | 1.000 ns: setup +68.6 ps at SS, hold +7.4 ps at FF, extracted, views by their timing views | top sign-off |
+| flat timing across both levels | closed at SS and FF, both modes | setup +35.8 ps (SS, `func`, inside a view), hold +9.8 ps (FF, a scan input in `u_cfg_regs`), west inputs +17.3 ps at FF | `make check-flat-timing` |
+| hold on top-to-view paths, 5% OCV | closed | into the views +55.3 ps, out of the views +28.7 ps at FF | `make check-flat-timing` |
+| clock-gate enables | closed at SS and FF, both modes | setup +87.9 ps at SS, hold +19.0 ps at FF, 5,464 gates | `make check-flat-timing` |
 | tap arrivals at SS | within 20 ps | spread 0.3 ps | `make check-clocks` |
-| insertion delay, flat | at most 600 ps | 426.9 ps (late 457.2 ps) at SS | `make check-clocks` |
-| core skew, flat over both levels | at most 100 ps, goal 90 ps | 80.4 ps at SS: top 346.5 to 416.2 ps, views 389.0 to 426.9 ps | `make check-clocks` |
-| hold buffers | under 10% of cell area, goal for each level too, top at most 9% | 2.31% of the standard-cell area of both levels, view 2.13%, top 3.07%, spares out of the area | `make check-cells` |
-| SLVT share | at most 35% of cells | 5.39% of the cells of both levels (LVT 10.21%) | `make check-cells` |
+| insertion delay, flat | at most 600 ps | 430.6 ps (late 461.2 ps) at SS | `make check-clocks` |
+| core skew, flat over both levels | at most 100 ps, goal 90 ps | 77.7 ps at SS: top 352.9 to 413.3 ps, views 392.8 to 430.6 ps | `make check-clocks` |
+| hold buffers | under 10% of cell area, goal for each level too, top at most 9% | 2.29% of the standard-cell area of both levels, view 2.13%, top 2.99%, spares out of the area | `make check-cells` |
+| SLVT share | at most 35% of cells | 5.77% of the cells of both levels (LVT 9.97%) | `make check-cells` |
 | full scan and clock gating | every flop on a chain, banks gated | 33,145 of 33,239 flops on 20 chains; the two first stages of the reset synchronizers and the 92 spare flops stay off the chains by design (`doc/floorplan.rst`, "Scan" and "Spare cells"); 91.3% of the flops behind a clock gate of their own, every register gate's test enable on `scan_en` | `make check-scan`, `make check-cells` |
-| idle power | at most 15% of full load, goal 3.40 mW | 0.478 mW, 0.83% of 57.530 mW at TT, standard cells and spares (estimate) | `make check-idle-power` |
-| full-load power | goal 59.3 mW at 1.0 GHz | 57.530 mW (estimate) | `make check-idle-power` |
+| idle power | at most 15% of full load, goal 3.40 mW | 0.515 mW, 0.89% of 57.609 mW at TT, standard cells and spares (estimate) | `make check-idle-power` |
+| full-load power | goal 59.3 mW at 1.0 GHz | 57.609 mW (estimate) | `make check-idle-power` |
 | static IR drop, view | 1% | 0.18% on VSS, 0.17% on VDD (estimate) | view sign-off |
-| static IR drop, top | 2% | 1.62% on VDD (11.3 mV), 1.11% on VSS, views at their own run's power, release 3.0's bumps (`doc/integration.rst`) (estimate) | top sign-off |
+| static IR drop, top | 2% | 1.62% on VDD (11.3 mV), 1.10% on VSS, views at their own run's power, release 3.0's bumps (`doc/integration.rst`) (estimate) | top sign-off |
 | scan shift | every chain | view 4 of 4 chains, top 20 of 20 chains (the views' 16 through the top's ports) | `make check-scan` |
 | four-state reset | no unknown control output | 26 of 26 outputs known, RTL and final netlists | `make check-reset-x` |
 | equivalence of the routed view | proved | outputs and SRAM pins equal with registers free; 153 of 6,793 registers' next states on random cycles in the sign-off's `rtl` check (`doc/verification.rst`, "Equivalence") | `make check-equivalence-final`, view sign-off |
 | DRC, LVS | no class of error beyond a stock block's | both levels pass (DRC on the windows the command draws) | sign-off `drc`, `lvs` |
 | triangle rate, workload | at most 9 cycles, goal 8.91 | 8.74 cycles per triangle (8.74 ns), 17,960 cycles as the cycle model gives | bench `+test=workload` |
 | rate, every triangle kept by all views | 16 cycles | 16.00 | bench `+test=all_views` |
-| cells, top logic | about 14,000 (limit 28,000) | 15,640 after synthesis | `make synth-top` |
+| cells, top logic | about 14,000 (limit 28,000) | 15,600 after synthesis | `make synth-top` |
 | cells, view (`LANES` = 2) | about 26,000 (limit 52,000) | 25,614 after synthesis | `make synth-view` |
-| cells, whole design | about 118,000 | 118,096 after synthesis | `checks/cell_counts.tcl` |
+| cells, whole design | about 118,000 | 118,056 after synthesis | `checks/cell_counts.tcl` |
 | view outline, starting utilization | 3:2 at 54% (releases 1.0 to 2.2); release 3.0 at 67%, its own figure; goal 9,318.9 um2 | 118.20 x 78.84 um (9,318.9 um2), 67.4% | view sign-off `goals`, `make floorplan-check` |
 | die, channels between views | at most 12 um, goal 53,615 um2 | 250.776 x 212.49 um (53,287 um2), channels 10.008 um | top sign-off `goals` |
 | view clock tree | skew at most 100 ps | port skew 6.8 ps at SS, slew 30.0 ps at TT (view alone) | view sign-off `clocks` |
-| top clock tree | slew 60 ps at TT | slew 34.8 ps at TT | top sign-off `clocks` |
+| top clock tree | slew 60 ps at TT | slew 35.3 ps at TT | top sign-off `clocks` |
 | coverage of lines and branches | 90% | top 99.9% and 99.8%, view 100% and 100% | sign-off `coverage` |
 | mutants | 85% of 30, and 70% of 20 in control | top 28 of 30 and 19 of 20, view 30 of 30 and 19 of 20 | sign-off `mutants` |
 
@@ -361,8 +394,8 @@ a 128x64 macro), so 6.55 mW and 7.48 mW a macro (estimates). The drops above
 therefore bound the specified case from above (`doc/specification.rst`,
 "Power"), and `signoff/pending` is empty.
 
-Synthesized for 1.000 ns, the design's cell count is 0.08% over the
-specification's estimate, the top 12% above its share and the view 1.5%
+Synthesized for 1.000 ns, the design's cell count is 0.05% over the
+specification's estimate, the top 11% above its share and the view 1.5%
 under its 26,000 (`doc/specification.rst`, "Size"). No function was added or cut
 to move them.
 
@@ -465,7 +498,7 @@ of the view's arcs and no other paths, and runs no DRC or LVS on the GDS.
 top's LEF, a renamed pin in its SS model and swapped SS and FF models.
 
 `make check-handoff` also requires each level's LEF abstract to equal
-release 3.0's, which release 3.1 keeps, in outline, pin names, directions, layers and shapes. Release
+release 3.0's, which releases 3.1 and 3.2 keep, in outline, pin names, directions, layers and shapes. Release
 3.0's abstracts are kept as frames in `flow/reference/release-3.0/`,
 written by `flow/lef_frame.py` from the LEFs of the build of commit
 3eab75a; a frame holds the outline and the pins, without the obstructions
@@ -491,19 +524,20 @@ the three bad inputs.
   against the specification's 54%, which releases 1.0 to 2.2 keep: at 54%
   the die would be 99.4% of release 2.1's, and the goal of 85% could not be
   met (`doc/design_review.rst`, A1).
-- The repairs ahead of routing still put 605 hold buffers into the west
-  inputs, because the tree stage's estimate reads the top's registers 33 ps
-  late against the views, where the routed top, balanced 20 ps ahead,
-  has them early (`runs/area_recovery.rst`). The west inputs' flat hold at
-  FF is +15.4 ps, and the worst flat hold, +10.2 ps, is on `out_data[109]`.
+- The repairs ahead of routing still put 656 hold buffers into the west
+  inputs (605 in release 3.1), because the tree stage's estimate reads the
+  top's registers late against the views, where the routed top, balanced
+  ahead, has them early (`runs/area_recovery.rst`). The west inputs' flat
+  hold at FF is +17.3 ps, and the worst flat hold, +9.8 ps, is on a scan
+  input in `u_cfg_regs`.
 - The view of release 3.0 is placed at 69.3% against the floorplan check's
   limit of 70%, and ends at 71.4%; a synthesis that grows the view by more
   than about 1% must widen its outline.
 - An ECO that ties a pin low or uses a spare gate will fail `make
   check-spares` until the check is told which spares it takes
   (`doc/design_review.rst`, E4).
-- The core skew (80.4 ps, goal 90 ps) runs from the top's earliest
-  registers, `core_up` and `branch_on`, which no branch gate delays, to the
+- The core skew (77.7 ps, goal 90 ps) runs from the top's earliest
+  registers (the configuration sequencer's state, 352.9 ps at SS) to the
   views' latest. The top's first layout of release 3.1 read 90.4 ps with
   the same tree settings (`runs/port_reset.rst`), so the goal has about
   10 ps of margin from one layout to the next. The routed balance judges
@@ -538,6 +572,14 @@ the three bad inputs.
   leaves out the instances of configured macros.
 - The SRAM models are typical only, so every SRAM path, the power and the
   drop are estimates.
+- The close-reset testbench (`make unit-reset-pair`) runs one transfer at
+  a time with no `hresetn` activity and no link traffic, runs `hclk` at
+  2.5 ns only, and sees a write's effect only through the read after the
+  last reset, so a write that ended ERROR but took effect before the second
+  reset is hidden by that reset. No simulator here models a synchronizer
+  that resolves late, so the refusal of a request cut by `hresetn` after a
+  core reset (`cut_request` in `u_cfg_regs`) rests on reasoning
+  (`doc/top.rst`, "Core reset"): holding it at 0 passes every bench.
 - The port-reset testbench checks `out_last` only in the reset window, not
   the rule that it is 0 whenever `out_valid` is 0, exercises `out_last` in
   traffic only, and reads the ports half a cycle before each edge. The
