@@ -524,8 +524,8 @@ time of the west inputs, ``out_ready`` and the AHB inputs and the
 clock-to-output time of the east outputs. It does not compare the TT and FF
 models, hold requirements, the other outputs or the scan ports, does not
 time the shift mode, and runs no DRC or LVS, which remain the sign-off
-command's. On the build of release 3.2's layouts (commit 5d241a2), the
-read-back passed 54 of 54 checks, both LEF abstracts equal to the frames
+command's. On the commit of release 3.2, c780547, the read-back passed 54
+of 54 checks, both LEF abstracts equal to the frames
 in ``flow/reference/release-3.0/``, and the SS model gave every compared
 port within 0.3 ps of flat timing (``out_data[1]``), the west inputs
 within 0.0 ps (``pos_data[20]``). On the commit of release 3.1, 10d75d0, the read-back passed 54

@@ -139,6 +139,19 @@ Every detailed route ended with no violation. The global route's 12 edges
 over the reserve are all on M6, none short of tracks. Sign-off's mutants
 check at the top kept its three survivors of release 3.1.
 
+Release run
+-----------
+
+One ``make signoff`` from a clean checkout of commit c780547 (empty
+``build/`` and home folder, the lock folder beside it, 8 threads) took 45
+minutes and gave SIGNOFF PASS for ``ccp_view`` (29 checks) and
+``ccp_top`` (30), every figure equal to ``runs/signoff.csv``, and all ten
+own checks passed. Its final DEFs are byte for byte those of the build
+above. ``make check-handoff`` passed 54 of 54 on its hand-off, and ``make
+check-handoff-bad-inputs`` failed all four bad inputs. ``.ci/run`` on a
+clean checkout of c780547 with an empty home folder passed 13 of 13 steps
+in 13 minutes, ``unit-reset-pair`` among them in both simulators.
+
 .. figure:: ../doc/images/ccp_top_congestion_release32.png
 
    Release 3.2's top at global route, drawn by

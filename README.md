@@ -36,9 +36,19 @@ now buffers each output that a gate drives (the four ports masked with the
 core reset), since the first layout failed sign-off's `port_buffers` item
 on `out_valid`.
 
-The figures below are those of the sign-off run and the own checks of
-commit 5d241a2's layouts, which gave SIGNOFF PASS for `ccp_view` (29
-checks) and `ccp_top` (30), and all ten own checks passed.
+Release 3.2 is commit c780547. One `make signoff` from a clean checkout of
+it, with `build/` empty, an empty home folder, the lock folder beside the
+checkout and 8 threads, rebuilt both levels to GDS in 45 minutes and gave
+SIGNOFF PASS for `ccp_view` (29 checks) and `ccp_top` (30), lock and goals
+included, with every figure equal to `runs/signoff.csv`, and all ten own
+checks passed with the figures below. Its final DEFs are byte for byte
+those of the build that the records were written from (commit 5d241a2's
+layouts), and the view's is release 3.1's. `make handoff` built the 3.2
+views from it, which `make check-handoff` read back (54 of 54, both LEF
+abstracts equal to the 3.0 frames, the top's SS model within 0.3 ps of
+flat timing), and `make check-handoff-bad-inputs` failed each of its four
+bad inputs. What is signed off is release 3.2, both levels, in modes
+`func` and `shift`. What stays open is listed below.
 
 | figure, release 3.2 | specification or goal | 3.1 | 3.2 | run |
 |---|---|---|---|---|
@@ -349,8 +359,9 @@ figures in `runs/signoff.csv` are in that file at its commit.
 ## Targets and results
 
 Each figure names the run that made it. The runs are those of release 3.2,
-the `make signoff` of commit 5d241a2's layouts with its sign-off runs and
-own checks. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
+the clean `make signoff` of commit c780547 with its sign-off runs and own
+checks, whose figures equal those of the build of commit 5d241a2's
+layouts. Runs are listed in `runs/runs.csv` and described in `runs/*.rst`,
 and the sign-off command's figures are in `runs/signoff.csv`. Figures on
 paths through the SRAMs, and power and drop figures, rest on the SRAMs'
 typical-only views and are estimates.
@@ -409,8 +420,8 @@ files are what `model/gen_cases.py` writes, the four-state reset check on
 the RTL, synthesizes the view and takes it through global placement, proves
 the placed netlist equal to the RTL, runs the early sign-off of both levels
 in both modes, and checks the floorplan and scan rules. `.ci/run` on a
-clean checkout of commit 10d75d0 with an empty home folder passed all 13
-steps in 11 minutes, while the hand-off's read-back shared the machine.
+clean checkout of commit c780547 with an empty home folder passed all 13
+steps in 13 minutes.
 
 | command | what it does |
 |---|---|
