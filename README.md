@@ -7,7 +7,7 @@ facing, and sends each surviving triangle to triangle setup in primitive
 order. It is built in the ASAP7 kit for the SS corner, as four placed
 instances of one hardened partition, `ccp_view`, around the shared top
 logic, `ccp_top`, with 18 SRAMs. Releases 1.0 to 1.2 run at the
-specification's 900 MHz, releases 2.0 to 3.0 at 1.0 GHz. Release 2.1 carries
+specification's 900 MHz, releases 2.0 to 3.2 at 1.0 GHz. Release 2.1 carries
 groups of spare cells in both levels, release 2.2 is a functional
 change made on it by the metal and via layers alone, release 3.0 lays
 out release 2.2's function on a die of 84.5% of release 2.1's, release
